@@ -239,6 +239,20 @@ accepted and discarded, and the engine's ``order`` error flag set, when:
 * its *S* is not greater than the last *S* that the engine delivered, or
 * its *S* is below the release pointer, or another engine holds an admitted, unreleased CTU with the same *S*.
 
+The comparison with the engine's last *S* counts only while that CTU lies in
+the picture at the pointer or the next one, so an engine that has been idle
+for many pictures is not taken as out of order.
+
+The parity bit tells only two pictures apart. A HEAD with the parity of the
+picture at the pointer is taken as a CTU of the picture after next, and held
+until the pointer leaves the current picture, when the engine's last CTU lies
+in the next picture, or lies in the current picture's last row and the HEAD's
+address is not after it. An engine that has delivered nothing in pictures N
+and N+1 must not send a HEAD of picture N+2 before the pointer has left
+picture N (``STATUS`` shows the pointer's parity), because the collector
+cannot tell it from a CTU of picture N. Such a HEAD is checked as a CTU of
+picture N.
+
 Release
 ~~~~~~~
 
