@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan of the collector was reviewed before design work, from the
+requirements and the plan alone, by working concrete cases through it. A
+second round worked four more cases through the plan later. Each finding
+below has its failing case, the change that the plan and the interface took,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``); the protocol models are described in the protocol models
+page.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Store slots granted first come. With two 16-CTU tile columns, the right column of (0,16) takes left slot 0 ahead of (0,0), engine 0 waits on (0,0)'s right column, and (0,1) is never released: deadlock. With a 2x2 tile grid, (8,0) takes line buffer 0 column 0 ahead of (2,0). Without a stall, (0,1) would read (0,16)'s column and get wrong strengths.
+     - Every store entry is owned in raster order. A bottom row of (r, c) waits until (r-1, c) is read out. A right column of CTU *S* waits until CTU *S* - 15 is read out.
+     - Both protocol models (slots reused). ``test=ownership`` (two 16-CTU tile columns with engine 1 ahead, 2x2 tile grid), strengths checked against the reference model.
+   * - R2
+     - high
+     - Edge data that no CTU reads is never read. At 4096 wide the right column of (0,31) holds slot 15 for ever and row 1 hangs. The last row's bottom rows hold buffer 0 and the next picture hangs.
+     - The right column of the last column and the bottom row of the last row are accepted and dropped.
+     - ``test=ownership`` (4096x256 then a second picture, 128-wide picture), ``test=workload`` (1920 wide).
+   * - R3
+     - medium
+     - The scoreboard has 8 rows, but 9 are live if engines may run 7 rows ahead. With tile rows split at row 8, the record of (8, c) lands in the cell that still holds row 0's bottom arrival.
+     - Engines wait at 7 or more global rows past the pointer's row, so the 8 rows are r-1 to r+6.
+     - ``test=ownership`` (2x2 tiles split at row 8). Cycle model with a 2-row window.
+   * - R4
+     - high
+     - Unit clock gates enabled only by work, with synchronous reset everywhere. An idle unit sees no clock edge during reset and keeps random pointers, and after a mid-traffic reset an idle queue keeps stale records.
+     - Every unit gate is enabled by its work or its domain's reset. Resets are held for at least 6 cycles.
+     - Gate-level runs from random states. ``test=core_reset`` (reset while a queue holds CTUs and is idle, and while the block is idle).
+   * - R5
+     - medium
+     - A registered ready or valid with synchronous reset stays high until the edge after the reset falls, and that edge completes a transfer that the logic in reset loses.
+     - Superseded by S3 below: the handshake registers clear one cycle before the logic behind them.
+     - ``test=core_reset``, ``test=apb_reset``: a checker fails on a transfer that the model does not see taken.
+   * - R6
+     - medium
+     - Port groups constrained in one mode only leave the scan ports unconstrained in ``func`` and the functional ports in ``shift``.
+     - Every port is constrained in every mode, with ``scan_en`` and ``test_mode`` held by case analysis in ``func``.
+     - Sign-off's early check in CI, and its timing check in both modes.
+   * - R7
+     - high
+     - "One tile at a time" does not give liveness with more tile columns than engines. Eight tile columns of 4 CTUs, engine k on tiles k and k+4: the pointer waits at (0,16), which no engine has started, while the queues fill.
+     - Each engine delivers in increasing raster order over the picture, so at most four tile columns. A CTU out of order or delivered twice is dropped with the ``order`` flag. The ``no_supplier`` flag is set when no engine can supply the pointer's CTU.
+     - Message model with 3x3 CTUs and 2 engines. ``test=errors`` (eight tile columns, out-of-order and duplicate CTUs).
+   * - R8
+     - high
+     - One CTU every 64 cycles is out of reach for a 4096-wide picture in four 8-CTU tile columns: the queue of 5 CTUs empties within each engine's 8-CTU release window, and writes share the single-port macros.
+     - The queue stays as specified. The rate is measured where the output pipeline sets it (1920x1080, tile columns of at most 4 CTUs). The 4096-wide rate is printed as its own figure and stated as a limit of the queue size.
+     - ``test=workload`` (``ctu_interval_cycles``), ``test=wide`` (``ctu_interval_4096_cycles``).
+   * - R9
+     - medium
+     - Lanes cannot run 4 segments a cycle from two single-port macros, so 16 cycles for 64 segments with 4 lanes is false and extra lanes would idle.
+     - The readout stages each edge's own and neighbour summaries, so the lanes take ``LANES`` segments a cycle.
+     - Strengths checked against the reference model in every run. Cell count against ``LANES`` at the first synthesis.
+   * - R10
+     - medium
+     - Pictures whose size is not a multiple of 128 have partial CTUs, so a fixed 163-beat count does not hold as written.
+     - Every CTU has all 163 beats. Summaries of 4x4 blocks outside the picture carry ``outside`` and give no strength.
+     - ``test=workload`` (1080 lines, partial bottom row).
+
+Also noted without a change: a four-phase handshake for the configuration
+crossing is safe across an APB reset and a toggle handshake is not, so
+``cdc_config`` uses four phases. Leakage at SS and 100 C takes part of the
+15% idle budget. The monitor's halo lies about 5 um from queue 2's pins, so
+channel AB is at least 27 um wide.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Left-store slots collide between pictures. In 1920x1080 (CTUs 0 to 134) CTU 128 uses slot 0 and CTU 129 reads it. If the raster index restarted, CTU 0 of the next picture would use slot 0 once CTU 120 was read out, and overwrite CTU 128's column before CTU 129 reads it.
+     - The sequence number *S* runs on across pictures, for the slot and for the *S* - 15 rule.
+     - ``test=ownership`` (1920x1080 followed by a picture of another size). Message model with a 3x3 picture (odd CTU count).
+   * - S2
+     - high
+     - Two pictures can be in the block with only one configuration. A new tile map written while picture N is still released takes tile-edge flags from N's CTUs; waiting for N to finish leaves engine 0's first CTUs of N+1 under the old settings.
+     - Two configuration sets, each committed whole through ``COMMIT`` and selected by the picture parity in the HEAD beat. A HEAD whose set is not committed waits. A set is freed when the pointer leaves its picture.
+     - ``test=ownership`` and ``test=edges`` (two pictures with different tile maps back to back).
+   * - S3
+     - high
+     - A reset asserted asynchronously and ANDed into ``eng*_ready``, ``flt_valid`` and ``apb_pready`` changes them in mid-cycle, next to logic that is not in reset, which can take a beat on one side only.
+     - Reset assertion is synchronized as well as release. The handshake registers are cleared synchronously in the first cycle of the synchronized reset, with no gate after them, and the logic behind them one cycle later. The minimum reset pulse is 6 cycles.
+     - ``test=core_reset``, ``test=apb_reset``: the handshake outputs are checked not to move between clock edges, and no transfer is lost at the reset edge.
+   * - S4
+     - medium
+     - A core reset alone clears the core's copy of the settings while the APB registers keep theirs, so the monitor is off and the engines meet a core without a picture size.
+     - After a core reset the APB side resends the monitor enable and threshold without a write. The configuration sets are cleared with the pictures, ``STATUS.set_valid`` shows it, and engines hold until software commits a set.
+     - ``test=core_reset`` (monitor settings return, engines wait, traffic after a new commit matches the model).
