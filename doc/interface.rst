@@ -56,13 +56,14 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 * All stored CTUs, arrivals, both configuration sets and the release pointer are cleared. The next picture starts at parity 0, row 0, column 0.
 * The APB registers keep their values. The monitor enable and threshold are sent to the core again without a write, within 40 ``pclk`` cycles of the end of the core reset.
 * APB accesses to ``COMMIT`` and ``MON_CODE`` complete with ``pslverr`` high while the core is in reset (``STATUS.core_reset`` is 1). Other registers are read and written normally.
-* A configuration commit that was in flight when the core reset started is dropped. Software sees ``STATUS.set_valid`` clear and commits again.
+* A commit takes effect if the core sees its request after the core's own reset has ended, so a ``COMMIT`` accepted just before a core reset can still take effect after it. After a core reset, software must read ``STATUS.set_valid`` and commit each set that is not valid.
 
 APB reset alone (``presetn`` low, ``rst_n`` high):
 
 * ``apb_pready`` is held low.
 * The APB registers return to their reset values. The core keeps its configuration sets, its monitor settings and its stored CTUs, and traffic on the engine and filter ports continues.
 * The error flags of the ``ERROR`` register are held in the core domain and are not cleared by an APB reset.
+* Every transfer to the core carries ``CTRL`` and ``MON_THRESHOLD``. After an APB reset alone, the next ``COMMIT``, ``ERROR`` clear or monitor write therefore sends their reset values and disables the monitor. Software must write ``CTRL`` and ``MON_THRESHOLD`` again after an APB reset, before any other write.
 
 Engine ports
 ------------
@@ -422,9 +423,11 @@ APB port
 APB3 on ``pclk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``,
 ``apb_pready``, ``apb_pslverr`` out. Every access takes at least one wait
-state. Addresses are byte addresses of 32-bit registers; bits 1:0 are
+state. Addresses are byte addresses of 32-bit registers, and bits 1:0 are
 ignored. An address not in the table completes with ``pslverr`` high, reads
-0 and writes nothing.
+0 and writes nothing. A write to a read-only register and a read of
+``COMMIT`` complete without ``pslverr`` and have no effect, except where the
+core-reset rule above gives ``pslverr``.
 
 .. list-table::
    :header-rows: 1
