@@ -53,7 +53,7 @@ allows is accepted normally.
 Core reset alone (``rst_n`` low, ``presetn`` high):
 
 * Every engine port holds ``ready`` low and the filter port holds ``valid`` low.
-* All stored CTUs, arrivals, both configuration sets and the release pointer are cleared. The next picture starts at parity 0, row 0, column 0.
+* All stored CTUs, arrivals, both configuration sets, the error flags and the release pointer are cleared. The next picture starts at parity 0, row 0, column 0.
 * The APB registers keep their values. The monitor enable and threshold are sent to the core again without a write, within 40 ``pclk`` cycles of the end of the core reset.
 * APB accesses to ``COMMIT`` and ``MON_CODE`` complete with ``pslverr`` high while the core is in reset (``STATUS.core_reset`` is 1). Other registers are read and written normally.
 * A commit takes effect if the core sees its request after the core's own reset has ended, so a ``COMMIT`` accepted just before a core reset can still take effect after it. After a core reset, software must read ``STATUS.set_valid`` and commit each set that is not valid.
@@ -226,12 +226,18 @@ a picture whose first CTU has number *B* and whose width is *W* CTUs has
 *S* = *B* + *r* *W* + *c*. A global row *G* counts CTU rows across pictures in
 the same way.
 
-The HEAD beat of a CTU is held (``ready`` low) until all of these hold:
+The HEAD beat of a CTU is taken into the engine's port buffer like any beat,
+and the CTU is then admitted. Until it is admitted, the beats after the HEAD
+are held (``ready`` low once the port buffer of two beats is full).
+Admission waits until all of these hold:
 
 * the configuration set of the HEAD's parity is committed (``STATUS.set_valid``);
 * the engine's queue has a free slot (each queue holds 5 CTUs);
-* the CTU's global row is at most 6 rows past the release pointer's global row;
-* no other engine's HEAD is admitted in the same cycle; lower engine numbers go first.
+* the CTU's global row is at most 6 rows past the release pointer's global row.
+
+One HEAD is admitted at a time, lowest engine first among those waiting, and
+a decision takes three cycles. An engine whose HEAD waits for the window is
+passed over until the next release.
 
 At admission the HEAD is checked. It is dropped, with its 162 following beats
 accepted and discarded, and the engine's ``order`` error flag set, when:
@@ -239,6 +245,10 @@ accepted and discarded, and the engine's ``order`` error flag set, when:
 * its column or row lies outside the picture that its parity selects, or
 * its *S* is not greater than the last *S* that the engine delivered, or
 * its *S* is below the release pointer, or another engine holds an admitted, unreleased CTU with the same *S*.
+
+When two engines deliver the same CTU, the copy admitted first is kept and
+the other is dropped with its engine's ``order`` flag. Which copy is admitted
+first depends on when each HEAD reaches admission, and that order is free.
 
 The comparison with the engine's last *S* counts only while that CTU lies in
 the picture at the pointer or the next one, so an engine that has been idle
