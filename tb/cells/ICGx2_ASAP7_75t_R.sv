@@ -1,0 +1,17 @@
+// Clock gate cell model
+
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable;
+
+  always_latch
+    if (!CLK) enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+
+endmodule

@@ -1,0 +1,1710 @@
+// Collector testbench
+
+module collector_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import collector_model_pkg::*;
+  import collector_stimulus_pkg::*;
+
+  localparam int RESET_GRACE = 3;
+  localparam int MAX_ERRORS = 40;
+
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic eng_valid [ENGINES];
+  logic eng_ready [ENGINES];
+  logic [3:0] eng_type [ENGINES];
+  logic [127:0] eng_data [ENGINES];
+  logic flt_valid;
+  logic flt_ready;
+  logic [143:0] flt_data;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic mon_alert;
+
+  collector dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .eng0_valid(eng_valid[0]),
+    .eng0_ready(eng_ready[0]),
+    .eng0_type(eng_type[0]),
+    .eng0_data(eng_data[0]),
+    .eng1_valid(eng_valid[1]),
+    .eng1_ready(eng_ready[1]),
+    .eng1_type(eng_type[1]),
+    .eng1_data(eng_data[1]),
+    .eng2_valid(eng_valid[2]),
+    .eng2_ready(eng_ready[2]),
+    .eng2_type(eng_type[2]),
+    .eng2_data(eng_data[2]),
+    .eng3_valid(eng_valid[3]),
+    .eng3_ready(eng_ready[3]),
+    .eng3_type(eng_type[3]),
+    .eng3_data(eng_data[3]),
+    .flt_valid(flt_valid),
+    .flt_ready(flt_ready),
+    .flt_data(flt_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .mon_alert(mon_alert)
+  );
+
+  // run settings
+  string test_name;
+  real period_ns;
+  real pclk_period_ns;
+  real pclk_offset_ns;
+  real drive_ns;
+  real pclk_drive_ns;
+  real sample_margin_ns;
+  real watchdog_ns;
+  int errors;
+  int repeated [string];
+  bit checks_on;
+  bit apb_checks_on;
+
+  // Wait on these counters, not on named events. After one named event wakes
+  // a process, Verilator lets a wait on another event return in the same step.
+  longint edge_count;
+  longint pclk_edge_count;
+  int core_drive_tick;
+  int core_sample_tick;
+  int pclk_drive_tick;
+  int pclk_sample_tick;
+
+  // reset tracking
+  longint core_fall_base;
+  longint core_rise_base;
+  bit core_flushed;
+  longint last_taken_in_reset;
+  string last_port_in_reset;
+  longint pclk_fall_base;
+  bit apb_abort;
+
+  // engines
+  delivery eng_plan [ENGINES][$];
+  int eng_index [ENGINES];
+  bit eng_offer [ENGINES];
+  int eng_gap [ENGINES];
+  bit eng_hold [ENGINES];
+  longint eng_limit [ENGINES];
+  longint eng_sent [ENGINES];
+  longint eng_last_take [ENGINES];
+  int rate_percent [ENGINES];
+  int rate_max [ENGINES];
+  longint eng_beats;
+
+  // filter port
+  int flt_mode;
+  int flt_run;
+  bit flt_pending;
+  logic [143:0] flt_pending_data;
+  picture expect_pic [$];
+  int expect_pos [$];
+  expected_ctu out_current;
+  int out_index;
+  bit [383:0] seen_word;
+  bit strength_bad;
+  int beats_wrong;
+  expected_ctu out_done [$];
+  delivery dropped_copies [$];
+  bit trace_heads;
+  longint out_last_edge;
+  longint flt_beats;
+  logic sampled_alert;
+
+  // APB master
+  bit apb_active;
+  bit apb_busy;
+  logic sampled_pready;
+  logic sampled_pslverr;
+  logic [31:0] sampled_prdata;
+
+  // stimulus and software
+  picture_builder builder;
+  picture_stream stream;
+  picture sw_pending [$];
+  bit sw_abort;
+  bit sw_running;
+  bit sw_retry;
+
+  // reporting
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  function automatic void finish_run();
+    foreach (repeated[rule])
+      if (repeated[rule] > 0) $display("ERROR %0d more cases: %s", repeated[rule], rule);
+    $display("FIGURE cycles %0d", edge_count);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors in run %s)", errors, test_name);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR [%0.1f ns, clk edge %0d] %s", $realtime, edge_count, text);
+    if (errors == MAX_ERRORS) begin
+      $display("stopping after %0d errors", MAX_ERRORS);
+      finish_run();
+    end
+  endfunction
+
+  // report a rule broken again and again once, and count the rest
+  function automatic void fail_once(string rule, string text);
+    if (!repeated.exists(rule)) begin
+      repeated[rule] = 0;
+      fail({text, " (later cases of this kind are counted, not listed)"});
+    end else begin
+      repeated[rule]++;
+    end
+  endfunction
+
+  function automatic string sideband_diff(logic [15:0] want, logic [15:0] seen);
+    string names[16] = '{"first", "last", "strength", "bit 3", "left picture", "left tile",
+                         "left subpic", "left slice", "top picture", "top tile", "top subpic",
+                         "top slice", "left filtered", "top filtered", "bit 14", "bit 15"};
+    string text = "";
+    for (int i = 0; i < 16; i++)
+      if (want[i] !== seen[i])
+        text = {text, $sformatf(" %s %b/%b", names[i], want[i], seen[i])};
+    return text;
+  endfunction
+
+  // clocks
+
+  task automatic run_core_clock();
+    forever begin
+      clk = 1;
+      edge_count++;
+      #(drive_ns);
+      core_drive();
+      core_drive_tick++;
+      #(period_ns / 2.0 - drive_ns);
+      clk = 0;
+      #(period_ns / 2.0 - sample_margin_ns);
+      core_sample();
+      core_sample_tick++;
+      #(sample_margin_ns);
+    end
+  endtask
+
+  task automatic run_apb_clock();
+    #(pclk_offset_ns);
+    forever begin
+      pclk = 1;
+      pclk_edge_count++;
+      #(pclk_drive_ns);
+      apb_drive();
+      pclk_drive_tick++;
+      #(pclk_period_ns / 2.0 - pclk_drive_ns);
+      pclk = 0;
+      #(pclk_period_ns / 2.0 - sample_margin_ns);
+      apb_sample();
+      pclk_sample_tick++;
+      #(sample_margin_ns);
+    end
+  endtask
+
+  task automatic watchdog();
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
+  endtask
+
+  always @(negedge rst_n)
+    if (edge_count > 0) begin
+      core_fall_base = edge_count;
+      core_flushed = 0;
+    end
+
+  always @(posedge rst_n)
+    core_rise_base = edge_count;
+
+  always @(negedge presetn)
+    pclk_fall_base = pclk_edge_count;
+
+  // core side: engines and filter port
+
+  function automatic void flush_core();
+    core_flushed = 1;
+    for (int e = 0; e < ENGINES; e++) begin
+      eng_plan[e].delete();
+      eng_index[e] = 0;
+      eng_offer[e] = 0;
+      eng_valid[e] = 0;
+      eng_gap[e] = 0;
+      eng_hold[e] = 0;
+      eng_limit[e] = -1;
+      eng_sent[e] = 0;
+    end
+    expect_pic.delete();
+    expect_pos.delete();
+    out_current = null;
+    flt_pending = 0;
+    note("core reset has reached the logic: engines and expected CTUs cleared");
+  endfunction
+
+  function automatic bit head_offered(ctu_data ctu);
+    for (int e = 0; e < ENGINES; e++)
+      if (eng_offer[e] && eng_index[e] == 0) begin
+        delivery item = eng_plan[e][0];
+        if (item.ctu == ctu) return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic void drive_engine(int e);
+    delivery item;
+    int index;
+    if (eng_offer[e]) return;
+    eng_valid[e] = 0;
+    if (eng_gap[e] > 0) begin
+      eng_gap[e]--;
+      return;
+    end
+    if (eng_hold[e] || eng_plan[e].size() == 0) return;
+    if (eng_limit[e] >= 0 && eng_sent[e] >= eng_limit[e]) return;
+    item = eng_plan[e][0];
+    index = eng_index[e];
+    if (index == 0 && !item.pic.committed) return;
+    if (index == 0 && item.wait_head != null && item.wait_head.taken_head < 0) return;
+    if (index == 0 && item.wait_out != null && item.wait_out.first_out < 0) return;
+    if (index == 0 && item.with_head != null && item.with_head.taken_head < 0 && !head_offered(item.with_head)) return;
+    eng_valid[e] = 1;
+    eng_type[e] = item.type_at(index);
+    eng_data[e] = item.ctu.beat[index];
+    eng_offer[e] = 1;
+  endfunction
+
+  function automatic void drive_filter_ready();
+    if (!checks_on) begin
+      flt_ready = 0;
+      return;
+    end
+    case (flt_mode)
+      0: flt_ready = 1;
+      default: begin
+        if (flt_run > 0) begin
+          flt_run--;
+        end else if (chance(6)) begin
+          flt_ready = 0;
+          flt_run = $urandom_range(400, 60);
+        end else begin
+          flt_ready = chance(55);
+          flt_run = $urandom_range(6);
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void core_drive();
+    if (!rst_n && !core_flushed && edge_count - core_fall_base >= RESET_GRACE) flush_core();
+    for (int e = 0; e < ENGINES; e++)
+      drive_engine(e);
+    drive_filter_ready();
+  endfunction
+
+  // beats that no CTU reads must be taken at full rate
+  function automatic bit without_reader(delivery item, int index);
+    if (index > FIRST_BOTTOM && index < FIRST_RIGHT && item.ctu.row == item.pic.height - 1) return 1;
+    if (index > FIRST_RIGHT && item.ctu.col == item.pic.width - 1) return 1;
+    return 0;
+  endfunction
+
+  function automatic void engine_taken(int e, longint taken_at);
+    delivery item = eng_plan[e][0];
+    int index = eng_index[e];
+    if (index == 0 && (item.dropped || trace_heads))
+      note($sformatf("engine %0d: HEAD of the %s taken", e, item.name()));
+    if (index == 0) item.ctu.taken_head = taken_at;
+    if (index == FIRST_BOTTOM - 1) item.ctu.taken_record = taken_at;
+    if (index == FIRST_RIGHT - 1) item.ctu.taken_bottom = taken_at;
+    if (index == CTU_BEATS - 1) item.ctu.taken_right = taken_at;
+    eng_offer[e] = 0;
+    eng_sent[e]++;
+    eng_last_take[e] = taken_at;
+    eng_beats++;
+    eng_index[e]++;
+    if (eng_index[e] == CTU_BEATS) begin
+      eng_index[e] = 0;
+      void'(eng_plan[e].pop_front());
+    end
+    if (item.gap_percent > 0 && chance(item.gap_percent))
+      eng_gap[e] = $urandom_range(item.gap_max, 1);
+  endfunction
+
+  // find which needed beat came last, and whether any came after the release
+  function automatic void check_release(expected_ctu item, longint taken_at);
+    picture pic = item.pic;
+    ctu_data own = pic.at(item.row, item.col);
+    longint need = own.taken_record;
+    string which = "own beat 98";
+    if (own.taken_record < 0)
+      fail($sformatf("%s left before its beat 98 was taken", item.name()));
+    if (item.col > 0) begin
+      ctu_data left = pic.at(item.row, item.col - 1);
+      if (left.taken_right < 0)
+        fail($sformatf("%s left before beat 162 of its left neighbour was taken", item.name()));
+      if (left.taken_right > need) begin
+        need = left.taken_right;
+        which = "left beat 162";
+      end
+    end
+    if (item.row > 0) begin
+      ctu_data upper = pic.at(item.row - 1, item.col);
+      if (upper.taken_bottom < 0)
+        fail($sformatf("%s left before beat 130 of its upper neighbour was taken", item.name()));
+      if (upper.taken_bottom > need) begin
+        need = upper.taken_bottom;
+        which = "upper beat 130";
+      end
+    end
+    item.latency = taken_at - need;
+    item.last_needed = which;
+    item.uncontended = out_last_edge < need;
+  endfunction
+
+  function automatic void report_strengths(expected_ctu item, bit [383:0] seen);
+    bit [383:0] want;
+    int shown = 0;
+    for (int k = 0; k < 3; k++)
+      want[128 * k +: 128] = item.beat[RECORD_BEATS + k][127:0];
+    for (int s = 0; s < 64 && shown < 3; s++) begin
+      if (want[6 * s +: 6] != seen[6 * s +: 6]) begin
+        string place = "top edge, 4x4 column";
+        if (s < 32) place = "left edge, 4x4 row";
+        fail($sformatf("%s segment %0d (%s %0d): expected luma %0d cb %0d cr %0d (luma rule %0d), seen luma %0d cb %0d cr %0d",
+                       item.name(), s, place, s % 32,
+                       want[6 * s +: 2], want[6 * s + 2 +: 2], want[6 * s + 4 +: 2], item.luma_rule[s],
+                       seen[6 * s +: 2], seen[6 * s + 2 +: 2], seen[6 * s + 4 +: 2]));
+        shown++;
+      end
+    end
+  endfunction
+
+  // name a copy that should have been dropped when its data shows up
+  function automatic string dropped_source(logic [127:0] seen);
+    foreach (dropped_copies[i])
+      for (int k = 0; k < RECORD_BEATS; k++)
+        if (dropped_copies[i].ctu.beat[k] === seen)
+          return $sformatf(" the data is beat %0d of the %s sent on engine %0d", k, dropped_copies[i].name(), dropped_copies[i].engine);
+    return "";
+  endfunction
+
+  function automatic void filter_taken(longint taken_at);
+    out_beat_t want;
+    flt_beats++;
+    if (out_current == null) begin
+      if (expect_pic.size() == 0) begin
+        fail($sformatf("filter beat taken when no CTU is expected: %h", flt_data));
+        return;
+      end
+      begin
+        picture pic = expect_pic.pop_front();
+        int pos = expect_pos.pop_front();
+        out_current = reference_model::expect_ctu(pic, pos / pic.width, pos % pic.width);
+      end
+      out_index = 0;
+      strength_bad = 0;
+      beats_wrong = 0;
+      out_current.first_taken = taken_at;
+      out_current.first_ns = $realtime;
+      out_current.pic.at(out_current.row, out_current.col).first_out = taken_at;
+      if (trace_heads) note($sformatf("%s: first beat taken", out_current.name()));
+      check_release(out_current, taken_at);
+    end
+    want = out_current.beat[out_index];
+    if (flt_data !== want) begin
+      beats_wrong++;
+      if (out_index >= RECORD_BEATS && flt_data[143:128] === want[143:128])
+        strength_bad = 1;
+      else if (beats_wrong <= 3)
+        fail($sformatf("%s beat %0d: expected %h, seen %h;%s%s", out_current.name(), out_index, want,
+                       flt_data, sideband_diff(want[143:128], flt_data[143:128]), dropped_source(flt_data[127:0])));
+    end
+    if (out_index >= RECORD_BEATS)
+      seen_word[128 * (out_index - RECORD_BEATS) +: 128] = flt_data[127:0];
+    out_index++;
+    if (out_index == OUT_BEATS) begin
+      if (strength_bad) report_strengths(out_current, seen_word);
+      if (beats_wrong > 3) fail($sformatf("%s: %0d beats differ in all", out_current.name(), beats_wrong));
+      out_current.last_taken = taken_at;
+      out_last_edge = taken_at;
+      out_current.pic.ctus_out++;
+      out_done.push_back(out_current);
+      if (out_current.pic.ctus_out == out_current.pic.count())
+        note($sformatf("%s: all %0d CTUs checked", out_current.pic.name(), out_current.pic.count()));
+      else if (out_done.size() % 32 == 0)
+        note($sformatf("%0d CTUs checked", out_done.size()));
+      out_current = null;
+    end
+  endfunction
+
+  function automatic void core_sample();
+    longint next_edge = edge_count + 1;
+    longint since_fall = next_edge - core_fall_base;
+    longint since_rise = next_edge - core_rise_base;
+    bit quiet_in_reset = !rst_n && since_fall > RESET_GRACE;
+    bit quiet_after_reset = rst_n && since_rise <= 3;
+    logic valid;
+    string heads;
+
+    // engine ports
+    heads = "";
+    for (int e = 0; e < ENGINES; e++) begin
+      logic ready = eng_ready[e];
+      if (checks_on && $isunknown(ready))
+        fail_once("engine ready unknown", $sformatf("eng%0d_ready is unknown", e));
+      if (checks_on && quiet_in_reset && ready !== 1'b0)
+        fail_once("engine ready high in a core reset",
+                  $sformatf("eng%0d_ready is high %0d clk edges after rst_n fell", e, since_fall));
+      if (checks_on && quiet_after_reset && ready !== 1'b0)
+        fail_once("engine ready high too soon after a core reset",
+                  $sformatf("eng%0d_ready is high at clk edge %0d after rst_n rose", e, since_rise));
+      if (checks_on && rst_n && eng_offer[e] && ready !== 1'b1) begin
+        delivery item = eng_plan[e][0];
+        if (!item.dropped && without_reader(item, eng_index[e]))
+          fail_once("beats without reader stalled",
+                    $sformatf("eng%0d_ready low on beat %0d of %s, which no CTU reads", e, eng_index[e], item.name()));
+      end
+      if (eng_offer[e] && ready === 1'b1) begin
+        if (!rst_n) begin
+          last_taken_in_reset = since_fall;
+          last_port_in_reset = $sformatf("eng%0d", e);
+        end
+        if (eng_index[e] == 0) heads = {heads, $sformatf(" %0d", e)};
+        engine_taken(e, next_edge);
+      end
+    end
+    if (checks_on && heads.len() > 2)
+      fail_once("HEADs of several engines taken at one clk edge",
+                $sformatf("HEADs taken on engines%s at the same clk edge", heads));
+
+    // filter port
+    valid = flt_valid;
+    if (checks_on && $isunknown(valid))
+      fail_once("flt_valid unknown", "flt_valid is unknown");
+    if (checks_on && quiet_in_reset && valid !== 1'b0)
+      fail_once("flt_valid high in a core reset", $sformatf("flt_valid is high %0d clk edges after rst_n fell", since_fall));
+    if (checks_on && rst_n && flt_pending) begin
+      if (valid !== 1'b1)
+        fail_once("flt_valid fell before its beat was taken", "flt_valid fell before its beat was taken");
+      else if (flt_data !== flt_pending_data)
+        fail_once("flt_data changed while waiting",
+                  $sformatf("flt_data changed while waiting for flt_ready: %h then %h", flt_pending_data, flt_data));
+    end
+    if (checks_on && valid === 1'b1 && flt_ready) begin
+      if (!rst_n) begin
+        last_taken_in_reset = since_fall;
+        last_port_in_reset = "flt";
+      end
+      filter_taken(next_edge);
+      flt_pending = 0;
+    end else begin
+      flt_pending = valid === 1'b1 && rst_n;
+      flt_pending_data = flt_data;
+    end
+
+    // monitor alert
+    if (checks_on && $isunknown(mon_alert))
+      fail_once("mon_alert unknown", "mon_alert is unknown");
+    if (checks_on && !rst_n && since_fall > RESET_GRACE + 1 && mon_alert !== 1'b0)
+      fail_once("mon_alert high in a core reset", $sformatf("mon_alert is high %0d clk edges into a core reset", since_fall));
+    sampled_alert = mon_alert;
+  endfunction
+
+  // APB master
+
+  function automatic void apb_drive();
+    apb_abort = !presetn && pclk_edge_count - pclk_fall_base >= RESET_GRACE;
+    if (!apb_active) begin
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+  endfunction
+
+  function automatic void apb_sample();
+    longint next_edge = pclk_edge_count + 1;
+    longint since_fall = next_edge - pclk_fall_base;
+    if (apb_checks_on && apb_psel && apb_penable && $isunknown(apb_pready))
+      fail_once("apb_pready unknown", "apb_pready is unknown during an access");
+    if (apb_checks_on && !presetn && since_fall > RESET_GRACE && apb_pready !== 1'b0)
+      fail_once("apb_pready high in an APB reset", $sformatf("apb_pready is high %0d pclk edges after presetn fell", since_fall));
+    sampled_pready = apb_pready;
+    sampled_pslverr = apb_pslverr;
+    sampled_prdata = apb_prdata;
+  endfunction
+
+  // Keep the run sequences in a class. Verilator copies a module task into
+  // every caller, which made the bench take minutes to build.
+  class runner;
+
+    task wait_clk(int cycles);
+      repeat (cycles) @(core_drive_tick);
+    endtask
+
+    task wait_pclk(int cycles);
+      repeat (cycles) @(pclk_drive_tick);
+    endtask
+
+    task apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                    output bit [31:0] rdata, output bit error, output bit done);
+      int waits = 0;
+      while (apb_busy) @(pclk_sample_tick);
+      apb_busy = 1;
+      apb_active = 1;
+      done = 0;
+      error = 0;
+      rdata = 0;
+
+      // setup phase, then access phase until pready
+      @(pclk_drive_tick);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = write;
+      apb_paddr = addr;
+      apb_pwdata = write ? wdata : $urandom;
+      @(pclk_drive_tick);
+      apb_penable = 1;
+      forever begin
+        @(pclk_sample_tick);
+        if (apb_abort) break;
+        if (sampled_pready === 1'b1) begin
+          if (waits == 0)
+            fail($sformatf("APB access to %h completed without a wait state", addr));
+          done = 1;
+          break;
+        end
+        waits++;
+        if (waits > 200) begin
+          fail($sformatf("APB access to %h did not complete in 200 pclk cycles", addr));
+          break;
+        end
+      end
+
+      if (done) begin
+        error = sampled_pslverr === 1'b1;
+        rdata = sampled_prdata;
+        if ($isunknown(sampled_pslverr))
+          fail($sformatf("apb_pslverr is unknown at the end of an access to %h", addr));
+        if (!write && $isunknown(sampled_prdata))
+          fail($sformatf("apb_prdata is unknown in a read of %h: %h", addr, sampled_prdata));
+      end
+      apb_active = 0;
+      apb_busy = 0;
+    endtask
+
+    task apb_write(input bit [11:0] addr, input bit [31:0] data, output bit error);
+      bit [31:0] unused;
+      bit done;
+      apb_access(1, addr, data, unused, error, done);
+    endtask
+
+    task apb_read(input bit [11:0] addr, output bit [31:0] data, output bit error);
+      bit done;
+      apb_access(0, addr, 0, data, error, done);
+    endtask
+
+    task write_reg(input bit [11:0] addr, input bit [31:0] data);
+      bit error;
+      apb_write(addr, data, error);
+      if (error) fail($sformatf("write of %h to %h completed with pslverr", data, addr));
+    endtask
+
+    task read_reg(input bit [11:0] addr, output bit [31:0] data);
+      bit error;
+      apb_read(addr, data, error);
+      if (error) fail($sformatf("read of %h completed with pslverr", addr));
+    endtask
+
+    task expect_reg(input bit [11:0] addr, input bit [31:0] want, input string what);
+      bit [31:0] value;
+      read_reg(addr, value);
+      if (value !== want)
+        fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, want));
+    endtask
+
+    // poll a register that lags the core until it shows the value wanted
+    task poll_reg(input bit [11:0] addr, input bit [31:0] mask, input bit [31:0] want,
+                  input int pclk_cycles, input string what);
+      bit [31:0] value;
+      longint start = pclk_edge_count;
+      forever begin
+        read_reg(addr, value);
+        if ((value & mask) == want) return;
+        if (pclk_edge_count - start > pclk_cycles) begin
+          fail($sformatf("%s: register %h reads %h after %0d pclk cycles, expected %h under mask %h",
+                         what, addr, value, pclk_cycles, want, mask));
+          return;
+        end
+      end
+    endtask
+
+    task stage(picture pic);
+      write_reg(REG_PIC_SIZE, pic.pic_size_reg());
+      write_reg(REG_FLAGS, pic.flags_reg());
+      write_reg(REG_TILE_COLS, pic.tile_cols);
+      write_reg(REG_TILE_ROWS_LOW, pic.tile_rows[31:0]);
+      write_reg(REG_TILE_ROWS_HIGH, pic.tile_rows[63:32]);
+      write_reg(REG_SUBPIC_COLS, pic.subpic_cols);
+      write_reg(REG_SUBPIC_ROWS_LOW, pic.subpic_rows[31:0]);
+      write_reg(REG_SUBPIC_ROWS_HIGH, pic.subpic_rows[63:32]);
+    endtask
+
+    task configure(picture pic, output bit ok);
+      bit [31:0] status;
+      bit error;
+      longint start;
+      ok = 0;
+
+      // wait for the set of this parity to be released
+      start = pclk_edge_count;
+      forever begin
+        read_reg(REG_STATUS, status);
+        if (sw_abort) return;
+        if (!status[pic.parity] && !status[2]) break;
+        if (pclk_edge_count - start > 100000) begin
+          fail($sformatf("set of parity %0d still valid, %s cannot be committed", pic.parity, pic.name()));
+          return;
+        end
+        wait_pclk(4);
+      end
+
+      // stage and commit
+      stage(pic);
+      apb_write(REG_COMMIT, pic.parity, error);
+      if (error) begin
+        if (!sw_retry) fail($sformatf("COMMIT of %s completed with pslverr", pic.name()));
+        wait_pclk(4);
+        return;
+      end
+      pic.committed = 1;
+      note($sformatf("%s committed", pic.name()));
+
+      // wait for set_valid, or for the picture to be on its way already
+      start = pclk_edge_count;
+      forever begin
+        read_reg(REG_STATUS, status);
+        if (sw_abort) return;
+        if (status[pic.parity] || pic.ctus_out > 0) break;
+        if (pclk_edge_count - start > 200) begin
+          fail($sformatf("STATUS.set_valid[%0d] not set 200 pclk cycles after COMMIT of %s",
+                         pic.parity, pic.name()));
+          break;
+        end
+        wait_pclk(2);
+      end
+      ok = 1;
+    endtask
+
+    task software_run();
+      bit ok;
+      sw_running = 1;
+      while (sw_pending.size() > 0 && !sw_abort) begin
+        configure(sw_pending[0], ok);
+        if (ok) void'(sw_pending.pop_front());
+      end
+      sw_running = 0;
+    endtask
+
+    task start_software();
+      sw_abort = 0;
+      fork
+        software_run();
+      join_none
+      #0;
+    endtask
+
+    task stop_software();
+      sw_abort = 1;
+      while (sw_running) @(pclk_drive_tick);
+      sw_abort = 0;
+    endtask
+
+    task wait_software();
+      while (sw_running) @(pclk_drive_tick);
+    endtask
+
+    function bit [63:0] bits(int list[$]);
+      bit [63:0] value = 0;
+      foreach (list[i]) value[list[i]] = 1;
+      return value;
+    endfunction
+
+    function void add_picture(picture pic, int expect_count = -1);
+      int count = expect_count < 0 ? pic.count() : expect_count;
+      stream.add(pic);
+      builder.fill(pic);
+      for (int i = 0; i < count; i++) begin
+        expect_pic.push_back(pic);
+        expect_pos.push_back(i);
+      end
+      sw_pending.push_back(pic);
+      note($sformatf("%s: %0dx%0d CTUs, %0d tile columns, first S %0d, flags %b", pic.name(),
+                     pic.width, pic.height, pic.tile_column_count(), pic.base_seq, pic.flags_reg()));
+    endfunction
+
+    function void plan_tile(picture pic, int tile, int e);
+      delivery_list plan = tile_column_plan(pic, tile);
+      foreach (plan[i]) begin
+        plan[i].engine = e;
+        plan[i].gap_percent = rate_percent[e];
+        plan[i].gap_max = rate_max[e];
+        eng_plan[e].push_back(plan[i]);
+      end
+    endfunction
+
+    // tile column k goes to engine k
+    function void plan_picture(picture pic);
+      if (pic.tile_column_count() > ENGINES)
+        fail($sformatf("%s has more tile columns than engines", pic.name()));
+      for (int t = 0; t < pic.tile_column_count(); t++)
+        plan_tile(pic, t, t);
+    endfunction
+
+    function void set_rates(int percent_low, int percent_high, int max_low, int max_high);
+      for (int e = 0; e < ENGINES; e++) begin
+        rate_percent[e] = $urandom_range(percent_high, percent_low);
+        rate_max[e] = $urandom_range(max_high, max_low);
+      end
+    endfunction
+
+    function int find_delivery(int e, picture pic, int r, int c);
+      for (int i = 0; i < eng_plan[e].size(); i++)
+        if (eng_plan[e][i].pic == pic && eng_plan[e][i].ctu.row == r && eng_plan[e][i].ctu.col == c &&
+            !eng_plan[e][i].dropped)
+          return i;
+      fail($sformatf("bench: no delivery of CTU (%0d,%0d) on engine %0d", r, c, e));
+      return 0;
+    endfunction
+
+    function void insert_after(int e, picture pic, int r, int c, delivery item);
+      int i = find_delivery(e, pic, r, c);
+      item.engine = e;
+      item.gap_percent = rate_percent[e];
+      item.gap_max = rate_max[e];
+      eng_plan[e].insert(i + 1, item);
+      dropped_copies.push_back(item);
+    endfunction
+
+    function void dump_state();
+      for (int e = 0; e < ENGINES; e++) begin
+        if (eng_plan[e].size() > 0)
+          note($sformatf("engine %0d: at beat %0d of %s, valid %b ready %b, %0d CTUs left, last beat taken at edge %0d",
+                         e, eng_index[e], eng_plan[e][0].name(), eng_valid[e], eng_ready[e],
+                         eng_plan[e].size(), eng_last_take[e]));
+      end
+      if (out_current != null)
+        note($sformatf("filter port: at beat %0d of %s", out_index, out_current.name()));
+      else if (expect_pic.size() > 0)
+        note($sformatf("filter port: next expected CTU (%0d,%0d) of %s", expect_pos[0] / expect_pic[0].width,
+                       expect_pos[0] % expect_pic[0].width, expect_pic[0].name()));
+      note($sformatf("flt_valid %b flt_ready %b, last CTU out at edge %0d", flt_valid, flt_ready, out_last_edge));
+    endfunction
+
+    // wait until every expected CTU has left, failing on a long stall
+    task wait_output(string what, int stall_limit = 30000);
+      longint last_edge = edge_count;
+      longint last_count = flt_beats + eng_beats;
+      while (expect_pic.size() > 0 || out_current != null) begin
+        wait_clk(16);
+        if (flt_beats + eng_beats != last_count) begin
+          last_count = flt_beats + eng_beats;
+          last_edge = edge_count;
+        end else if (edge_count - last_edge > stall_limit) begin
+          fail($sformatf("%s: no transfer on any port for %0d cycles", what, stall_limit));
+          dump_state();
+          finish_run();
+        end
+      end
+    endtask
+
+    task wait_ctus(picture pic, int count);
+      longint start = edge_count;
+      while (pic.ctus_out < count) begin
+        wait_clk(4);
+        if (edge_count - start > 100000) begin
+          fail($sformatf("%s: fewer than %0d CTUs out after 100000 cycles", pic.name(), count));
+          dump_state();
+          finish_run();
+        end
+      end
+    endtask
+
+    // mean interval between first beats from the second CTU row on
+    function real mean_interval(picture pic);
+      expected_ctu first;
+      expected_ctu last;
+      foreach (out_done[i]) begin
+        if (out_done[i].pic == pic && out_done[i].row == 1 && out_done[i].col == 0) first = out_done[i];
+        if (out_done[i].pic == pic) last = out_done[i];
+      end
+      if (first == null || last == null || first == last) return 0.0;
+      return real'(last.first_taken - first.first_taken) / real'((last.row - 1) * pic.width + last.col);
+    endfunction
+
+    function real random_point(real period);
+      return period * (0.05 + 0.6 * real'($urandom_range(1000)) / 1000.0);
+    endfunction
+
+    task assert_core_reset();
+      @(core_drive_tick);
+      #(random_point(period_ns));
+      core_flushed = 0;
+      last_taken_in_reset = 0;
+      rst_n = 0;
+      note($sformatf("rst_n asserted, %0d CTUs checked so far", out_done.size()));
+      while (!core_flushed) @(core_drive_tick);
+    endtask
+
+    // hold for at least the given cycles after the assertion, then release at a random point
+    task release_core_reset(int hold_cycles);
+      while (edge_count - core_fall_base < hold_cycles) @(core_drive_tick);
+      #(random_point(period_ns));
+      rst_n = 1;
+      if (last_taken_in_reset > 0)
+        note($sformatf("rst_n released after %0d clk edges, last transfer on %s at edge %0d of the reset",
+                       edge_count - core_fall_base, last_port_in_reset, last_taken_in_reset));
+      else
+        note($sformatf("rst_n released after %0d clk edges, no transfer after its assertion", edge_count - core_fall_base));
+    endtask
+
+    task initial_reset();
+      rst_n = 0;
+      presetn = 0;
+      wait_clk(RESET_GRACE);
+      checks_on = 1;
+      wait_pclk(RESET_GRACE);
+      apb_checks_on = 1;
+      wait_pclk(4);
+      #(random_point(pclk_period_ns));
+      presetn = 1;
+      wait_clk(3);
+      #(random_point(period_ns));
+      rst_n = 1;
+      wait_pclk(6);
+      expect_reg(REG_ID, ID_VALUE, "ID after reset");
+      note("out of reset");
+    endtask
+
+    // monitor alert must reach a value within a number of pclk cycles
+    task wait_alert(bit want, int pclk_cycles, string what);
+      longint start = edge_count;
+      while (sampled_alert !== want) begin
+        @(core_sample_tick);
+        if (edge_count - start > pclk_cycles * pclk_period_ns / period_ns + 4) begin
+          fail($sformatf("%s: mon_alert not %b within %0d pclk cycles", what, want, pclk_cycles));
+          return;
+        end
+      end
+    endtask
+
+    // one 1920x1080 picture at full rate, then an idle stretch for power
+    task test_workload();
+      picture pic;
+      real interval;
+      expected_ctu first;
+      expected_ctu last;
+      real idle_start;
+      watchdog_ns = 200000;
+      set_rates(0, 0, 1, 1);
+      flt_mode = 0;
+      pic = builder.make(1920, 1080, bits('{0, 4, 8, 12}), 1);
+      pic.subpic_cols = bits('{0, 8});
+      pic.subpic_rows = bits('{0, 5});
+      add_picture(pic);
+      plan_picture(pic);
+      start_software();
+      wait_output("workload");
+      wait_software();
+
+      interval = mean_interval(pic);
+      $display("FIGURE ctu_interval_cycles %0.1f", interval);
+      if (interval > 64.0)
+        fail($sformatf("mean interval between CTUs is %0.1f cycles, above 64", interval));
+      expect_reg(REG_STATUS, 32'h10, "STATUS after the picture");
+      note(reference_model::coverage_line());
+
+      // busy window: the steady state
+      foreach (out_done[i]) begin
+        if (out_done[i].row == 1 && out_done[i].col == 0) first = out_done[i];
+        last = out_done[i];
+      end
+      $display("FIGURE busy_start_ns %0d", longint'(first.first_ns));
+      $display("FIGURE busy_end_ns %0d", longint'(last.first_ns));
+
+      // idle window: engines quiet, clocks running
+      wait_clk(400);
+      idle_start = $realtime;
+      wait_clk(2400);
+      $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    endtask
+
+    task send_until(int e, longint count);
+      longint start = edge_count;
+      eng_limit[e] = count;
+      while (eng_sent[e] < count) begin
+        @(core_drive_tick);
+        if (edge_count - start > 5000) begin
+          fail($sformatf("engine %0d stuck before beat %0d", e, count));
+          dump_state();
+          finish_run();
+        end
+      end
+    endtask
+
+    // each CTU released alone, its last needed beat sent after a pause
+    task test_latency();
+      picture pic;
+      int owner [];
+      int ordinal [];
+      int count [ENGINES];
+      longint worst = -1;
+      int measured = 0;
+      int left_last = 0;
+      watchdog_ns = 100000;
+      set_rates(0, 0, 1, 1);
+      flt_mode = 0;
+      pic = builder.make(768, 384, bits('{0, 2, 4}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      owner = new[pic.count()];
+      ordinal = new[pic.count()];
+      for (int e = 0; e < ENGINES; e++) begin
+        count[e] = 0;
+        eng_limit[e] = 0;
+      end
+      for (int t = 0; t < pic.tile_column_count(); t++)
+        for (int i = 0; i < eng_plan[t].size(); i++) begin
+          owner[eng_plan[t][i].ctu.row * pic.width + eng_plan[t][i].ctu.col] = t;
+          ordinal[eng_plan[t][i].ctu.row * pic.width + eng_plan[t][i].ctu.col] = i;
+        end
+      start_software();
+
+      for (int index = 0; index < pic.count(); index++) begin
+        int r = index / pic.width;
+        int c = index % pic.width;
+        int e = owner[index];
+        longint base = 163 * ordinal[index];
+        bit tile_start = c > 0 && pic.tile_cols[c];
+        bit hold_right = c + 1 < pic.width && pic.tile_cols[c + 1];
+
+        // the last needed beat: own beat 98, or the left neighbour's beat 162 at a tile column start
+        if (!tile_start) begin
+          send_until(e, base + 98);
+          wait_clk(24);
+          send_until(e, base + 99);
+        end else begin
+          send_until(e, base + 99);
+          wait_clk(24);
+          send_until(owner[index - 1], eng_limit[owner[index - 1]] + 1);
+        end
+        wait_ctus(pic, index + 1);
+        wait_clk(8);
+        send_until(e, base + (hold_right ? 162 : 163));
+      end
+      for (int e = 0; e < ENGINES; e++)
+        eng_limit[e] = -1;
+      wait_output("latency");
+      wait_software();
+
+      foreach (out_done[i]) begin
+        if (!out_done[i].uncontended) continue;
+        measured++;
+        if (out_done[i].last_needed != "own beat 98") left_last++;
+        if (out_done[i].latency > worst) worst = out_done[i].latency;
+      end
+      note($sformatf("%0d uncontended CTUs, %0d of them waiting on the left neighbour", measured, left_last));
+      $display("FIGURE release_latency_cycles %0d", worst);
+      if (measured == 0) fail("no uncontended CTU to measure");
+      if (worst > 8) fail($sformatf("release latency of %0d cycles, above 8", worst));
+      foreach (out_done[i])
+        if (out_done[i].uncontended && out_done[i].latency > 8)
+          fail($sformatf("%s: %0d cycles from %s to its first beat", out_done[i].name(),
+                         out_done[i].latency, out_done[i].last_needed));
+    endtask
+
+    // 4096-wide picture in four 8-CTU tile columns
+    task test_wide();
+      picture pic;
+      real interval;
+      watchdog_ns = 200000;
+      set_rates(0, 0, 1, 1);
+      flt_mode = 0;
+      pic = builder.make(4096, 384, bits('{0, 8, 16, 24}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      start_software();
+      wait_output("wide");
+      wait_software();
+      interval = mean_interval(pic);
+      $display("FIGURE ctu_interval_4096_cycles %0.1f", interval);
+      expect_reg(REG_STATUS, 32'h10, "STATUS after the picture");
+    endtask
+
+    // long and random stalls on the filter port
+    task test_backpressure();
+      picture first;
+      picture second;
+      watchdog_ns = 300000;
+      set_rates(5, 40, 1, 12);
+      flt_mode = 1;
+      first = builder.make(1280, 720, bits('{0, 4, 7}), 1);
+      add_picture(first);
+      plan_picture(first);
+      set_rates(0, 30, 1, 6);
+      second = builder.make(640, 360, bits('{0, 2}), 1);
+      add_picture(second);
+      plan_picture(second);
+      start_software();
+      wait_output("backpressure");
+      wait_software();
+      expect_reg(REG_STATUS, 32'h00, "STATUS after two pictures");
+    endtask
+
+    // store slot reuse, scoreboard window and pictures in a row
+    task test_ownership();
+      picture pic;
+      watchdog_ns = 400000;
+      flt_mode = 0;
+
+      // two 16-CTU tile columns, engine 1 running ahead
+      pic = builder.make(4096, 256, bits('{0, 16}), 1);
+      add_picture(pic);
+      rate_percent[0] = 40;
+      rate_max[0] = 8;
+      rate_percent[1] = 0;
+      rate_max[1] = 1;
+      plan_picture(pic);
+
+      // 2x2 tiles split at row 8, engine 0 running ahead
+      pic = builder.make(512, 1280, bits('{0, 2}), bits('{0, 8}));
+      add_picture(pic);
+      rate_percent[0] = 0;
+      rate_percent[1] = 50;
+      rate_max[1] = 10;
+      plan_picture(pic);
+
+      // 1920x1080, then an odd CTU count with partial CTUs
+      set_rates(0, 20, 1, 4);
+      pic = builder.make(1920, 1080, bits('{0, 4, 8, 12}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      pic = builder.make(600, 300, bits('{0, 3}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+
+      // 4096x256, then a second picture
+      set_rates(0, 20, 1, 4);
+      pic = builder.make(4096, 256, bits('{0, 8, 16, 24}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      pic = builder.make(896, 384, bits('{0, 2, 5}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+
+      // one CTU wide
+      pic = builder.make(128, 1080, 1, 1);
+      add_picture(pic);
+      plan_picture(pic);
+
+      start_software();
+      wait_output("ownership");
+      wait_software();
+      expect_reg(REG_STATUS, 32'h10, "STATUS after seven pictures");
+    endtask
+
+    // edge flags under every combination of boundary and across flag
+    task test_edges();
+      picture pic;
+      string holes;
+      int tile_cols [4][$] = '{'{0, 3}, '{0, 2, 4}, '{0, 3}, '{0, 2, 4}};
+      int tile_rows [4][$] = '{'{0, 2}, '{0, 1, 3}, '{0, 2}, '{0, 3}};
+      int subpic_cols [4][$] = '{'{0, 3}, '{0, 3}, '{0, 2, 4}, '{0, 1, 5}};
+      int subpic_rows [4][$] = '{'{0, 2}, '{0, 2}, '{0, 1, 3}, '{0, 2}};
+      bit [2:0] across [4] = '{3'b000, 3'b111, 3'b101, 3'b010};
+      watchdog_ns = 200000;
+      set_rates(0, 25, 1, 6);
+      flt_mode = 0;
+      builder.slice_percent = 35;
+      builder.deblock_off_percent = 20;
+      for (int i = 0; i < 4; i++) begin
+        pic = builder.make(768, 512, bits(tile_cols[i]), bits(tile_rows[i]));
+        pic.subpic_cols = bits(subpic_cols[i]);
+        pic.subpic_rows = bits(subpic_rows[i]);
+        pic.across_tiles = across[i][0];
+        pic.across_subpics = across[i][1];
+        pic.across_slices = across[i][2];
+        add_picture(pic);
+        plan_picture(pic);
+      end
+      start_software();
+      wait_output("edges");
+      wait_software();
+      expect_reg(REG_STATUS, 32'h00, "STATUS after four pictures");
+      note(reference_model::coverage_line());
+      holes = reference_model::coverage_holes();
+      if (holes != "") fail($sformatf("stimulus left rules or edge cases unreached:%s", holes));
+    endtask
+
+    // core reset alone: mid-traffic, with a queue holding CTUs, and idle
+    task test_reset();
+      picture pic;
+      bit [31:0] value;
+      bit error;
+      int tries;
+      watchdog_ns = 400000;
+      sw_retry = 1;
+      flt_mode = 0;
+
+      // monitor enabled with the alert high
+      droop_monitor_env::level = 10'h200;
+      write_reg(REG_MON_THRESHOLD, 32'h40);
+      write_reg(REG_CTRL, 32'h1);
+      wait_alert(1, 60, "monitor enabled");
+
+      // mid-traffic reset
+      set_rates(0, 30, 1, 6);
+      pic = builder.make(1280, 512, bits('{0, 3, 6, 8}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      pic = builder.make(640, 384, bits('{0, 2}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      start_software();
+      wait_ctus(stream.pictures[0], 12);
+      sw_abort = 1;
+      assert_core_reset();
+      stop_software();
+      sw_pending.delete();
+
+      // next stream, offered while the reset is held
+      stream = new;
+      pic = builder.make(768, 384, bits('{0, 3}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+
+      // APB during the core reset
+      wait_pclk(8);
+      read_reg(REG_STATUS, value);
+      if (!value[3]) fail($sformatf("STATUS.core_reset is 0 during a core reset (STATUS %h)", value));
+      if (value[1:0] != 0) fail($sformatf("STATUS.set_valid not cleared by the core reset (STATUS %h)", value));
+      apb_read(REG_MON_CODE, value, error);
+      if (!error) fail("MON_CODE read completed without pslverr during a core reset");
+      apb_write(REG_COMMIT, 0, error);
+      if (!error) fail("COMMIT completed without pslverr during a core reset");
+      expect_reg(REG_CTRL, 32'h1, "CTRL during a core reset");
+      expect_reg(REG_MON_THRESHOLD, 32'h40, "MON_THRESHOLD during a core reset");
+      stage(pic);
+      expect_reg(REG_PIC_SIZE, pic.pic_size_reg(), "PIC_SIZE written during a core reset");
+
+      // release, with a COMMIT in the first pclk cycle after it
+      release_core_reset(240);
+      tries = 0;
+      do begin
+        apb_write(REG_COMMIT, 0, error);
+        tries++;
+        if (error) wait_pclk(2);
+      end while (error && tries < 20);
+      if (error) fail("COMMIT after the core reset still completes with pslverr");
+      pic.committed = 1;
+      note($sformatf("COMMIT accepted at try %0d after the core reset", tries));
+      void'(sw_pending.pop_front());
+      wait_alert(1, 40, "monitor settings after the core reset");
+      poll_reg(REG_MON_CODE, 32'h1_03ff, 32'h1_0200, 80, "MON_CODE after the core reset");
+      wait_output("after mid-traffic reset");
+
+      // reset while a queue holds CTUs and is idle
+      pic = builder.make(1024, 384, bits('{0, 4}), 1);
+      add_picture(pic, 4);
+      plan_picture(pic);
+      eng_hold[1] = 1;
+      start_software();
+      wait_output("queue fill");
+      wait_software();
+      while (edge_count - eng_last_take[0] < 300) wait_clk(16);
+      note("engine 0 idle with its queue holding CTUs");
+      assert_core_reset();
+      stream = new;
+      pic = builder.make(768, 256, bits('{0, 3}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      release_core_reset(6);
+      start_software();
+      wait_alert(1, 40, "monitor settings after a short core reset");
+      wait_output("after queue reset");
+      wait_software();
+
+      // reset while the block is idle
+      wait_clk(300);
+      assert_core_reset();
+      release_core_reset(16);
+      wait_alert(1, 40, "monitor settings after an idle core reset");
+      stream = new;
+      pic = builder.make(640, 384, bits('{0, 2}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      start_software();
+      wait_output("after idle reset");
+      wait_software();
+      expect_reg(REG_STATUS, 32'h10, "STATUS at the end");
+    endtask
+
+    // APB reset alone in mid-traffic
+    task test_apbreset();
+      picture pic;
+      picture last;
+      bit [31:0] value;
+      bit error;
+      bit watch_alert;
+      longint beats_before;
+      longint beats_during;
+      watchdog_ns = 300000;
+      flt_mode = 0;
+
+      droop_monitor_env::level = 10'h2a5;
+      write_reg(REG_MON_THRESHOLD, 32'h40);
+      write_reg(REG_CTRL, 32'h1);
+      wait_alert(1, 60, "monitor enabled");
+
+      set_rates(0, 30, 1, 6);
+      pic = builder.make(1280, 640, bits('{0, 3, 6}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      eng_plan[1][0].type_of[7] = 4'h0;
+      pic = builder.make(640, 256, bits('{0, 2}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      last = builder.make(512, 256, bits('{0, 2}), 1);
+      add_picture(last);
+      plan_picture(last);
+      void'(sw_pending.pop_back());
+      start_software();
+      wait_software();
+      wait_ctus(stream.pictures[0], 10);
+
+      // alert must hold through the APB reset
+      watch_alert = 1;
+      fork
+        while (watch_alert) begin
+          @(core_sample_tick);
+          if (watch_alert && sampled_alert !== 1'b1) fail("mon_alert fell around an APB reset");
+        end
+      join_none
+
+      // assert presetn during a STATUS read
+      fork
+        apb_read(REG_STATUS, value, error);
+      join_none
+      @(pclk_drive_tick);
+      #(random_point(pclk_period_ns));
+      presetn = 0;
+      beats_before = flt_beats;
+      note("presetn asserted during an access");
+      wait_pclk(8);
+      while (apb_busy) @(pclk_drive_tick);
+      #(random_point(pclk_period_ns));
+      presetn = 1;
+      beats_during = flt_beats - beats_before;
+      note($sformatf("presetn released, %0d filter beats during the APB reset", beats_during));
+      if (beats_during == 0) fail("no traffic on the filter port during the APB reset");
+
+      // access in the first cycle, then reset values
+      expect_reg(REG_ID, ID_VALUE, "ID read right after the APB reset");
+      expect_reg(REG_CTRL, 0, "CTRL after the APB reset");
+      expect_reg(REG_MON_THRESHOLD, 32'hff, "MON_THRESHOLD after the APB reset");
+      expect_reg(REG_PIC_SIZE, 0, "PIC_SIZE after the APB reset");
+      expect_reg(REG_FLAGS, 0, "FLAGS after the APB reset");
+      expect_reg(REG_TILE_COLS, 0, "TILE_COLS after the APB reset");
+      expect_reg(REG_TILE_ROWS_LOW, 0, "TILE_ROWS after the APB reset");
+      expect_reg(REG_TILE_ROWS_HIGH, 0, "TILE_ROWS after the APB reset");
+      expect_reg(REG_SUBPIC_COLS, 0, "SUBPIC_COLS after the APB reset");
+      expect_reg(REG_SUBPIC_ROWS_LOW, 0, "SUBPIC_ROWS after the APB reset");
+      expect_reg(REG_SUBPIC_ROWS_HIGH, 0, "SUBPIC_ROWS after the APB reset");
+      poll_reg(REG_ERROR, 32'h1ff, 32'h020, 8, "ERROR.format[1] kept through the APB reset");
+      wait_pclk(60);
+      watch_alert = 0;
+
+      // restore monitor settings and finish the stream
+      write_reg(REG_MON_THRESHOLD, 32'h40);
+      write_reg(REG_CTRL, 32'h1);
+      sw_pending.push_back(last);
+      start_software();
+      wait_output("apbreset");
+      wait_software();
+      write_reg(REG_ERROR, 32'h020);
+      poll_reg(REG_ERROR, 32'h1ff, 32'h000, 50, "ERROR after clearing");
+    endtask
+
+    // change level right after an edge and check the alert two edges later
+    task level_step(bit [9:0] level, bit want, string what);
+      logic old_value;
+      @(core_drive_tick);
+      old_value = sampled_alert;
+      droop_monitor_env::level = level;
+      @(core_sample_tick);
+      @(core_sample_tick);
+      if (sampled_alert !== old_value)
+        fail($sformatf("%s: mon_alert changed one cycle after the level change", what));
+      @(core_sample_tick);
+      if (sampled_alert !== want)
+        fail($sformatf("%s: mon_alert is %b two cycles after level %h, expected %b", what, sampled_alert, level, want));
+    endtask
+
+    // MON_CODE must go from one complete value to the next within 40 pclk cycles
+    task code_step(bit [31:0] old_value, bit [31:0] after, string what);
+      bit [31:0] value;
+      longint start = pclk_edge_count;
+      forever begin
+        read_reg(REG_MON_CODE, value);
+        if (value == after) return;
+        if (value != old_value)
+          fail($sformatf("%s: MON_CODE reads %h, neither %h nor %h", what, value, old_value, after));
+        if (pclk_edge_count - start > 46) begin
+          fail($sformatf("%s: MON_CODE still %h, expected %h within 40 pclk cycles", what, value, after));
+          return;
+        end
+      end
+    endtask
+
+    task test_monitor();
+      picture pic;
+      bit [9:0] steps [6] = '{10'h200, 10'h1fe, 10'h207, 10'h000, 10'h3ff, 10'h201};
+      bit [31:0] code;
+      watchdog_ns = 200000;
+      flt_mode = 0;
+
+      // a small picture runs alongside
+      set_rates(10, 30, 1, 6);
+      pic = builder.make(512, 256, bits('{0, 2}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      start_software();
+
+      // disabled monitor
+      droop_monitor_env::level = 10'h3ff;
+      expect_reg(REG_MON_CODE, 0, "MON_CODE at reset");
+      expect_reg(REG_MON_THRESHOLD, 32'hff, "MON_THRESHOLD at reset");
+      wait_pclk(50);
+      if (sampled_alert !== 1'b0) fail("mon_alert high while the monitor is disabled");
+
+      // enable with threshold 0x80
+      write_reg(REG_MON_THRESHOLD, 32'h80);
+      write_reg(REG_CTRL, 32'h1);
+      expect_reg(REG_CTRL, 32'h1, "CTRL readback");
+      expect_reg(REG_MON_THRESHOLD, 32'h80, "MON_THRESHOLD readback");
+      wait_alert(1, 40, "enable");
+      code_step(32'h0, 32'h1_03ff, "enable");
+
+      // alert at and around the threshold
+      code = 32'h1_03ff;
+      foreach (steps[i]) begin
+        bit want = steps[i][9:2] >= 8'h80;
+        string what = $sformatf("level %h", steps[i]);
+        level_step(steps[i], want, what);
+        code_step(code, {15'b0, want, 6'b0, steps[i]}, what);
+        code = {15'b0, want, 6'b0, steps[i]};
+      end
+
+      // threshold 0 and 0xff
+      write_reg(REG_MON_THRESHOLD, 32'h00);
+      wait_pclk(40);
+      level_step(10'h000, 1, "threshold 0, level 0");
+      write_reg(REG_MON_THRESHOLD, 32'hff);
+      wait_alert(0, 40, "threshold ff");
+      level_step(10'h3fc, 1, "threshold ff, level 3fc");
+      level_step(10'h3fb, 0, "threshold ff, level 3fb");
+      level_step(10'h3ff, 1, "threshold ff, level 3ff");
+
+      // disable, then level changes must not raise the alert
+      write_reg(REG_CTRL, 32'h0);
+      wait_alert(0, 40, "disable");
+      level_step(10'h3fe, 0, "disabled");
+      level_step(10'h3ff, 0, "disabled");
+      expect_reg(REG_CTRL, 32'h0, "CTRL readback after disable");
+
+      // enable again
+      write_reg(REG_MON_THRESHOLD, 32'h10);
+      write_reg(REG_CTRL, 32'h1);
+      wait_alert(1, 40, "enable again");
+      level_step(10'h03f, 0, "level 03f, threshold 10");
+      level_step(10'h040, 1, "level 040, threshold 10");
+      poll_reg(REG_MON_CODE, 32'hffff_ffff, 32'h1_0040, 46, "MON_CODE after enabling again");
+
+      wait_output("monitor");
+      wait_software();
+    endtask
+
+    task test_errors();
+      picture pic;
+      delivery item;
+      bit [31:0] value;
+      bit error;
+      bit [11:0] unmapped [7] = '{12'h018, 12'h01c, 12'h044, 12'h07c, 12'h100, 12'h800, 12'hffc};
+      watchdog_ns = 300000;
+      flt_mode = 0;
+
+      // unmapped addresses
+      write_reg(REG_PIC_SIZE, 32'h0003_0002);
+      write_reg(REG_FLAGS, 32'h2);
+      write_reg(REG_SUBPIC_ROWS_HIGH, 32'h8000_0000);
+      foreach (unmapped[i]) begin
+        apb_read(unmapped[i], value, error);
+        if (!error || value != 0)
+          fail($sformatf("read of unmapped %h: pslverr %b, data %h", unmapped[i], error, value));
+        apb_write(unmapped[i], 32'hffff_ffff, error);
+        if (!error) fail($sformatf("write of unmapped %h completed without pslverr", unmapped[i]));
+      end
+      expect_reg(REG_CTRL, 0, "CTRL after unmapped writes");
+      expect_reg(REG_MON_THRESHOLD, 32'hff, "MON_THRESHOLD after unmapped writes");
+      expect_reg(REG_PIC_SIZE, 32'h0003_0002, "PIC_SIZE after unmapped writes");
+      expect_reg(REG_FLAGS, 32'h2, "FLAGS after unmapped writes");
+      expect_reg(REG_SUBPIC_ROWS_HIGH, 32'h8000_0000, "SUBPIC_ROWS after unmapped writes");
+
+      // byte offsets are ignored, ID is read only
+      write_reg(REG_FLAGS | 12'h3, 32'h5);
+      expect_reg(REG_FLAGS, 32'h5, "FLAGS written at offset 3");
+      expect_reg(REG_ID | 12'h2, ID_VALUE, "ID read at offset 2");
+      apb_write(REG_ID, 32'h0, error);
+      expect_reg(REG_ID, ID_VALUE, "ID after a write");
+
+      // COMMIT while busy or while the set is valid
+      pic = builder.make(512, 256, bits('{0, 2}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      stage(pic);
+      write_reg(REG_COMMIT, 0);
+      pic.committed = 1;
+      apb_write(REG_COMMIT, 0, error);
+      if (!error) fail("second COMMIT of parity 0 right after the first completed without pslverr");
+      apb_write(REG_PIC_SIZE, 32'h0001_0001, error);
+      note($sformatf("staging write right after COMMIT: pslverr %b", error));
+      poll_reg(REG_STATUS, 32'h7, 32'h1, 40, "set_valid[0] after COMMIT");
+      apb_write(REG_COMMIT, 0, error);
+      if (!error) fail("COMMIT of parity 0 while its set is valid completed without pslverr");
+      pic = builder.make(384, 256, bits('{0, 1}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      stage(pic);
+      write_reg(REG_COMMIT, 1);
+      pic.committed = 1;
+      apb_write(REG_COMMIT, 1, error);
+      if (!error) fail("second COMMIT of parity 1 right after the first completed without pslverr");
+      sw_pending.delete();
+      wait_output("after pslverr cases");
+      poll_reg(REG_STATUS, 32'h1f, 32'h00, 8, "STATUS after two pictures");
+
+      // eight tile columns: engine k on tiles k and k+4, nobody can supply (0,8)
+      pic = builder.make(2048, 768, bits('{0, 2, 4, 6, 8, 10, 12, 14}), 1);
+      add_picture(pic, 8);
+      for (int e = 0; e < ENGINES; e++) begin
+        rate_percent[e] = 0;
+        plan_tile(pic, e, e);
+        plan_tile(pic, e + 4, e);
+      end
+      start_software();
+      wait_output("no supplier");
+      poll_reg(REG_ERROR, 32'h100, 32'h100, 3000, "ERROR.no_supplier");
+      expect_reg(REG_ERROR, 32'h100, "ERROR with no supplier");
+      wait_clk(400);
+      wait_software();
+      assert_core_reset();
+      release_core_reset(24);
+      wait_pclk(12);
+      expect_reg(REG_ERROR, 32'h000, "ERROR after a core reset");
+      expect_reg(REG_STATUS, 32'h000, "STATUS after a core reset");
+      stream = new;
+
+
+      // pictures with one fault of each kind; the timing of the faults varies with the rates
+      for (int round = 0; round < 8; round++) begin
+        trace_heads = round == 0;
+        set_rates(5, 25, 1, 6);
+        pic = builder.make(1024, 384, bits('{0, 2, 4, 6}), 1);
+        add_picture(pic);
+        plan_picture(pic);
+        eng_plan[0][find_delivery(0, pic, 0, 0)].type_of[5] = 4'h3;
+        eng_plan[2][find_delivery(2, pic, 1, 4)].type_of[40] = TYPE_LEFT;
+        eng_plan[3][find_delivery(3, pic, 1, 6)].type_of[0] = TYPE_RECORD;
+
+        // same CTU twice on one engine, and an earlier CTU after a later one
+        insert_after(0, pic, 1, 1, dropped_copy(pic, pic.at(1, 1), 1, 1));
+        insert_after(1, pic, 1, 2, dropped_copy(pic, pic.at(0, 6), 0, 6));
+
+        // a CTU of engine 0 offered by engine 2 at the same time or right after, which engine 0 must win
+        item = dropped_copy(pic, pic.at(1, 1), 1, 1);
+        if (round % 2 == 0) item.with_head = pic.at(1, 1);
+        else item.wait_head = pic.at(1, 1);
+        insert_after(2, pic, 0, 5, item);
+
+        // a CTU already released, and one outside the picture
+        item = dropped_copy(pic, pic.at(0, 0), 0, 0);
+        item.wait_out = pic.at(0, 0);
+        item.engine = 3;
+        eng_plan[3].push_front(item);
+        dropped_copies.push_back(item);
+        insert_after(3, pic, 0, 7, dropped_copy(pic, pic.at(0, 7), 0, 9));
+
+        start_software();
+        wait_output("faults");
+        wait_software();
+        poll_reg(REG_ERROR, 32'hffff_ffff, 32'h0df, 8, $sformatf("ERROR after the faults of %s", pic.name()));
+        if (round == 0) begin
+          read_reg(REG_ERROR, value);
+          write_reg(REG_ERROR, 32'h003);
+          poll_reg(REG_ERROR, 32'hffff_ffff, value & ~32'h003, 50, "ERROR after clearing order[1:0]");
+          write_reg(REG_ERROR, 32'h040);
+          poll_reg(REG_ERROR, 32'hffff_ffff, value & ~32'h043, 50, "ERROR after clearing format[2]");
+          write_reg(REG_ERROR, 32'h000);
+          wait_pclk(20);
+          expect_reg(REG_ERROR, value & ~32'h043, "ERROR after writing 0");
+        end
+        write_reg(REG_ERROR, 32'h1ff);
+        poll_reg(REG_ERROR, 32'hffff_ffff, 32'h000, 50, "ERROR after clearing all");
+      end
+    endtask
+
+  endclass
+
+  initial begin
+    int seed;
+    runner run;
+    clk = 0;
+    pclk = 0;
+    rst_n = 0;
+    presetn = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    flt_ready = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      eng_valid[e] = 0;
+      eng_type[e] = 0;
+      eng_data[e] = 0;
+      eng_index[e] = 0;
+      eng_offer[e] = 0;
+      eng_gap[e] = 0;
+      eng_hold[e] = 0;
+      eng_limit[e] = -1;
+      eng_sent[e] = 0;
+      eng_last_take[e] = 0;
+      rate_percent[e] = 0;
+      rate_max[e] = 1;
+    end
+    errors = 0;
+    checks_on = 0;
+    apb_checks_on = 0;
+    edge_count = 0;
+    pclk_edge_count = 0;
+    core_fall_base = 0;
+    core_rise_base = -1000;
+    core_flushed = 1;
+    last_taken_in_reset = 0;
+    pclk_fall_base = 0;
+    apb_abort = 0;
+    apb_active = 0;
+    apb_busy = 0;
+    flt_mode = 0;
+    flt_run = 0;
+    flt_pending = 0;
+    out_current = null;
+    out_last_edge = -1000;
+    flt_beats = 0;
+    eng_beats = 0;
+    sampled_alert = 0;
+    sw_abort = 0;
+    sw_running = 0;
+    sw_retry = 0;
+    trace_heads = 0;
+    droop_monitor_env::level = 0;
+
+    // plusargs
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    pclk_period_ns = 10.0;
+    pclk_offset_ns = 0.3 + 9.0 * real'($urandom_range(1000)) / 1000.0;
+    drive_ns = 0.2 * period_ns;
+    pclk_drive_ns = 0.2 * pclk_period_ns;
+    sample_margin_ns = 0.02;
+    watchdog_ns = 400000;
+    builder = new;
+    stream = new;
+    $display("run %s: clk %0.3f ns, pclk %0.1f ns offset %0.2f ns", test_name, period_ns,
+             pclk_period_ns, pclk_offset_ns);
+
+    fork
+      run_core_clock();
+      run_apb_clock();
+      watchdog();
+    join_none
+
+    run = new;
+    run.initial_reset();
+    case (test_name)
+      "workload": run.test_workload();
+      "latency": run.test_latency();
+      "wide": run.test_wide();
+      "backpressure": run.test_backpressure();
+      "ownership": run.test_ownership();
+      "edges": run.test_edges();
+      "reset": run.test_reset();
+      "apbreset": run.test_apbreset();
+      "monitor": run.test_monitor();
+      "errors": run.test_errors();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    if (expect_pic.size() > 0 || out_current != null)
+      fail($sformatf("%0d CTUs never left the filter port", expect_pic.size()));
+    note($sformatf("run %s done: %0d CTUs checked, %0d engine beats, %0d filter beats", test_name,
+                   out_done.size(), eng_beats, flt_beats));
+    finish_run();
+  end
+
+endmodule
