@@ -1,0 +1,54 @@
+# Collector build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# Name the design and its views
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_SLOW_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib views/droop_monitor_ss.lib
+
+# Name the products of each stage
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOW_DIR ?= build/flow
+PLACED_NETLIST := $(FLOW_DIR)/3_place.v
+PLACED_DEF := $(FLOW_DIR)/3_place.def
+FINAL_DEF := $(FLOW_DIR)/6_final.def
+FINAL_GDS := $(FLOW_DIR)/6_final.gds
+CI_DIR := build/ci
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_CORES := 4
+
+include $(sort $(wildcard tools/*.mk))
+-include tb/bench.mk model/model.mk
+
+# Check the lock, the design description and the bench on the RTL
+.PHONY: ci ci-bench ci-early
+ci-bench:
+	@echo "ci: sign-off checks of the lock, design and bench"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+# Hold the placed design's constraints to the specification in every mode
+ci-early: $(PLACED_DEF)
+	@echo "ci: early sign-off run on $(PLACED_DEF)"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(CI_DIR)/early
+
+# Run every landing check, from the RTL through global placement
+# The bench runs beside synthesis and placement, and the three checks of the
+# placed design run side by side, each within its own four threads.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-bench place
+	$(MAKE) --no-print-directory -j 3 --output-sync=line equiv-placed ci-early floorplan-check
+	@echo "ci: all checks passed"
+
+# Rebuild to GDS and run the whole sign-off
+.PHONY: signoff
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+.PHONY: FORCE
+FORCE:

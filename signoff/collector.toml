@@ -1,0 +1,99 @@
+# Collector sign-off
+
+include = "signoff/collector.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/collector.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets, drivers and loads of doc/constraints.rst, for what the specification leaves open
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "apb_*"
+load_ff = 10
+
+[[timing.port]]
+name = "mon_alert"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "droop_monitor"
+lef = "views/droop_monitor.lef"
+lib = { SS = "views/droop_monitor_ss.lib", TT = "views/droop_monitor_tt.lib", FF = "views/droop_monitor_ff.lib" }
+model = ["views/droop_monitor.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added at layout, so scan_in drives nothing and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.u_sync.u_first", "u_apb_reset.u_sync.u_first"]
+reason = "each reset pin enters its own domain only through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_apb.u_core_reset_sync.u_first"]
+reason = "with test_mode high the reset pin drives the core reset, which the APB side reads through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_config.req", "u_cdc_config.ack", "u_cdc_code.req", "u_cdc_code.ack", "u_core_reset.rst_late", "u_monitor_ctrl.settings_lost", "u_tracker.error_flags", "u_tracker.ptr_parity", "u_tracker.set_valid"]
+reason = "handshake requests and acknowledges, the core reset and the status and error flags are single bits, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_config.payload", "u_cdc_code.sample_code", "u_cdc_code.sample_alert"]
+reason = "the four-phase handshakes hold this data until the synchronized request loads it on the other side"
+
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
