@@ -178,8 +178,8 @@ module engine_ingress
   // Hand the head beat to the writes
   assign write_valid = beat_count != 2'd0;
   assign write_done = write_valid & (discard | qw_req & qw_grant | lw_req & lw_grant | rw_req & rw_grant);
-  assign write_type = beat_type[read_ptr];
-  assign write_data = beat_data[read_ptr];
+  assign write_type = (read_ptr == 2'd2) ? beat_type[2] : (read_ptr == 2'd1) ? beat_type[1] : beat_type[0];
+  assign write_data = (read_ptr == 2'd2) ? beat_data[2] : (read_ptr == 2'd1) ? beat_data[1] : beat_data[0];
   assign next_valid = port_valid | beat_count[1] | write_valid & ~write_done;
 
   // Hold the store buses at zero between store beats, so that these long

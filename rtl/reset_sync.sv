@@ -24,7 +24,10 @@ module reset_sync (
   end
 
   // Bypass both stages in test mode so that scan controls the reset
-  assign rst_early = test_mode ? ~rst_in_n : ~synced_n;
-  assign rst = test_mode ? ~rst_in_n : rst_late;
+  // Written as an OR rather than a select, so that synthesis builds no
+  // consensus term that would join the raw reset to the core registers in
+  // functional mode.
+  assign rst_early = ~synced_n | test_mode & ~rst_in_n;
+  assign rst = rst_late | test_mode & ~rst_in_n;
 
 endmodule
