@@ -40,12 +40,12 @@ First round
      - high
      - Unit clock gates enabled only by work, with synchronous reset everywhere. An idle unit sees no clock edge during reset and keeps random pointers, and after a mid-traffic reset an idle queue keeps stale records.
      - Every unit gate is enabled by its work or its domain's reset. Resets are held for at least 6 cycles.
-     - Gate-level runs from random states. ``test=core_reset`` (reset while a queue holds CTUs and is idle, and while the block is idle).
+     - Gate-level runs from random states. ``test=reset`` (reset while a queue holds CTUs and is idle, and while the block is idle).
    * - R5
      - medium
      - A registered ready or valid with synchronous reset stays high until the edge after the reset falls, and that edge completes a transfer that the logic in reset loses.
      - Superseded by S3 below: the handshake registers clear one cycle before the logic behind them.
-     - ``test=core_reset``, ``test=apb_reset``: a checker fails on a transfer that the model does not see taken.
+     - ``test=reset``, ``test=apbreset``: a checker fails on a transfer that the model does not see taken.
    * - R6
      - medium
      - Port groups constrained in one mode only leave the scan ports unconstrained in ``func`` and the functional ports in ``shift``.
@@ -104,9 +104,9 @@ Second round
      - high
      - A reset asserted asynchronously and ANDed into ``eng*_ready``, ``flt_valid`` and ``apb_pready`` changes them in mid-cycle, next to logic that is not in reset, which can take a beat on one side only.
      - Reset assertion is synchronized as well as release. The handshake registers are cleared synchronously in the first cycle of the synchronized reset, with no gate after them, and the logic behind them one cycle later. The minimum reset pulse is 6 cycles.
-     - ``test=core_reset``, ``test=apb_reset``: the handshake outputs are checked not to move between clock edges, and no transfer is lost at the reset edge.
+     - ``test=reset``, ``test=apbreset``: the handshake outputs are checked not to move between clock edges, and no transfer is lost at the reset edge.
    * - S4
      - medium
      - A core reset alone clears the core's copy of the settings while the APB registers keep theirs, so the monitor is off and the engines meet a core without a picture size.
      - After a core reset the APB side resends the monitor enable and threshold without a write. The configuration sets are cleared with the pictures, ``STATUS.set_valid`` shows it, and engines hold until software commits a set.
-     - ``test=core_reset`` (monitor settings return, engines wait, traffic after a new commit matches the model).
+     - ``test=reset`` (monitor settings return, engines wait, traffic after a new commit matches the model).

@@ -228,7 +228,9 @@ the same way.
 
 The HEAD beat of a CTU is taken into the engine's port buffer like any beat,
 and the CTU is then admitted. Until it is admitted, the beats after the HEAD
-are held (``ready`` low once the port buffer of two beats is full).
+are held. The port buffer holds the waiting beat and two more, so ``ready``
+falls once two beats have been taken behind a beat that waits, whether it
+waits for admission, a grant or an ownership rule.
 Admission waits until all of these hold:
 
 * the configuration set of the HEAD's parity is committed (``STATUS.set_valid``);

@@ -15,11 +15,15 @@ package collector_stimulus_pkg;
     return value;
   endfunction
 
+  typedef class duplicate;
+
   // one CTU delivery on an engine port
   class delivery;
     picture pic;
     ctu_data ctu;
     bit dropped;
+    duplicate pair;
+    string pending_stall;
     bit [3:0] type_of[int];
     ctu_data wait_head;
     ctu_data with_head;
@@ -46,6 +50,23 @@ package collector_stimulus_pkg;
   endclass
 
   typedef delivery delivery_list[$];
+
+  // one CTU sent by two engines, of which the collector keeps the copy admitted first
+  class duplicate;
+    delivery copy [2];
+    delivery kept;
+
+    function new(delivery first, delivery second);
+      copy[0] = first;
+      copy[1] = second;
+      first.pair = this;
+      second.pair = this;
+    endfunction
+
+    function bit holds(picture pic, int row, int col);
+      return copy[0].pic == pic && copy[0].ctu.row == row && copy[0].ctu.col == col;
+    endfunction
+  endclass
 
   // CTUs of one tile column, top to bottom
   function automatic delivery_list tile_column_plan(picture pic, int tile);
@@ -76,6 +97,14 @@ package collector_stimulus_pkg;
     data.beat[0][127:33] = extra[94:0];
     item = new(pic, data);
     item.dropped = 1;
+    return item;
+  endfunction
+
+  // copy of a delivered CTU with new data, sent by a second engine
+  function automatic delivery rival_copy(delivery original);
+    delivery item = dropped_copy(original.pic, original.ctu, original.ctu.row, original.ctu.col);
+    duplicate pair = new(original, item);
+    item.dropped = 0;
     return item;
   endfunction
 

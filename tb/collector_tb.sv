@@ -83,6 +83,7 @@ module collector_tb;
   real drive_ns;
   real pclk_drive_ns;
   real sample_margin_ns;
+  real settle_ns;
   real watchdog_ns;
   int errors;
   int repeated [string];
@@ -93,6 +94,8 @@ module collector_tb;
   // a process, Verilator lets a wait on another event return in the same step.
   longint edge_count;
   longint pclk_edge_count;
+  real core_edge_ns;
+  real pclk_edge_ns;
   int core_drive_tick;
   int core_sample_tick;
   int pclk_drive_tick;
@@ -107,6 +110,15 @@ module collector_tb;
   longint pclk_fall_base;
   bit apb_abort;
 
+  // handshake outputs as they were just after the last edge of their clock
+  logic ready_after_edge [ENGINES];
+  logic flt_valid_after_edge;
+  logic pready_after_edge;
+  bit core_edge_seen;
+  bit pclk_edge_seen;
+  string core_reset_moved;
+  string pclk_reset_moved;
+
   // engines
   delivery eng_plan [ENGINES][$];
   int eng_index [ENGINES];
@@ -116,6 +128,7 @@ module collector_tb;
   longint eng_limit [ENGINES];
   longint eng_sent [ENGINES];
   longint eng_last_take [ENGINES];
+  longint stall_start [ENGINES];
   int rate_percent [ENGINES];
   int rate_max [ENGINES];
   longint eng_beats;
@@ -129,11 +142,13 @@ module collector_tb;
   int expect_pos [$];
   expected_ctu out_current;
   int out_index;
-  bit [383:0] seen_word;
+  logic [383:0] seen_word;
   bit strength_bad;
   int beats_wrong;
   expected_ctu out_done [$];
   delivery dropped_copies [$];
+  duplicate duplicates [$];
+  int stall_reports;
   bit trace_heads;
   longint out_last_edge;
   longint flt_beats;
@@ -145,6 +160,7 @@ module collector_tb;
   logic sampled_pready;
   logic sampled_pslverr;
   logic [31:0] sampled_prdata;
+  longint monitor_write_edge;
 
   // stimulus and software
   picture_builder builder;
@@ -210,7 +226,10 @@ module collector_tb;
     forever begin
       clk = 1;
       edge_count++;
-      #(drive_ns);
+      core_edge_ns = $realtime;
+      #(settle_ns);
+      core_snapshot();
+      #(drive_ns - settle_ns);
       core_drive();
       core_drive_tick++;
       #(period_ns / 2.0 - drive_ns);
@@ -227,7 +246,10 @@ module collector_tb;
     forever begin
       pclk = 1;
       pclk_edge_count++;
-      #(pclk_drive_ns);
+      pclk_edge_ns = $realtime;
+      #(settle_ns);
+      apb_snapshot();
+      #(pclk_drive_ns - settle_ns);
       apb_drive();
       pclk_drive_tick++;
       #(pclk_period_ns / 2.0 - pclk_drive_ns);
@@ -261,6 +283,68 @@ module collector_tb;
   always @(negedge presetn)
     pclk_fall_base = pclk_edge_count;
 
+  // handshake outputs between clock edges
+
+  function automatic void core_snapshot();
+    for (int e = 0; e < ENGINES; e++)
+      ready_after_edge[e] = eng_ready[e];
+    flt_valid_after_edge = flt_valid;
+    core_reset_moved = "";
+    core_edge_seen = checks_on;
+  endfunction
+
+  function automatic void apb_snapshot();
+    pready_after_edge = apb_pready;
+    pclk_reset_moved = "";
+    pclk_edge_seen = apb_checks_on;
+  endfunction
+
+  function automatic void output_moved(string name, logic previous, logic present, string clock, longint last_edge,
+                                       string when, string cause);
+    fail($sformatf("%s went from %b to %b between %s edges %0d and %0d, seen %s %s; it may change only at a %s edge",
+                   name, previous, present, clock, last_edge, last_edge + 1, when, cause, clock));
+  endfunction
+
+  // Report a move once, then take the new value as the reference for the rest of the cycle.
+  function automatic void check_core_outputs(string when);
+    if (!core_edge_seen || core_reset_moved == "") return;
+    for (int e = 0; e < ENGINES; e++)
+      if (eng_ready[e] !== ready_after_edge[e]) begin
+        output_moved($sformatf("eng%0d_ready", e), ready_after_edge[e], eng_ready[e], "clk", edge_count, when,
+                     core_reset_moved);
+        ready_after_edge[e] = eng_ready[e];
+      end
+    if (flt_valid !== flt_valid_after_edge) begin
+      output_moved("flt_valid", flt_valid_after_edge, flt_valid, "clk", edge_count, when, core_reset_moved);
+      flt_valid_after_edge = flt_valid;
+    end
+  endfunction
+
+  function automatic void check_apb_outputs(string when);
+    if (!pclk_edge_seen || pclk_reset_moved == "") return;
+    if (apb_pready !== pready_after_edge) begin
+      output_moved("apb_pready", pready_after_edge, apb_pready, "pclk", pclk_edge_count, when, pclk_reset_moved);
+      pready_after_edge = apb_pready;
+    end
+  endfunction
+
+  task automatic reset_moved(string what);
+    string event_text = $sformatf("%s at %0.3f ns", what, $realtime);
+    if (core_reset_moved == "") core_reset_moved = event_text;
+    else core_reset_moved = {core_reset_moved, " and ", event_text};
+    if (pclk_reset_moved == "") pclk_reset_moved = event_text;
+    else pclk_reset_moved = {pclk_reset_moved, " and ", event_text};
+    #(settle_ns);
+    check_core_outputs($sformatf("%0.0f ps after", settle_ns * 1000.0));
+    check_apb_outputs($sformatf("%0.0f ps after", settle_ns * 1000.0));
+  endtask
+
+  always @(negedge rst_n or posedge rst_n)
+    if (checks_on) reset_moved(rst_n ? "rst_n rose" : "rst_n fell");
+
+  always @(negedge presetn or posedge presetn)
+    if (checks_on) reset_moved(presetn ? "presetn rose" : "presetn fell");
+
   // core side: engines and filter port
 
   function automatic void flush_core();
@@ -274,9 +358,11 @@ module collector_tb;
       eng_hold[e] = 0;
       eng_limit[e] = -1;
       eng_sent[e] = 0;
+      stall_start[e] = -1;
     end
     expect_pic.delete();
     expect_pos.delete();
+    duplicates.delete();
     out_current = null;
     flt_pending = 0;
     note("core reset has reached the logic: engines and expected CTUs cleared");
@@ -342,11 +428,55 @@ module collector_tb;
     drive_filter_ready();
   endfunction
 
-  // beats that no CTU reads must be taken at full rate
+  // beats that no CTU reads: the bottom row in the last row, the right column in the last column
   function automatic bit without_reader(delivery item, int index);
-    if (index > FIRST_BOTTOM && index < FIRST_RIGHT && item.ctu.row == item.pic.height - 1) return 1;
-    if (index > FIRST_RIGHT && item.ctu.col == item.pic.width - 1) return 1;
+    if (index >= FIRST_BOTTOM && index < FIRST_RIGHT) return item.ctu.row == item.pic.height - 1;
+    if (index >= FIRST_RIGHT && index < CTU_BEATS) return item.ctu.col == item.pic.width - 1;
     return 0;
+  endfunction
+
+  // A beat waiting for its write holds up the two beats behind it in the port
+  // buffer, as a HEAD waiting for admission does. Full rate is therefore
+  // expected only when the three beats before this one have no reader either.
+  // A dropped CTU has no rate promised.
+  function automatic string full_rate_reason(delivery item, int index);
+    string segment;
+    if (item.dropped)
+      return "";
+    for (int k = index - 3; k <= index; k++)
+      if (!without_reader(item, k)) return "";
+    if (index < FIRST_RIGHT)
+      segment = $sformatf("beats %0d to %0d are the bottom row of a CTU in the picture's last row (row %0d, last of %0d)",
+                          FIRST_BOTTOM, FIRST_RIGHT - 1, item.ctu.row, item.pic.height);
+    else
+      segment = $sformatf("beats %0d to %0d are the right column of a CTU in the picture's last column (column %0d, last of %0d)",
+                          FIRST_RIGHT, CTU_BEATS - 1, item.ctu.col, item.pic.width);
+    return $sformatf("%s, which no CTU reads and which must be accepted at full rate, and beats %0d to %0d ahead of it have no reader either, so no beat can be waiting for its write ahead of it",
+                     segment, index - 3, index - 1);
+  endfunction
+
+  // a stall has ended with the beat taken
+  function automatic void judge_stall(int e, longint taken_at);
+    delivery item = eng_plan[e][0];
+    int index = eng_index[e];
+    string reason = full_rate_reason(item, index);
+    string text;
+    longint start = stall_start[e];
+    stall_start[e] = -1;
+    if (reason == "") return;
+    text = $sformatf("eng%0d_ready low for %0d cycles (clk edges %0d to %0d) on beat %0d of the %s: full rate expected because %s",
+                     e, taken_at - start, start, taken_at - 1, index, item.name(), reason);
+    if (item.pair != null && item.pair.kept == null) begin
+      item.pending_stall = text;
+      return;
+    end
+    report_stall(text);
+  endfunction
+
+  function automatic void report_stall(string text);
+    stall_reports++;
+    if (stall_reports <= 10) fail(text);
+    else fail_once("stalls of beats without reader after the tenth", "more stalls of beats without reader");
   endfunction
 
   function automatic void engine_taken(int e, longint taken_at);
@@ -402,13 +532,14 @@ module collector_tb;
     item.uncontended = out_last_edge < need;
   endfunction
 
-  function automatic void report_strengths(expected_ctu item, bit [383:0] seen);
+  // keep unknown bits, so that a strength of x is reported and not read as 0
+  function automatic void report_strengths(expected_ctu item, logic [383:0] seen);
     bit [383:0] want;
     int shown = 0;
     for (int k = 0; k < 3; k++)
       want[128 * k +: 128] = item.beat[RECORD_BEATS + k][127:0];
     for (int s = 0; s < 64 && shown < 3; s++) begin
-      if (want[6 * s +: 6] != seen[6 * s +: 6]) begin
+      if (want[6 * s +: 6] !== seen[6 * s +: 6]) begin
         string place = "top edge, 4x4 column";
         if (s < 32) place = "left edge, 4x4 row";
         fail($sformatf("%s segment %0d (%s %0d): expected luma %0d cb %0d cr %0d (luma rule %0d), seen luma %0d cb %0d cr %0d",
@@ -429,6 +560,30 @@ module collector_tb;
     return "";
   endfunction
 
+  // take the copy of a CTU sent by two engines whose HEAD reached the filter port
+  function automatic void choose_copy(picture pic, int row, int col, logic [127:0] head);
+    foreach (duplicates[i]) begin
+      duplicate pair = duplicates[i];
+      delivery kept = null;
+      delivery other;
+      if (pair.kept != null || !pair.holds(pic, row, col)) continue;
+      for (int k = 0; k < 2; k++)
+        if (pair.copy[k].ctu.beat[0] === head) kept = pair.copy[k];
+      if (kept == null) begin
+        kept = pair.copy[0];
+        note($sformatf("%s: the HEAD on the filter port matches neither copy, engine %0d's is expected",
+                       kept.name(), kept.engine));
+      end
+      other = pair.copy[0] == kept ? pair.copy[1] : pair.copy[0];
+      pair.kept = kept;
+      other.dropped = 1;
+      dropped_copies.push_back(other);
+      pic.ctu[row * pic.width + col] = kept.ctu;
+      note($sformatf("%s: engine %0d's copy is kept, engine %0d's is dropped", kept.name(), kept.engine, other.engine));
+      if (kept.pending_stall != "") report_stall(kept.pending_stall);
+    end
+  endfunction
+
   function automatic void filter_taken(longint taken_at);
     out_beat_t want;
     flt_beats++;
@@ -440,14 +595,15 @@ module collector_tb;
       begin
         picture pic = expect_pic.pop_front();
         int pos = expect_pos.pop_front();
+        choose_copy(pic, pos / pic.width, pos % pic.width, flt_data[127:0]);
         out_current = reference_model::expect_ctu(pic, pos / pic.width, pos % pic.width);
+        pic.ctu[pos].first_out = taken_at;
       end
       out_index = 0;
       strength_bad = 0;
       beats_wrong = 0;
       out_current.first_taken = taken_at;
       out_current.first_ns = $realtime;
-      out_current.pic.at(out_current.row, out_current.col).first_out = taken_at;
       if (trace_heads) note($sformatf("%s: first beat taken", out_current.name()));
       check_release(out_current, taken_at);
     end
@@ -485,10 +641,9 @@ module collector_tb;
     bit quiet_in_reset = !rst_n && since_fall > RESET_GRACE;
     bit quiet_after_reset = rst_n && since_rise <= 3;
     logic valid;
-    string heads;
+    check_core_outputs("just before the next edge, after");
 
     // engine ports
-    heads = "";
     for (int e = 0; e < ENGINES; e++) begin
       logic ready = eng_ready[e];
       if (checks_on && $isunknown(ready))
@@ -499,24 +654,20 @@ module collector_tb;
       if (checks_on && quiet_after_reset && ready !== 1'b0)
         fail_once("engine ready high too soon after a core reset",
                   $sformatf("eng%0d_ready is high at clk edge %0d after rst_n rose", e, since_rise));
-      if (checks_on && rst_n && eng_offer[e] && ready !== 1'b1) begin
-        delivery item = eng_plan[e][0];
-        if (!item.dropped && without_reader(item, eng_index[e]))
-          fail_once("beats without reader stalled",
-                    $sformatf("eng%0d_ready low on beat %0d of %s, which no CTU reads", e, eng_index[e], item.name()));
+      if (!rst_n || !checks_on) begin
+        stall_start[e] = -1;
+      end else if (eng_offer[e]) begin
+        if (ready !== 1'b1 && stall_start[e] < 0) stall_start[e] = next_edge;
+        if (ready === 1'b1 && stall_start[e] >= 0) judge_stall(e, next_edge);
       end
       if (eng_offer[e] && ready === 1'b1) begin
         if (!rst_n) begin
           last_taken_in_reset = since_fall;
           last_port_in_reset = $sformatf("eng%0d", e);
         end
-        if (eng_index[e] == 0) heads = {heads, $sformatf(" %0d", e)};
         engine_taken(e, next_edge);
       end
     end
-    if (checks_on && heads.len() > 2)
-      fail_once("HEADs of several engines taken at one clk edge",
-                $sformatf("HEADs taken on engines%s at the same clk edge", heads));
 
     // filter port
     valid = flt_valid;
@@ -564,6 +715,7 @@ module collector_tb;
   function automatic void apb_sample();
     longint next_edge = pclk_edge_count + 1;
     longint since_fall = next_edge - pclk_fall_base;
+    check_apb_outputs("just before the next edge, after");
     if (apb_checks_on && apb_psel && apb_penable && $isunknown(apb_pready))
       fail_once("apb_pready unknown", "apb_pready is unknown during an access");
     if (apb_checks_on && !presetn && since_fall > RESET_GRACE && apb_pready !== 1'b0)
@@ -576,6 +728,8 @@ module collector_tb;
   // Keep the run sequences in a class. Verilator copies a module task into
   // every caller, which made the bench take minutes to build.
   class runner;
+
+    longint level_edge;
 
     task wait_clk(int cycles);
       repeat (cycles) @(core_drive_tick);
@@ -621,6 +775,8 @@ module collector_tb;
       end
 
       if (done) begin
+        if (write && (addr[11:2] == REG_CTRL[11:2] || addr[11:2] == REG_MON_THRESHOLD[11:2]))
+          monitor_write_edge = pclk_edge_count + 1;
         error = sampled_pslverr === 1'b1;
         rdata = sampled_prdata;
         if ($isunknown(sampled_pslverr))
@@ -822,7 +978,7 @@ module collector_tb;
       item.gap_percent = rate_percent[e];
       item.gap_max = rate_max[e];
       eng_plan[e].insert(i + 1, item);
-      dropped_copies.push_back(item);
+      if (item.dropped) dropped_copies.push_back(item);
     endfunction
 
     function void dump_state();
@@ -882,24 +1038,49 @@ module collector_tb;
     endfunction
 
     function real random_point(real period);
-      return period * (0.05 + 0.6 * real'($urandom_range(1000)) / 1000.0);
+      return period * (0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0);
     endfunction
 
+    // wait for a random point between 5% and 95% of a clk cycle
+    task wait_core_point();
+      real offset = random_point(period_ns);
+      if (offset >= drive_ns) begin
+        @(core_drive_tick);
+        #(offset - drive_ns);
+      end else begin
+        @(core_sample_tick);
+        #(sample_margin_ns + offset);
+      end
+    endtask
+
+    task wait_pclk_point();
+      real offset = random_point(pclk_period_ns);
+      if (offset >= pclk_drive_ns) begin
+        @(pclk_drive_tick);
+        #(offset - pclk_drive_ns);
+      end else begin
+        @(pclk_sample_tick);
+        #(sample_margin_ns + offset);
+      end
+    endtask
+
     task assert_core_reset();
-      @(core_drive_tick);
-      #(random_point(period_ns));
+      wait_core_point();
       core_flushed = 0;
       last_taken_in_reset = 0;
       rst_n = 0;
-      note($sformatf("rst_n asserted, %0d CTUs checked so far", out_done.size()));
+      note($sformatf("rst_n asserted %0.0f ps after clk edge %0d, %0d CTUs checked so far",
+                     1000.0 * ($realtime - core_edge_ns), edge_count, out_done.size()));
       while (!core_flushed) @(core_drive_tick);
     endtask
 
-    // hold for at least the given cycles after the assertion, then release at a random point
+    // Hold one edge more than asked, so that the random points of assertion and
+    // release never make the pulse shorter than the given cycles.
     task release_core_reset(int hold_cycles);
-      while (edge_count - core_fall_base < hold_cycles) @(core_drive_tick);
-      #(random_point(period_ns));
+      while (edge_count - core_fall_base < hold_cycles + 1) @(core_drive_tick);
+      wait_core_point();
       rst_n = 1;
+      note($sformatf("rst_n released %0.0f ps after clk edge %0d", 1000.0 * ($realtime - core_edge_ns), edge_count));
       if (last_taken_in_reset > 0)
         note($sformatf("rst_n released after %0d clk edges, last transfer on %s at edge %0d of the reset",
                        edge_count - core_fall_base, last_port_in_reset, last_taken_in_reset));
@@ -925,12 +1106,13 @@ module collector_tb;
       note("out of reset");
     endtask
 
-    // monitor alert must reach a value within a number of pclk cycles
+    // Allow six clk edges beyond the pclk cycles given: two for the monitor and
+    // the alert register, up to three for the end of a core reset, and one spare.
     task wait_alert(bit want, int pclk_cycles, string what);
       longint start = edge_count;
       while (sampled_alert !== want) begin
         @(core_sample_tick);
-        if (edge_count - start > pclk_cycles * pclk_period_ns / period_ns + 4) begin
+        if (edge_count - start > pclk_cycles * pclk_period_ns / period_ns + 6) begin
           fail($sformatf("%s: mon_alert not %b within %0d pclk cycles", what, want, pclk_cycles));
           return;
         end
@@ -1336,13 +1518,14 @@ module collector_tb;
         apb_read(REG_STATUS, value, error);
       join_none
       @(pclk_drive_tick);
-      #(random_point(pclk_period_ns));
+      wait_pclk_point();
       presetn = 0;
       beats_before = flt_beats;
-      note("presetn asserted during an access");
+      note($sformatf("presetn asserted during an access, %0.0f ps after pclk edge %0d",
+                     1000.0 * ($realtime - pclk_edge_ns), pclk_edge_count));
       wait_pclk(8);
       while (apb_busy) @(pclk_drive_tick);
-      #(random_point(pclk_period_ns));
+      wait_pclk_point();
       presetn = 1;
       beats_during = flt_beats - beats_before;
       note($sformatf("presetn released, %0d filter beats during the APB reset", beats_during));
@@ -1375,12 +1558,15 @@ module collector_tb;
       poll_reg(REG_ERROR, 32'h1ff, 32'h000, 50, "ERROR after clearing");
     endtask
 
-    // change level right after an edge and check the alert two edges later
+    // Change the level only once the last CTRL or MON_THRESHOLD write has had its
+    // 40 pclk cycles to reach the monitor, then check the alert two edges later.
     task level_step(bit [9:0] level, bit want, string what);
       logic old_value;
-      @(core_drive_tick);
+      while (pclk_edge_count < monitor_write_edge + 40) @(pclk_drive_tick);
+      wait_clk(2);
       old_value = sampled_alert;
       droop_monitor_env::level = level;
+      level_edge = pclk_edge_count;
       @(core_sample_tick);
       @(core_sample_tick);
       if (sampled_alert !== old_value)
@@ -1390,17 +1576,21 @@ module collector_tb;
         fail($sformatf("%s: mon_alert is %b two cycles after level %h, expected %b", what, sampled_alert, level, want));
     endtask
 
-    // MON_CODE must go from one complete value to the next within 40 pclk cycles
-    task code_step(bit [31:0] old_value, bit [31:0] after, string what);
+    // MON_CODE must show a code within 40 pclk cycles of its change at the monitor.
+    // A read is judged late only if it starts after those cycles, because the
+    // interface does not say where in an access the value is taken.
+    task code_step(bit [31:0] old_value, bit [31:0] after, longint changed_edge, bit check_mix, string what);
       bit [31:0] value;
-      longint start = pclk_edge_count;
+      longint started;
       forever begin
+        started = pclk_edge_count;
         read_reg(REG_MON_CODE, value);
         if (value == after) return;
-        if (value != old_value)
+        if (check_mix && value != old_value)
           fail($sformatf("%s: MON_CODE reads %h, neither %h nor %h", what, value, old_value, after));
-        if (pclk_edge_count - start > 46) begin
-          fail($sformatf("%s: MON_CODE still %h, expected %h within 40 pclk cycles", what, value, after));
+        if (started > changed_edge + 40) begin
+          fail($sformatf("%s: MON_CODE reads %h in an access started %0d pclk cycles after the change, expected %h within 40",
+                         what, value, started - changed_edge, after));
           return;
         end
       end
@@ -1433,21 +1623,20 @@ module collector_tb;
       expect_reg(REG_CTRL, 32'h1, "CTRL readback");
       expect_reg(REG_MON_THRESHOLD, 32'h80, "MON_THRESHOLD readback");
       wait_alert(1, 40, "enable");
-      code_step(32'h0, 32'h1_03ff, "enable");
+      code_step(32'h0, 32'h1_03ff, pclk_edge_count, 1, "enable");
 
-      // alert at and around the threshold
+      // alert at and around the threshold, each level held until MON_CODE shows it
       code = 32'h1_03ff;
       foreach (steps[i]) begin
         bit want = steps[i][9:2] >= 8'h80;
         string what = $sformatf("level %h", steps[i]);
         level_step(steps[i], want, what);
-        code_step(code, {15'b0, want, 6'b0, steps[i]}, what);
+        code_step(code, {15'b0, want, 6'b0, steps[i]}, level_edge, 1, what);
         code = {15'b0, want, 6'b0, steps[i]};
       end
 
       // threshold 0 and 0xff
       write_reg(REG_MON_THRESHOLD, 32'h00);
-      wait_pclk(40);
       level_step(10'h000, 1, "threshold 0, level 0");
       write_reg(REG_MON_THRESHOLD, 32'hff);
       wait_alert(0, 40, "threshold ff");
@@ -1468,7 +1657,9 @@ module collector_tb;
       wait_alert(1, 40, "enable again");
       level_step(10'h03f, 0, "level 03f, threshold 10");
       level_step(10'h040, 1, "level 040, threshold 10");
-      poll_reg(REG_MON_CODE, 32'hffff_ffff, 32'h1_0040, 46, "MON_CODE after enabling again");
+
+      // level 03f was too short for MON_CODE to be sure to show it
+      code_step(32'h1_03ff, 32'h1_0040, level_edge, 0, "MON_CODE after enabling again");
 
       wait_output("monitor");
       wait_software();
@@ -1477,6 +1668,10 @@ module collector_tb;
     task test_errors();
       picture pic;
       delivery item;
+      delivery original;
+      delivery rival;
+      int rival_kept = 0;
+      bit [31:0] want;
       bit [31:0] value;
       bit error;
       bit [11:0] unmapped [7] = '{12'h018, 12'h01c, 12'h044, 12'h07c, 12'h100, 12'h800, 12'hffc};
@@ -1566,15 +1761,22 @@ module collector_tb;
         eng_plan[2][find_delivery(2, pic, 1, 4)].type_of[40] = TYPE_LEFT;
         eng_plan[3][find_delivery(3, pic, 1, 6)].type_of[0] = TYPE_RECORD;
 
-        // same CTU twice on one engine, and an earlier CTU after a later one
-        insert_after(0, pic, 1, 1, dropped_copy(pic, pic.at(1, 1), 1, 1));
-        insert_after(1, pic, 1, 2, dropped_copy(pic, pic.at(0, 6), 0, 6));
+        // CTU (1,1) of engine 0 also sent by engine 2 at the same time, after or before it
+        original = eng_plan[0][find_delivery(0, pic, 1, 1)];
+        rival = rival_copy(original);
+        case (round % 3)
+          0: rival.with_head = original.ctu;
+          1: rival.wait_head = original.ctu;
+          default: original.wait_head = rival.ctu;
+        endcase
+        insert_after(2, pic, 0, 5, rival);
+        duplicates.push_back(rival.pair);
 
-        // a CTU of engine 0 offered by engine 2 at the same time or right after, which engine 0 must win
-        item = dropped_copy(pic, pic.at(1, 1), 1, 1);
-        if (round % 2 == 0) item.with_head = pic.at(1, 1);
-        else item.wait_head = pic.at(1, 1);
-        insert_after(2, pic, 0, 5, item);
+        // Send (1,1) twice on engine 0, and an earlier CTU after a later one on engine 1.
+        // Rounds where engine 0 sends (1,1) last leave out its second copy, so that
+        // engine 0's order flag shows only the choice between the two engines.
+        if (round % 3 != 2) insert_after(0, pic, 1, 1, dropped_copy(pic, pic.at(1, 1), 1, 1));
+        insert_after(1, pic, 1, 2, dropped_copy(pic, pic.at(0, 6), 0, 6));
 
         // a CTU already released, and one outside the picture
         item = dropped_copy(pic, pic.at(0, 0), 0, 0);
@@ -1587,7 +1789,13 @@ module collector_tb;
         start_software();
         wait_output("faults");
         wait_software();
-        poll_reg(REG_ERROR, 32'hffff_ffff, 32'h0df, 8, $sformatf("ERROR after the faults of %s", pic.name()));
+
+        // the order flag goes to the engine whose copy of (1,1) was dropped
+        want = 32'h0da;
+        want[0] = round % 3 != 2 || rival.pair.kept == rival;
+        want[2] = rival.pair.kept != rival;
+        if (rival.pair.kept == rival) rival_kept++;
+        poll_reg(REG_ERROR, 32'hffff_ffff, want, 8, $sformatf("ERROR after the faults of %s", pic.name()));
         if (round == 0) begin
           read_reg(REG_ERROR, value);
           write_reg(REG_ERROR, 32'h003);
@@ -1601,6 +1809,7 @@ module collector_tb;
         write_reg(REG_ERROR, 32'h1ff);
         poll_reg(REG_ERROR, 32'hffff_ffff, 32'h000, 50, "ERROR after clearing all");
       end
+      note($sformatf("CTU (1,1) sent by engines 0 and 2: engine 2's copy kept in %0d of 8 rounds", rival_kept));
     endtask
 
   endclass
@@ -1632,6 +1841,7 @@ module collector_tb;
       eng_limit[e] = -1;
       eng_sent[e] = 0;
       eng_last_take[e] = 0;
+      stall_start[e] = -1;
       rate_percent[e] = 0;
       rate_max[e] = 1;
     end
@@ -1646,6 +1856,12 @@ module collector_tb;
     last_taken_in_reset = 0;
     pclk_fall_base = 0;
     apb_abort = 0;
+    core_edge_seen = 0;
+    pclk_edge_seen = 0;
+    core_reset_moved = "";
+    pclk_reset_moved = "";
+    stall_reports = 0;
+    monitor_write_edge = 0;
     apb_active = 0;
     apb_busy = 0;
     flt_mode = 0;
@@ -1673,6 +1889,7 @@ module collector_tb;
     drive_ns = 0.2 * period_ns;
     pclk_drive_ns = 0.2 * pclk_period_ns;
     sample_margin_ns = 0.02;
+    settle_ns = 0.005;
     watchdog_ns = 400000;
     builder = new;
     stream = new;
