@@ -226,6 +226,26 @@ a picture whose first CTU has number *B* and whose width is *W* CTUs has
 *S* = *B* + *r* *W* + *c*. A global row *G* counts CTU rows across pictures in
 the same way.
 
+The parity bit of a HEAD tells only two pictures apart, so the collector also
+uses the engine's last admitted CTU to place it. With the release pointer in
+picture N, a HEAD belongs to:
+
+* picture N+1 when its parity differs from the pointer's;
+* picture N+2 when its parity is the pointer's and the engine's last CTU lies in picture N+1, or lies in the last row of picture N and the HEAD is not after it;
+* picture N otherwise.
+
+Here a HEAD (*r*, *c*) is not after a CTU (*r'*, *c'*) of picture N when
+*r* *W* + *c* <= *r'* *W* + *c'*, with *W* the width of picture N.
+
+An engine may therefore send a HEAD of picture N+2 before the pointer has left
+picture N only after it has delivered a CTU of picture N+1, or from the last
+row of picture N with the HEAD not after its last CTU. This always holds for
+an engine that decodes the same tile column in every picture. In any other
+case the engine must wait until ``STATUS`` bit 4 shows that the pointer has
+left picture N, because the HEAD would be taken as a CTU of picture N. For
+example, an engine that decodes only the upper tiles of picture N and nothing
+of picture N+1 must wait.
+
 The HEAD beat of a CTU is taken into the engine's port buffer like any beat,
 and the CTU is then admitted. Until it is admitted, the beats after the HEAD
 are held. The port buffer holds the waiting beat and two more, so ``ready``
@@ -233,9 +253,10 @@ falls once two beats have been taken behind a beat that waits, whether it
 waits for admission, a grant or an ownership rule.
 Admission waits until all of these hold:
 
-* the configuration set of the HEAD's parity is committed (``STATUS.set_valid``);
+* the configuration set of the HEAD's picture is committed (``STATUS.set_valid``), and for a HEAD of picture N+1 both sets are;
+* the HEAD does not belong to picture N+2, which waits until the pointer leaves picture N;
 * the engine's queue has a free slot (each queue holds 5 CTUs);
-* the CTU's global row is at most 6 rows past the release pointer's global row.
+* the CTU's global row is at most 6 rows past the release pointer's global row. A HEAD outside its picture does not wait for this.
 
 One HEAD is admitted at a time, lowest engine first among those waiting, and
 a decision takes three cycles. An engine whose HEAD waits for the window is
@@ -244,7 +265,7 @@ passed over until the next release.
 At admission the HEAD is checked. It is dropped, with its 162 following beats
 accepted and discarded, and the engine's ``order`` error flag set, when:
 
-* its column or row lies outside the picture that its parity selects, or
+* its column or row lies outside its picture, or
 * its *S* is not greater than the last *S* that the engine delivered, or
 * its *S* is below the release pointer, or another engine holds an admitted, unreleased CTU with the same *S*.
 
@@ -256,15 +277,15 @@ The comparison with the engine's last *S* counts only while that CTU lies in
 the picture at the pointer or the next one, so an engine that has been idle
 for many pictures is not taken as out of order.
 
-The parity bit tells only two pictures apart. A HEAD with the parity of the
-picture at the pointer is taken as a CTU of the picture after next, and held
-until the pointer leaves the current picture, when the engine's last CTU lies
-in the next picture, or lies in the current picture's last row and the HEAD's
-address is not after it. An engine that has delivered nothing in pictures N
-and N+1 must not send a HEAD of picture N+2 before the pointer has left
-picture N (``STATUS`` shows the pointer's parity), because the collector
-cannot tell it from a CTU of picture N. Such a HEAD is checked as a CTU of
-picture N.
+Note that a HEAD is placed in a picture before it is checked. A repeated HEAD,
+or any other HEAD with the parity of the engine's last CTU that is not after
+that CTU, is dropped only when it is checked while the pointer is in the
+picture before that CTU's, or in that CTU's own picture with the CTU above the
+last row. In every other case the parity bit cannot tell it from a HEAD two
+pictures later. It is taken as the CTU with the same row and column two
+pictures after the engine's last CTU, and it waits and is checked like any
+HEAD of that picture. An engine must never send a HEAD twice, because the
+``order`` flag does not catch every repeat.
 
 Release
 ~~~~~~~
@@ -274,11 +295,18 @@ picture. The CTU at the pointer is released when its record has arrived, the
 right column of its left neighbour has arrived (column > 0) and the bottom row
 of its upper neighbour has arrived (row > 0). The decision takes one cycle.
 
-When the CTU at the pointer has not been admitted and every engine has
-already admitted a CTU with a higher *S* in the same or a later picture, no
-engine can supply it. ``ERROR.no_supplier`` is set and the block stops
+When the CTU at the pointer has not been admitted and every engine is past
+it, no engine can supply it. ``ERROR.no_supplier`` is set and the block stops
 releasing until a core reset. Engines keep delivering until their queues are
-full.
+full. An engine is past the pointer when:
+
+* it has admitted a CTU with a higher *S* in the same or the next picture, or
+* its HEAD waits for the window, or
+* its HEAD waits as a HEAD of picture N+2.
+
+A HEAD that waits for a queue slot or for its configuration set is not looked
+at and does not count, so the flag can wait for software to commit the next
+set.
 
 When the pointer leaves the last CTU of a picture, that picture's
 configuration set is released (``STATUS.set_valid`` clears for its parity).

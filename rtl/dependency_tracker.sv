@@ -224,6 +224,7 @@ module dependency_tracker
   logic [15:0] last_gap;
   logic [15:0] pointer_gap;
   logic [7:0] lead;
+  logic pick_outside;
   logic hold;
   logic [2:0] window_row;
   logic [3:0] hold_engines;
@@ -243,7 +244,11 @@ module dependency_tracker
 
   // measure the lead over the pointer row
   assign lead = 8'(pick_row) + (pick_next ? 8'(pick_current_height) : 8'd0) - 8'(pick_pointer_row);
-  assign hold = $signed(lead) > $signed(8'(LEAD_ROWS));
+  assign pick_outside = 7'(pick_row) >= pick_height || 6'(pick_col) >= pick_width;
+
+  // A HEAD outside its picture is not held, so that it is dropped at once.
+  // Its row may never come within the window.
+  assign hold = $signed(lead) > $signed(8'(LEAD_ROWS)) && !pick_outside;
   assign window_row = pick_window_base + pick_row[2:0];
 
   // A hold whose pointer snapshot is already stale is retried at once
@@ -291,7 +296,7 @@ module dependency_tracker
       check_last_gap <= last_gap;
       check_pointer_gap <= pointer_gap;
       check_base <= pick_base;
-      check_outside <= 7'(pick_row) >= pick_height || 6'(pick_col) >= pick_width;
+      check_outside <= pick_outside;
       check_seen <= pick_seen;
       check_finished <= pick_finished;
       check_claimed <= claimed[window_row][pick_col];
@@ -709,9 +714,12 @@ module dependency_tracker
   logic [3:0] engine_beyond;
   logic no_supplier;
 
+  // A HEAD held at the window, or held for the picture after next, also puts
+  // its engine past the pointer. A HEAD that waits for a queue slot or for its
+  // set is never picked, so it does not count.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      engine_beyond[e] = recent[e] && $signed(pointer_seq - engine_seq[e]) < 16'sd0;
+      engine_beyond[e] = held[e] || waiting[e] || (recent[e] && $signed(pointer_seq - engine_seq[e]) < 16'sd0);
     end
   end
 
