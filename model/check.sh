@@ -5,7 +5,7 @@ set -u
 name=$1
 source=$2
 shift 2
-out=build/model
+out=${MODEL_DIR:-build/model}
 threads=${MODEL_THREADS:-4}
 mkdir -p "$out"
 

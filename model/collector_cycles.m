@@ -16,10 +16,8 @@ const
   BEAT_BOTTOM : 2;
   BEAT_RIGHT : 4;
 
-  -- 0 keeps the specified rules, other values break one of them
+  -- 0 keeps the rules, other values break one of them
   VARIANT : 0;
-  -- rule changes under discussion: 1 held HEADs count for no-supplier, 2 picture count in HEAD
-  FIX : 0;
   -- sum of: 1 an engine idle for a picture, 4 a missing supplier hidden by the window
   SCENARIO : 5;
 
@@ -37,7 +35,7 @@ type
   queue_slot_t : 0..QUEUE_CTUS-1;
   queue_count_t : 0..QUEUE_CTUS;
   parity_t : 0..1;
-  count_t : 0..7;
+  head_seq_t : 0..CTUS+MAX_HEIGHT*MAX_WIDTH+MAX_WIDTH;
   beat_t : 0..BEATS-1;
   macro_t : 0..1;
   choice_t : -1..ENGINES-1;
@@ -56,7 +54,6 @@ type
     port_valid : boolean;
     port_beat : beat_t;
     parity : parity_t;
-    count : count_t;
     row : row_t;
     col : col_t;
     truth : cursor_t;
@@ -228,9 +225,9 @@ begin
     return (c < w - 1) = (e = 0);
   case ROWS:
     if w = 4 then
-      return (r < 1) = (e = 0);
+      return (r < 1) = (e = 1);
     endif;
-    return (r < 2) = (e = 0);
+    return (r < 2) = (e = 1);
   case CROSS:
     if w = 4 then
       return ((r >= 1) = (c >= 2)) = (e = 0);
@@ -275,56 +272,27 @@ begin
   return g + WINDOW_ROWS - 2;
 end;
 
--- Picture that the HEAD in an engine's port selects: -1 while it waits, -2 when late
-function head_picture(e : engine_t) : -2..PICTURES;
-var current : 0..PICTURES;
-    p : 0..PICTURES + 7;
-    ahead : 0..7;
+-- Engine history that the parity rule reads
+
+function ahead(e : engine_t) : boolean;
 begin
-  if FIX != 2 & FIX != 3 then
-    if isundefined(tracker.set_picture[ingress[e].parity]) then
-      return -1;
-    endif;
-    return tracker.set_picture[ingress[e].parity];
+  if tracker.last_seq[e] < 0 then
+    return false;
   endif;
-  current := picture_of_pointer();
-  ahead := (ingress[e].count + 8 - current % 8) % 8;
-  if ahead >= 4 then
-    return -2;
-  endif;
-  if ahead >= 2 then
-    return -1;
-  endif;
-  p := current + ahead;
-  if p >= PICTURES then
-    return -1;
-  endif;
-  if isundefined(tracker.set_picture[p % 2]) then
-    return -1;
-  endif;
-  if tracker.set_picture[p % 2] != p then
-    return -1;
-  endif;
-  return p;
+  return picture_of(tracker.last_seq[e]) = picture_of_pointer() + 1;
 end;
 
-function head_inside(e : engine_t) : boolean;
-var p : picture_t;
+function recent(e : engine_t) : boolean;
 begin
-  p := head_picture(e);
-  return ingress[e].row < height(p) & ingress[e].col < width(p);
+  if tracker.last_seq[e] < 0 then
+    return false;
+  endif;
+  return picture_of(tracker.last_seq[e]) >= picture_of_pointer();
 end;
 
-function head_seq(e : engine_t) : seq_t;
-var p : picture_t;
+function seq_in(p : picture_t; r : row_t; c : col_t) : head_seq_t;
 begin
-  p := head_picture(e);
-  return first_seq(p) + ingress[e].row * width(p) + ingress[e].col;
-end;
-
-function head_row(e : engine_t) : global_row_t;
-begin
-  return first_row(head_picture(e)) + ingress[e].row;
+  return first_seq(p) + r * width(p) + c;
 end;
 
 -- adm_req of engine_ingress: a HEAD without a decision, and a free queue slot
@@ -335,8 +303,66 @@ begin
        & ingress[e].queue_used < QUEUE_CTUS;
 end;
 
+-- A HEAD with the pointer's parity that belongs to the picture after next:
+-- the engine's last CTU lies in the next picture, or in the last row of this
+-- one at or after the HEAD
+function waits_for_pointer(e : engine_t) : boolean;
+var q : 0..PICTURES;
+    last : seq_t;
+begin
+  q := picture_of_pointer();
+  if q = PICTURES | ingress[e].parity != q % 2
+     | isundefined(tracker.set_picture[ingress[e].parity]) then
+    return false;
+  endif;
+  if ahead(e) then
+    return true;
+  endif;
+  if !recent(e) then
+    return false;
+  endif;
+  last := tracker.last_seq[e];
+  return row_of(last) = height(q) - 1 & seq_in(q, ingress[e].row, ingress[e].col) <= last;
+end;
+
+-- Picture that the HEAD in an engine's port selects, -1 while it waits
+function head_picture(e : engine_t) : -1..PICTURES;
+var q : 0..PICTURES;
+begin
+  q := picture_of_pointer();
+  if q = PICTURES then
+    return -1;
+  endif;
+  if ingress[e].parity != q % 2 then
+    if isundefined(tracker.set_picture[0]) | isundefined(tracker.set_picture[1]) then
+      return -1;
+    endif;
+    return q + 1;
+  endif;
+  if isundefined(tracker.set_picture[q % 2]) | waits_for_pointer(e) then
+    return -1;
+  endif;
+  return q;
+end;
+
+function head_inside(e : engine_t) : boolean;
+var p : picture_t;
+begin
+  p := head_picture(e);
+  return ingress[e].row < height(p) & ingress[e].col < width(p);
+end;
+
+function head_seq(e : engine_t) : head_seq_t;
+begin
+  return seq_in(head_picture(e), ingress[e].row, ingress[e].col);
+end;
+
+function head_row(e : engine_t) : global_row_t;
+begin
+  return first_row(head_picture(e)) + ingress[e].row;
+end;
+
 function admissible(e : engine_t) : boolean;
-var p : -2..PICTURES;
 begin
   if !admission_request(e) then
     return false;
@@ -345,39 +371,30 @@ begin
   if VARIANT != 6 & (tracker.grant[e] | tracker.drop[e]) then
     return false;
   endif;
-  p := head_picture(e);
-  if p = -1 then
+  if head_picture(e) = -1 then
     return false;
   endif;
-  return p = -2 | head_row(e) <= window_limit();
+  return !head_inside(e) | head_row(e) <= window_limit();
 end;
 
+-- An engine is past the pointer once it has admitted a later CTU, or while
+-- its HEAD waits at the window or for the pointer to leave the picture.
+-- VARIANT 8 counts only admitted CTUs.
 function engine_past(e : engine_t) : boolean;
-var current : picture_t;
-    ahead : 0..7;
 begin
   if tracker.last_seq[e] > tracker.pointer then
     return true;
   endif;
-  if (FIX = 1 | FIX = 3) & admission_request(e) then
-    current := picture_of(tracker.pointer);
-    if FIX = 3 then
-      ahead := (ingress[e].count + 8 - current % 8) % 8;
-    else
-      ahead := (ingress[e].parity + 2 - current % 2) % 2;
-    endif;
-    if ahead >= 4 then
-      return false;
-    endif;
-    if ahead > 0 then
-      return true;
-    endif;
-    if ingress[e].row >= height(current) | ingress[e].col >= width(current) then
-      return false;
-    endif;
-    return first_row(current) + ingress[e].row > window_limit();
+  if VARIANT = 8 | !admission_request(e) then
+    return false;
   endif;
-  return false;
+  if waits_for_pointer(e) then
+    return true;
+  endif;
+  if head_picture(e) = -1 then
+    return false;
+  endif;
+  return head_inside(e) & head_row(e) > window_limit();
 end;
 
 function release_ready() : boolean;
@@ -410,6 +427,31 @@ begin
     return false;
   endif;
   return forall e : engine_t do engine_past(e) endforall;
+end;
+
+-- An engine may send a HEAD of picture N + 2 before the pointer leaves N only
+-- after a CTU of N + 1, or from the last row of N with the HEAD not after its
+-- last CTU. VARIANT 7 forbids it only after nothing in N and N + 1.
+function may_send(e : engine_t; s : seq_t) : boolean;
+var q : 0..PICTURES;
+    last : cursor_t;
+begin
+  q := picture_of_pointer();
+  if picture_of(s) <= q + 1 then
+    return true;
+  endif;
+  last := sources[e].cursor;
+  if last < 0 then
+    return false;
+  endif;
+  if VARIANT = 7 then
+    return picture_of(last) >= q;
+  endif;
+  if picture_of(last) = q + 1 then
+    return true;
+  endif;
+  return picture_of(last) = q & row_of(last) = height(q) - 1
+       & seq_in(q, row_of(s), column_of(s)) <= last;
 end;
 
 -- Ownership outputs for the CTU that an engine was last granted
@@ -693,14 +735,12 @@ begin
   for e : engine_t do
     if chosen = -1 & admissible(e) then
       chosen := e;
-      if head_picture(e) = -2 then
-        choose_drop := true;
-      elsif !head_inside(e) then
+      if !head_inside(e) then
         choose_drop := true;
       else
         choose_seq := head_seq(e);
         choose_row := head_row(e);
-        choose_drop := choose_seq <= tracker.last_seq[e] | choose_seq < tracker.pointer
+        choose_drop := recent(e) & choose_seq <= tracker.last_seq[e] | choose_seq < tracker.pointer
           | !isundefined(tracker.cells[choose_row % WINDOW_ROWS][ingress[e].col].claim);
       endif;
     endif;
@@ -964,7 +1004,6 @@ begin
         undefine ingress[e].last_col;
         undefine ingress[e].queue_slot;
         undefine ingress[e].parity;
-        undefine ingress[e].count;
         undefine ingress[e].row;
         undefine ingress[e].col;
         undefine ingress[e].truth;
@@ -983,14 +1022,13 @@ begin
         pick := next_pick(e);
         if pick = CTUS then
           sources[e].cursor := CTUS;
-        elsif pick >= 0 & ((e = 0 & start0) | (e = 1 & start1)) then
+        elsif pick >= 0 & may_send(e, pick) & ((e = 0 & start0) | (e = 1 & start1)) then
           p := picture_of(pick);
           sources[e].cursor := pick;
           sources[e].next_beat := 1;
           ingress[e].port_valid := true;
           ingress[e].port_beat := 0;
           ingress[e].parity := p % 2;
-          ingress[e].count := p % 8;
           ingress[e].row := row_of(pick);
           ingress[e].col := column_of(pick);
           ingress[e].truth := pick;
@@ -1014,11 +1052,16 @@ cover "an engine waits to write its right column"
 
 cover "a HEAD waits for the scoreboard window"
   exists e : engine_t do
-    admission_request(e) & head_picture(e) >= 0 & head_row(e) > window_limit()
+    admission_request(e) & head_picture(e) >= 0 & head_inside(e) & head_row(e) > window_limit()
   endexists;
 
 cover "a HEAD waits for the configuration set of its picture"
-  exists e : engine_t do admission_request(e) & head_picture(e) = -1 endexists;
+  exists e : engine_t do
+    admission_request(e) & head_picture(e) = -1 & !waits_for_pointer(e)
+  endexists;
+
+cover "a HEAD waits for the pointer to leave the current picture"
+  exists e : engine_t do admission_request(e) & waits_for_pointer(e) endexists;
 
 cover "the no-supplier flag is set"
   tracker.no_supplier;

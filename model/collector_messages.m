@@ -10,10 +10,8 @@ const
   WINDOW_ROWS : 2;
   QUEUE_CTUS : 1;
 
-  -- 0 keeps the specified rules, other values break one of them
+  -- 0 keeps the rules, other values break one of them
   VARIANT : 0;
-  -- rule changes under discussion: 1 held HEADs count for no-supplier, 2 picture count in HEAD
-  FIX : 0;
   -- sum of: 1 an engine idle for a picture, 2 engine faults, 4 a missing supplier hidden by the window
   SCENARIO : 7;
   -- 1 also checks the liveness property, which takes far longer
@@ -33,7 +31,8 @@ type
   queue_slot_t : 0..QUEUE_CTUS-1;
   queue_count_t : 0..QUEUE_CTUS;
   parity_t : 0..1;
-  count_t : 0..7;
+  -- S of a HEAD in a given picture, also outside it
+  head_seq_t : 0..CTUS+MAX_HEIGHT*MAX_WIDTH+MAX_WIDTH;
 
   -- engine assignments of a picture, see Protocol models, Size
   layout_t : enum { COLUMNS, UNEVEN, ROWS, CROSS, SINGLE, GAP_FIRST, GAP_LAST };
@@ -48,7 +47,6 @@ type
   message_t : record
     kind : kind_t;
     parity : parity_t;
-    count : count_t;
     row : row_t;
     col : col_t;
     seq : seq_t;
@@ -224,9 +222,9 @@ begin
     return (c < w - 1) = (e = 0);
   case ROWS:
     if w = 4 then
-      return (r < 1) = (e = 0);
+      return (r < 1) = (e = 1);
     endif;
-    return (r < 2) = (e = 0);
+    return (r < 2) = (e = 1);
   case CROSS:
     if w = 4 then
       return ((r >= 1) = (c >= 2)) = (e = 0);
@@ -289,71 +287,105 @@ begin
   return g + WINDOW_ROWS - 2;
 end;
 
--- Picture that a HEAD selects: -1 while it waits for a set, -2 for a picture already passed.
--- The specified rule takes the set of the HEAD's parity. FIX 2 reads a picture count
--- modulo 8 from the HEAD instead: 2 or 3 pictures ahead waits, 1 to 4 behind is late.
-function head_picture(m : message_t) : -2..PICTURES;
-var current : 0..PICTURES;
-    p : 0..PICTURES + 2;
+-- Engine history that the parity rule reads
+
+function ahead(e : engine_t) : boolean;
 begin
-  if FIX != 2 & FIX != 3 then
-    if isundefined(tracker.set_picture[m.parity]) then
-      return -1;
-    endif;
-    return tracker.set_picture[m.parity];
+  if tracker.last_seq[e] < 0 then
+    return false;
   endif;
-  current := picture_of_pointer();
-  switch (m.count + 8 - current % 8) % 8
-  case 4, 5, 6, 7:
-    return -2;
-  case 2, 3:
-    return -1;
-  endswitch;
-  p := current + (m.count + 8 - current % 8) % 8;
-  if p >= PICTURES then
-    return -1;
-  endif;
-  if isundefined(tracker.set_picture[p % 2]) then
-    return -1;
-  endif;
-  if tracker.set_picture[p % 2] != p then
-    return -1;
-  endif;
-  return p;
+  return picture_of(tracker.last_seq[e]) = picture_of_pointer() + 1;
 end;
 
-function head_row(m : message_t) : global_row_t;
+function recent(e : engine_t) : boolean;
 begin
-  return first_row(head_picture(m)) + m.row;
+  if tracker.last_seq[e] < 0 then
+    return false;
+  endif;
+  return picture_of(tracker.last_seq[e]) >= picture_of_pointer();
 end;
 
-function head_seq(m : message_t) : seq_t;
-var p : picture_t;
+function seq_in(p : picture_t; r : row_t; c : col_t) : head_seq_t;
 begin
-  p := head_picture(m);
-  return first_seq(p) + m.row * width(p) + m.col;
+  return first_seq(p) + r * width(p) + c;
 end;
 
-function head_inside(m : message_t) : boolean;
-var p : picture_t;
+-- The engine's last CTU lies in the last row of the pointer's picture, at or after the HEAD
+function finished_before(e : engine_t; r : row_t; c : col_t) : boolean;
+var last : seq_t;
+    q : picture_t;
 begin
-  p := head_picture(m);
-  return m.row < height(p) & m.col < width(p);
+  if !recent(e) | ahead(e) then
+    return false;
+  endif;
+  last := tracker.last_seq[e];
+  q := picture_of(last);
+  return row_of(last) = height(q) - 1 & seq_in(q, r, c) <= last;
 end;
 
-function admissible(e : engine_t) : boolean;
+-- A HEAD with the pointer's parity that belongs to the picture after next
+function waits_for_pointer(e : engine_t) : boolean;
 var m : message_t;
-    p : -2..PICTURES;
+    q : 0..PICTURES;
 begin
   m := head_channel[e];
-  p := head_picture(m);
-  if p = -1 then
+  q := picture_of_pointer();
+  if q = PICTURES | m.parity != q % 2 | isundefined(tracker.set_picture[m.parity]) then
     return false;
   endif;
-  if engines[e].queue_used >= QUEUE_CTUS then
+  return ahead(e) | finished_before(e, m.row, m.col);
+end;
+
+-- Picture that the HEAD of an engine selects, -1 while it waits for a set or
+-- for the pointer to leave the current picture
+function head_picture(e : engine_t) : -1..PICTURES;
+var m : message_t;
+    q : 0..PICTURES;
+begin
+  m := head_channel[e];
+  q := picture_of_pointer();
+  if q = PICTURES then
+    return -1;
+  endif;
+  if m.parity != q % 2 then
+    if isundefined(tracker.set_picture[0]) | isundefined(tracker.set_picture[1]) then
+      return -1;
+    endif;
+    return q + 1;
+  endif;
+  if isundefined(tracker.set_picture[m.parity]) | waits_for_pointer(e) then
+    return -1;
+  endif;
+  return q;
+end;
+
+function head_row(e : engine_t) : global_row_t;
+begin
+  return first_row(head_picture(e)) + head_channel[e].row;
+end;
+
+function head_seq(e : engine_t) : head_seq_t;
+begin
+  return seq_in(head_picture(e), head_channel[e].row, head_channel[e].col);
+end;
+
+function head_inside(e : engine_t) : boolean;
+var p : picture_t;
+begin
+  p := head_picture(e);
+  return head_channel[e].row < height(p) & head_channel[e].col < width(p);
+end;
+
+-- VARIANT 9 holds a HEAD outside the picture at the window like any other
+function admissible(e : engine_t) : boolean;
+begin
+  if head_picture(e) = -1 | engines[e].queue_used >= QUEUE_CTUS then
     return false;
   endif;
-  return p = -2 | head_row(m) <= window_limit();
+  if !head_inside(e) & VARIANT != 9 then
+    return true;
+  endif;
+  return head_row(e) <= window_limit();
 end;
 
 function bottom_allowed(e : engine_t) : boolean;
@@ -384,36 +416,25 @@ begin
   return tracker.read_count + LEFT_SLOTS - 1 > s;
 end;
 
--- An engine counts as past the pointer once it has admitted a later CTU. FIX 1 also
--- counts a HEAD of a later picture, or one that the window holds.
+-- An engine is past the pointer once it has admitted a later CTU, or while
+-- its HEAD waits at the window or for the pointer to leave the picture. A HEAD
+-- that waits for a queue slot or a set does not count. VARIANT 8 counts only
+-- admitted CTUs.
 function engine_past(e : engine_t) : boolean;
-var m : message_t;
-    current : picture_t;
-    ahead : 0..7;
 begin
   if tracker.last_seq[e] > tracker.pointer then
     return true;
   endif;
-  if (FIX = 1 | FIX = 3) & !isundefined(head_channel[e].kind) then
-    m := head_channel[e];
-    current := picture_of(tracker.pointer);
-    if FIX = 3 then
-      ahead := (m.count + 8 - current % 8) % 8;
-    else
-      ahead := (m.parity + 2 - current % 2) % 2;
-    endif;
-    if ahead >= 4 then
-      return false;
-    endif;
-    if ahead > 0 then
-      return true;
-    endif;
-    if m.row >= height(current) | m.col >= width(current) then
-      return false;
-    endif;
-    return first_row(current) + m.row > window_limit();
+  if VARIANT = 8 | isundefined(head_channel[e].kind) | engines[e].queue_used >= QUEUE_CTUS then
+    return false;
   endif;
-  return false;
+  if waits_for_pointer(e) then
+    return true;
+  endif;
+  if head_picture(e) = -1 then
+    return false;
+  endif;
+  return (head_inside(e) | VARIANT = 9) & head_row(e) > window_limit();
 end;
 
 function flagged() : boolean;
@@ -514,11 +535,57 @@ end;
 
 -- Engines
 
+-- An engine may send a HEAD of picture N + 2 before the pointer leaves N only
+-- after a CTU of N + 1, or from the last row of N with the HEAD not after its
+-- last CTU. VARIANT 7 forbids it only after nothing in N and N + 1.
+function may_send(e : engine_t; s : seq_t) : boolean;
+var q : 0..PICTURES;
+    last : cursor_t;
+begin
+  if s = CTUS then
+    return true;
+  endif;
+  q := picture_of_pointer();
+  if picture_of(s) <= q + 1 then
+    return true;
+  endif;
+  last := engines[e].cursor;
+  if last < 0 then
+    return false;
+  endif;
+  if VARIANT = 7 then
+    return picture_of(last) >= q;
+  endif;
+  if picture_of(last) = q + 1 then
+    return true;
+  endif;
+  return picture_of(last) = q & row_of(last) = height(q) - 1
+       & seq_in(q, row_of(s), column_of(s)) <= last;
+end;
+
+-- A fault is offered only where the collector takes the HEAD as a CTU of
+-- picture 1 and checks it before the pointer can leave that picture: the
+-- engine has a later CTU there, and its last CTU does not make the HEAD one
+-- of the picture after next. Other faults meet the limit of one parity bit.
+function fault_checked(e : engine_t; r : row_t; c : col_t) : boolean;
+var next : cursor_t;
+    last : cursor_t;
+begin
+  next := next_pick(e);
+  if next < first_seq(1) | next >= first_seq(2) then
+    return false;
+  endif;
+  last := engines[e].cursor;
+  if last < first_seq(1) then
+    return true;
+  endif;
+  return row_of(last) != height(1) - 1 | seq_in(1, r, c) > last;
+end;
+
 procedure send_head(e : engine_t; p : picture_t; r : row_t; c : col_t; truth : cursor_t);
 begin
   head_channel[e].kind := HEAD;
   head_channel[e].parity := p % 2;
-  head_channel[e].count := p % 8;
   head_channel[e].row := r;
   head_channel[e].col := c;
   head_channel[e].truth := truth;
@@ -531,7 +598,7 @@ end;
 ruleset e : engine_t do
 
   rule "engine offers the HEAD of its next CTU"
-    engines[e].phase = PICK & next_pick(e) != -1
+    engines[e].phase = PICK & next_pick(e) != -1 & may_send(e, next_pick(e))
   ==>
   var s : cursor_t;
   begin
@@ -546,9 +613,12 @@ ruleset e : engine_t do
   end;
 
   -- Faults are offered in the middle picture only, to bound the run time.
+  -- VARIANT 10 repeats a HEAD also where one parity bit cannot catch it.
   rule "engine repeats the HEAD of its last CTU"
     scenario(2) & !fault_used & engines[e].phase = PICK
     & engines[e].cursor >= first_seq(1) & engines[e].cursor < first_seq(2)
+    & (VARIANT = 10
+       | fault_checked(e, row_of(engines[e].cursor), column_of(engines[e].cursor)))
   ==>
   var s : seq_t;
   begin
@@ -561,26 +631,31 @@ ruleset e : engine_t do
     scenario(2) & !fault_used & engines[e].phase = PICK
     & exists f : engine_t do
         f != e & holds_ctu(f) & picture_of(engines[f].seq) = 1
+        & fault_checked(e, engines[f].row, engines[f].col)
       endexists
   ==>
   begin
     fault_used := true;
     for f : engine_t do
       if f != e & holds_ctu(f) & picture_of(engines[f].seq) = 1 then
-        send_head(e, picture_of(engines[f].seq), engines[f].row, engines[f].col, -1);
+        send_head(e, 1, engines[f].row, engines[f].col, -1);
       endif;
     endfor;
   end;
 
-  rule "engine sends a HEAD outside the picture"
-    scenario(2) & !fault_used & engines[e].phase = PICK
-    & tracker.pointer >= first_seq(1) & tracker.pointer < first_seq(2)
-  ==>
-  var p : picture_t;
-  begin
-    p := picture_of(tracker.pointer);
-    fault_used := true;
-    send_head(e, p, 0, width(p), -1);
+  ruleset below : boolean do
+    rule "engine sends a HEAD outside the picture"
+      scenario(2) & !fault_used & engines[e].phase = PICK
+      & (below & fault_checked(e, height(1), 0) | !below & fault_checked(e, 0, width(1)))
+    ==>
+    begin
+      fault_used := true;
+      if below then
+        send_head(e, 1, height(1), 0, -1);
+      else
+        send_head(e, 1, 0, width(1), -1);
+      endif;
+    end;
   end;
 
   rule "engine takes the admission reply"
@@ -774,27 +849,24 @@ ruleset e : engine_t do
     !isundefined(head_channel[e].kind) & isundefined(tracker_reply[e].kind) & admissible(e)
   ==>
   var m : message_t;
-      s : seq_t;
+      s : head_seq_t;
       g : global_row_t;
       drop : boolean;
       p : picture_t;
   begin
     m := head_channel[e];
-    undefine head_channel[e];
     if m.kind != HEAD then
       error "unexpected message at the tracker";
     endif;
-    drop := head_picture(m) = -2;
+    p := head_picture(e);
+    drop := !head_inside(e);
     if !drop then
-      p := head_picture(m);
-      drop := !head_inside(m);
-    endif;
-    if !drop then
-      s := head_seq(m);
-      g := head_row(m);
-      drop := s <= tracker.last_seq[e] | s < tracker.pointer
+      s := head_seq(e);
+      g := head_row(e);
+      drop := recent(e) & s <= tracker.last_seq[e] | s < tracker.pointer
             | !isundefined(tracker.cells[g % WINDOW_ROWS][m.col].claim);
     endif;
+    undefine head_channel[e];
     if drop then
       tracker.order_error[e] := true;
       tracker_reply[e].kind := DROP;
@@ -1049,19 +1121,39 @@ cover "an engine waits to write its right column"
 
 cover "a HEAD waits for the scoreboard window"
   exists e : engine_t do
-    !isundefined(head_channel[e].kind)
-    & head_picture(head_channel[e]) >= 0
-    & head_row(head_channel[e]) > window_limit()
+    !isundefined(head_channel[e].kind) & head_picture(e) >= 0
+    & head_inside(e) & head_row(e) > window_limit()
   endexists;
 
 cover "a HEAD waits for the configuration set of its picture"
   exists e : engine_t do
-    !isundefined(head_channel[e].kind) & head_picture(head_channel[e]) = -1
+    !isundefined(head_channel[e].kind) & head_picture(e) = -1 & !waits_for_pointer(e)
+  endexists;
+
+cover "a HEAD waits for the pointer to leave the current picture"
+  exists e : engine_t do
+    !isundefined(head_channel[e].kind) & waits_for_pointer(e)
+  endexists;
+
+cover "an engine sends a HEAD two pictures past the pointer"
+  exists e : engine_t do
+    !isundefined(head_channel[e].kind) & head_channel[e].truth >= 0
+    & picture_of(head_channel[e].truth) = picture_of_pointer() + 2
   endexists;
 
 cover "a CTU of a later picture is admitted before the earlier one is read out"
   tracker.read_count < 12 & tracker.last_seq[0] >= 12
   | tracker.read_count < 12 & tracker.last_seq[1] >= 12;
 
+cover "an engine fault sets the order flag"
+  exists e : engine_t do tracker.order_error[e] endexists;
+
 cover "the no-supplier flag is set"
   tracker.no_supplier;
+
+cover "the no-supplier flag is set while a HEAD waits at the window"
+  tracker.no_supplier
+  & exists e : engine_t do
+      !isundefined(head_channel[e].kind) & head_picture(e) >= 0
+      & head_inside(e) & head_row(e) > window_limit()
+    endexists;

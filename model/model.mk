@@ -1,13 +1,13 @@
 # Protocol models
 
 MODEL_THREADS ?= 4
+MODEL_DIR ?= build/model
 MODEL_VARIANT ?= 0
-MODEL_FIX ?= 0
 MODEL_MESSAGES_SCENARIO ?= 7
 MODEL_CYCLES_SCENARIO ?= 5
 
-model_check = MODEL_THREADS=$(MODEL_THREADS) bash model/check.sh
-model_rules = VARIANT=$(MODEL_VARIANT) FIX=$(MODEL_FIX)
+model_check = MODEL_THREADS=$(MODEL_THREADS) MODEL_DIR=$(MODEL_DIR) bash model/check.sh
+model_rules = VARIANT=$(MODEL_VARIANT)
 
 .PHONY: model
 model:
