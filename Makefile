@@ -17,8 +17,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOW_DIR ?= build/flow
 PLACED_NETLIST := $(FLOW_DIR)/3_place.v
 PLACED_DEF := $(FLOW_DIR)/3_place.def
-FINAL_DEF := $(FLOW_DIR)/6_final.def
-FINAL_GDS := $(FLOW_DIR)/6_final.gds
+FINAL_DEF := $(FLOW_DIR)/7_eco.def
+FINAL_GDS := $(FLOW_DIR)/7_eco.gds
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_CORES := 4
@@ -26,11 +26,11 @@ SIGNOFF_CORES := 4
 include $(sort $(wildcard tools/*.mk))
 -include tb/bench.mk model/model.mk
 
-# Check the lock, the design description and the bench on the RTL
+# Check the lock, the design description, the bench and its mutants on the RTL
 .PHONY: ci ci-bench ci-early
 ci-bench:
-	@echo "ci: sign-off checks of the lock, design and bench"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci
+	@echo "ci: sign-off checks of the lock, design, bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 # Hold the placed design's constraints to the specification in every mode
 ci-early: $(PLACED_DEF)

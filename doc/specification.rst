@@ -226,9 +226,37 @@ lockup latch is placed where a chain passes from ``pclk`` to ``clk`` flops.
 Sizes
 -----
 
-The plan estimates about 48,000 cells with 4 lanes. The first synthesis
-counts them, and ``LANES`` is then set in 2 to 8 to come nearest. The outline
-is derived from the cell area after the scan swap in the floorplan page.
+The plan estimates about 48,000 cells with 4 lanes. The first full
+synthesis counted them for three lane counts, at the slow corner with the
+functional constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Standard-cell area (um2)
+     - ``ctu_interval_cycles``
+   * - 2
+     - 52,052
+     - 10,032
+     - 56.6
+   * - 4
+     - 54,104
+     - 10,240
+     - 57.2
+   * - 8
+     - 57,172
+     - 10,644
+     - not run
+
+``LANES`` is 2, the count nearest the estimate. The rate hardly moves with
+it, because the queue reads, not the lanes, set it: with 2 lanes an edge takes
+16 cycles, still inside the 50 cycles of queue reads. The block is 8% above
+the estimate, mostly because every register is kept as written and synthesis
+adds clock gates for register banks. Nothing was padded or cut to meet it.
+The outline is derived from the cell area after the scan swap in the
+floorplan page.
 
 Verification
 ------------
