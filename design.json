@@ -50,7 +50,8 @@
       "+test=reset",
       "+test=apbreset",
       "+test=monitor",
-      "+test=errors"
+      "+test=errors",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,7 +55,7 @@ First round
      - high
      - "One tile at a time" does not give liveness with more tile columns than engines. Eight tile columns of 4 CTUs, engine k on tiles k and k+4: the pointer waits at (0,16), which no engine has started, while the queues fill.
      - Each engine delivers in increasing raster order over the picture, so at most four tile columns. A CTU out of order or delivered twice is dropped with the ``order`` flag, except a repeat sent after its own picture has left, which one parity bit cannot tell from a CTU two pictures later (engines must never repeat a HEAD). The ``no_supplier`` flag is set when no engine can supply the pointer's CTU, counting engines whose HEAD waits at the window.
-     - Message model with 3x3 CTUs and 2 engines. ``test=errors`` (eight tile columns, out-of-order and duplicate CTUs).
+     - Message model with 3x3 CTUs and 2 engines. ``test=errors`` (eight tile columns, out-of-order and duplicate CTUs), ``test=protocol`` (each counterexample of the protocol models).
    * - R8
      - high
      - One CTU every 64 cycles is out of reach for a 4096-wide picture in four 8-CTU tile columns: the queue of 5 CTUs empties within each engine's 8-CTU release window, and writes share the single-port macros.

@@ -245,6 +245,8 @@ case the engine must wait until ``STATUS`` bit 4 shows that the pointer has
 left picture N, because the HEAD would be taken as a CTU of picture N. For
 example, an engine that decodes only the upper tiles of picture N and nothing
 of picture N+1 must wait.
+An engine must never send a HEAD of picture N+3 or later while the pointer
+is in picture N: it would be taken as a CTU of picture N+1 and dropped.
 
 The HEAD beat of a CTU is taken into the engine's port buffer like any beat,
 and the CTU is then admitted. Until it is admitted, the beats after the HEAD

@@ -31,6 +31,10 @@ package collector_stimulus_pkg;
     int gap_percent;
     int gap_max = 1;
     int engine = -1;
+    bit fault;
+    string label;
+    longint status_wait_start = -1;
+    longint status_wait_end = -1;
 
     function new(picture pic, ctu_data ctu);
       this.pic = pic;
@@ -44,6 +48,7 @@ package collector_stimulus_pkg;
 
     function string name();
       string text = $sformatf("CTU (%0d,%0d) of picture %0d", ctu.row, ctu.col, pic.index);
+      if (label != "") text = label;
       if (dropped) text = {text, ", to be dropped"};
       return text;
     endfunction

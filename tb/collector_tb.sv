@@ -132,6 +132,17 @@ module collector_tb;
   int rate_percent [ENGINES];
   int rate_max [ENGINES];
   longint eng_beats;
+  bit heads_before_commit;
+
+  // release pointer as the engines know it, and each engine's last CTU
+  int pointer_low;
+  int status_floor;
+  int status_reads;
+  int core_epoch;
+  bit status_wanted [ENGINES];
+  picture eng_last_pic [ENGINES];
+  int eng_last_row [ENGINES];
+  int eng_last_col [ENGINES];
 
   // filter port
   int flt_mode;
@@ -167,7 +178,8 @@ module collector_tb;
   picture_stream stream;
   picture sw_pending [$];
   bit sw_abort;
-  bit sw_running;
+  int sw_starts;
+  int sw_ends;
   bit sw_retry;
 
   // reporting
@@ -359,7 +371,12 @@ module collector_tb;
       eng_limit[e] = -1;
       eng_sent[e] = 0;
       stall_start[e] = -1;
+      status_wanted[e] = 0;
+      eng_last_pic[e] = null;
     end
+    pointer_low = 0;
+    status_floor = 0;
+    core_epoch++;
     expect_pic.delete();
     expect_pos.delete();
     duplicates.delete();
@@ -377,9 +394,47 @@ module collector_tb;
     return 0;
   endfunction
 
+  // A HEAD of picture p goes once the pointer is known to be in p - 2 or later.
+  // While the pointer may still be in p - 2, the collector places the HEAD in p
+  // only if the engine's last CTU lies in p - 1, or in the last row of p - 2 with
+  // the HEAD not after it. In any other case the engine waits until STATUS bit 4
+  // shows that the pointer has left p - 2.
+  function automatic bit head_allowed(int e, delivery item);
+    picture last = eng_last_pic[e];
+    int p = item.pic.index;
+    int known = pointer_low > status_floor ? pointer_low : status_floor;
+    bit placed = 0;
+    if (last == item.pic || p < 2) return 1;
+
+    // placed two pictures ahead by the engine's last CTU
+    if (last != null && last.index == p - 1) placed = 1;
+    if (last != null && last.index == p - 2 && eng_last_row[e] == last.height - 1 &&
+        item.ctu.row * last.width + item.ctu.col <= eng_last_row[e] * last.width + eng_last_col[e])
+      placed = 1;
+    if (placed && known >= p - 2) return 1;
+
+    // otherwise STATUS must show the pointer past picture p - 2
+    if (!placed && status_floor >= p - 1) begin
+      if (item.status_wait_start >= 0 && item.status_wait_end < 0) begin
+        item.status_wait_end = edge_count;
+        note($sformatf("engine %0d: STATUS shows the pointer past picture %0d, HEAD of the %s goes after %0d cycles",
+                       e, p - 2, item.name(), edge_count - item.status_wait_start));
+      end
+      return 1;
+    end
+    if (!placed && item.status_wait_start < 0) begin
+      item.status_wait_start = edge_count;
+      note($sformatf("engine %0d: HEAD of the %s waits for STATUS bit 4 to show the pointer past picture %0d",
+                     e, item.name(), p - 2));
+    end
+    status_wanted[e] = 1;
+    return 0;
+  endfunction
+
   function automatic void drive_engine(int e);
     delivery item;
     int index;
+    status_wanted[e] = 0;
     if (eng_offer[e]) return;
     eng_valid[e] = 0;
     if (eng_gap[e] > 0) begin
@@ -390,7 +445,8 @@ module collector_tb;
     if (eng_limit[e] >= 0 && eng_sent[e] >= eng_limit[e]) return;
     item = eng_plan[e][0];
     index = eng_index[e];
-    if (index == 0 && !item.pic.committed) return;
+    if (index == 0 && !item.pic.committed && !heads_before_commit) return;
+    if (index == 0 && !head_allowed(e, item)) return;
     if (index == 0 && item.wait_head != null && item.wait_head.taken_head < 0) return;
     if (index == 0 && item.wait_out != null && item.wait_out.first_out < 0) return;
     if (index == 0 && item.with_head != null && item.with_head.taken_head < 0 && !head_offered(item.with_head)) return;
@@ -482,9 +538,14 @@ module collector_tb;
   function automatic void engine_taken(int e, longint taken_at);
     delivery item = eng_plan[e][0];
     int index = eng_index[e];
-    if (index == 0 && (item.dropped || trace_heads))
+    if (index == 0 && (item.dropped || item.fault || trace_heads))
       note($sformatf("engine %0d: HEAD of the %s taken", e, item.name()));
     if (index == 0) item.ctu.taken_head = taken_at;
+    if (index == 0 && !item.dropped && !item.fault) begin
+      eng_last_pic[e] = item.pic;
+      eng_last_row[e] = item.ctu.row;
+      eng_last_col[e] = item.ctu.col;
+    end
     if (index == FIRST_BOTTOM - 1) item.ctu.taken_record = taken_at;
     if (index == FIRST_RIGHT - 1) item.ctu.taken_bottom = taken_at;
     if (index == CTU_BEATS - 1) item.ctu.taken_right = taken_at;
@@ -598,6 +659,7 @@ module collector_tb;
         choose_copy(pic, pos / pic.width, pos % pic.width, flt_data[127:0]);
         out_current = reference_model::expect_ctu(pic, pos / pic.width, pos % pic.width);
         pic.ctu[pos].first_out = taken_at;
+        if (pos == pic.count() - 1 && pic.index + 1 > pointer_low) pointer_low = pic.index + 1;
       end
       out_index = 0;
       strength_bad = 0;
@@ -891,14 +953,16 @@ module collector_tb;
       ok = 1;
     endtask
 
+    // Count starts and ends instead of setting and clearing one flag. Verilator
+    // drops a flag set before the task waits and cleared after it.
     task software_run();
       bit ok;
-      sw_running = 1;
+      sw_starts++;
       while (sw_pending.size() > 0 && !sw_abort) begin
         configure(sw_pending[0], ok);
         if (ok) void'(sw_pending.pop_front());
       end
-      sw_running = 0;
+      sw_ends++;
     endtask
 
     task start_software();
@@ -911,12 +975,12 @@ module collector_tb;
 
     task stop_software();
       sw_abort = 1;
-      while (sw_running) @(pclk_drive_tick);
+      while (sw_starts != sw_ends) @(pclk_drive_tick);
       sw_abort = 0;
     endtask
 
     task wait_software();
-      while (sw_running) @(pclk_drive_tick);
+      while (sw_starts != sw_ends) @(pclk_drive_tick);
     endtask
 
     function bit [63:0] bits(int list[$]);
@@ -954,6 +1018,18 @@ module collector_tb;
         fail($sformatf("%s has more tile columns than engines", pic.name()));
       for (int t = 0; t < pic.tile_column_count(); t++)
         plan_tile(pic, t, t);
+    endfunction
+
+    // a rectangle of CTUs in raster order on one engine
+    function void plan_block(picture pic, int e, int row_first, int row_last, int col_first, int col_last);
+      for (int r = row_first; r <= row_last; r++)
+        for (int c = col_first; c <= col_last; c++) begin
+          delivery item = new(pic, pic.at(r, c));
+          item.engine = e;
+          item.gap_percent = rate_percent[e];
+          item.gap_max = rate_max[e];
+          eng_plan[e].push_back(item);
+        end
     endfunction
 
     function void set_rates(int percent_low, int percent_high, int max_low, int max_high);
@@ -1119,6 +1195,64 @@ module collector_tb;
       end
     endtask
 
+    // latest picture that the pointer can be in: the first with a record not yet taken
+    function int pointer_high();
+      if (duplicates.size() > 0) return -1;
+      for (int p = pointer_low; p < stream.pictures.size(); p++)
+        foreach (stream.pictures[p].ctu[i])
+          if (stream.pictures[p].ctu[i].taken_record < 0) return p;
+      return stream.pictures.size();
+    endfunction
+
+    function bit status_needed();
+      for (int e = 0; e < ENGINES; e++)
+        if (status_wanted[e]) return 1;
+      return 0;
+    endfunction
+
+    // Read STATUS for the engines that wait on the pointer. Bit 4 tells only the
+    // parity, so take the pictures known to have left six pclk cycles before the
+    // read, longer than the four cycles that STATUS may lag, and step past the
+    // lowest of them only when the parity differs from it.
+    task watch_status();
+      int low;
+      int high;
+      int epoch;
+      int reached;
+      bit [31:0] value;
+      bit error;
+      forever begin
+        while (!status_needed()) @(pclk_drive_tick);
+        low = pointer_low;
+        epoch = core_epoch;
+        wait_pclk(6);
+        apb_read(REG_STATUS, value, error);
+        if (epoch != core_epoch || error || rst_n !== 1'b1) continue;
+        status_reads++;
+
+        // with the pointer pinned to one picture, bit 4 must be its parity
+        high = pointer_high();
+        if (high == low && value[4] != low[0])
+          fail($sformatf("STATUS bit 4 reads %0d, but the pointer can only be in picture %0d (parity %0d): every earlier picture has left and a record of this one is still missing",
+                         value[4], low, low % 2));
+
+        reached = value[4] == low[0] ? low : low + 1;
+        if (reached > status_floor) status_floor = reached;
+      end
+    endtask
+
+    // stop software, reset the core and check that flags and sets are gone
+    task restart_core(string what);
+      stop_software();
+      sw_pending.delete();
+      assert_core_reset();
+      release_core_reset(24);
+      wait_pclk(12);
+      expect_reg(REG_ERROR, 32'h000, $sformatf("ERROR after the core reset that ends %s", what));
+      expect_reg(REG_STATUS, 32'h000, $sformatf("STATUS after the core reset that ends %s", what));
+      stream = new;
+    endtask
+
     // one 1920x1080 picture at full rate, then an idle stretch for power
     task test_workload();
       picture pic;
@@ -1143,6 +1277,7 @@ module collector_tb;
       if (interval > 64.0)
         fail($sformatf("mean interval between CTUs is %0.1f cycles, above 64", interval));
       expect_reg(REG_STATUS, 32'h10, "STATUS after the picture");
+      expect_reg(REG_ERROR, 32'h000, "ERROR after the picture");
       note(reference_model::coverage_line());
 
       // busy window: the steady state
@@ -1228,6 +1363,7 @@ module collector_tb;
         eng_limit[e] = -1;
       wait_output("latency");
       wait_software();
+      expect_reg(REG_ERROR, 32'h000, "ERROR after the picture");
 
       foreach (out_done[i]) begin
         if (!out_done[i].uncontended) continue;
@@ -1261,6 +1397,7 @@ module collector_tb;
       interval = mean_interval(pic);
       $display("FIGURE ctu_interval_4096_cycles %0.1f", interval);
       expect_reg(REG_STATUS, 32'h10, "STATUS after the picture");
+      expect_reg(REG_ERROR, 32'h000, "ERROR after the picture");
     endtask
 
     // long and random stalls on the filter port
@@ -1281,6 +1418,7 @@ module collector_tb;
       wait_output("backpressure");
       wait_software();
       expect_reg(REG_STATUS, 32'h00, "STATUS after two pictures");
+      expect_reg(REG_ERROR, 32'h000, "ERROR after two pictures");
     endtask
 
     // store slot reuse, scoreboard window and pictures in a row
@@ -1333,6 +1471,7 @@ module collector_tb;
       wait_output("ownership");
       wait_software();
       expect_reg(REG_STATUS, 32'h10, "STATUS after seven pictures");
+      expect_reg(REG_ERROR, 32'h000, "ERROR after seven pictures");
     endtask
 
     // edge flags under every combination of boundary and across flag
@@ -1363,6 +1502,7 @@ module collector_tb;
       wait_output("edges");
       wait_software();
       expect_reg(REG_STATUS, 32'h00, "STATUS after four pictures");
+      expect_reg(REG_ERROR, 32'h000, "ERROR after four pictures");
       note(reference_model::coverage_line());
       holes = reference_model::coverage_holes();
       if (holes != "") fail($sformatf("stimulus left rules or edge cases unreached:%s", holes));
@@ -1469,6 +1609,7 @@ module collector_tb;
       wait_output("after idle reset");
       wait_software();
       expect_reg(REG_STATUS, 32'h10, "STATUS at the end");
+      expect_reg(REG_ERROR, 32'h000, "ERROR at the end");
     endtask
 
     // APB reset alone in mid-traffic
@@ -1663,6 +1804,7 @@ module collector_tb;
 
       wait_output("monitor");
       wait_software();
+      expect_reg(REG_ERROR, 32'h000, "ERROR after the picture");
     endtask
 
     task test_errors();
@@ -1812,6 +1954,214 @@ module collector_tb;
       note($sformatf("CTU (1,1) sent by engines 0 and 2: engine 2's copy kept in %0d of 8 rounds", rival_kept));
     endtask
 
+    // wait for the CTUs released before a stop, then for the no-supplier flag alone
+    task wait_stop(string what, int e, delivery waiting);
+      wait_output(what);
+      poll_reg(REG_ERROR, 32'h1ff, 32'h100, 3000, $sformatf("ERROR.no_supplier in %s", what));
+      wait_clk(1500);
+      expect_reg(REG_ERROR, 32'h100, $sformatf("ERROR in %s, no order or format flag", what));
+      if (eng_plan[e].size() == 0 || eng_plan[e][0] != waiting || eng_index[e] != 3) begin
+        fail($sformatf("%s: engine %0d should hold the HEAD of the %s with two beats taken behind it", what, e,
+                       waiting.name()));
+        dump_state();
+      end
+      note($sformatf("%s: releasing stopped after %0d CTUs, engine %0d holds the HEAD of the %s", what,
+                     out_done.size(), e, waiting.name()));
+    endtask
+
+    // idle engine starting two pictures ahead, then engine 3 ahead on 4x1 pictures
+    task protocol_ahead();
+      picture first;
+      picture second;
+      picture third;
+      picture strip [8];
+      delivery start;
+      int ahead = 0;
+
+      note("M1: engine 1 idle in pictures 0 and 1, its first HEAD of picture 2 sent once the pointer is in picture 1");
+      set_rates(0, 0, 1, 1);
+      first = builder.make(512, 384, 1, 1);
+      add_picture(first);
+      plan_picture(first);
+      second = builder.make(384, 384, 1, 1);
+      add_picture(second);
+      plan_picture(second);
+      third = builder.make(512, 384, bits('{0, 2}), 1);
+      add_picture(third);
+      plan_picture(third);
+      start = eng_plan[1][find_delivery(1, third, 0, 2)];
+
+      note("M1: eight 512x128 pictures in four one-CTU tile columns, engine 3 ahead of the others");
+      for (int e = 0; e < 3; e++) begin
+        rate_percent[e] = 35;
+        rate_max[e] = 12;
+      end
+      rate_percent[3] = 0;
+      for (int i = 0; i < 8; i++) begin
+        strip[i] = builder.make(512, 128, bits('{0, 1, 2, 3}), 1);
+        add_picture(strip[i]);
+        plan_picture(strip[i]);
+      end
+
+      start_software();
+      wait_output("M1");
+      wait_software();
+      expect_reg(REG_ERROR, 32'h000, "ERROR after M1");
+
+      // check that both cases happened as intended
+      if (start.status_wait_start < 0)
+        fail("M1: engine 1 sent its first HEAD of picture 2 without waiting for STATUS bit 4");
+      if (start.ctu.taken_head > second.at(second.height - 1, second.width - 1).first_out)
+        fail("M1: engine 1's first HEAD of picture 2 was taken only after picture 1 had left");
+      for (int i = 2; i < 8; i++)
+        if (strip[i].at(0, 3).taken_head < strip[i - 2].at(0, 3).first_out) ahead++;
+      note($sformatf("M1: engine 3 sent %0d of 6 HEADs before the picture two earlier had left", ahead));
+      if (ahead == 0) fail("M1: engine 3 never ran two pictures ahead");
+    endtask
+
+    // repeat above the last row, and a HEAD outside the picture
+    task protocol_faults();
+      picture pic;
+      delivery outside;
+      note("M2 and M5: engine 0 repeats CTU (1,1), engine 1 sends a HEAD of row 12 first");
+      set_rates(0, 20, 1, 4);
+      pic = builder.make(512, 384, bits('{0, 2}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      insert_after(0, pic, 1, 1, dropped_copy(pic, pic.at(1, 1), 1, 1));
+      outside = dropped_copy(pic, pic.at(0, 2), 12, 2);
+      outside.engine = 1;
+      eng_plan[1].push_front(outside);
+      dropped_copies.push_back(outside);
+      start_software();
+      wait_output("M2 and M5");
+      wait_software();
+      poll_reg(REG_ERROR, 32'hffff_ffff, 32'h003, 8, "ERROR after the repeat on engine 0 and row 12 on engine 1");
+      write_reg(REG_ERROR, 32'h003);
+      poll_reg(REG_ERROR, 32'hffff_ffff, 32'h000, 50, "ERROR after clearing order[1:0]");
+    endtask
+
+    // engine skipping a picture waits for STATUS bit 4
+    task protocol_late_start();
+      picture upper;
+      picture whole;
+      picture later;
+      delivery late;
+      delivery next;
+      note("M4: 4x4 pictures with tile rows at 0 and 2, engine 0 skips the middle picture");
+      set_rates(0, 0, 1, 1);
+      upper = builder.make(512, 512, 1, bits('{0, 2}));
+      add_picture(upper);
+      whole = builder.make(512, 512, 1, bits('{0, 2}));
+      add_picture(whole);
+      later = builder.make(512, 512, 1, bits('{0, 2}));
+      add_picture(later);
+      plan_block(upper, 0, 0, 1, 0, 3);
+      plan_block(upper, 1, 2, 3, 0, 3);
+      plan_block(whole, 1, 0, 3, 0, 3);
+      plan_block(later, 0, 0, 1, 0, 3);
+      plan_block(later, 1, 2, 3, 0, 3);
+      late = eng_plan[1][find_delivery(1, upper, 2, 0)];
+      late.wait_head = upper.at(1, 3);
+      next = eng_plan[0][find_delivery(0, later, 0, 0)];
+      start_software();
+      wait_output("M4");
+      wait_software();
+      expect_reg(REG_ERROR, 32'h000, "ERROR after M4");
+      if (next.status_wait_start < 0)
+        fail($sformatf("M4: engine 0 sent the HEAD of the %s without waiting for STATUS bit 4", next.name()));
+    endtask
+
+    // unsupplied CTU, engine 1 held for the picture after next
+    task protocol_gap();
+      picture pic [3];
+      delivery ahead;
+      note("M3: three 4x2 pictures, engine 1 skips (1,3) of the first and starts the third early");
+      set_rates(0, 0, 1, 1);
+      for (int i = 0; i < 3; i++) begin
+        pic[i] = builder.make(512, 256, bits('{0, 2}), 1);
+        add_picture(pic[i], i == 0 ? 7 : 0);
+        plan_block(pic[i], 0, 0, 1, 0, 1);
+      end
+      plan_block(pic[0], 1, 0, 1, 2, 3);
+      eng_plan[1].delete(find_delivery(1, pic[0], 1, 3));
+      plan_block(pic[2], 1, 0, 1, 2, 3);
+      plan_block(pic[1], 2, 0, 1, 2, 2);
+      plan_block(pic[1], 3, 0, 1, 3, 3);
+      ahead = eng_plan[1][find_delivery(1, pic[2], 0, 2)];
+      start_software();
+      wait_stop("M3 with 4x2 pictures", 1, ahead);
+      restart_core("M3 with 4x2 pictures");
+    endtask
+
+    // unsupplied CTU, engine 3 held at the window
+    task protocol_window();
+      picture pic;
+      delivery lower;
+      note("M3: 32x16 picture, tile column 24 unsupplied, engine 3 on the lower tile of column 28 only");
+      set_rates(0, 0, 1, 1);
+      pic = builder.make(4096, 2048, bits('{0, 8, 16, 24, 28}), bits('{0, 8}));
+      add_picture(pic, 24);
+      for (int t = 0; t < 3; t++)
+        plan_tile(pic, t, t);
+      plan_block(pic, 3, 8, 15, 28, 31);
+      lower = eng_plan[3][0];
+      start_software();
+      wait_stop("M3 with a 32x16 picture", 3, lower);
+      restart_core("M3 with a 32x16 picture");
+    endtask
+
+    // repeat of a last-row CTU, taken two pictures later
+    task protocol_late_repeat();
+      picture pic [3];
+      delivery again;
+      delivery behind;
+      note("M2: 4x3 pictures in four one-CTU tile columns, engine 3 repeats the HEAD of (2,3)");
+      set_rates(0, 0, 1, 1);
+      for (int i = 0; i < 3; i++) begin
+        pic[i] = builder.make(512, 384, bits('{0, 1, 2, 3}), 1);
+        add_picture(pic[i], i == 0 ? 12 : i == 1 ? 3 : 0);
+        plan_picture(pic[i]);
+      end
+      again = dropped_copy(pic[0], pic[0].at(2, 3), 2, 3);
+      again.dropped = 0;
+      again.fault = 1;
+      again.label = "repeat of CTU (2,3) of picture 0";
+      insert_after(3, pic[0], 2, 3, again);
+      behind = eng_plan[3][find_delivery(3, pic[1], 0, 3)];
+      start_software();
+      wait_stop("M2 with a late repeat", 3, behind);
+      if (again.ctu.taken_right < 0)
+        fail("M2: the repeat of CTU (2,3) was not taken in full, so it was not admitted as a CTU of picture 2");
+      restart_core("M2 with a late repeat");
+    endtask
+
+    task test_protocol();
+      picture pic;
+      watchdog_ns = 200000;
+      flt_mode = 0;
+      heads_before_commit = 1;
+      protocol_ahead();
+      protocol_faults();
+      protocol_late_start();
+      protocol_gap();
+      protocol_window();
+      protocol_late_repeat();
+
+      // traffic again after the last stop
+      note("full picture after the stops");
+      set_rates(0, 20, 1, 4);
+      pic = builder.make(512, 128, bits('{0, 1, 2, 3}), 1);
+      add_picture(pic);
+      plan_picture(pic);
+      start_software();
+      wait_output("after the stops");
+      wait_software();
+      expect_reg(REG_STATUS, 32'h10, "STATUS at the end");
+      expect_reg(REG_ERROR, 32'h000, "ERROR at the end");
+      note($sformatf("%0d STATUS reads for engines waiting on the pointer", status_reads));
+    endtask
+
   endclass
 
   initial begin
@@ -1844,7 +2194,16 @@ module collector_tb;
       stall_start[e] = -1;
       rate_percent[e] = 0;
       rate_max[e] = 1;
+      status_wanted[e] = 0;
+      eng_last_pic[e] = null;
+      eng_last_row[e] = 0;
+      eng_last_col[e] = 0;
     end
+    heads_before_commit = 0;
+    pointer_low = 0;
+    status_floor = 0;
+    status_reads = 0;
+    core_epoch = 0;
     errors = 0;
     checks_on = 0;
     apb_checks_on = 0;
@@ -1873,7 +2232,8 @@ module collector_tb;
     eng_beats = 0;
     sampled_alert = 0;
     sw_abort = 0;
-    sw_running = 0;
+    sw_starts = 0;
+    sw_ends = 0;
     sw_retry = 0;
     trace_heads = 0;
     droop_monitor_env::level = 0;
@@ -1904,6 +2264,9 @@ module collector_tb;
 
     run = new;
     run.initial_reset();
+    fork
+      run.watch_status();
+    join_none
     case (test_name)
       "workload": run.test_workload();
       "latency": run.test_latency();
@@ -1915,6 +2278,7 @@ module collector_tb;
       "apbreset": run.test_apbreset();
       "monitor": run.test_monitor();
       "errors": run.test_errors();
+      "protocol": run.test_protocol();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (expect_pic.size() > 0 || out_current != null)
