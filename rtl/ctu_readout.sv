@@ -59,7 +59,7 @@ module ctu_readout #(
     logic [11:0] flags;
   } operand_t;
 
-  // what a read returns two cycles later, with the data sources one-hot
+  // tag of each read, with one-hot data sources
   typedef struct packed {
     logic [1:0][3:0] record_source;
     logic record;
@@ -107,7 +107,7 @@ module ctu_readout #(
 
   logic gclk;
 
-  // read context: summaries and store reads
+  // summary and store reads
   logic queue_open;
   logic stores_open;
   logic read_ahead;
@@ -130,13 +130,13 @@ module ctu_readout #(
   logic [3:0] line_step;
   logic [4:0] left_step;
 
-  // record context: record reads of the process CTU
+  // record reads
   logic record_open;
   logic [1:0] record_engine;
   logic [5:0] record_index;
   logic [7:0] record_address;
 
-  // process context: lanes, strengths and beats
+  // CTU in the lanes
   logic process_valid;
   logic process_has_top;
   logic process_has_left;
@@ -173,7 +173,9 @@ module ctu_readout #(
   assign record_start = accept & ~process_valid;
   assign next_process = becomes_process | (retire & read_ahead);
 
-  // Select the contexts that read in this cycle
+  // Select the contexts that read in this cycle. A release issues its first
+  // reads in the cycle it is accepted, which keeps the HEAD beat 3 cycles
+  // behind rel_valid.
   logic issue_queue_open;
   logic issue_stores_open;
   logic issue_ahead;
@@ -252,6 +254,8 @@ module ctu_readout #(
   logic left_allowed;
   logic record_go;
   logic record_macro;
+  logic record_go0;
+  logic record_go1;
   logic same_engine;
   logic summary_go0;
   logic summary_go1;
@@ -269,9 +273,11 @@ module ctu_readout #(
 
   assign record_go = issue_record_open & credit;
   assign record_macro = issue_record_index[0];
+  assign record_go0 = record_go & ~record_macro;
+  assign record_go1 = record_go & record_macro;
   assign same_engine = issue_record_engine == issue_engine;
-  assign summary_go0 = issue_queue_open & ~issue_summary_count0[5] & (~issue_summary_count0[4] | left_allowed) & ~(record_go & ~record_macro & same_engine);
-  assign summary_go1 = issue_queue_open & ~issue_summary_count1[5] & (~issue_summary_count1[4] | left_allowed) & ~(record_go & record_macro & same_engine);
+  assign summary_go0 = issue_queue_open & ~issue_summary_count0[5] & (~issue_summary_count0[4] | left_allowed) & ~(record_go0 & same_engine);
+  assign summary_go1 = issue_queue_open & ~issue_summary_count1[5] & (~issue_summary_count1[4] | left_allowed) & ~(record_go1 & same_engine);
   assign line_go = issue_stores_open & issue_has_top & ~issue_line_step[3];
   assign left_go = issue_stores_open & issue_has_left & ~issue_left_step[4] & left_allowed;
 
@@ -280,8 +286,8 @@ module ctu_readout #(
     for (int e = 0; e < ENGINES; e++) begin
       logic record_here0;
       logic record_here1;
-      record_here0 = record_go & ~record_macro & (issue_record_engine == 2'(e));
-      record_here1 = record_go & record_macro & (issue_record_engine == 2'(e));
+      record_here0 = record_go0 & (issue_record_engine == 2'(e));
+      record_here1 = record_go1 & (issue_record_engine == 2'(e));
       qr_en0[e] = record_here0 | (summary_go0 & (issue_engine == 2'(e)));
       qr_en1[e] = record_here1 | (summary_go1 & (issue_engine == 2'(e)));
       qr_addr0[e] = record_here0 ? issue_record_address : issue_summary_address0;
@@ -368,7 +374,7 @@ module ctu_readout #(
     end
   end
 
-  // Advance the record context, which a CTU takes on when it reaches the lanes
+  // Advance the record reads, which a CTU starts when it reaches the lanes
   logic [5:0] next_record_index;
 
   assign next_record_index = issue_record_index + 6'(record_go);
@@ -393,7 +399,7 @@ module ctu_readout #(
       record_open <= next_record_index != 6'(RECORD_BEATS);
       record_engine <= issue_record_engine;
       record_index <= next_record_index;
-      record_address <= issue_record_address + 8'(record_go & record_macro);
+      record_address <= issue_record_address + 8'(record_go1);
     end
   end
 
@@ -405,7 +411,7 @@ module ctu_readout #(
       read_out <= issue_stores_open & ~next_stores_open;
   end
 
-  // Pulse q_free once the process CTU has issued all 99 queue reads
+  // Pulse q_free once the CTU in the lanes has issued all 99 queue reads
   logic summaries_closing;
 
   assign summaries_closing = issue_queue_open & ~next_queue_open;
@@ -460,8 +466,8 @@ module ctu_readout #(
   read_tag_t issue_tag;
 
   always_comb begin
-    issue_tag.record_source[0] = 4'(record_go & ~record_macro) << issue_record_engine;
-    issue_tag.record_source[1] = 4'(record_go & record_macro) << issue_record_engine;
+    issue_tag.record_source[0] = 4'(record_go0) << issue_record_engine;
+    issue_tag.record_source[1] = 4'(record_go1) << issue_record_engine;
     issue_tag.record = record_go;
     issue_tag.record_index = issue_record_index;
     issue_tag.summary_source = 4'b0001 << issue_engine;

@@ -23,7 +23,9 @@ module output_stage (
   logic advance;
   logic from_buffer;
   logic from_input;
+  logic load;
   logic push;
+  logic [143:0] next_data;
 
   assign buffer_empty = ob_free == 4'(DEPTH);
 
@@ -35,11 +37,15 @@ module output_stage (
     .gclk(gclk)
   );
 
-  // Load the port register from the buffer, or straight from the readout
+  // Load the port register from the buffer, or straight from the readout.
+  // The data select does not depend on flt_ready, which arrives late and
+  // drives only the load enable.
   assign advance = ~flt_valid | flt_ready;
   assign from_buffer = advance & ~buffer_empty;
   assign from_input = advance & buffer_empty & ob_valid;
+  assign load = advance & (~buffer_empty | ob_valid);
   assign push = ob_valid & ~from_input;
+  assign next_data = buffer_empty ? ob_data : buffer[read_pointer];
 
   always_ff @(posedge gclk) begin
     if (rst_early | rst)
@@ -49,10 +55,8 @@ module output_stage (
   end
 
   always_ff @(posedge gclk) begin
-    if (from_buffer)
-      flt_data <= buffer[read_pointer];
-    else if (from_input)
-      flt_data <= ob_data;
+    if (load)
+      flt_data <= next_data;
   end
 
   // Queue beats that cannot go straight out
@@ -67,9 +71,14 @@ module output_stage (
       read_pointer <= '0;
       ob_free <= 4'(DEPTH);
     end else begin
-      write_pointer <= write_pointer + 3'(push);
-      read_pointer <= read_pointer + 3'(from_buffer);
-      ob_free <= ob_free - 4'(push) + 4'(from_buffer);
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (from_buffer)
+        read_pointer <= read_pointer + 1'b1;
+      if (push & ~from_buffer)
+        ob_free <= ob_free - 1'b1;
+      else if (from_buffer & ~push)
+        ob_free <= ob_free + 1'b1;
     end
   end
 
