@@ -26,6 +26,7 @@ package collector_stimulus_pkg;
     string pending_stall;
     bit [3:0] type_of[int];
     ctu_data wait_head;
+    ctu_data wait_record;
     ctu_data with_head;
     ctu_data wait_out;
     int gap_percent;

@@ -448,6 +448,7 @@ module collector_tb;
     if (index == 0 && !item.pic.committed && !heads_before_commit) return;
     if (index == 0 && !head_allowed(e, item)) return;
     if (index == 0 && item.wait_head != null && item.wait_head.taken_head < 0) return;
+    if (index == 0 && item.wait_record != null && item.wait_record.taken_record < 0) return;
     if (index == 0 && item.wait_out != null && item.wait_out.first_out < 0) return;
     if (index == 0 && item.with_head != null && item.with_head.taken_head < 0 && !head_offered(item.with_head)) return;
     eng_valid[e] = 1;
@@ -1954,6 +1955,73 @@ module collector_tb;
       note($sformatf("CTU (1,1) sent by engines 0 and 2: engine 2's copy kept in %0d of 8 rounds", rival_kept));
     endtask
 
+    // Carry S past 16384, so that bit 14 of S counts in the order check and in
+    // the placement of a HEAD two pictures ahead. It takes 16,500 CTUs and
+    // about 950,000 cycles, so it runs only in make bench-long.
+    task test_sequence();
+      picture pic;
+      picture group [3];
+      delivery copy;
+      delivery owner;
+      watchdog_ns = 1500000;
+      heads_before_commit = 1;
+      set_rates(0, 0, 1, 1);
+      flt_mode = 0;
+
+      // seventeen 15x64 pictures and one 15x9 at full rate
+      for (int i = 0; i < 18; i++) begin
+        pic = builder.make(1920, i < 17 ? 8192 : 1080, bits('{0, 4, 8, 12}), 1);
+        add_picture(pic);
+        plan_picture(pic);
+      end
+
+      // Each engine sends an earlier CTU of the next engine after its own (1,e),
+      // and the owner holds that CTU back until the copy has been taken. Row 1
+      // must not be the last row, or the copy would belong two pictures later.
+      // Engine 3 copies (1,0), because its own bottom row waits for (0,3) to
+      // be read out.
+      for (int e = 0; e < ENGINES; e++) begin
+        int next = (e + 1) % ENGINES;
+        int row = next < e ? 1 : 0;
+        pic = builder.make(512, 384, bits('{0, 1, 2, 3}), 1);
+        add_picture(pic);
+        plan_picture(pic);
+        copy = dropped_copy(pic, pic.at(row, next), row, next);
+        insert_after(e, pic, 1, e, copy);
+        owner = eng_plan[next][find_delivery(next, pic, row, next)];
+        owner.wait_record = copy.ctu;
+        if (pic.base_seq + pic.width + e < 16384)
+          fail($sformatf("bench: CTU (1,%0d) of the %s has S %0d, below 16384", e, pic.name(), pic.base_seq + pic.width + e));
+      end
+
+      // engines 2 and 3 skip the middle picture of the first group, engines 0 and 1 that of the second
+      for (int round = 0; round < 2; round++) begin
+        int skip = round == 0 ? 2 : 0;
+        int stay = 2 - skip;
+        for (int i = 0; i < 3; i++)
+          group[i] = builder.make(i == 1 ? 256 : 512, 128, i == 1 ? bits('{0, 1}) : bits('{0, 1, 2, 3}), 1);
+        add_picture(group[0]);
+        plan_picture(group[0]);
+        add_picture(group[1]);
+        plan_block(group[1], stay, 0, 0, 0, 0);
+        plan_block(group[1], stay + 1, 0, 0, 1, 1);
+        add_picture(group[2]);
+        plan_picture(group[2]);
+
+        // hold the pointer in the first picture until the skipping engines have sent their HEADs of the third
+        for (int k = 0; k < 2; k++) begin
+          owner = eng_plan[stay + k][find_delivery(stay + k, group[0], 0, stay + k)];
+          owner.wait_head = group[2].at(0, skip + 1 - k);
+        end
+      end
+
+      start_software();
+      wait_output("sequence");
+      wait_software();
+      expect_reg(REG_STATUS, 32'h00, "STATUS at the end");
+      poll_reg(REG_ERROR, 32'hffff_ffff, 32'h00f, 8, "ERROR after each engine sent a CTU of the next after its own");
+    endtask
+
     // wait for the CTUs released before a stop, then for the no-supplier flag alone
     task wait_stop(string what, int e, delivery waiting);
       wait_output(what);
@@ -2279,6 +2347,7 @@ module collector_tb;
       "monitor": run.test_monitor();
       "errors": run.test_errors();
       "protocol": run.test_protocol();
+      "sequence": run.test_sequence();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (expect_pic.size() > 0 || out_current != null)

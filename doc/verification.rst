@@ -1,0 +1,217 @@
+Verification
+============
+
+The collector is verified by a self-checking testbench written from
+*Collector interface* alone. The bench drives the four engine ports, the
+filter port and APB as that page allows, keeps a reference model of every CTU
+that must leave, and compares each filter beat with it. It never looks inside
+the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/collector_model_pkg.sv``
+     - Reference model: beat layout, strengths by ITU-T H.266 clause 8.8.3.5, edge flags and the expected filter beats of each CTU
+   * - ``tb/collector_stimulus_pkg.sv``
+     - Pictures, summary pairs aimed at each strength rule, deliveries and faulty copies
+   * - ``tb/collector_tb.sv``
+     - Clocks, engine drivers, the filter port checker, an APB master with the software that stages and commits each picture, and the runs
+
+Every run checks the following at each clock edge: no handshake output is
+unknown, none changes between edges, no transfer completes during a reset,
+``flt_valid`` holds with stable data until it is taken, and every filter beat
+equals the model's, in release order. Beats that no CTU reads must be taken at
+full rate. A run ends with ``BENCH PASS`` once every expected CTU has left and
+the registers read as expected. A watchdog fails a run that hangs.
+
+Running the bench
+-----------------
+
+From the repository root::
+
+   make bench          # the eleven runs in Verilator
+   make bench-4state   # the same runs in the four-state simulator, from unknown state
+   make bench-long     # the long sequence run, about 30 s
+
+Each run prints one line with its figures and leaves its log in
+``build/bench/RUN.log``. Set ``BENCH_DIR`` to build elsewhere. To repeat one
+run, or to try another random seed, call the binary yourself::
+
+   build/bench/verilator/collector_tb +test=errors +period_ns=1.25 +seed=7
+
+Runs
+----
+
+The first eleven runs are the ones that sign-off repeats (listed in
+``design.json``). Together they take about 5 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Run
+     - What it covers
+     - Cycles
+   * - ``workload``
+     - A 1920x1080 picture in four tile columns, engines at full rate and the filter port ready. Fails above 64 cycles per CTU (57.2 measured) and ends with an idle stretch for power
+     - 11,327
+   * - ``latency``
+     - Each CTU of a 768x384 picture released alone after a pause. Fails when the first beat leaves more than 8 cycles after the last needed beat (7 measured)
+     - 5,343
+   * - ``wide``
+     - A 4096x384 picture in four 8-CTU tile columns. Prints the interval per CTU (93.5)
+     - 9,983
+   * - ``backpressure``
+     - Random and long stalls on the filter port, engines with random gaps, two pictures
+     - 23,039
+   * - ``ownership``
+     - Store entry reuse: two 16-CTU tile columns with one engine ahead, a 2x2 tile grid split at row 8, partial CTUs, a 4096-wide picture followed by another, a one-CTU-wide picture
+     - 51,231
+   * - ``edges``
+     - Every combination of picture, tile, subpicture and slice boundary with the three across flags and ``deblock_off``. Fails if any strength rule or edge case is left unreached
+     - 10,751
+   * - ``reset``
+     - Core reset alone in mid-traffic, with a queue holding CTUs while idle, and with the block idle. APB during the reset and a ``COMMIT`` in the first cycle after it
+     - 10,783
+   * - ``apbreset``
+     - APB reset alone in mid-traffic, asserted during an access. Register reset values, error flags kept, the alert held
+     - 8,455
+   * - ``monitor``
+     - Alert at and around the threshold, thresholds 0 and 0xff, enable and disable, ``MON_CODE`` refresh
+     - 3,271
+   * - ``errors``
+     - Unmapped addresses, ``pslverr`` cases, a missing supplier, format and order faults, one CTU sent by two engines, clearing of ``ERROR``
+     - 25,007
+   * - ``protocol``
+     - The counterexamples of the protocol models: engines two pictures ahead, repeats, a HEAD outside the picture, an engine that skips a picture, unsupplied CTUs behind the window
+     - 30,039
+   * - ``sequence``
+     - 16,500 CTUs after one reset, so that *S* passes 16,384. Then each engine sends a CTU of the next engine after a later one of its own, and engines that skip a picture send HEADs two pictures ahead while the pointer is held in the first. Only in ``make bench-long``
+     - 952,303
+
+Mutants
+-------
+
+The mutant check was run with the default seed on the RTL of commit
+``763c1ef`` and the bench of this page::
+
+   signoff run signoff/collector.toml --only mutants -j 4 --out build/mutants/final
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Proved equivalent
+     - Set aside
+     - Survived
+     - Result
+     - Bar
+   * - All modules
+     - 28 of 30
+     - 1
+     - 2
+     - 2
+     - 93.3%
+     - 85%
+   * - Control logic
+     - 19 of 20
+     - 1
+     - 0
+     - 1
+     - 95.0%
+     - 70%
+
+The survivors and the mutants set aside, and what they change at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+   * - 18
+     - Bit 14 of the engine's last *S* read as 0 in the admission check (``dependency_tracker``)
+     - Once *S* is 16,384 or more, a HEAD that precedes the engine's last CTU can be admitted instead of dropped, and a HEAD two pictures ahead is dropped instead of waiting. The ``sequence`` run catches it, see below
+   * - 10
+     - Bit 5 of the reset value of the monitor threshold inverted (``monitor_ctrl``)
+     - Nothing, see below
+   * - 107
+     - Engine 2's unit clock gate held open (``engine_ingress``)
+     - Nothing, see below
+   * - 1
+     - Queue 3's unit clock gate not opened by the core reset (``reorder_queue``), set aside by the check
+     - Nothing, see below
+   * - 15
+     - A clock gate's test enable held at 0, set aside by the check
+     - Only in scan shift
+
+Coverage
+--------
+
+The coverage check ran on the same tree::
+
+   signoff run signoff/collector.toml --only coverage -j 4 --out build/mutants/coverage
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+     - Result
+     - Bar
+   * - Lines
+     - 1,103 of 1,105
+     - 99.8%
+     - 90%
+   * - Branches
+     - 441 of 442
+     - 99.8%
+     - 90%
+
+The only lines missed are the ``default`` arm of the lane phase case in
+``ctu_readout``, which no input reaches because the phase register only ever
+holds its four named codes.
+
+Weaknesses
+----------
+
+**Sequence numbers above 16,384.** Mutant 18 needs *S* of 16,384 or more,
+that is, 16,384 CTUs released since the last core reset. At the best rate of
+about 57 cycles per CTU this takes about 950,000 cycles, or 30 s in Verilator
+(31.5 s in the mutant check's build, where the eleven runs take 5.7 s). The
+limit for all sign-off runs together is 40 s, and every gate-level and mutant
+repetition would carry the run. It therefore stands outside ``design.json``,
+and the mutant stays a survivor of the sign-off check. The ``sequence`` run
+catches it with either of its checks alone. With the mutant, the copy sent out
+of order is admitted and the filter port stops at that CTU. The HEAD two
+pictures ahead is dropped, so its CTU never leaves either. You should run ``make bench-long`` before a release and after any
+change to how the tracker numbers or compares CTUs. No run goes past about
+16,500 CTUs after a reset, so higher bits of *S* and its wrap are not
+exercised.
+
+**Reset value of the monitor threshold.** The threshold and the enable of
+the monitor are loaded together from ``MON_THRESHOLD`` and ``CTRL``, and the
+core reset clears the enable. While the enable is 0 the monitor drives its
+code and alert to 0 whatever the threshold, so ``mon_alert`` and
+``MON_CODE`` stay 0. After a core reset the APB side sends both registers again
+within 40 ``pclk`` cycles, which replaces the reset value before the enable can
+rise. Mutant 10 therefore changes nothing at any port.
+
+**A unit clock gate held open.** A gate that stays open only adds clock edges
+in cycles where the unit is idle. In engine 2's ingress, every register then
+loads its own value again, except the port type and data registers, which take
+the idle port's values. Those two are read only after a beat has been taken,
+and the edge that takes the beat loads them with or without the mutant.
+Mutant 107 only costs clock power while the port is quiet. The idle power
+check of *Project checks* measures that, and no port shows it.
+
+**A queue gate not opened by reset.** Outside its two macros, a reorder queue
+holds only its read-done flags and its read data registers. The flags keep the
+gate open until they clear, and the data registers are loaded only after a
+read, so a queue that is idle at the reset has nothing left to reset. Its
+macros see no clock edge during the reset, with chip enable low in either
+case. The check sets mutant 1 aside for this reason, and no test can show it.
