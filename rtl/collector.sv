@@ -3,7 +3,7 @@
 module collector
   import collector_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic clk,
   input  logic pclk,
