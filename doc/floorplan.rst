@@ -1,0 +1,358 @@
+Floorplan
+=========
+
+The collector is laid out flat on a die 1.6 times as tall as it is wide. Its
+18 SRAMs stand upright in three rows of three back-to-back pairs, the monitor
+sits in the west channel of the middle row, the engine ports enter on the west
+edge and the filter port leaves on the east edge. The layout scripts in
+``flow/`` compute every size below from the netlist and from
+``flow/settings.tcl``, so a new netlist moves the edges but keeps the
+structure. The figures on this page are those of the current netlist (54,215
+cells, 21,173 flops).
+
+Outline and rows
+----------------
+
+The core is sized from the starting utilization of 54%, defined as the
+standard-cell area after the scan swap plus the area of all 19 macros, over
+the core area. The die keeps a margin of 1.62 um (six rows) around the core,
+and its height is 1.6 times its width. The die width *w* is the root of
+(*w* - 3.24)(1.6 *w* - 3.24) = core area. The core is then rounded to whole
+sites (0.054 um) and rows (0.27 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after the scan swap
+     - 11,797 um2
+   * - 18 SRAMs (16.72 x 84 um) and the monitor (14 x 10 um)
+     - 25,421 um2
+   * - Core area at 54%
+     - 68,944 um2
+   * - Core
+     - 206.928 x 333.180 um, 1,234 rows of 3,832 sites
+   * - Die
+     - 210.168 x 336.420 um, aspect 1.6007
+   * - Starting utilization
+     - 53.98%
+
+The plan estimated 6,200 um2 of cells and a core of about 191 x 306 um. The
+first netlist has 1.9 times that cell area, so the core is 8% wider and
+taller than planned.
+
+Macros
+------
+
+Each SRAM pair is two macros back to back, so that each macro's pin edge
+faces a channel: the west macro of a pair is placed R0 (pins west), the east
+one MY (pins east). The two stand 74 nm apart. Each macro's obstruction
+covers M4 to its edge and its M4 supply pins end 48 nm short of it, so
+abutted macros break the 72 nm spacing of wide M4. The script takes that
+spacing from the technology and rounds the east macro's place up to whole
+sites. The macros are found by their wrapper instance path, as
+listed in ``macro_map`` of the settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (y, um)
+     - Pair A (x = 27.648)
+     - Pair B (x = 99.090)
+     - Pair C (x = 161.082)
+   * - North (250.56)
+     - ``u_queue0``
+     - ``u_line_store`` banks 0, 1, buffer 0
+     - ``u_line_store`` banks 2, 3, buffer 0
+   * - Middle (133.92)
+     - ``u_queue1``
+     - ``u_queue2``
+     - ``u_left_store``
+   * - South (15.12)
+     - ``u_queue3``
+     - ``u_line_store`` banks 0, 1, buffer 1
+     - ``u_line_store`` banks 2, 3, buffer 1
+
+The columns are derived from west to east:
+
+* Pair A starts after a west strip of 26 um, which holds the four
+  ``engine_ingress`` units beside their pins.
+* Pair B starts 5 um east of the monitor's halo, which leaves room for the hold
+  buffers of ``u_queue2``'s inputs (about five for each input). Channel AB is
+  then 37.93 um wide. The script stops if it falls below 27 um.
+* Pair C ends 14 um short of the core's east edge, which leaves a strip for
+  the output stage and the filter port registers. Channel BC, which holds the
+  readout, the lanes and the tracker, takes the rest (28.48 um). The script
+  stops below 14 um.
+
+The rows are derived from south to north. The south row starts 13.5 um above
+the core, over the APB, crossing and reset logic by the south pins. The north
+row ends at the core's top edge, and the middle row sits halfway between them.
+The row channels are 34.80 um (south) and 32.64 um (north) high.
+
+Every macro lies on a placement site and a row, and each M4 pin lies on an M4
+track. Rows (0.27 um) and M4 tracks (0.048 um) coincide every 2.16 um, so a
+macro can sit up to 1.08 um from its derived height, and the north row ends
+0.24 um below the core's edge. Rows are cut 3 um around every macro. That is
+the monitor's rule, and it also keeps each SRAM's pin edge free of cells.
+
+Monitor
+-------
+
+The monitor's centre is fixed at 40% of the die width and 55% of its height,
+at (84.067, 185.031) um. On the 2.16 um lattice above it lands at
+(84.058, 184.280) um, with its pins on the west side (R0). No cell lies within
+3 um of it, and its view blocks M1 to M4 over the whole cell, so only M5 and
+above cross it. Its keep-out spans 74.1 to 94.1 um from the west edge, 13 um
+east of pair A and 5 um west of pair B.
+
+Crossbar tracks
+---------------
+
+The engines' writes to the line store and the left store run east from the
+west strip. Over a macro only M5 to M7 are free, and of those only M6 runs
+east-west. A macro row is 84 um high, which gives 1,312 M6 tracks, and the
+supply straps take about 13% of them, leaving about 1,140. One engine's write
+bus is about 140 wires (128 data, the address and the controls), so all four
+engines crossing pair A in one row take about 560 tracks, half of what is free.
+Each row channel adds about 700 M4 and 450 M6 tracks. A trial global route of
+the placed design ended with no overflow and 15% of the routing resources in
+use.
+
+Pins
+----
+
+Pins are spread evenly on the tracks of their stretch of edge, 5 um from the
+corners, on M4 (west and east) and M5 (south).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Pins
+     - Stretch (um)
+     - Pitch (um)
+   * - ``eng0_`` to ``eng3_``, engine 0 northmost
+     - West
+     - 4 x 134
+     - one quarter of the edge each, 81.6 high
+     - 0.576
+   * - ``flt_``
+     - East
+     - 146
+     - 8.2 to 328.3
+     - 2.208
+   * - ``apb_``
+     - South
+     - 81
+     - 5.7 to 82.5
+     - 0.960
+   * - ``mon_alert``
+     - South
+     - 1
+     - under the monitor, 84.1
+     -
+   * - ``pclk``, ``clk``
+     - South
+     - 2
+     - at the middle, 104.1 and 105.1
+     -
+   * - ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - South
+     - 20
+     - 109.6 to 202.7
+     - 4.896
+
+Power grid
+----------
+
+The grid runs from the rails to M9, and the block's supply pins are its M9
+straps. M5 straps over each SRAM and the monitor join their M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - Horizontal
+     - 0.018
+     - 0.27 (every row)
+     - Rails
+   * - M5
+     - Vertical
+     - 0.12
+     - 5.4, and 2.16 over the macros
+     - Straps, macro supply pins
+   * - M6
+     - Horizontal
+     - 0.288
+     - 5.4
+     - Straps
+   * - M7
+     - Vertical
+     - 0.544
+     - 10.8
+     - Straps
+   * - M8
+     - Horizontal
+     - 1.6
+     - 21.6
+     - Straps
+   * - M9
+     - Vertical
+     - 1.6
+     - 21.6
+     - Straps and supply pins
+
+Vias from M6 to M7 use a cut pitch of 0.34 x 0.08 um and vias from M8 to M9
+one of 0.114 um, because the default via arrays break the cut spacing rules
+there. Static IR drop has not been analysed yet.
+
+Scan
+----
+
+Every flop is swapped for its scan twin at the floorplan, and every clock
+gate's test enable is joined to ``scan_en``. After global placement the flops
+are cut into 8 chains of equal length (2,640 or 2,641), the ``clk`` flops
+first and the ``pclk`` flops last, west to east. Each chain runs north up the
+west half of its stripe and back south down the east half, so that it starts
+and ends near the scan pins. The one change of clock domain has a lockup
+latch. A synchronizer's first stage never ends a chain. ``scan_en`` drives a
+tree of 1,092 buffers in three levels, with at most 24 loads on each.
+
+Routing
+-------
+
+Signals are routed on M1 to M7 and clock nets on M4 to M7. Global routing
+takes a quarter off the capacity of every layer, which leaves room for the
+detailed router, and the stage stops on any overflow. Setup, hold, slew and
+capacitance are then repaired on the global routes, the changed nets are
+routed again and the database is saved as ``5_1_grt.odb``. The ASAP7
+technology has no antenna rules, so the antenna check finds nothing to
+repair.
+
+.. list-table:: Routing of the current netlist
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Global routing overflow
+     - 0 (52 gcell edges over the reduced capacity, each with free tracks)
+   * - Signal wire
+     - 1,045,810 um
+   * - Vias
+     - 862,602
+   * - Router markers after detailed routing
+     - 0
+
+The final stage fills every row with the filler cells of each threshold
+voltage, since a filler of one flavour does not fit the implant of another,
+and connects the supplies of every cell that the flow added. The GDS is
+streamed from the DEF with the cells' own layouts. The SRAMs and the monitor
+have no layout in the PDK and stay empty cells, which sign-off reads as
+black boxes.
+
+ECO
+---
+
+The ECO stage works on the routed and filled database. It extracts the
+wires, takes the fillers out, repairs slew, capacitance and setup, and
+repairs hold to a margin of 5 ps. Every cell that kept its master is locked
+while the new and resized cells are legalized, the wires of every net at a
+changed cell are removed, and those nets alone are routed again. The rows are
+then filled again. The stage writes ``7_eco.odb``, ``.def``, ``.v`` and
+``.gds``, which is the layout that sign-off reads. On the current netlist it
+added 264 hold buffers and resized one cell, and rerouted 616 nets.
+
+Views for the next level
+------------------------
+
+``make block-views`` writes the views of the block into
+``build/flow/views/`` from the ECO database. Each timing model is written
+in a session of its own with one corner's libraries, from the SDC without its
+driving cells, because a driver on the clock port would be counted into every
+arc of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``collector.lef``
+     - abstract of the block
+   * - ``collector.v``
+     - netlist without filler cells
+   * - ``collector.sdc``
+     - the functional constraints, with the port budgets referred to the tree
+   * - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
+     - timing models
+   * - ``collector_SS.spef``, ``collector_TT.spef``, ``collector_FF.spef``
+     - parasitics of each corner (ASAP7 has one set of extraction rules)
+   * - ``collector.gds``
+     - the layout
+
+Running the flow
+----------------
+
+You build the layout with make, one stage at a time. Each target runs the
+stages before it whose inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in ``build/flow/``
+   * - ``make floorplan``
+     - ``2_floorplan.odb`` and ``.def``: outline, macros, taps, pins, grid, scan swap
+   * - ``make place``
+     - ``3_place.odb``, ``.def`` and ``.v``: placement, scan chains, repair
+   * - ``make cts``
+     - ``4_cts.odb`` and ``.def``: clock trees, repair of setup and hold (see the clocking page)
+   * - ``make route``
+     - ``5_1_grt.odb`` after global routing and repair, ``5_route.odb`` and ``.def`` after detailed routing
+   * - ``make final``
+     - ``6_final.odb``, ``.def`` and ``.gds``: fill and supply connections
+   * - ``make eco`` or ``make layout``
+     - ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``: the last repairs, the layout that is signed off
+   * - ``make block-views``
+     - ``views/``: the abstract, the netlist, the SDC, Liberty and SPEF at SS, TT and FF, and the GDS
+   * - ``make floorplan-check``
+     - the checks of this page on the placed design and the settings
+   * - ``make flow-pictures``, ``make layout-picture``
+     - a picture of each stage, and ``layout.png``, a small one of the final layout
+
+A stage is run again only when the content of one of its inputs changes, not
+its date. A stage stops with an error on a constraint that matches nothing,
+an unconstrained endpoint, an illegal macro placement or a supply shape that
+is not connected. Logs are in ``build/flow/logs/``, and the tools that run
+each stage are listed in ``tools/``.
+
+The floorplan check holds the placed design and the settings to these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Starting utilization
+     - 54% within one point, on the floorplan
+   * - Aspect
+     - 1.6 within 0.5%
+   * - Monitor centre
+     - 40% and 55% of the die, within 1.08 um
+   * - Monitor halo and view
+     - no instance within 3 um, M1 to M4 blocked
+   * - Pin sides
+     - as in the table above, engines in order north to south
+   * - SRAM orientation
+     - R0 or MY, pin edge facing at least 5 um of core, back on its partner
+   * - Scan chains
+     - 8 chains from ``scan_in`` to ``scan_out``, lengths within 1%, every scan flop on one, a latch at every change of clock
+   * - Signal layers
+     - M1 to M7

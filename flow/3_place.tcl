@@ -1,0 +1,84 @@
+# Placement stage
+
+source flow/settings.tcl
+source flow/libraries.tcl
+
+# Read the floorplan and constraints
+read_db $flow_dir/2_floorplan.odb
+source flow/constraints.tcl
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place globally. Keep scan enable unbuffered here, because the stitching
+# builds its tree by place.
+set_dont_touch [get_nets -of_objects [get_ports $scan_en_port]]
+global_placement -timing_driven -routability_driven -density $place_density
+unset_dont_touch [get_nets -of_objects [get_ports $scan_en_port]]
+
+# Stitch the scan chains and check the constraints again, now that the scan
+# outputs are driven
+source flow/scan_stitch.tcl
+check_constraints place
+
+# Report timing before repair
+estimate_parasitics -placement
+puts "place: before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Buffer the ports, then repair slew and load. Case analysis holds scan
+# enable constant in every mode, and the repairs pass by constant nets, whose
+# slew sign-off still checks, so the case is lifted for this repair and set
+# again as the functional constraints have it.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_en_port]
+repair_design {*}$repair_design_options
+set_case_analysis 0 [get_ports $scan_en_port]
+
+# Keep the scan enable tree as it is now, since later repairs see its nets
+# only as constants
+set tree_nets [list [[[ord::get_db_block] findBTerm $scan_en_port] getNet]]
+set kept 0
+while {[llength $tree_nets]} {
+  set net [lindex $tree_nets 0]
+  set tree_nets [lrange $tree_nets 1 end]
+  $net setDoNotTouch 1
+  incr kept
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend tree_nets [$output getNet]
+    }
+  }
+}
+puts "place: scan enable tree of $kept nets kept"
+
+# Keep the synthesized logic and pin order, so that the placed netlist stays
+# quick to prove equal to the RTL
+repair_timing -setup -skip_pin_swap
+
+# Legalize and check
+detailed_placement
+improve_placement
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+puts "place: after repair and legalization"
+report_checks -path_delay max -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_design_area
+
+# Save the stage
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+write_verilog $flow_dir/3_place.v

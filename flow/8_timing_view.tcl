@@ -1,0 +1,33 @@
+# Timing view of one corner
+
+source flow/settings.tcl
+set view_corner $::env(VIEW_CORNER)
+set stage_corners [list $view_corner]
+source flow/libraries.tcl
+file mkdir $views_dir
+
+# Read the final design
+read_db $flow_dir/7_eco.odb
+
+# Read the constraints without their driving cells. The timing model would
+# count the clock port's driver into every arc, which shows the next level
+# more hold than the block has.
+rename set_driving_cell kept_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+source flow/constraints.tcl
+rename set_driving_cell {}
+rename kept_set_driving_cell set_driving_cell
+source $platform_dir/setRC.tcl
+
+# Extract the wires, write them and time the block on them
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $views_dir/${design}_$view_corner.spef
+read_spef $views_dir/${design}_$view_corner.spef
+puts "views: $view_corner corner on extracted wires"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Write the timing model
+write_timing_model -library_name ${design}_$view_corner $views_dir/${design}_$view_corner.lib
+puts "views: wrote $views_dir/${design}_$view_corner.lib"

@@ -1,0 +1,129 @@
+# Collector layout settings
+
+# Design and inputs
+set design collector
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/collector.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+set monitor_lef [expr {[info exists ::env(MONITOR_LEF)] ? $::env(MONITOR_LEF) : "views/droop_monitor.lef"}]
+set monitor_lib [expr {[info exists ::env(MONITOR_LIB)] ? $::env(MONITOR_LIB) : "views/droop_monitor_ss.lib"}]
+
+# Options of the router's own, from its make include
+set cts_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+set repair_design_options [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
+
+# Platform
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set sram_lef $platform_dir/lef/fakeram_256x128.lef
+set sram_lib $platform_dir/lib/NLDM/fakeram_256x128.lib
+set site asap7sc7p5t
+
+# Cell libraries of one corner (SS, TT or FF), every threshold voltage
+proc cell_libs {corner} {
+  global platform_dir
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                   SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
+      lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt @ $corner] $group]
+    }
+  }
+  return $libs
+}
+
+# Monitor view of one corner, beside the slow one
+proc monitor_corner_lib {corner} {
+  global monitor_lib
+  string map [list _ss.lib _[string tolower $corner].lib] $monitor_lib
+}
+
+# Timing modes and corners. Placement repairs the functional mode at the slow
+# corner, the later stages both modes at the slow and the fast corner.
+set place_corners {SS}
+set route_corners {SS FF}
+set place_modes [list func $sdc_file]
+set route_modes [list func $sdc_file shift $shift_sdc_file]
+
+# Floorplan
+set utilization 0.54
+set aspect 1.6
+set core_margin 1.62
+set sram_master fakeram_256x128
+set monitor_master droop_monitor
+set monitor_name u_monitor
+set monitor_centre {0.40 0.55}
+set monitor_halo 3.0
+set macro_halo 3.0
+
+# Macro columns, west to east, and rows, south to north (um)
+set west_strip 26.0
+set hold_room 5.0
+set east_strip 14.0
+set south_strip 14.0
+set channel_ab_min 27.0
+set channel_bc_min 14.0
+
+# Macro map: row, pair, side and the instance path of each SRAM wrapper
+set macro_map {
+  north A west u_queue0/u_ram0        north A east u_queue0/u_ram1
+  north B west u_line_store/u_bank0_buf0  north B east u_line_store/u_bank1_buf0
+  north C west u_line_store/u_bank2_buf0  north C east u_line_store/u_bank3_buf0
+  middle A west u_queue1/u_ram0       middle A east u_queue1/u_ram1
+  middle B west u_queue2/u_ram0       middle B east u_queue2/u_ram1
+  middle C west u_left_store/u_ram0   middle C east u_left_store/u_ram1
+  south A west u_queue3/u_ram0        south A east u_queue3/u_ram1
+  south B west u_line_store/u_bank0_buf1  south B east u_line_store/u_bank1_buf1
+  south C west u_line_store/u_bank2_buf1  south C east u_line_store/u_bank3_buf1
+}
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_corner_keepout 5.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set grid_pin_layer M9
+
+# Scan
+set scan_chains 8
+set scan_en_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_buffer_master BUFx4_ASAP7_75t_R
+set scan_out_buffer_master BUFx2_ASAP7_75t_R
+set scan_en_fanout 24
+set sync_first_stage u_first
+
+# Placement and routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+set place_density 0.60
+set port_buffer_master BUFx4_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set hold_margin 15
+set hold_buffer_percent 40
+
+# Routing
+set extraction_rules $platform_dir/rcx_patterns.rules
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO
+set eco_hold_margin 5
+
+# Views for the next level
+set views_dir $flow_dir/views

@@ -1,0 +1,119 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow, in order. Slacks are the flow's own
+worst figures over the modes and corners that the stage repairs: placement on
+estimated wires at SS, the clock tree on estimated wires at SS and FF, and
+routing and ECO on extracted wires at SS and FF in both modes. Area is the
+standard-cell and macro area, without fill and taps, with the utilization of
+the core. Runs 2 to 5 ran on a copy of the placement, the others through
+``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist (cells)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router markers
+     - Area (um2)
+     - Record
+   * - 1
+     - 54,041
+     - placement
+     - +87.8
+     - 0
+     -
+     -
+     -
+     - 38,275 (56%)
+     -
+   * - 2
+     - 54,041
+     - clock tree, SRAM pins on the nearest leaf
+     - +1.4
+     - 0
+     - +10.8, hold repair at its buffer limit
+     -
+     -
+     - about 39,900 (58%)
+     - ``cts_sram_clocks.rst``
+   * - 3
+     - 54,041
+     - clock tree, SRAM pins behind a buffer of their own
+     - +3.4
+     - 0
+     - +15.0
+     -
+     -
+     - 39,372 (57%)
+     - ``cts_sram_clocks.rst``
+   * - 4
+     - 54,041
+     - clock tree, SRAM pins left on their nets
+     - +35.5
+     - 0
+     - +15.0 in func, -88.2 in shift
+     -
+     -
+     - 39,346 (57%)
+     - ``cts_sram_clocks.rst``, ``cts_shift_hold.rst``
+   * - 5
+     - 54,041
+     - clock tree, both modes repaired
+     - +35.4
+     - 0
+     - +15.0
+     -
+     -
+     - 39,481 (57%)
+     - ``cts_shift_hold.rst``
+   * - 6
+     - 54,087
+     - detailed routing
+     - +128.1
+     - 0
+     - +8.6
+     - 0
+     - 9, and 3,942 not counted by the router
+     - 39,726 (58%)
+     - ``route_macro_spacing.rst``
+   * - 7
+     - 54,087
+     - fill, stopped on DPL-0050
+     - +135.0
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 39,686 (58%)
+     - ``route_macro_spacing.rst``
+   * - 8
+     - 54,104
+     - ECO and GDS
+     - +40.4
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 39,868 (58%)
+     - ``eco_scan_enable_slew.rst``
+   * - 9
+     - 54,215
+     - ECO, GDS and views
+     - +118.4
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 39,789 (58%)
+     - ``signoff_1.rst``
+
+Run 8 read the extracted parasitics by a path that only the router has, and
+its slacks are lower than those of run 9 partly for that reason. A sign-off
+run of the timing checks on run 8 gave +72.7 ps of setup slack for ``clk`` at
+SS, where the flow gave +40.4 ps.
