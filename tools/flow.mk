@@ -1,0 +1,134 @@
+# Layout stages on laypnr
+
+FLOW_DIR ?= build/flow
+NETLIST ?= build/synth/collector.v
+SDC ?= constraints/func.sdc
+MONITOR_LEF ?= views/droop_monitor.lef
+MONITOR_LIB ?= views/droop_monitor_ss.lib
+export FLOW_DIR NETLIST SDC MONITOR_LEF MONITOR_LIB
+
+# Pin the thread count, so that runs repeat
+FLOW_THREADS := 8
+PNR := laypnr -exit -no_splash -threads $(FLOW_THREADS)
+
+# Bound the clock tree's skew, which laypnr's tree builder would otherwise
+# spend on timing, and keep each unit clock gate whole
+CTS_ARGS := -max_skew 30 -no_gate_clones
+
+# Repair the nets of ports under case analysis too. laypnr leaves them alone
+# by default, and the scan enable tree then breaks the slew limit at SS.
+REPAIR_DESIGN_ARGS := -case_ports
+export CTS_ARGS REPAIR_DESIGN_ARGS
+
+# Platform files for the GDS merge
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MONITOR_LEF)
+GDS_BLACK_BOXES := fakeram_256x128 droop_monitor
+
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/constraints.tcl $(wildcard constraints/*.sdc) \
+  $(SDC) $(MONITOR_LEF) $(wildcard views/droop_monitor_*.lib)
+KEY_2_floorplan := $(FLOW_COMMON) $(NETLIST) flow/2_floorplan.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+KEY_3_place := $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb flow/3_place.tcl flow/scan_stitch.tcl
+KEY_4_cts := $(FLOW_COMMON) $(FLOW_DIR)/3_place.odb flow/4_cts.tcl
+KEY_5_route := $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb flow/5_route.tcl
+KEY_6_final := $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb flow/6_final.tcl
+KEY_7_eco := $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb flow/7_eco.tcl
+
+.PHONY: floorplan place cts route final eco layout flow-force
+flow-force:
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.gds
+eco: $(FLOW_DIR)/7_eco.gds
+layout: eco
+
+# Keep one checksum file a stage and rewrite it only when the content of an
+# input or the command line changes. The stage depends on that file alone, so
+# a stage is redone when its inputs change, not when their dates do.
+$(FLOW_DIR)/%.key: flow-force
+	@mkdir -p $(FLOW_DIR)/logs
+	@sha256sum $(sort $(KEY_$*)) > $@.new
+	@echo "$(PNR) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+$(FLOW_DIR)/2_floorplan.key: $(NETLIST)
+$(FLOW_DIR)/3_place.key: $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/4_cts.key: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/5_route.key: $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/6_final.key: $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/7_eco.key: $(FLOW_DIR)/6_final.odb
+
+# Run a stage, keep its log, and show its summary lines or the end of the log
+define run_stage
+	@echo "flow: running $(1)"
+	@$(PNR) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null || \
+	  { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }
+	@grep -E '^(constraints|scan swap|floorplan|macros|pins|scan stitch|place|clock tree|route|final|eco|views|worst slack|tns|Design area)|GPL-1019|PSM-0040|CTS-0901|GRT-0096|DRT-0199|RSZ-0032' \
+	  $(FLOW_DIR)/logs/$(1).log
+endef
+
+$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def &: $(FLOW_DIR)/2_floorplan.key
+	$(call run_stage,2_floorplan)
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.key
+	$(call run_stage,3_place)
+
+$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.key
+	$(call run_stage,4_cts)
+
+$(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def &: $(FLOW_DIR)/5_route.key
+	$(call run_stage,5_route)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/6_final.key
+	$(call run_stage,6_final)
+
+$(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(FLOW_DIR)/7_eco.key
+	$(call run_stage,7_eco)
+
+# Stream a routed DEF to GDS with KLayout, the cells' own layouts in place of
+# their abstracts. The LEF files are passed by absolute path, because the
+# technology file would look for them beside the DEF and drop the vias.
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def flow/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(LAYOUT_LEFS)
+	@echo "flow: streaming $@"
+	@klayout -zz -r flow/merge_gds.py -rd tech=$(KLAYOUT_TECH) -rd def_file=$< -rd out=$@ -rd top=$(DESIGN_TOP) \
+	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd cells="$(CELL_GDS)" -rd black_boxes="$(GDS_BLACK_BOXES)" \
+	  > $(FLOW_DIR)/logs/$*_gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/$*_gds.log; rm -f $@; exit 1; }
+	@grep -E '^merge' $(FLOW_DIR)/logs/$*_gds.log
+
+# Views of the block for the next level: the abstract, the netlist and the
+# constraints from one session, and each corner's timing model and
+# parasitics from a session of its own
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_INPUTS := $(FLOW_DIR)/7_eco.odb $(FLOW_COMMON)
+
+.PHONY: block-gds block-lef block-liberty block-netlist block-spef block-sdc block-views
+block-gds: $(VIEWS_DIR)/$(DESIGN_TOP).gds
+block-lef: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+block-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+block-netlist: $(VIEWS_DIR)/$(DESIGN_TOP).v
+block-spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+block-sdc: $(VIEWS_DIR)/$(DESIGN_TOP).sdc
+block-views: block-gds block-lef block-liberty block-netlist block-spef block-sdc
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/7_eco.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).sdc &: $(VIEW_INPUTS) flow/8_abstract.tcl
+	$(call run_stage,8_abstract)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) flow/8_timing_view.tcl
+	@echo "flow: running 8_timing_view at $*"
+	@VIEW_CORNER=$* $(PNR) -log $(FLOW_DIR)/logs/8_timing_view_$*.log flow/8_timing_view.tcl > /dev/null || \
+	  { tail -n 30 $(FLOW_DIR)/logs/8_timing_view_$*.log; echo "flow: 8_timing_view failed at $*"; exit 1; }
+	@grep -E '^(views|worst slack)' $(FLOW_DIR)/logs/8_timing_view_$*.log
+
+include flow/reports.mk
