@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/collector.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -69,19 +69,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added at layout, so scan_in drives nothing and scan_out is tied low in the RTL"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold scan data for half a cycle where a chain passes from pclk to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and the interface ignores the byte offset of the address"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "presetn"]
 to = ["u_core_reset.u_sync.u_first", "u_apb_reset.u_sync.u_first"]
 reason = "each reset pin enters its own domain only through the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-modes = ["shift"]
-from = ["rst_n"]
-to = ["u_apb.u_core_reset_sync.u_first"]
-reason = "with test_mode high the reset pin drives the core reset, which the APB side reads through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
