@@ -26,11 +26,11 @@ SIGNOFF_CORES := 4
 include $(sort $(wildcard tools/*.mk))
 -include tb/bench.mk model/model.mk
 
-# Check the lock, the design description, the bench and its mutants on the RTL
+# Check the lock, the design description, the bench, its mutants and coverage on the RTL
 .PHONY: ci ci-bench ci-early
 ci-bench:
-	@echo "ci: sign-off checks of the lock, design, bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	@echo "ci: sign-off checks of the lock, design, bench, mutants and coverage"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 # Hold the placed design's constraints to the specification in every mode
 ci-early: $(PLACED_DEF)

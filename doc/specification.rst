@@ -266,3 +266,24 @@ reference model of the whole block. Its runs are listed in the README. Two
 Murphi models check the ordering protocol before the tracker's RTL (see the
 protocol models page). Sign-off runs the bench on the RTL and on the
 netlists, with coverage and mutants.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that set ``LANES`` to 2 (``2cef32a``). From
+then on an RTL change needs a reason from a report, a review or a failing
+test, and coverage is checked in CI. The floorplan keeps the outline that the
+54% starting utilization gave on the frozen netlist (51,954 cells, 11,580 um2
+of standard cells after the scan swap and 25,421 um2 of macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core
+     - 206.334 x 332.100 um (68,524 um2)
+   * - Die
+     - 209.574 x 335.340 um (70,278 um2)
+   * - Aspect, height over width
+     - 1.600

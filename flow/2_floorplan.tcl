@@ -37,6 +37,10 @@ set site_width 0.054
 set row_height 0.270
 set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
 set core_height [expr {round(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
+puts [format "floorplan: the starting utilization asks for a core of %.3f x %.3f um" $core_width $core_height]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \

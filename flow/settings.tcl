@@ -52,6 +52,10 @@ set route_modes [list func $sdc_file shift $shift_sdc_file]
 set utilization 0.54
 set aspect 1.6
 set core_margin 1.62
+
+# Keep the core of the RTL freeze, which the 54% starting utilization gave on
+# the frozen netlist (51,954 cells, 11,579.6 um2 after the scan swap)
+set frozen_core {206.334 332.100}
 set sram_master fakeram_256x128
 set monitor_master droop_monitor
 set monitor_name u_monitor
