@@ -10,6 +10,7 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/7_eco.def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 \
 	  openroad -exit -no_init -no_splash -threads 4 flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 || \
 	  { tail -n 20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
+	@convert $@ -strip -colors 32 $@
 
 # Draw a stage without its power grid
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
