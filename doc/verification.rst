@@ -55,38 +55,38 @@ The first eleven runs are the ones that sign-off repeats (listed in
      - What it covers
      - Cycles
    * - ``workload``
-     - A 1920x1080 picture in four tile columns, engines at full rate and the filter port ready. Fails above 64 cycles per CTU (57.2 measured) and ends with an idle stretch for power
-     - 11,327
+     - A 1920x1080 picture in four tile columns, engines at full rate and the filter port ready. Fails above 64 cycles per CTU (56.6 measured) and ends with an idle stretch for power
+     - 11,247
    * - ``latency``
      - Each CTU of a 768x384 picture released alone after a pause. Fails when the first beat leaves more than 8 cycles after the last needed beat (7 measured)
-     - 5,343
+     - 5,487
    * - ``wide``
-     - A 4096x384 picture in four 8-CTU tile columns. Prints the interval per CTU (93.5)
-     - 9,983
+     - A 4096x384 picture in four 8-CTU tile columns. Prints the interval per CTU (92.7)
+     - 9,935
    * - ``backpressure``
      - Random and long stalls on the filter port, engines with random gaps, two pictures
-     - 23,039
+     - 22,751
    * - ``ownership``
      - Store entry reuse: two 16-CTU tile columns with one engine ahead, a 2x2 tile grid split at row 8, partial CTUs, a 4096-wide picture followed by another, a one-CTU-wide picture
-     - 51,231
+     - 50,959
    * - ``edges``
-     - Every combination of picture, tile, subpicture and slice boundary with the three across flags and ``deblock_off``. Fails if any strength rule or edge case is left unreached
-     - 10,751
+     - Every combination of picture, tile, subpicture and slice boundary with the three across flags and ``deblock_off``. Then a one-slice picture whose inner CTUs carry inter pairs with one or two vectors each, where a crossed pair of reference codes (P list 1 with Q list 0, or P list 0 with Q list 1) differs in one bit. Every bit, with the bit on either side, is placed on two neighbouring segments, so that adjacent lanes both compare it. Fails if any strength rule or edge case is left unreached
+     - 12,703
    * - ``reset``
      - Core reset alone in mid-traffic, with a queue holding CTUs while idle, and with the block idle. APB during the reset and a ``COMMIT`` in the first cycle after it
-     - 10,783
+     - 10,831
    * - ``apbreset``
      - APB reset alone in mid-traffic, asserted during an access. Register reset values, error flags kept, the alert held
-     - 8,455
+     - 8,583
    * - ``monitor``
      - Alert at and around the threshold, thresholds 0 and 0xff, enable and disable, ``MON_CODE`` refresh
      - 3,271
    * - ``errors``
      - Unmapped addresses, ``pslverr`` cases, a missing supplier, format and order faults, one CTU sent by two engines, clearing of ``ERROR``
-     - 25,007
+     - 25,471
    * - ``protocol``
      - The counterexamples of the protocol models: engines two pictures ahead, repeats, a HEAD outside the picture, an engine that skips a picture, unsupplied CTUs behind the window
-     - 30,039
+     - 30,055
    * - ``sequence``
      - 16,500 CTUs after one reset, so that *S* passes 16,384. Then each engine sends a CTU of the next engine after a later one of its own, and engines that skip a picture send HEADs two pictures ahead while the pointer is held in the first. Only in ``make bench-long``
      - 952,303
@@ -94,10 +94,15 @@ The first eleven runs are the ones that sign-off repeats (listed in
 Mutants
 -------
 
-The mutant check was run with the default seed on the RTL of commit
-``763c1ef`` and the bench of this page::
+The mutant check was run with the default seed on the two-lane RTL of commit
+``11186d8`` and the bench of this page::
 
-   signoff run signoff/collector.toml --only mutants -j 4 --out build/mutants/final
+   signoff run signoff/collector.toml --only mutants -j 4 --out build/mutants2/run
+
+Mutant 32 (bit 4 of P's list 1 code stuck at 0 in the crossed comparison
+with Q's list 0 code, lane 1) is caught by the crossed-reference picture of
+``edges``. Without that picture it survives, because nearly all random
+summaries use reference codes below 8, so bit 4 of a code is seldom set.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +157,9 @@ The survivors and the mutants set aside, and what they change at the ports:
 Coverage
 --------
 
-The coverage check ran on the same tree::
+The coverage check was last run on the four-lane RTL of commit ``763c1ef``,
+before the crossed-reference picture was added, and has not been repeated
+since::
 
    signoff run signoff/collector.toml --only coverage -j 4 --out build/mutants/coverage
 

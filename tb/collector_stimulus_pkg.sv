@@ -359,6 +359,82 @@ package collector_stimulus_pkg;
       endcase
     endfunction
 
+    // vector of list q_list in q within 7 of vector p_list of p
+    function void close_vector(input beat_t p, input int p_list, inout beat_t q, input int q_list);
+      int x = mv_x(p, p_list) + int'($urandom_range(14)) - 7;
+      int y = mv_y(p, p_list) + int'($urandom_range(14)) - 7;
+      set_vector(q, q_list, 16'(x), 16'(y));
+    endfunction
+
+    // inter pair whose crossed references differ in one bit only
+    function void crossed_pair(output beat_t p, output beat_t q, input int bit_index, input bit p0_q1,
+                               input bit q_has_bit, input bit two_each);
+      bit [7:0] mask = 8'd1 << bit_index;
+      bit [7:0] set_code = 8'($urandom) | mask;
+      bit [7:0] clear_code = set_code & ~mask;
+      bit [7:0] p_code = q_has_bit ? clear_code : set_code;
+      bit [7:0] q_code = q_has_bit ? set_code : clear_code;
+      bit [7:0] other;
+      int p_list = p0_q1 ? 0 : 1;
+      int q_list = 1 - p_list;
+      p = clean_inter();
+      q = clean_inter();
+      set_ref(p, p_list, p_code);
+      set_ref(q, q_list, q_code);
+      close_vector(p, p_list, q, q_list);
+
+      // Give both blocks the same third code on their other lists, so that only
+      // the one-bit difference keeps the reference pairs apart.
+      if (two_each) begin
+        do other = 8'($urandom);
+        while (other == p_code || other == q_code);
+        use_lists(p, 1, 1);
+        use_lists(q, 1, 1);
+        set_ref(p, q_list, other);
+        set_ref(q, p_list, other);
+        close_vector(p, q_list, q, p_list);
+      end else begin
+        use_lists(p, p_list == 0, p_list == 1);
+        use_lists(q, q_list == 0, q_list == 1);
+      end
+    endfunction
+
+    // new summary with the outside and slice fields of the old one
+    function beat_t replaced(beat_t old, beat_t value);
+      value[0] = old[0];
+      value[109:102] = old[109:102];
+      return value;
+    endfunction
+
+    // Put crossed pairs on both edges of every CTU that has two neighbours.
+    // Case i (bit, crossed pair, side with the bit) sits on segments 2i and
+    // 2i + 1, so that neighbouring lanes both see it. The second and fourth CTU
+    // use two vectors per block, and the third and fourth shift the cases by two
+    // segments to reach the other lanes of a four-lane build.
+    function void place_crossed_pairs(picture pic);
+      int placed = 0;
+      beat_t p;
+      beat_t q;
+      for (int r = 1; r < pic.height; r++)
+        for (int c = 1; c < pic.width; c++) begin
+          ctu_data own = pic.at(r, c);
+          ctu_data left = pic.at(r, c - 1);
+          ctu_data upper = pic.at(r - 1, c);
+          for (int s = 0; s < 64; s++) begin
+            int index = ((s + 64 - 2 * ((placed / 2) % 2)) % 64) / 2;
+            crossed_pair(p, q, index % 8, (index / 8) % 2, index / 16, placed % 2);
+            if (s < 32) begin
+              left.beat[FIRST_RIGHT + s] = replaced(left.beat[FIRST_RIGHT + s], p);
+              own.beat[FIRST_LEFT + s] = replaced(own.beat[FIRST_LEFT + s], q);
+            end else begin
+              upper.beat[FIRST_BOTTOM + s - 32] = replaced(upper.beat[FIRST_BOTTOM + s - 32], p);
+              own.beat[FIRST_TOP + s - 32] = replaced(own.beat[FIRST_TOP + s - 32], q);
+            end
+          end
+          placed++;
+        end
+    endfunction
+
     function picture make(int width_px, int height_px, bit [31:0] tile_cols, bit [63:0] tile_rows);
       picture pic = new(width_px, height_px);
       pic.tile_cols = tile_cols | 32'h1;

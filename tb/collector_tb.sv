@@ -1499,11 +1499,20 @@ module collector_tb;
         add_picture(pic);
         plan_picture(pic);
       end
+
+      // one slice, crossed references one bit apart
+      builder.slice_percent = 0;
+      pic = builder.make(384, 384, 1, 1);
+      add_picture(pic);
+      builder.place_crossed_pairs(pic);
+      plan_picture(pic);
+      note($sformatf("%s: crossed references one bit apart on its 4 inner CTUs", pic.name()));
+
       start_software();
       wait_output("edges");
       wait_software();
-      expect_reg(REG_STATUS, 32'h00, "STATUS after four pictures");
-      expect_reg(REG_ERROR, 32'h000, "ERROR after four pictures");
+      expect_reg(REG_STATUS, 32'h10, "STATUS after five pictures");
+      expect_reg(REG_ERROR, 32'h000, "ERROR after five pictures");
       note(reference_model::coverage_line());
       holes = reference_model::coverage_holes();
       if (holes != "") fail($sformatf("stimulus left rules or edge cases unreached:%s", holes));
