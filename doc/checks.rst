@@ -1,0 +1,183 @@
+Project checks
+==============
+
+The sign-off command judges timing, the layout, the power grid and the drop
+on each rail, but some targets of the specification are the project's own to
+measure. Five short checks cover them. Each one reads its input, prints what
+it read and its figure, and ends with a line ``NAME: PASS`` or ``NAME: FAIL``
+and a matching exit status. A check that cannot run fails: a missing file, an
+unreadable line, a failed simulation or a missing figure is never a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 34 20
+
+   * - Check
+     - Limit
+     - Input (default)
+     - Make target
+   * - SLVT share
+     - At most 25% of the standard cells are SLVT
+     - Final layout (``FINAL_DEF`` of the Makefile, ``build/flow/7_eco.def``)
+     - ``make slvt-share``
+   * - Drop at the monitor
+     - Static drop at most 1.5% of the supply on each rail at ``u_monitor``
+     - IR results of the sign-off run (``build/signoff/collector/ir``)
+     - ``make monitor-drop``
+   * - Idle power
+     - Idle standard-cell power at most 15% of full load
+     - Netlist and SS parasitics of the final layout, as the sign-off run wrote them (``build/signoff/collector/layout/final.v``, ``parasitics/SS.spef``)
+     - ``make idle-power``
+   * - Scan shift
+     - Every one of the 8 chains shifts a pattern unchanged, apart from its own polarity
+     - Netlist of the final layout (``build/flow/7_eco.v``)
+     - ``make scan-shift``
+   * - Reset from unknown state
+     - No control output is unknown after both resets
+     - Netlist of the final layout
+     - ``make xreset``
+
+``make checks`` runs all five. Results go to ``build/checks``. Each input can be
+given on the command line (``SLVT_INPUT``, ``MONITOR_DROP_RUN``,
+``MONITOR_DROP_LAYOUT``, ``IDLE_POWER_NETLIST``, ``IDLE_POWER_PARASITICS``,
+``SCAN_NETLIST``, ``XRESET_NETLIST``), so you can run a check on an earlier
+stage before the final layout exists::
+
+   make slvt-share SLVT_INPUT=build/synth/collector.v
+   make scan-shift SCAN_NETLIST=build/flow/3_place.v
+   make idle-power IDLE_POWER_NETLIST=build/flow/3_place.v IDLE_POWER_PARASITICS=build/flow/3_place.def
+
+The sign-off inputs come from ``build/signoff/collector``, where ``make
+signoff`` puts them. For a sign-off run with another output folder, give that
+folder as ``SIGNOFF_OUT`` (``make monitor-drop SIGNOFF_OUT=build/signoff/final``).
+Both checks that read the sign-off run fail unless the layout that the run
+exported (``layout/final.def``) is the final layout, byte for byte. Dates do
+not serve, because the flow may write the same layout again.
+
+The simulations use cell models built from the slow-corner Liberty of the kit
+(``make checks-models``). Clock gates, whose Liberty has no function, get a
+latch model, and taps, fill and decap get empty ones. The SRAM model is the
+kit's, with its write corrected, because the kit's model ORs the new word into
+the old one.
+
+SLVT share
+----------
+
+The script counts the instances of a flat netlist or of the components of a
+DEF by the threshold-voltage suffix of their cell (``_ASAP7_75t_SL`` for SLVT).
+Taps, fill and decap have no function and are left out, and so are the macros.
+The share is SLVT cells over all remaining standard cells. A netlist with more
+than one module fails, because its instances cannot be counted flat.
+
+Drop at the monitor
+-------------------
+
+The sign-off IR check solves each supply net at the power corner of the
+limits, which is SS, and writes the voltage at the supply pin of every
+instance to ``ir/NET.voltage.csv``, one row an instance. The script takes the
+supply from the ``nom_voltage`` of the SS Liberty (0.63 V, so the limit is
+9.45 mV), reads each file by its header, and takes the rows of ``u_monitor``.
+The drop on ``VDD`` is the supply less the node voltage, and on ``VSS`` the
+node voltage itself. Each rail is held to the limit on its own, as the
+specification does for the 3% limit of each rail.
+
+The check fails when a file is missing, a row does not parse, the instance has
+no node, or a power node lies above the supply (a file solved for another
+corner). Run it after the sign-off run that measured the final layout.
+
+Idle power
+----------
+
+The workload run of the testbench has a busy window, from the first beat of
+the first CTU of row 1 to the first beat of the last CTU, and an idle window
+with the engine ports quiet and the clocks running. The testbench prints both
+as ``FIGURE busy_start_ns``, ``busy_end_ns``, ``idle_start_ns`` and
+``idle_end_ns``. Because the testbench writes no files, ``idle_power_harness``
+wraps it and dumps the ports of every cell of the netlist for one window.
+
+``make idle-power`` runs these steps:
+
+#. It runs the workload on the netlist in the four-state simulator, from registers at 0, and reads the windows from the log. The run must end with ``BENCH PASS``.
+#. It runs the workload twice more, side by side, each dumping one window and ending at its end. The idle window's run must repeat the busy window's figures of the first run, which shows that the windows fall where the first run put them.
+#. OpenROAD reads the SS Liberty, the netlist, the functional constraints, the parasitics and each dump. Every net with a load must have parasitics, and at least 95% of the standard-cell pins must take their activity from the dump.
+#. It sums the power of the whole design and of the macros (the SRAMs and the monitor). Standard-cell power is the difference, leakage included.
+#. It compares the idle standard-cell power with the busy one.
+
+Given a DEF instead of a SPEF, the check reads the netlist from the DEF and
+estimates the wires from placement, and says so. Such a figure is an estimate.
+The dumps are deleted once their power is known, since the busy one of the
+placed design takes about 2 GB.
+
+Scan shift
+----------
+
+OpenROAD reads the netlist and follows each chain back from ``scan_out[N]``
+through buffers, inverters, lockup latches and the scan input of every flop
+until it reaches ``scan_in[N]``. It counts the flops and the inversions: a
+flop's ``QN`` inverts what it shifts, so a chain inverts when its flops and
+inverters are odd in number. The trace fails on any other cell in the path,
+on a chain that starts at the wrong port, on a scan flop that is on no chain,
+and on a flop without a scan input.
+
+The testbench then holds ``test_mode`` and ``scan_en`` high, drives ``clk``
+and ``pclk`` from one 100 MHz clock as the tester does, and shifts a
+different 96-bit pseudo-random pattern into each chain. After as many edges
+as the chain has flops, every bit must appear at ``scan_out`` with the
+chain's polarity. A chain that is one flop short or long, or two chains that
+are swapped, cannot match.
+
+Reset from unknown state
+------------------------
+
+The four-state simulator starts the netlist with every register and SRAM
+word unknown. Both clocks run from the start at their functional periods,
+both resets are held low for 8 ``pclk`` cycles and then released, and every
+other input is held idle (``test_mode`` and ``scan_en`` low). From the release
+on, for 32 ``pclk`` cycles, every ``clk`` edge samples ``eng0_ready`` to
+``eng3_ready``, ``flt_valid``, ``mon_alert`` and ``scan_out``, and every
+``pclk`` edge samples ``apb_pready`` and ``apb_pslverr``. One unknown bit
+fails the check. With ``scan_en`` low, ``scan_out`` shows the last flop of
+each chain, so a chain must end on a flop that the reset sets.
+
+Bad inputs
+----------
+
+Every check has been seen to fail. The inputs are in ``tests/cases``, and
+``make checks-bad`` runs each check on them and succeeds only when every one
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - Input
+     - Failure
+   * - ``slvt-share-bad``
+     - ``slvt_heavy.v``, half of its cells SLVT
+     - 50% of the standard cells are SLVT
+   * - ``monitor-drop-bad``
+     - ``monitor_drop/over``, 12.6 mV at the ``VDD`` pin of the monitor
+     - 2% of the supply on ``VDD``
+   * -
+     - ``monitor_drop/garbled``, a row whose voltage is not a number
+     - The row does not parse
+   * - ``idle-power-bad``
+     - ``idle_power/over``, window runs and power files with idle at 19% of full load
+     - Over the 15% limit
+   * -
+     - ``idle_power/failed``, a workload run with an error
+     - The windows are not taken from a failed run
+   * - ``scan-shift-bad``
+     - ``scan_broken.v``, the first flop of chain 4 shifting in a constant
+     - The trace stops at the tie cell
+   * -
+     - ``scan_gated.v``, a clock gate whose test enable is tied low
+     - Chains 2 and 7 shift nothing
+   * - ``xreset-bad``
+     - ``xreset_unreset.v``, ``flt_valid`` from a flop without reset
+     - ``flt_valid`` stays unknown
+
+``tests/cases/scan_small.v`` is a small stitched netlist of eight chains with
+an inverter, a lockup latch and a clock gate on them, on which the scan shift
+check passes (``make scan-shift SCAN_NETLIST=tests/cases/scan_small.v``).
