@@ -49,6 +49,7 @@ ci:
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory checks
 
 .PHONY: FORCE
 FORCE:
