@@ -19,6 +19,7 @@ Every check but one passed on its items::
    PASS  drc          3 of 3 items passed
    FAIL  electrical   7 of 13 items passed
          fail slew/func/SS: 73 pins over; worst scan_en_buffer_2_1090/A 0.6427 ns (at most 0.32)
+   SIGNOFF FAIL collector (not signed off): 27 passed; failed: electrical
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +51,5 @@ longer nets, and the layout's repairs still see those nets only as constants.
 The item stands in the pending list while a tree built by span is tried. The
 timing checks' audits took about 40 minutes a mode on this machine, which made
 the run about 85 minutes long.
+
+The run wrote its main figures to ``runs/signoff.csv`` (``--record``).

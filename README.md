@@ -71,6 +71,11 @@ Short excerpt of the last whole run:
     PASS  lvs          7 of 7 items passed
     FAIL  electrical   7 of 13 items passed
             fail slew/func/SS: 73 pins over; worst scan_en_buffer_2_1090/A 0.6427 ns (at most 0.32)
+    SIGNOFF FAIL collector (not signed off): 27 passed; failed: electrical
+
+The run's main figures are recorded in `runs/signoff.csv`, which
+`signoff run --record` writes. Power on the workload is 74.9 mW at SS, of
+which 58.2 mW is the SRAMs' and the monitor's stated power.
 
 ## Open items
 
