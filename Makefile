@@ -45,11 +45,15 @@ ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=line equiv-placed ci-early floorplan-check
 	@echo "ci: all checks passed"
 
-# Rebuild to GDS and run the whole sign-off
+# Rebuild to GDS and run the whole sign-off, then the project's own checks on
+# its results, also when sign-off fails; either failing fails the target.
+# SIGNOFF_ARGS passes more options, such as --record.
 .PHONY: signoff
+SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory checks
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  exit $$status
 
 .PHONY: FORCE
 FORCE:

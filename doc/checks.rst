@@ -112,8 +112,11 @@ Scan shift
 ----------
 
 OpenROAD reads the netlist and follows each chain back from ``scan_out[N]``
-through buffers, inverters, lockup latches and the scan input of every flop
-until it reaches ``scan_in[N]``. It counts the flops and the inversions: a
+through the AND gate that passes the chain to the port while ``scan_en`` is
+high, then through buffers, inverters, lockup latches and the scan input of
+every flop until it reaches ``scan_in[N]``. The gate's other input must come
+from ``scan_en`` through buffers and an even number of inverters, and each chain must pass exactly one
+such gate. It counts the flops and the inversions: a
 flop's ``QN`` inverts what it shifts, so a chain inverts when its flops and
 inverters are odd in number. The trace fails on any other cell in the path,
 on a chain that starts at the wrong port, on a scan flop that is on no chain,
@@ -136,8 +139,9 @@ other input is held idle (``test_mode`` and ``scan_en`` low). From the release
 on, for 32 ``pclk`` cycles, every ``clk`` edge samples ``eng0_ready`` to
 ``eng3_ready``, ``flt_valid``, ``mon_alert`` and ``scan_out``, and every
 ``pclk`` edge samples ``apb_pready`` and ``apb_pslverr``. One unknown bit
-fails the check. With ``scan_en`` low, ``scan_out`` shows the last flop of
-each chain, so a chain must end on a flop that the reset sets.
+fails the check. A chain ends on whatever flop lies last in place, and most
+flops have no reset, so the stitching gates each ``scan_out`` with
+``scan_en``: with ``scan_en`` low, ``scan_out`` is 0.
 
 Bad inputs
 ----------
@@ -174,10 +178,14 @@ fails.
    * -
      - ``scan_gated.v``, a clock gate whose test enable is tied low
      - Chains 2 and 7 shift nothing
+   * -
+     - ``scan_ungated.v``, chain 3 reaching ``scan_out`` through a buffer in place of the gate
+     - The trace finds no gate with ``scan_en`` on chain 3
    * - ``xreset-bad``
      - ``xreset_unreset.v``, ``flt_valid`` from a flop without reset
      - ``flt_valid`` stays unknown
 
 ``tests/cases/scan_small.v`` is a small stitched netlist of eight chains with
-an inverter, a lockup latch and a clock gate on them, on which the scan shift
+an inverter, a lockup latch and a clock gate on them and a gate with
+``scan_en`` at each end, on which the scan shift
 check passes (``make scan-shift SCAN_NETLIST=tests/cases/scan_small.v``).

@@ -24,7 +24,7 @@ shift clocks every register.
      - Loads
    * - Unit gate (``clock_gate``)
      - ``clk``
-     - 20
+     - 18
      - bank gates, SRAM clock pins and a few registers of its unit
    * - Unit and bank gates of the APB side
      - ``pclk``
@@ -35,10 +35,10 @@ shift clocks every register.
      - 3,060
      - 4 to 15 registers each
 
-The tree builder keeps each unit gate whole (``-no_gate_clones``) and
-balances the branches behind the gates against each other, so a unit gate is
-reached about 290 ps before the last register of ``clk``. Reports that count
-gate clock pins as sinks show that time as skew.
+The tree builder keeps each unit gate whole (an option of the router, see
+``tools/``) and balances the branches behind the gates against each other,
+so a unit gate is reached about 330 ps before the last register of ``clk``.
+Reports that count gate clock pins as sinks show that time as skew.
 
 Tree
 ----
@@ -61,21 +61,21 @@ The skew limit is 30 ps, given with the router's own options in ``tools/``.
      - Largest slew at a register (ps)
      - Wire (um)
    * - ``clk``
-     - 20,609
-     - 1,023
-     - 9 to 11
-     - 480 to 508
-     - 28
-     - 48
-     - 47,746
+     - 20,572
+     - 918
+     - 9 to 12
+     - 534 to 566
+     - 32
+     - 47
+     - 45,671
    * - ``pclk``
-     - 584
-     - 66
-     - 6
-     - 322 to 329
-     - 7
-     - 34
-     - 1,839
+     - 585
+     - 56
+     - 5 to 6
+     - 273 to 281
+     - 8
+     - 32
+     - 1,493
 
 SRAM clock pins
 ---------------
@@ -121,17 +121,17 @@ condition on ``SE`` for those checks.
      - Buffers
      - Worst hold slack after the stage (ps)
    * - Clock tree
-     - 11,686
+     - 12,251
      - 15.0 (placement estimate)
    * - Routing, on global routes
-     - 2,583
-     - 4.8 (extracted)
+     - 2,271
+     - 10.5 (extracted)
    * - ECO
-     - 264
-     - 13.2 (extracted)
+     - 297
+     - 12.0 (extracted)
 
-Of the 78,753 cells of the final layout (fill and taps aside), 14,533 are hold
-buffers and 1,089 are clock buffers.
+Of the 76,198 cells of the final layout (fill and taps aside), 14,819 are hold
+buffers and 974 are clock buffers.
 
 Running it
 ----------

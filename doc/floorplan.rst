@@ -7,8 +7,8 @@ sits in the west channel of the middle row, the engine ports enter on the west
 edge and the filter port leaves on the east edge. The layout scripts in
 ``flow/`` compute every size below from the netlist and from
 ``flow/settings.tcl``, so a new netlist moves the edges but keeps the
-structure. The figures on this page are those of the current netlist (54,215
-cells, 21,173 flops).
+structure. The figures on this page are those of the current netlist (51,954
+cells, 21,137 flops), the netlist of the RTL freeze.
 
 Outline and rows
 ----------------
@@ -18,7 +18,9 @@ standard-cell area after the scan swap plus the area of all 19 macros, over
 the core area. The die keeps a margin of 1.62 um (six rows) around the core,
 and its height is 1.6 times its width. The die width *w* is the root of
 (*w* - 3.24)(1.6 *w* - 3.24) = core area. The core is then rounded to whole
-sites (0.054 um) and rows (0.27 um).
+sites (0.054 um) and rows (0.27 um). Since the RTL freeze the core keeps the
+size that this gave on the frozen netlist (``frozen_core`` in the settings),
+and the stage still prints the size that the utilization would ask for.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +28,17 @@ sites (0.054 um) and rows (0.27 um).
    * - Quantity
      - Value
    * - Standard cells after the scan swap
-     - 11,797 um2
+     - 11,580 um2
    * - 18 SRAMs (16.72 x 84 um) and the monitor (14 x 10 um)
      - 25,421 um2
    * - Core area at 54%
-     - 68,944 um2
+     - 68,523 um2
    * - Core
-     - 206.928 x 333.180 um, 1,234 rows of 3,832 sites
+     - 206.334 x 332.100 um, 1,230 rows of 3,821 sites
    * - Die
-     - 210.168 x 336.420 um, aspect 1.6007
+     - 209.574 x 335.340 um, aspect 1.6001
    * - Starting utilization
-     - 53.98%
+     - 54.00%
 
 The plan estimated 6,200 um2 of cells and a core of about 191 x 306 um. The
 first netlist has 1.9 times that cell area, so the core is 8% wider and
@@ -59,13 +61,13 @@ listed in ``macro_map`` of the settings.
 
    * - Row (y, um)
      - Pair A (x = 27.648)
-     - Pair B (x = 99.090)
-     - Pair C (x = 161.082)
-   * - North (250.56)
+     - Pair B (x = 98.874)
+     - Pair C (x = 160.488)
+   * - North (248.40)
      - ``u_queue0``
      - ``u_line_store`` banks 0, 1, buffer 0
      - ``u_line_store`` banks 2, 3, buffer 0
-   * - Middle (133.92)
+   * - Middle (131.76)
      - ``u_queue1``
      - ``u_queue2``
      - ``u_left_store``
@@ -80,31 +82,31 @@ The columns are derived from west to east:
   ``engine_ingress`` units beside their pins.
 * Pair B starts 5 um east of the monitor's halo, which leaves room for the hold
   buffers of ``u_queue2``'s inputs (about five for each input). Channel AB is
-  then 37.93 um wide. The script stops if it falls below 27 um.
+  then 37.71 um wide. The script stops if it falls below 27 um.
 * Pair C ends 14 um short of the core's east edge, which leaves a strip for
   the output stage and the filter port registers. Channel BC, which holds the
-  readout, the lanes and the tracker, takes the rest (28.48 um). The script
+  readout, the lanes and the tracker, takes the rest (28.10 um). The script
   stops below 14 um.
 
 The rows are derived from south to north. The south row starts 13.5 um above
 the core, over the APB, crossing and reset logic by the south pins. The north
 row ends at the core's top edge, and the middle row sits halfway between them.
-The row channels are 34.80 um (south) and 32.64 um (north) high.
+The row channels are both 32.64 um high.
 
 Every macro lies on a placement site and a row, and each M4 pin lies on an M4
 track. Rows (0.27 um) and M4 tracks (0.048 um) coincide every 2.16 um, so a
 macro can sit up to 1.08 um from its derived height, and the north row ends
-0.24 um below the core's edge. Rows are cut 3 um around every macro. That is
+1.32 um below the core's edge. Rows are cut 3 um around every macro. That is
 the monitor's rule, and it also keeps each SRAM's pin edge free of cells.
 
 Monitor
 -------
 
 The monitor's centre is fixed at 40% of the die width and 55% of its height,
-at (84.067, 185.031) um. On the 2.16 um lattice above it lands at
-(84.058, 184.280) um, with its pins on the west side (R0). No cell lies within
+at (83.830, 184.437) um. On the 2.16 um lattice above it lands at
+(83.842, 184.280) um, with its pins on the west side (R0). No cell lies within
 3 um of it, and its view blocks M1 to M4 over the whole cell, so only M5 and
-above cross it. Its keep-out spans 74.1 to 94.1 um from the west edge, 13 um
+above cross it. Its keep-out spans 73.8 to 93.8 um from the west edge, 13 um
 east of pair A and 5 um west of pair B.
 
 Crossbar tracks
@@ -137,33 +139,33 @@ corners, on M4 (west and east) and M5 (south).
    * - ``eng0_`` to ``eng3_``, engine 0 northmost
      - West
      - 4 x 134
-     - one quarter of the edge each, 81.6 high
+     - one quarter of the edge each, 81.3 high
      - 0.576
    * - ``flt_``
      - East
      - 146
-     - 8.2 to 328.3
+     - 7.6 to 327.8
      - 2.208
    * - ``apb_``
      - South
      - 81
-     - 5.7 to 82.5
+     - 5.5 to 82.3
      - 0.960
    * - ``mon_alert``
      - South
      - 1
-     - under the monitor, 84.1
+     - under the monitor, 83.9
      -
    * - ``pclk``, ``clk``
      - South
      - 2
-     - at the middle, 104.1 and 105.1
+     - at the middle, 103.8 and 104.8
      -
    * - ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - South
      - 20
-     - 109.6 to 202.7
-     - 4.896
+     - 109.6 to 201.8
+     - 4.848
 
 Power grid
 ----------
@@ -212,30 +214,47 @@ straps. M5 straps over each SRAM and the monitor join their M4 supply pins.
 
 Vias from M6 to M7 use a cut pitch of 0.34 x 0.08 um and vias from M8 to M9
 one of 0.114 um, because the default via arrays break the cut spacing rules
-there. Static IR drop has not been analysed yet.
+there. Sign-off reads a static IR drop of 0.58% (3.7 mV) with the block fed
+over its M9 supply pins.
 
 Scan
 ----
 
 Every flop is swapped for its scan twin at the floorplan, and every clock
 gate's test enable is joined to ``scan_en``. After global placement the flops
-are cut into 8 chains of equal length (2,640 or 2,641), the ``clk`` flops
+are cut into 8 chains of equal length (2,642 or 2,643), the ``clk`` flops
 first and the ``pclk`` flops last, west to east. Each chain runs north up the
 west half of its stripe and back south down the east half, so that it starts
-and ends near the scan pins. The one change of clock domain has a lockup
-latch. A synchronizer's first stage never ends a chain. ``scan_en`` drives a
-tree of 1,092 buffers in three levels, with at most 24 loads on each.
+and ends near the scan pins. In the one chain that holds flops of both
+clocks, the ``pclk`` flops come first, so that every chain ends on a ``clk``
+flop. The change of clock domain has a lockup latch. A synchronizer's first
+stage never ends a chain. Each chain reaches ``scan_out`` through an AND gate
+with ``scan_en`` (``AND2x2``), so that ``scan_out`` is 0 in functional use and
+never shows a flop that reset leaves unknown.
+
+``scan_en`` drives a tree that the stitching builds by place. Each level
+splits its loads in halves until every group has at most 24 loads within a
+span (width plus height) of 60 um, and a load left alone goes up a level as
+it is. The levels stop where no two loads fit one group, and the pin drives
+what is left (1,196 buffers in 7 levels, 13 loads on the pin). Case analysis
+holds ``scan_en`` constant in both modes, and the router's repairs pass by
+constant nets, although sign-off checks their slew. The span limit keeps each
+net of the tree within the slew limit, and the placement stage then marks
+the tree's nets so that later repairs keep them. Only the long net from the
+pin is buffered by the repair, which takes the nets of ports under case
+analysis when told to (see ``tools/``).
 
 Routing
 -------
 
-Signals are routed on M1 to M7 and clock nets on M4 to M7. Global routing
-takes a quarter off the capacity of every layer, which leaves room for the
-detailed router, and the stage stops on any overflow. Setup, hold, slew and
-capacitance are then repaired on the global routes, the changed nets are
-routed again and the database is saved as ``5_1_grt.odb``. The ASAP7
-technology has no antenna rules, so the antenna check finds nothing to
-repair.
+Signals may use M1 to M7, and the router takes M2 to M7 for them and M4 to M7
+for clock nets. M1 holds the cells' pins, and a router wire on M1 beside a
+pin's contact breaks the rule that a V0 lands on M1 of exactly its width.
+Global routing takes a quarter off the capacity of every layer, which leaves
+room for the detailed router, and the stage stops on any overflow. Setup,
+hold, slew and capacitance are then repaired on the global routes, the changed
+nets are routed again and the database is saved as ``5_1_grt.odb``. The ASAP7
+technology has no antenna rules, so the antenna check finds nothing to repair.
 
 .. list-table:: Routing of the current netlist
    :header-rows: 1
@@ -243,11 +262,11 @@ repair.
    * - Quantity
      - Value
    * - Global routing overflow
-     - 0 (52 gcell edges over the reduced capacity, each with free tracks)
+     - 0 (81 gcell edges over the reduced capacity, each with free tracks)
    * - Signal wire
-     - 1,045,810 um
+     - 1,019,632 um, none on M1
    * - Vias
-     - 862,602
+     - 867,555
    * - Router markers after detailed routing
      - 0
 
@@ -261,14 +280,17 @@ black boxes.
 ECO
 ---
 
-The ECO stage works on the routed and filled database. It extracts the
-wires, takes the fillers out, repairs slew, capacitance and setup, and
-repairs hold to a margin of 5 ps. Every cell that kept its master is locked
-while the new and resized cells are legalized, the wires of every net at a
-changed cell are removed, and those nets alone are routed again. The rows are
-then filled again. The stage writes ``7_eco.odb``, ``.def``, ``.v`` and
-``.gds``, which is the layout that sign-off reads. On the current netlist it
-added 264 hold buffers and resized one cell, and rerouted 616 nets.
+The ECO stage works on the routed and filled database. It extracts the wires,
+takes the fillers out, repairs slew, capacitance and setup, and repairs hold
+to a margin of 5 ps. Slew and capacitance are also timed in a third mode
+without constraints, because the timer passes by the nets that case analysis
+holds constant, such as those behind ``test_mode``. Every cell that kept its
+master is locked while the new and resized cells are legalized, the wires of
+every net at a changed cell are removed, and those nets alone are routed
+again. The rows are then filled again. The stage writes ``7_eco.odb``,
+``.def``, ``.v`` and ``.gds``, which is the layout that sign-off reads. On the
+current netlist it resized 3 drivers for slew, added 297 hold buffers and
+routed 708 nets again.
 
 Views for the next level
 ------------------------

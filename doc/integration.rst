@@ -86,7 +86,8 @@ domain alone resets only that domain, as the interface page states. In scan
 shift, drive ``test_mode`` and ``scan_en`` high and both clocks at 10 ns. The
 8 chains start at ``scan_in[0]`` to ``scan_in[7]`` and end at
 ``scan_out[0]`` to ``scan_out[7]``. A chain may invert its data, because the
-kit's scan flip-flop has only an inverted output.
+kit's scan flip-flop has only an inverted output. ``scan_out`` is 0 while
+``scan_en`` is low.
 
 Power
 -----

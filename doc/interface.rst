@@ -37,7 +37,7 @@ Clocks and resets
      - 0 in normal operation. 1 shifts the 8 scan chains.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - Scan chain ends. ``scan_out`` is 0 while ``scan_en`` is 0 before chains are stitched.
+     - Scan chain ends. ``scan_out`` is 0 while ``scan_en`` is 0: before stitching it is tied low, and after it each chain passes an AND gate with ``scan_en``.
 
 Both resets are asserted and released through two-flop synchronizers, so a
 reset pulse shorter than the minimum above may be missed. The handshake

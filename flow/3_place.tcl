@@ -27,25 +27,24 @@ puts "place: before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# Buffer the ports, then repair slew and load. Case analysis holds scan
-# enable constant in every mode, and the repairs pass by constant nets, whose
-# slew sign-off still checks, so the case is lifted for this repair and set
-# again as the functional constraints have it.
+# Buffer the ports, then repair slew and load
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_en_port]
 repair_design {*}$repair_design_options
-set_case_analysis 0 [get_ports $scan_en_port]
 
-# Keep the scan enable tree as it is now, since later repairs see its nets
-# only as constants
-set tree_nets [list [[[ord::get_db_block] findBTerm $scan_en_port] getNet]]
+# Keep the scan enable tree below the pin's own net as the stitching built
+# it, since the repairs see its nets only as constants and would buffer them
+# without regard to slew
+set port_net [[[ord::get_db_block] findBTerm $scan_en_port] getNet]
+set tree_nets [list $port_net]
 set kept 0
 while {[llength $tree_nets]} {
   set net [lindex $tree_nets 0]
   set tree_nets [lrange $tree_nets 1 end]
-  $net setDoNotTouch 1
-  incr kept
+  if {$net ne $port_net} {
+    $net setDoNotTouch 1
+    incr kept
+  }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {![$iterm isInputSignal] || [$master isSequential] || [string match ICG* [$master getName]]} continue

@@ -12,8 +12,8 @@ source flow/constraints.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
 
 # Route globally and stop on overflow
 global_route -congestion_report_file $flow_dir/logs/5_congestion.rpt

@@ -5,13 +5,23 @@ set stage_corners $route_corners
 set stage_modes $route_modes
 source flow/libraries.tcl
 
-# Read the final design and constraints, and time it on extracted wires
+# Read the final design and constraints
 read_db $flow_dir/6_final.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time slew and load also in a mode without constraints. The timer passes by
+# the nets that case analysis holds constant (behind scan_en and test_mode)
+# in both modes, and sign-off still checks their slew. The scene must exist
+# before the parasitics are read.
+set_mode electrical
+define_scene electrical_SS -mode electrical -liberty $corner_libs(SS)
+set_mode [lindex $stage_modes 0]
+
+# Time the design on extracted wires
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $flow_dir/7_eco_before.spef
 read_spef $flow_dir/7_eco_before.spef

@@ -174,9 +174,12 @@ foreach net [lsort -unique $old_nets] {
 }
 
 # Stitch each chain: scan in, flops with a lockup latch where the domain
-# changes, and a buffer to scan out
+# changes, and a gate to scan out that passes the chain only while scan
+# enable is high, so that scan_out is 0 in functional use and never shows a
+# flop that reset does not clear
 set lockup [$db findMaster $lockup_master]
-set out_buffer [$db findMaster $scan_out_buffer_master]
+set out_gate [$db findMaster $scan_out_gate_master]
+set scan_en_net [port_net $scan_en_port]
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # Take the smaller domains first, so that every chain ends on a flop of the
@@ -220,7 +223,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous $flop
   }
 
-  # Drive the scan output from a buffer
+  # Drive the scan output from the gate: the chain on A, scan enable on B
   set port [$block findBTerm ${scan_out_port}\[$chain\]]
   set out_net [$block findNet [$port getName]]
   if {$out_net eq "NULL"} {
@@ -229,26 +232,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set out_net [odb::dbNet_create $block ${scan_out_port}_$chain]
   }
   $port connect $out_net
-  set buffer [odb::dbInst_create $block $out_buffer scan_out_buffer_$chain]
-  [lindex [signal_inputs $buffer] 0] connect $net
-  [$buffer getFirstOutput] connect $out_net
-  place_new $buffer [lindex $previous 2] [lindex $previous 3]
+  set gate [odb::dbInst_create $block $out_gate scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_en_net
+  [$gate getFirstOutput] connect $out_net
+  place_new $gate [lindex $previous 2] [lindex $previous 3]
   puts "scan stitch: chain $chain has [llength $members] flops, [llength [lsearch -all -index 4 $members 1]] of them first synchronizer stages"
 }
 
-# Build a buffer tree for scan enable by splitting its loads in halves by
-# place until each group fits one buffer
-proc split_groups {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
+# Build a buffer tree for scan enable, level by level, splitting the loads in
+# halves by place until each group fits one buffer in count and in span. A
+# lone load goes up a level as it is, and the pin drives what is left when no
+# two loads fit one group. The repairs pass by these nets, which case analysis
+# holds constant, so the span alone keeps their slew within the limit.
+proc split_groups {loads limit span} {
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $limit && $spread_x + $spread_y <= $span)} {
+    return [list $loads]
+  }
   set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $half end] $limit $span]
 }
 
 set scan_en_net [port_net $scan_en_port]
@@ -256,11 +264,16 @@ set loads [lmap iterm [$scan_en_net getITerms] {
   list $iterm {*}[centre [$iterm getInst]]
 }]
 set tree_buffer [$db findMaster $scan_buffer_master]
+set span [expr {round($scan_en_span * $dbu)}]
 set buffers 0
 set level 0
-while {[llength $loads] > $scan_en_fanout} {
+while {[llength [set groups [split_groups $loads $scan_en_fanout $span]]] > 1 && [llength $groups] < [llength $loads]} {
   set next {}
-  foreach group [split_groups $loads $scan_en_fanout] {
+  foreach group $groups {
+    if {[llength $group] == 1} {
+      lappend next [lindex $group 0]
+      continue
+    }
     set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
     set buffer [odb::dbInst_create $block $tree_buffer scan_en_buffer_${level}_$buffers]
@@ -280,4 +293,4 @@ while {[llength $loads] > $scan_en_fanout} {
   set loads $next
   incr level
 }
-puts "scan stitch: $lockups lockup latches, scan enable tree of $buffers buffers in $level levels"
+puts "scan stitch: $lockups lockup latches, scan enable tree of $buffers buffers in $level levels, [llength $loads] loads on the pin"

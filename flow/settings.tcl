@@ -103,8 +103,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_buffer_master BUFx4_ASAP7_75t_R
-set scan_out_buffer_master BUFx2_ASAP7_75t_R
+set scan_out_gate_master AND2x2_ASAP7_75t_R
 set scan_en_fanout 24
+set scan_en_span 60.0
 set sync_first_stage u_first
 
 # Placement and routing
@@ -121,7 +122,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set hold_margin 15
 set hold_buffer_percent 40
 
-# Routing
+# Routing. Signals may use M1 to M7, but the router starts at M2, because M1
+# holds the cells' pins and a router wire on M1 beside a pin's contact breaks
+# the rule that a V0 lands on M1 of exactly its width.
+set route_signal_layers M2-M7
 set extraction_rules $platform_dir/rcx_patterns.rules
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

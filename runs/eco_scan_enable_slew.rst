@@ -22,27 +22,11 @@ A limit on the span of each group of the tree, in the stitching script, was
 tried first. It hung the placement stage, because groups of the upper levels
 lie farther apart than any such limit, so the tree stopped shrinking.
 
-The fix is the router's option that repairs the nets of ports under case
-analysis too (in ``tools/flow.mk``), now given to every call of
-``repair_design``. On the next netlist (54,215 cells) the placement stage's
-repair found 100 slew violations and put 518 buffers in 510 nets, the
-scan enable tree among them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layout
-     - Pins over the slew limit at SS (sign-off)
-     - Setup, clk at SS (ps)
-     - Hold at FF (ps)
-   * - Scan enable under case analysis left alone
-     - 12
-     - +72.7
-     - +13.1
-   * - Repaired like every other net
-     - see the sign-off record
-     -
-     -
+The router's option that repairs the nets of ports under case analysis (in
+``tools/flow.mk``) was then given to every call of ``repair_design``. It
+reaches only the net of the port itself, and the next whole run still found
+the tree over the limit (``signoff_1.rst``). The tree is now built within the
+limit by the stitching, and ``signoff_2.rst`` follows it to a clean check.
 
 The flow also dropped a reading of the parasitics that only the router has.
 Each stage now extracts, writes the SPEF and reads it back, which works in

@@ -7,7 +7,8 @@ estimated wires at SS, the clock tree on estimated wires at SS and FF, and
 routing and ECO on extracted wires at SS and FF in both modes. Area is the
 standard-cell and macro area, without fill and taps, with the utilization of
 the core. Runs 2 to 5 ran on a copy of the placement, the others through
-``make``.
+``make``. The netlist changed with the RTL up to run 10, which is the netlist
+of the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,49 @@ the core. Runs 2 to 5 ran on a copy of the placement, the others through
      - 0
      - 39,789 (58%)
      - ``signoff_1.rst``
+   * - 10
+     - 51,954
+     - ECO, GDS and views; scan enable tree kept from placement
+     - +111.7
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 39,469 (58%)
+     - ``signoff_2.rst``
+   * - 11
+     - 51,954
+     - ECO, GDS and views; scan enable tree split by span
+     - +52.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 39,522 (58%)
+     - ``signoff_2.rst``
+   * - 12
+     - 51,954
+     - ECO again, slew timed without case analysis
+     - +52.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 39,522 (58%)
+     - ``signoff_2.rst``
+   * - 13
+     - 51,954
+     - ECO, GDS and views; signals routed from M2
+     - +119.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 39,595 (58%)
+     - ``signoff_2.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
 run of the timing checks on run 8 gave +72.7 ps of setup slack for ``clk`` at
-SS, where the flow gave +40.4 ps.
+SS, where the flow gave +40.4 ps. On run 13 sign-off gave +120.2 ps of setup
+at SS and +11.1 ps of hold at FF, where the flow gave +119.9 and +12.0 ps.

@@ -1,55 +1,96 @@
-Sign-off: run on the frozen RTL
-===============================
+Sign-off: slew, the chain end and M1
+=====================================
 
-The second whole sign-off ran on the layout of the frozen RTL (``LANES`` = 2,
-51,954 cells after synthesis, 21,137 flops), built through the ECO stage at
-commit ``e3b044b``, with ``--record`` and its own out folder
-(``build/signoff/final``). Between the two runs the lockup latch and the
-unused address bits were listed, a shift-mode crossing entry that matched
-nothing was dropped, the chains were made to end on a ``clk`` flop, and the
-pending list was emptied.
+The first whole run (``signoff_1.rst``) left two faults of the layout: slew
+on the scan enable tree and a scan chain that ended on a ``pclk`` flop. Four
+layouts of the frozen netlist (51,954 cells) followed, each checked by
+sign-off, the last two by whole runs.
 
-Every check but one passed on its items::
+Run 10: tree held after a repair with the case lifted
+-----------------------------------------------------
 
-   PASS  crossings    5 of 5 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  gatesim      22 of 22 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  drc          3 of 3 items passed
-   FAIL  electrical   7 of 13 items passed
-         fail slew/func/SS: 73 pins over; worst scan_en_buffer_2_1090/A 0.6427 ns (at most 0.32)
-   SIGNOFF FAIL collector (not signed off): 27 passed; failed: electrical
+The placement stage lifted the case analysis on ``scan_en`` for its slew
+repair and then held every net of the tree. The chain now ended on a ``clk``
+flop, and crossings passed. Slew got worse::
+
+   fail slew/func/SS: 73 pins over; worst scan_en_buffer_2_1090/A 0.6427 ns (at most 0.32)
+
+The repair had added no buffer to the tree, and holding the pin's own net
+kept the router's port repair off it, so the pin drove four buffers across
+the die.
+
+Run 11: tree split by span
+--------------------------
+
+The stitching now splits each level of the tree until every group has at
+most 24 loads within a span of 60 um, and leaves the long net from the pin to
+the port repair (1,196 buffers in 7 levels, 13 loads on the pin). The tree
+passed, and four pins on one other net were left::
+
+   fail slew/func/SS: 4 pins over; worst _059485_/A 0.3226 ns (at most 0.32)
+
+That net (``_031496_``) is an INVx1 from ``test_mode`` with 110 um of wire.
+The router read its slew as 70 ps, and 332 ps once the case on ``test_mode``
+was lifted, since it passes by nets that case analysis holds constant. A slew
+margin of 5% in the ECO's repair changed nothing, for the same reason.
+
+Run 12: slew timed without constraints
+--------------------------------------
+
+The ECO stage now times slew and load also in a third mode without
+constraints, defined before the parasitics are read. Its repair resized three
+drivers. The second whole run on this layout passed 26 checks, electrical
+among them, and failed on drc and record::
+
+   FAIL  drc          3 of 4 items passed, 1970 s
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (55.70, 239.36) in collector; stock blocks have none
+   FAIL  record       22 of 23 items passed, 0 s
+         fail setup_slack_ns: 0.064147, recorded as 0.10475 (within 0.025)
+
+The marker lies on a router wire of 36 nm on M1 (net ``_008570_``) at the
+contact of a cell pin. The deck ran on 150 of the die's 748 windows, so
+others may hold more. The record check compares with ``runs/signoff.csv``,
+which holds the figures of run 10.
+
+Run 13: signals from M2 up
+--------------------------
+
+The router now takes M2 to M7 for signals, as the platform's own flow does,
+and M1 keeps only the cells' pins. The settings still allow M1 to M7, as the
+specification does. Detailed routing left no wire on M1 and no marker.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - First run (4 lanes)
-     - This run (2 lanes)
-   * - Setup slack, func at SS
-     - +126.5 ps
-     - +104.8 ps
-   * - Hold slack, worst corner (FF)
-     - +12.5 ps
-     - +12.2 ps
-   * - Setup slack, shift at SS
-     - +4,176 ps
-     - +4,146 ps
-   * - Pins over the slew limit at SS
-     - 24
+   * - Run
+     - Slew pins over at SS
+     - DRC markers judged
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 10
      - 73
-   * - Static drop, VSS
-     - 0.58%
-     - 0.58%
-   * - DRC markers beyond stock, LVS
-     - 0, clean
-     - 0, clean
+     - not run
+     - +104.8
+     - +12.2
+   * - 11
+     - 4
+     - not run
+     - +64.2
+     - +12.4
+   * - 12
+     - 0
+     - 1
+     - +64.1
+     - +12.4
+   * - 13
+     - 0
+     - 0 (143 of 714 windows)
+     - +120.2
+     - +11.1
 
-The slew misses grew because the scan enable tree of the new placement spans
-longer nets, and the layout's repairs still see those nets only as constants.
-The item stands in the pending list while a tree built by span is tried. The
-timing checks' audits took about 40 minutes a mode on this machine, which made
-the run about 85 minutes long.
-
-The run wrote its main figures to ``runs/signoff.csv`` (``--record``).
+Run 13 was checked for drc, lvs, routing, slack and electrical, and passed
+each on its items. Electrical still failed on a row of ``signoff/pending``
+that no longer holds anything. The DRC deck sees a fifth of the windows, so a
+whole run with another seed is the next check of M1. The other checks ran
+last on run 12, which shares its placement and clock tree with run 13 and
+differs in routing and in the ECO's hold buffers.

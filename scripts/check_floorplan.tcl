@@ -276,6 +276,9 @@ proc next_stops {net} {
         }
       } elseif {[is_latch $inst]} {
         lappend stops [list latch $inst]
+      } elseif {[regexp {^AND2} [[$inst getMaster] getName]] && $pin eq "A"} {
+        # The gate that passes the chain to scan_out while scan enable is high
+        lappend queue [[$inst getFirstOutput] getNet]
       } elseif {[single_input $inst] ne "NULL" && [$inst getFirstOutput] ne "NULL"} {
         lappend queue [[$inst getFirstOutput] getNet]
       }
@@ -342,7 +345,20 @@ result scan_chains [expr {$equal && [llength $chain_faults] == 0}] \
   "lengths {$lengths}, [llength $chain_faults] faults[expr {[llength $chain_faults] ? ", such as [lindex $chain_faults 0]" : ""}]"
 
 # Check the signal layers in the settings
-result routing_layers [expr {$signal_layers eq "M1-M7"}] "signal layers $signal_layers in $settings"
+# Signals must stay within M1 to M7; the router may start above M1
+set layer_range {}
+foreach name {signal_layers route_signal_layers} {
+  if {[info exists $name]} {
+    lappend layer_range [set $name]
+  }
+}
+set layers_ok [expr {[llength $layer_range] > 0}]
+foreach range $layer_range {
+  if {![regexp {^M([1-9])-M([1-9])$} $range -> low high] || $low < 1 || $high > 7 || $low > $high} {
+    set layers_ok 0
+  }
+}
+result routing_layers $layers_ok "signal layers [join $layer_range {, routed on }] in $settings"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -37,6 +37,34 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+# The port that drives a net through buffers and an even number of
+# inverters, or a description of what else lies on the way
+proc enable_source {net} {
+  set inversions 0
+  for {set steps 0} {$steps < 64} {incr steps} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inversions % 2 ? "[$bterm getName] inverted" : [$bterm getName]}]
+      }
+    }
+    set drivers [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $drivers] != 1} {
+      return "a net with [llength $drivers] drivers ([$net getName])"
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return "[$inst getName] ($master)"
+    }
+    set net [pin_net $inst A]
+  }
+  return "a buffer chain longer than 64 cells"
+}
+
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -62,6 +90,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set flops 0
   set latches 0
   set buffers 0
+  set gates 0
   set inversions 0
   set steps 0
   while 1 {
@@ -105,6 +134,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } elseif {[regexp {^(DLL|DHL)} $master]} {
       incr latches
       set net [pin_net $inst D]
+    } elseif {[regexp {^AND2} $master]} {
+      # The gate at the end of a chain: the chain on A, scan enable on B
+      set enable [enable_source [pin_net $inst B]]
+      if {$enable ne "scan_en"} {
+        fail "chain $chain passes through [$inst getName] ($master), whose B is driven from $enable, not from scan_en"
+      }
+      incr gates
+      set net [pin_net $inst A]
     } elseif {[regexp {^(BUF|HB|CKBUF)} $master]} {
       incr buffers
       set net [pin_net $inst A]
@@ -119,8 +156,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {!$flops} {
     fail "chain $chain holds no flop"
   }
+  if {$gates != 1} {
+    fail "chain $chain passes through $gates gates with scan enable, and one is expected at its end"
+  }
   set invert [expr {$inversions % 2}]
-  puts "scan trace: chain $chain has $flops flops, $latches lockup latches, $buffers buffers and inverters, [expr {$invert ? "inverting" : "not inverting"}]"
+  puts "scan trace: chain $chain has $flops flops, $latches lockup latches, $buffers buffers and inverters, $gates gate, [expr {$invert ? "inverting" : "not inverting"}]"
   append args " +length_$chain=$flops +invert_$chain=$invert"
 }
 

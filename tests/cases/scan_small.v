@@ -146,7 +146,8 @@ module collector (apb_penable,
     .SE(se),
     .SI(chain0_q0),
     .QN(chain0_q1));
- BUFx2_ASAP7_75t_R scan_out_buffer_0 (.A(chain0_q1),
+ AND2x2_ASAP7_75t_R scan_out_gate_0 (.A(chain0_q1),
+    .B(se),
     .Y(scan_out[0]));
  BUFx2_ASAP7_75t_R scan_in_buffer_1 (.A(scan_in[1]),
     .Y(chain1_in));
@@ -173,7 +174,8 @@ module collector (apb_penable,
     .SE(se),
     .SI(chain1_q1),
     .QN(chain1_q2));
- BUFx2_ASAP7_75t_R scan_out_buffer_1 (.A(chain1_q2),
+ AND2x2_ASAP7_75t_R scan_out_gate_1 (.A(chain1_q2),
+    .B(se),
     .Y(scan_out[1]));
  BUFx2_ASAP7_75t_R scan_in_buffer_2 (.A(scan_in[2]),
     .Y(chain2_in));
@@ -191,7 +193,8 @@ module collector (apb_penable,
     .SE(se),
     .SI(chain2_q0),
     .QN(chain2_q1));
- BUFx2_ASAP7_75t_R scan_out_buffer_2 (.A(chain2_q1),
+ AND2x2_ASAP7_75t_R scan_out_gate_2 (.A(chain2_q1),
+    .B(se),
     .Y(scan_out[2]));
  BUFx2_ASAP7_75t_R scan_in_buffer_3 (.A(scan_in[3]),
     .Y(chain3_in));
@@ -212,7 +215,8 @@ module collector (apb_penable,
     .SE(se),
     .SI(chain3_lockup_q),
     .QN(chain3_q1));
- BUFx2_ASAP7_75t_R scan_out_buffer_3 (.A(chain3_q1),
+ AND2x2_ASAP7_75t_R scan_out_gate_3 (.A(chain3_q1),
+    .B(se),
     .Y(scan_out[3]));
  BUFx2_ASAP7_75t_R scan_in_buffer_4 (.A(scan_in[4]),
     .Y(chain4_in));
@@ -223,7 +227,8 @@ module collector (apb_penable,
     .SE(se),
     .SI(chain4_in),
     .QN(chain4_q0));
- BUFx2_ASAP7_75t_R scan_out_buffer_4 (.A(chain4_q0),
+ AND2x2_ASAP7_75t_R scan_out_gate_4 (.A(chain4_q0),
+    .B(se),
     .Y(scan_out[4]));
  BUFx2_ASAP7_75t_R scan_in_buffer_5 (.A(scan_in[5]),
     .Y(chain5_in));
@@ -241,7 +246,8 @@ module collector (apb_penable,
     .SE(se),
     .SI(chain5_q0),
     .QN(chain5_q1));
- BUFx2_ASAP7_75t_R scan_out_buffer_5 (.A(chain5_q1),
+ AND2x2_ASAP7_75t_R scan_out_gate_5 (.A(chain5_q1),
+    .B(se),
     .Y(scan_out[5]));
  BUFx2_ASAP7_75t_R scan_in_buffer_6 (.A(scan_in[6]),
     .Y(chain6_in));
@@ -266,7 +272,8 @@ module collector (apb_penable,
     .SE(se),
     .SI(chain6_q1),
     .QN(chain6_q2));
- BUFx2_ASAP7_75t_R scan_out_buffer_6 (.A(chain6_q2),
+ AND2x2_ASAP7_75t_R scan_out_gate_6 (.A(chain6_q2),
+    .B(se),
     .Y(scan_out[6]));
  BUFx2_ASAP7_75t_R scan_in_buffer_7 (.A(scan_in[7]),
     .Y(chain7_in));
@@ -277,6 +284,7 @@ module collector (apb_penable,
     .SE(se),
     .SI(chain7_in),
     .QN(chain7_q0));
- BUFx2_ASAP7_75t_R scan_out_buffer_7 (.A(chain7_q0),
+ AND2x2_ASAP7_75t_R scan_out_gate_7 (.A(chain7_q0),
+    .B(se),
     .Y(scan_out[7]));
 endmodule
