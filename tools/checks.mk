@@ -177,6 +177,7 @@ idle-power-bad:
 scan-shift-bad:
 	$(call expect_failure,scan-shift,SCAN_NETLIST=tests/cases/scan_broken.v)
 	$(call expect_failure,scan-shift,SCAN_NETLIST=tests/cases/scan_gated.v)
+	$(call expect_failure,scan-shift,SCAN_NETLIST=tests/cases/scan_ungated.v)
 
 xreset-bad:
 	$(call expect_failure,xreset,XRESET_NETLIST=tests/cases/xreset_unreset.v)
