@@ -4,8 +4,9 @@ Verification
 The collector is verified by a self-checking testbench written from
 *Collector interface* alone. The bench drives the four engine ports, the
 filter port and APB as that page allows, keeps a reference model of every CTU
-that must leave, and compares each filter beat with it. It never looks inside
-the design.
+that must leave, and compares each filter beat with it. The build that
+sign-off runs looks only at the ports. The builds of ``make bench`` and
+``make bench-4state`` add two internal checks, described below.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,54 @@ Each run prints one line with its figures and leaves its log in
 run, or to try another random seed, call the binary yourself::
 
    build/bench/verilator/collector_tb +test=errors +period_ns=1.25 +seed=7
+
+Internal checks
+---------------
+
+Two properties of the design cannot be seen at any port, so the builds of
+``make bench`` and ``make bench-4state`` check them on signals inside the
+design. ``tb/files.f`` defines ``BENCH_INTERNAL_CHECKS`` for these builds.
+Sign-off builds the bench from ``design.json`` without the define, because
+its bench must not reach inside the design and its netlist runs have no
+hierarchy to reach into. In that build every run prints ``internal checks:
+not run`` instead of the counts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Check
+     - When it is made
+     - Fails when
+   * - Monitor inputs after a core reset
+     - In every run, as ``rst_n`` rises at the end of each core reset held for 6 ``clk`` edges or more
+     - The ``enable`` pin of ``u_monitor`` is not 0, or its ``threshold`` is not ``0xff``
+   * - Unit clock gates while idle
+     - In each cycle of the idle window of ``workload`` (2,400 cycles) and of the last 200 cycles before the idle core reset of ``reset``, once every expected CTU has left and every engine port has been quiet for 32 cycles
+     - The enable of a unit clock gate of the data path is not 0
+
+The interface gives no reset value for the core's copy of the monitor
+settings. The bench expects the reset values of the registers that they are
+loaded from (``CTRL.mon_enable`` 0 and ``MON_THRESHOLD`` ``0xff``), which hold
+until the APB side sends the settings again after the reset.
+
+*Collector units* gives the enable of every unit gate as the unit's work
+condition or ``rst``. With the engine ports quiet and every CTU gone, the
+units of the data path have no work, and their gates must stay closed for the
+idle power target to hold. The gates checked are those of the four engine
+ingress units, the four reorder queues, the line store, the left store, the
+tracker, the readout, lanes 0 and 1 and the output stage. Every accepted
+``LANES`` has these two lanes. The gates of the monitor control and of both
+crossings are not checked, because they follow APB traffic and the monitor
+enable rather than the engine ports. Each enable is sampled just before the
+``clk`` edge that it would let through. An idle stretch in which the block
+never becomes idle fails the run, so the check cannot pass unseen. Neither
+check adds a cycle to any run, and together they add about 0.5 s to the
+eleven runs of ``make bench``.
+
+Every run of these builds prints what was checked, for example::
+
+   internal checks: monitor inputs at 4 core resets, unit gates in 200 idle cycles
 
 Runs
 ----
@@ -129,6 +178,33 @@ summaries use reference codes below 8, so bit 4 of a code is seldom set.
      - 95.0%
      - 70%
 
+The sign-off mutant check has not been run again since the internal checks
+were added. It builds the bench as sign-off does, without them, so mutants 10
+and 107 are expected to survive it still. Each of the two was applied by hand
+to a copy of the RTL outside the repository, and the bench of ``make bench``
+was built against that copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 40
+
+   * - Mutant
+     - Change in the copy
+     - Runs that fail
+     - First error
+   * - 10
+     - ``threshold <= 8'hdf`` in the reset branch of ``monitor_ctrl``
+     - All eleven
+     - ``monitor threshold is df at the end of a core reset, not ff (reset value of MON_THRESHOLD)``
+   * - 107
+     - ``eng_valid`` replaced by ``1'b1`` in ``unit_enable`` of a copy of ``engine_ingress`` that only ``u_ingress2`` instantiates
+     - ``workload`` and ``reset``
+     - ``unit clock gate of u_ingress2 has enable 1 while the block is idle``
+
+Both were seen in Verilator and, for ``workload`` and ``reset``, in the
+four-state simulator. With mutant 107 the other nine runs pass, because they
+have no idle stretch. The unchanged RTL passes every run of both builds.
+
 The survivors and the mutants set aside, and what they change at the ports:
 
 .. list-table::
@@ -143,10 +219,10 @@ The survivors and the mutants set aside, and what they change at the ports:
      - Once *S* is 16,384 or more, a HEAD that precedes the engine's last CTU can be admitted instead of dropped, and a HEAD two pictures ahead is dropped instead of waiting. The ``sequence`` run catches it, see below
    * - 10
      - Bit 5 of the reset value of the monitor threshold inverted (``monitor_ctrl``)
-     - Nothing, see below
+     - Nothing. The internal check of the monitor inputs catches it, see below
    * - 107
      - Engine 2's unit clock gate held open (``engine_ingress``)
-     - Nothing, see below
+     - Nothing. The internal check of the idle unit gates catches it, see below
    * - 1
      - Queue 3's unit clock gate not opened by the core reset (``reorder_queue``), set aside by the check
      - Nothing, see below
@@ -206,15 +282,22 @@ core reset clears the enable. While the enable is 0 the monitor drives its
 code and alert to 0 whatever the threshold, so ``mon_alert`` and
 ``MON_CODE`` stay 0. After a core reset the APB side sends both registers again
 within 40 ``pclk`` cycles, which replaces the reset value before the enable can
-rise. Mutant 10 therefore changes nothing at any port.
+rise. Mutant 10 therefore changes nothing at any port. The internal check
+reads the monitor's pins as each core reset ends, before that transfer, and
+fails on a threshold other than ``0xff``. With the mutant every run fails at
+the end of its first reset.
 
 **A unit clock gate held open.** A gate that stays open only adds clock edges
 in cycles where the unit is idle. In engine 2's ingress, every register then
 loads its own value again, except the port type and data registers, which take
 the idle port's values. Those two are read only after a beat has been taken,
 and the edge that takes the beat loads them with or without the mutant.
-Mutant 107 only costs clock power while the port is quiet. The idle power
-check of *Project checks* measures that, and no port shows it.
+Mutant 107 only costs clock power while the port is quiet, which the idle
+power check of *Project checks* measures as a whole. The internal check
+names the gate. It fails in the first cycle of the idle window of
+``workload``, and in the idle stretch of ``reset``, where the enable of
+``u_ingress2`` stays 1. A gate that is held open only while other units are
+busy, or a gate of the monitor path, is not caught by it.
 
 **A queue gate not opened by reset.** Outside its two macros, a reorder queue
 holds only its read-done flags and its read data registers. The flags keep the

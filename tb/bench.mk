@@ -4,7 +4,7 @@ BENCH_DIR := build/bench
 BENCH_RUNS := workload latency wide backpressure ownership edges reset apbreset monitor errors protocol
 BENCH_LONG_RUNS := sequence
 BENCH_PERIOD_NS := 1.25
-BENCH_SOURCES := $(subst $${FLOW_HOME},$(FLOW_HOME),$(shell cat tb/files.f))
+BENCH_SOURCES := $(filter-out +%,$(subst $${FLOW_HOME},$(FLOW_HOME),$(shell cat tb/files.f)))
 BENCH_BINARY := $(BENCH_DIR)/verilator/collector_tb
 
 # Build the bench with the design

@@ -89,6 +89,7 @@ module collector_tb;
   int repeated [string];
   bit checks_on;
   bit apb_checks_on;
+  bit idle_expected;
 
   // Wait on these counters, not on named events. After one named event wakes
   // a process, Verilator lets a wait on another event return in the same step.
@@ -191,6 +192,7 @@ module collector_tb;
   function automatic void finish_run();
     foreach (repeated[rule])
       if (repeated[rule] > 0) $display("ERROR %0d more cases: %s", repeated[rule], rule);
+    report_internal_checks();
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -356,6 +358,85 @@ module collector_tb;
 
   always @(negedge presetn or posedge presetn)
     if (checks_on) reset_moved(presetn ? "presetn rose" : "presetn fell");
+
+  // internal checks
+  // They name signals inside the design, so only the RTL builds of make bench
+  // and make bench-4state compile them. Sign-off builds the bench without
+  // BENCH_INTERNAL_CHECKS, for the RTL and for the flat netlists alike.
+`ifdef BENCH_INTERNAL_CHECKS
+  localparam int IDLE_QUIET_CYCLES = 32;
+  localparam int UNIT_GATES = 15;
+
+  int monitor_checks;
+  longint gate_checks;
+  longint stretch_start;
+
+  // Check the monitor's inputs at the end of every core reset of at least 6
+  // edges, before the APB side sends the settings again.
+  function automatic void check_monitor_reset();
+    monitor_checks++;
+    if (dut.u_monitor.enable !== 1'b0)
+      fail($sformatf("monitor enable is %b at the end of a core reset, not 0 (reset value of CTRL.mon_enable)",
+                     dut.u_monitor.enable));
+    if (dut.u_monitor.threshold !== 8'hff)
+      fail($sformatf("monitor threshold is %h at the end of a core reset, not ff (reset value of MON_THRESHOLD)",
+                     dut.u_monitor.threshold));
+  endfunction
+
+  always @(posedge rst_n)
+    if (checks_on && edge_count - core_fall_base >= 6) check_monitor_reset();
+
+  function automatic bit engines_quiet();
+    for (int e = 0; e < ENGINES; e++)
+      if (eng_offer[e] || edge_count - eng_last_take[e] < IDLE_QUIET_CYCLES) return 0;
+    return 1;
+  endfunction
+
+  // Check that the unit gates of the data path stay closed in an idle stretch.
+  // The enable is sampled just before the edge that it would pass.
+  function automatic void check_unit_gates();
+    string names [UNIT_GATES] = '{"u_ingress0", "u_ingress1", "u_ingress2", "u_ingress3",
+                                  "u_queue0", "u_queue1", "u_queue2", "u_queue3",
+                                  "u_line_store", "u_left_store", "u_tracker", "u_readout",
+                                  "u_readout.g_lane[0].u_lane", "u_readout.g_lane[1].u_lane", "u_output"};
+    logic enables [UNIT_GATES] = '{dut.u_ingress0.u_clock_gate.enable, dut.u_ingress1.u_clock_gate.enable,
+                                   dut.u_ingress2.u_clock_gate.enable, dut.u_ingress3.u_clock_gate.enable,
+                                   dut.u_queue0.u_clock_gate.enable, dut.u_queue1.u_clock_gate.enable,
+                                   dut.u_queue2.u_clock_gate.enable, dut.u_queue3.u_clock_gate.enable,
+                                   dut.u_line_store.u_clock_gate.enable, dut.u_left_store.u_clock_gate.enable,
+                                   dut.u_tracker.u_clock_gate.enable, dut.u_readout.u_clock_gate.enable,
+                                   dut.u_readout.g_lane[0].u_lane.u_clock_gate.enable,
+                                   dut.u_readout.g_lane[1].u_lane.u_clock_gate.enable,
+                                   dut.u_output.u_clock_gate.enable};
+    gate_checks++;
+    foreach (enables[i])
+      if (enables[i] !== 1'b0)
+        fail_once({"unit gate open while idle: ", names[i]},
+                  $sformatf("unit clock gate of %s has enable %b while the block is idle (engines quiet for %0d cycles, every CTU out)",
+                            names[i], enables[i], IDLE_QUIET_CYCLES));
+  endfunction
+
+  always @(core_sample_tick)
+    if (checks_on && idle_expected && rst_n === 1'b1 && engines_quiet() && expect_pic.size() == 0 && out_current == null)
+      check_unit_gates();
+
+  // Fail an idle stretch in which the block never became idle, so that the gate check cannot pass unseen
+  always @(posedge idle_expected)
+    stretch_start = gate_checks;
+
+  always @(negedge idle_expected)
+    if (gate_checks == stretch_start)
+      fail("idle stretch ended without one cycle in which the engines were quiet and every CTU had left");
+
+  function automatic void report_internal_checks();
+    note($sformatf("internal checks: monitor inputs at %0d core resets, unit gates in %0d idle cycles",
+                   monitor_checks, gate_checks));
+  endfunction
+`else
+  function automatic void report_internal_checks();
+    note("internal checks: not run, this build has no BENCH_INTERNAL_CHECKS (sign-off and netlist builds)");
+  endfunction
+`endif
 
   // core side: engines and filter port
 
@@ -1292,7 +1373,9 @@ module collector_tb;
       // idle window: engines quiet, clocks running
       wait_clk(400);
       idle_start = $realtime;
+      idle_expected = 1;
       wait_clk(2400);
+      idle_expected = 0;
       $display("FIGURE idle_start_ns %0d", longint'(idle_start));
       $display("FIGURE idle_end_ns %0d", longint'($realtime));
     endtask
@@ -1607,7 +1690,10 @@ module collector_tb;
       wait_software();
 
       // reset while the block is idle
-      wait_clk(300);
+      wait_clk(100);
+      idle_expected = 1;
+      wait_clk(200);
+      idle_expected = 0;
       assert_core_reset();
       release_core_reset(16);
       wait_alert(1, 40, "monitor settings after an idle core reset");
@@ -2284,6 +2370,7 @@ module collector_tb;
     errors = 0;
     checks_on = 0;
     apb_checks_on = 0;
+    idle_expected = 0;
     edge_count = 0;
     pclk_edge_count = 0;
     core_fall_base = 0;

@@ -1,3 +1,4 @@
++define+BENCH_INTERNAL_CHECKS
 rtl/collector_pkg.sv
 rtl/sync_cell.sv
 rtl/reset_sync.sv
