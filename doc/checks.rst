@@ -112,9 +112,9 @@ Scan shift
 ----------
 
 OpenROAD reads the netlist and follows each chain back from ``scan_out[N]``
-through the AND gate that passes the chain to the port while ``scan_en`` is
-high, then through buffers, inverters, lockup latches and the scan input of
-every flop until it reaches ``scan_in[N]``. The gate's other input must come
+through buffers, inverters, lockup latches, the scan input of every flop and
+the AND gate that passes the chain to the port while ``scan_en`` is high,
+until it reaches ``scan_in[N]``. The gate's other input must come
 from ``scan_en`` through buffers and an even number of inverters, and each chain must pass exactly one
 such gate. It counts the flops and the inversions: a
 flop's ``QN`` inverts what it shifts, so a chain inverts when its flops and

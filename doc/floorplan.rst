@@ -229,7 +229,7 @@ and ends near the scan pins. In the one chain that holds flops of both
 clocks, the ``pclk`` flops come first, so that every chain ends on a ``clk``
 flop. The change of clock domain has a lockup latch. A synchronizer's first
 stage never ends a chain. Each chain reaches ``scan_out`` through an AND gate
-with ``scan_en`` (``AND2x2``), so that ``scan_out`` is 0 in functional use and
+with ``scan_en`` (``AND2x2``) and a buffer at the port, so that ``scan_out`` is 0 in functional use and
 never shows a flop that reset leaves unknown.
 
 ``scan_en`` drives a tree that the stitching builds by place. Each level

@@ -174,11 +174,12 @@ foreach net [lsort -unique $old_nets] {
 }
 
 # Stitch each chain: scan in, flops with a lockup latch where the domain
-# changes, and a gate to scan out that passes the chain only while scan
-# enable is high, so that scan_out is 0 in functional use and never shows a
-# flop that reset does not clear
+# changes, a gate that passes the chain only while scan enable is high, so
+# that scan_out is 0 in functional use and never shows a flop that reset does
+# not clear, and a buffer at the port
 set lockup [$db findMaster $lockup_master]
 set out_gate [$db findMaster $scan_out_gate_master]
+set out_buffer [$db findMaster $scan_out_buffer_master]
 set scan_en_net [port_net $scan_en_port]
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -223,7 +224,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous $flop
   }
 
-  # Drive the scan output from the gate: the chain on A, scan enable on B
+  # Drive the scan output through the gate (the chain on A, scan enable on
+  # B) and the buffer
   set port [$block findBTerm ${scan_out_port}\[$chain\]]
   set out_net [$block findNet [$port getName]]
   if {$out_net eq "NULL"} {
@@ -235,8 +237,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set gate [odb::dbInst_create $block $out_gate scan_out_gate_$chain]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_en_net
-  [$gate getFirstOutput] connect $out_net
+  set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate getFirstOutput] connect $gated_net
   place_new $gate [lindex $previous 2] [lindex $previous 3]
+  set buffer [odb::dbInst_create $block $out_buffer scan_out_buffer_$chain]
+  [lindex [signal_inputs $buffer] 0] connect $gated_net
+  [$buffer getFirstOutput] connect $out_net
+  place_new $buffer [lindex $previous 2] [lindex $previous 3]
   puts "scan stitch: chain $chain has [llength $members] flops, [llength [lsearch -all -index 4 $members 1]] of them first synchronizer stages"
 }
 

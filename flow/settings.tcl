@@ -104,6 +104,7 @@ set scan_out_port scan_out
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_buffer_master BUFx4_ASAP7_75t_R
 set scan_out_gate_master AND2x2_ASAP7_75t_R
+set scan_out_buffer_master BUFx2_ASAP7_75t_R
 set scan_en_fanout 24
 set scan_en_span 60.0
 set sync_first_stage u_first
