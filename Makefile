@@ -46,13 +46,13 @@ ci:
 	@echo "ci: all checks passed"
 
 # Rebuild to GDS and run the whole sign-off, then the project's own checks on
-# its results, also when sign-off fails; either failing fails the target.
-# SIGNOFF_ARGS passes more options, such as --record.
+# its results and the floorplan check, also when sign-off fails. Either
+# failing fails the target. SIGNOFF_ARGS passes more options, such as --record.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
-	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory checks floorplan-check || status=1; \
 	  exit $$status
 
 .PHONY: FORCE

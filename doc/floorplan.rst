@@ -214,7 +214,7 @@ straps. M5 straps over each SRAM and the monitor join their M4 supply pins.
 
 Vias from M6 to M7 use a cut pitch of 0.34 x 0.08 um and vias from M8 to M9
 one of 0.114 um, because the default via arrays break the cut spacing rules
-there. Sign-off reads a static IR drop of 0.58% (3.7 mV) with the block fed
+there. Sign-off reads a static IR drop of 0.57% (3.6 mV) with the block fed
 over its M9 supply pins.
 
 Scan
@@ -225,24 +225,25 @@ gate's test enable is joined to ``scan_en``. After global placement the flops
 are cut into 8 chains of equal length (2,642 or 2,643), the ``clk`` flops
 first and the ``pclk`` flops last, west to east. Each chain runs north up the
 west half of its stripe and back south down the east half, so that it starts
-and ends near the scan pins. In the one chain that holds flops of both
-clocks, the ``pclk`` flops come first, so that every chain ends on a ``clk``
-flop. The change of clock domain has a lockup latch. A synchronizer's first
-stage never ends a chain. Each chain reaches ``scan_out`` through an AND gate
-with ``scan_en`` (``AND2x2``) and a buffer at the port, so that ``scan_out`` is 0 in functional use and
-never shows a flop that reset leaves unknown.
+and ends near the scan pins. In the one chain that holds flops of both clocks,
+the ``pclk`` flops come first, so that every chain ends on a ``clk`` flop. The
+change of clock domain has a lockup latch. A synchronizer's first stage never
+ends a chain. Each chain reaches ``scan_out`` through an AND gate with
+``scan_en`` (``AND2x2``) and a buffer at the port, so that ``scan_out`` is 0
+in functional use and never shows a flop that reset leaves unknown.
 
 ``scan_en`` drives a tree that the stitching builds by place. Each level
 splits its loads in halves until every group has at most 24 loads within a
-span (width plus height) of 60 um, and a load left alone goes up a level as
-it is. The levels stop where no two loads fit one group, and the pin drives
-what is left (1,196 buffers in 7 levels, 13 loads on the pin). Case analysis
-holds ``scan_en`` constant in both modes, and the router's repairs pass by
-constant nets, although sign-off checks their slew. The span limit keeps each
-net of the tree within the slew limit, and the placement stage then marks
-the tree's nets so that later repairs keep them. Only the long net from the
-pin is buffered by the repair, which takes the nets of ports under case
-analysis when told to (see ``tools/``).
+span (width plus height) of 60 um, and a load left alone goes up a level as it
+is. The levels stop where no two loads fit one group, and the pin drives what
+is left (1,199 buffers in 8 levels, 13 loads on the pin, with the eight
+``scan_out`` gates among the loads). Case analysis holds ``scan_en`` constant
+in both modes, and the router's repairs pass by constant nets, although
+sign-off checks their slew. The span limit keeps each net of the tree within
+the slew limit, and the placement stage then marks the tree's nets so that
+later repairs keep them. Only the long net from the pin is buffered by the
+repair, which takes the nets of ports under case analysis when told to (see
+``tools/``).
 
 Routing
 -------

@@ -153,6 +153,26 @@ of the RTL freeze.
      - 0
      - 39,595 (58%)
      - ``signoff_2.rst``
+   * - 14
+     - 51,954
+     - ECO and GDS; scan_out gated with scan_en
+     - +127.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 39,430 (58%)
+     - ``signoff_3.rst``
+   * - 15
+     - 51,954
+     - ECO and GDS; a buffer after each scan_out gate
+     - +118.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 39,369 (57%)
+     - ``signoff_3.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off

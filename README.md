@@ -19,82 +19,83 @@ channel of the middle row.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run
-(`signoff run signoff/collector.toml --record`, out folder
-`build/signoff/final`, on the layout of commit `e3b044b`) passed every check
-but one: `electrical` found 73 pins over the slew limit at SS, all on the
-scan enable tree. That item now stands in `signoff/pending`, with the
-project's own reset check (`xreset`), which fails on `scan_out` only.
-Timing is met in both modes at SS, TT and FF, DRC and LVS are clean, and the
-drop is 0.58% of the supply.
+The block is **signed off**. `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=10`, run on a fresh clone of commit `a9d3903` with an empty
+build folder, rebuilt synthesis and the layout to GDS, ended with
+`SIGNOFF PASS` (28 checks passed, 6 with nothing to judge), and the
+project's own checks all passed after it. It took 73 minutes. The record is
+`runs/signoff_3.rst`, and `signoff/pending` is empty.
 
 The RTL is frozen at `2cef32a` (`LANES` = 2), with the outline that commit
 `ea819dc` pins in the floorplan: core 206.334 x 332.100 um, die 209.574 x
-335.340 um. CI (`.ci/run`) passed on a clean checkout of `11186d8` in 28
-minutes.
+335.340 um.
 
 ## Targets
 
-Figures come from the layout of commit `e3b044b` (`LANES` = 2, 51,954
-cells after synthesis), measured by the run named in each row. The bench
-figures are those of the sign-off run's own bench build.
+Figures come from the clean-checkout run of commit `a9d3903` (`LANES` = 2,
+51,954 cells after synthesis, 74,739 placed cells without fill and taps).
+Sign-off figures are from its report, and the project's checks ran on the
+same build in the same target. The bench figures are those of the sign-off
+run's own bench build.
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +104.8 ps (func, SS); +292 ps at TT, +379 ps at FF | sign-off run `final` |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +12.2 ps (FF), +13.8 ps (TT), +20.6 ps (SS) | sign-off run `final` |
-| Scan shift mode, 100 MHz | met | setup +4.15 ns, hold +12.2 ps | sign-off run `final` |
-| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met | sign-off run `final` |
-| Monitor arcs, every mode | met | met in func and shift at every corner | sign-off run `final` |
-| Starting utilization | 54% | 54.00% (aspect 1.600) | floorplan stage |
-| SLVT share | at most 25% of cells | 2.23% | `make slvt-share` on the ECO-stage DEF |
-| Static IR drop, each rail | at most 3% | VDD 0.55%, VSS 0.58% | sign-off run `final` (estimate: typical-only SRAM view) |
-| Drop at the monitor's supply pins | at most 1.5% | VDD 0.55% (3.48 mV), VSS 0.58% (3.63 mV) | `make monitor-drop` on run `final` |
-| Idle standard-cell power | at most 15% of full load | 4.7% (0.778 mW idle, 16.56 mW busy, at SS) | `make idle-power` on run `final` |
-| CTU interval, 1920x1080 workload | at most 64 cycles | 56.6 cycles | bench `test=workload` |
-| Release latency | at most 8 cycles | 7 cycles | bench `test=latency` |
-| CTU interval, 4096 wide, four 8-CTU tile columns | recorded | 92.7 cycles (limit of the queue size, see below) | bench `test=wide` |
-| Cells | planned 48,000, ceiling 96,000 | 51,954 after synthesis | synthesis |
-| Slew, capacitance, fanout | Liberty and SDC limits | **73 pins over the slew limit at SS** on the scan enable tree | sign-off run `final` |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean | sign-off run `final` |
-| Coverage | 90% of lines and branches | 99.8%, 99.8% | sign-off run `final` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off run `final` |
-| Scan shift through every chain | 8 chains shift a pattern | pass, 2,646 to 2,647 flops a chain | `make scan-shift` on the ECO-stage netlist |
-| No control output unknown after reset | none | **fails on `scan_out`**, every other output known | `make xreset` on the ECO-stage netlist |
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +128.6 ps (func, SS); +310.0 ps at TT, +384.4 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +12.9 ps (FF), +24.1 ps (TT), +39.5 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.15 ns, hold +12.9 ps |
+| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met |
+| Monitor arcs, every mode | met | met in func and shift at every corner |
+| Starting utilization | 54% | 54.00% (aspect 1.600), `make floorplan-check` |
+| SLVT share | at most 25% of cells | 1.74%, `make slvt-share` |
+| Static IR drop, each rail | at most 3% | VDD 0.55%, VSS 0.57% (estimate: typical-only SRAM view) |
+| Drop at the monitor's supply pins | at most 1.5% | VDD 0.55% (3.46 mV), VSS 0.57% (3.61 mV), `make monitor-drop` |
+| Idle standard-cell power | at most 15% of full load | 4.3% (0.698 mW idle, 16.16 mW busy, at SS), `make idle-power` |
+| CTU interval, 1920x1080 workload | at most 64 cycles | 56.6 cycles, bench `test=workload` |
+| Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
+| CTU interval, 4096 wide, four 8-CTU tile columns | recorded | 92.7 cycles (limit of the queue size, see below), bench `test=wide` |
+| Cells | planned 48,000, ceiling 96,000 | 51,954 after synthesis |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 276 ps against 320 ps at SS) |
+| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock (143 of 714 windows), LVS clean |
+| Coverage | 90% of lines and branches | 99.8%, 99.8% |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 19 of 20 (95%) |
+| Scan shift through every chain | 8 chains shift a pattern | pass, 2,642 to 2,643 flops a chain, `make scan-shift` |
+| No control output unknown after reset | none | pass, 0 outputs unknown in 256 samples, `make xreset` |
 
-Short excerpt of the last whole run:
+Short excerpt of the run:
 
-    PASS  slack        36 of 36 items passed
-    PASS  gatesim      22 of 22 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  lvs          7 of 7 items passed
-    FAIL  electrical   7 of 13 items passed
-            fail slew/func/SS: 73 pins over; worst scan_en_buffer_2_1090/A 0.6427 ns (at most 0.32)
-    SIGNOFF FAIL collector (not signed off): 27 passed; failed: electrical
+    PASS  electrical   13 of 13 items passed, 1089 s
+    PASS  slack        36 of 36 items passed, 1094 s
+    PASS  mutants      2 of 2 items passed, 1619 s
+    PASS  drc          3 of 3 items passed, 2334 s
+    PASS  ir           2 of 2 items passed, 2542 s
+    SIGNOFF PASS collector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    checks: all passed
 
-The run's main figures are recorded in `runs/signoff.csv`, which
-`signoff run --record` writes. Power on the workload is 74.9 mW at SS, of
-which 58.2 mW is the SRAMs' and the monitor's stated power.
+The six checks with nothing to judge say why: nothing is frozen, the kit has
+no antenna rules, no view is listed to rebuild, no macro is a hardened block,
+no fault is listed, and `--record` writes `runs/signoff.csv` rather than
+comparing with it. Power on the workload is 74.6 mW at SS, of which 58.3 mW
+is the SRAMs' and the monitor's stated power.
 
 ## Open items
 
-* **Slew on the scan enable tree** (`collector:electrical`). Case analysis
-  holds `scan_en` constant in both modes, so the layout's repairs pass by its
-  nets while sign-off still times their slew. A tree built by span as well as
-  load count is being tried in the stitching script.
-* **`scan_out` unknown after reset** (`xreset`). Each chain ends on a flop
-  without reset. Gating `scan_out` with `scan_en` in the stitching would
-  remove it.
+Nothing stands in `signoff/pending`. What is still limited or unchecked:
+
 * **4096-wide rate.** A 4096-wide picture in four 8-CTU tile columns leaves a
   CTU every 92.7 cycles, not 64. Each engine's queue holds the specified 5
   CTUs, and the engine must refill it on the same single-port macros while
   its 8 CTUs of a row are read. This is a limit of the specified queue size,
   recorded by sign-off as `bench_ctu_interval_4096_cycles`.
-* **Mutant survivors.** Three mutants survive within the bars: a reset value
-  that is never seen, a clock gate held open (power only) and bit 14 of the
-  sequence number, which only `make bench-long` reaches (30 s, too long for
-  the sign-off list). See the verification page.
+* **Mutant survivors.** Three mutants survive sign-off's mutant check within
+  its bars: the reset value of the core's monitor threshold (10), engine 2's
+  unit clock gate held open (107) and bit 14 of the sequence number (18).
+  The bench's internal checks catch 10 and 107, and `make bench-long`
+  catches 18, but sign-off's bench build leaves the internal checks out (its
+  bench may not reach inside the design) and `bench-long` is too long for
+  its list. See the verification page.
+* **DRC sample.** The deck runs on a sample of the die's windows (143 of
+  714). A run with another draw is described in `runs/signoff_3.rst` when it
+  has been made.
 * **Estimates.** The SRAM view is typical-only and the monitor's views are
   written from the power team's figures, so the power, drop and SRAM timing
   figures are estimates.
@@ -102,6 +103,10 @@ which 58.2 mW is the SRAMs' and the monitor's stated power.
   left, or starts picture N+2 in the cases that the interface forbids, is
   taken as delivering a later picture's CTU. `no_supplier` needs all four
   engines to have delivered.
+* **Release bars.** `signoff run --release` has not been run.
+
+CI (`.ci/run`, with an empty `HOME`) passed on a clean checkout of
+`a9d3903` in 17 minutes.
 
 ## Building and testing
 
@@ -126,7 +131,7 @@ Other targets:
 | `make floorplan`, `place`, `cts`, `route`, `final`, `eco` | the layout stages, each from the database of the one before |
 | `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | the layout to GDS through the ECO stage, then the whole sign-off run |
+| `make signoff` | the layout to GDS through the ECO stage, the whole sign-off run, then `make checks` and the floorplan check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 
 The project needs the machine's sign-off command `signoff`, which judges the
 design and is the only sign-off: only `SIGNOFF PASS` is signed off. It also
