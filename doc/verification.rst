@@ -143,10 +143,11 @@ The first eleven runs are the ones that sign-off repeats (listed in
 Mutants
 -------
 
-The mutant check was run with the default seed on the two-lane RTL of commit
-``11186d8`` and the bench of this page::
+The mutant check was last run with the default seed in the whole sign-off
+run of commit ``a9d3903`` (``make signoff`` from a clean checkout, see the
+run records), on the frozen two-lane RTL. To run the check alone::
 
-   signoff run signoff/collector.toml --only mutants -j 4 --out build/mutants2/run
+   signoff run signoff/collector.toml --only mutants -j 4 --out build/mutants/run
 
 Mutant 32 (bit 4 of P's list 1 code stuck at 0 in the crossed comparison
 with Q's list 0 code, lane 1) is caught by the crossed-reference picture of
@@ -178,9 +179,8 @@ summaries use reference codes below 8, so bit 4 of a code is seldom set.
      - 95.0%
      - 70%
 
-The sign-off mutant check has not been run again since the internal checks
-were added. It builds the bench as sign-off does, without them, so mutants 10
-and 107 are expected to survive it still. Each of the two was applied by hand
+The sign-off mutant check builds the bench without the internal checks, so
+mutants 10 and 107 survived it in the run of ``a9d3903`` as before. Each of the two was applied by hand
 to a copy of the RTL outside the repository, and the bench of ``make bench``
 was built against that copy:
 
@@ -233,11 +233,9 @@ The survivors and the mutants set aside, and what they change at the ports:
 Coverage
 --------
 
-The coverage check was last run on the four-lane RTL of commit ``763c1ef``,
-before the crossed-reference picture was added, and has not been repeated
-since::
-
-   signoff run signoff/collector.toml --only coverage -j 4 --out build/mutants/coverage
+The coverage check was last run in the whole sign-off run of commit
+``a9d3903``, on the frozen two-lane RTL and the bench of this page. CI runs it
+on every landing.
 
 .. list-table::
    :header-rows: 1

@@ -98,3 +98,39 @@ the die's 714 windows, and 94,987 markers fell in the 14 rules that stock
 blocks break too, which the check does not judge. The antenna check had
 nothing to judge in this kit. The SRAM and monitor views are typical-only,
 so power, drop and the timing of paths through them are estimates.
+
+Release bars and other DRC draws
+--------------------------------
+
+``signoff run signoff/collector.toml --release -j 10`` ran on the same layout
+in the working build at commit ``dc07bc7``, whose only changes from
+``a9d3903`` are the records and documents. It took 59 minutes::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS collector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The DRC deck judges 143 of the die's 714 windows a run. Two DRC-only runs
+with other draws (``--only drc --seed 2`` and ``--seed 3``, 4 threads, about
+46 minutes each) judged other windows of the same GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Markers beyond stock
+     - Stock markers not judged
+   * - Default (whole run)
+     - 143 of 714
+     - 0
+     - 94,987
+   * - Seed 2
+     - 143 of 714
+     - 0
+     - 93,011
+   * - Seed 3
+     - 143 of 714
+     - 0
+     - 91,613
+
+The draws may overlap, and no run judged the whole die.

@@ -24,7 +24,10 @@ SIGNOFF_CORES=10`, run on a fresh clone of commit `a9d3903` with an empty
 build folder, rebuilt synthesis and the layout to GDS, ended with
 `SIGNOFF PASS` (28 checks passed, 6 with nothing to judge), and the
 project's own checks all passed after it. It took 73 minutes. The record is
-`runs/signoff_3.rst`, and `signoff/pending` is empty.
+`runs/signoff_3.rst`, and `signoff/pending` is empty. A run with the release
+bars (`signoff run signoff/collector.toml --release`) on the same layout, at
+commit `dc07bc7`, also ended with `SIGNOFF PASS` (29 passed, the record check
+among them).
 
 The RTL is frozen at `2cef32a` (`LANES` = 2), with the outline that commit
 `ea819dc` pins in the floorplan: core 206.334 x 332.100 um, die 209.574 x
@@ -93,9 +96,9 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   catches 18, but sign-off's bench build leaves the internal checks out (its
   bench may not reach inside the design) and `bench-long` is too long for
   its list. See the verification page.
-* **DRC sample.** The deck runs on a sample of the die's windows (143 of
-  714). A run with another draw is described in `runs/signoff_3.rst` when it
-  has been made.
+* **DRC sample.** The deck runs on a sample of the die's windows, 143 of
+  714 a run. The whole run and DRC-only runs with `--seed 2` and `--seed 3`
+  found no marker beyond stock, and the other windows have not been judged.
 * **Estimates.** The SRAM view is typical-only and the monitor's views are
   written from the power team's figures, so the power, drop and SRAM timing
   figures are estimates.
@@ -103,7 +106,6 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   left, or starts picture N+2 in the cases that the interface forbids, is
   taken as delivering a later picture's CTU. `no_supplier` needs all four
   engines to have delivered.
-* **Release bars.** `signoff run --release` has not been run.
 
 CI (`.ci/run`, with an empty `HOME`) passed on a clean checkout of
 `a9d3903` in 17 minutes.
