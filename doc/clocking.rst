@@ -37,7 +37,7 @@ shift clocks every register.
 
 The tree builder keeps each unit gate whole (an option of the router, see
 ``tools/``) and balances the branches behind the gates against each other,
-so a unit gate is reached about 330 ps before the last register of ``clk``.
+so a unit gate is reached about 300 ps before the last register of ``clk``.
 Reports that count gate clock pins as sinks show that time as skew.
 
 Tree
@@ -48,6 +48,8 @@ root, and its wires are estimated as M5 wires (19 ohm/um), the layer they are
 routed on. The platform's default estimate for clock wires is 51 ohm/um, which
 would make the tree deeper than it is. Clock nets are routed on M4 to M7.
 The skew limit is 30 ps, given with the router's own options in ``tools/``.
+
+The tables below give run 15 of the run table, the signed-off layout.
 
 .. list-table:: Trees at the slow corner, on placement estimates
    :header-rows: 1
@@ -62,20 +64,20 @@ The skew limit is 30 ps, given with the router's own options in ``tools/``.
      - Wire (um)
    * - ``clk``
      - 20,572
-     - 918
-     - 9 to 12
-     - 534 to 566
-     - 32
-     - 47
-     - 45,671
+     - 830
+     - 8 to 10
+     - 474 to 500
+     - 26
+     - 48
+     - 45,523
    * - ``pclk``
      - 585
-     - 56
-     - 5 to 6
-     - 273 to 281
-     - 8
-     - 32
-     - 1,493
+     - 59
+     - 6 to 7
+     - 342 to 352
+     - 10
+     - 31
+     - 1,578
 
 SRAM clock pins
 ---------------
@@ -121,17 +123,18 @@ condition on ``SE`` for those checks.
      - Buffers
      - Worst hold slack after the stage (ps)
    * - Clock tree
-     - 12,251
-     - 15.0 (placement estimate)
+     - 10,582
+     - 14.9 (placement estimate)
    * - Routing, on global routes
-     - 2,271
-     - 10.5 (extracted)
+     - 2,687
+     - 10.6 (extracted)
    * - ECO
-     - 297
-     - 12.0 (extracted)
+     - 249
+     - 13.4 (extracted)
 
-Of the 76,198 cells of the final layout (fill and taps aside), 14,819 are hold
-buffers and 974 are clock buffers.
+Of the 74,739 cells of the final layout (fill and taps aside, as sign-off
+counts them), 13,518 are hold buffers and 889 are clock buffers. Sign-off
+read +12.9 ps of hold slack at FF on it.
 
 Running it
 ----------

@@ -108,7 +108,7 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   engines to have delivered.
 
 CI (`.ci/run`, with an empty `HOME`) passed on a clean checkout of
-`a9d3903` in 17 minutes.
+`af082ca` in 17 minutes.
 
 ## Building and testing
 
