@@ -63,3 +63,7 @@ max = 8
 
 [[goal]]
 figure = "bench_ctu_interval_4096_cycles"
+
+[[goal]]
+figure = "die_area_um2"
+max = 70279
