@@ -43,7 +43,9 @@ check writes its model with the selected constants, its verifier and its log
 into ``build/model/``, prints a line every million states and ends with
 ``PASS`` or ``FAIL``. On a failure the first error is printed and the full
 trace is in ``build/model/NAME.log``. The target fails if any check fails. It
-is not part of CI.
+is not part of CI. ``make model-wrap`` runs the same three checks with *S*
+and *G* compared modulo small ranges, so that both wrap (see *Wrap of S and
+G*).
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +62,9 @@ is not part of CI.
    * - ``MODEL_CYCLES_SCENARIO``
      - 5
      - The same without engine faults
+   * - ``MODEL_SEQ_RANGE``, ``MODEL_ROW_RANGE``
+     - 32, 8
+     - Ranges of *S* and *G* in ``make model-wrap``, see *Wrap of S and G*
    * - ``MODEL_THREADS``
      - 4
      - Verifier threads
@@ -228,6 +233,73 @@ check and is not included, and the whole ``make model`` takes about 160 s.
 
 Each broken variant fails within 51 s in the checks that *Broken rules*
 lists for it.
+
+Wrap of S and G
+---------------
+
+The tracker holds *S*, its read-out count and the engines' last *S* in 16
+bits and compares them by the sign of their difference. In the plain checks
+the models compare them as unbounded numbers, and the 33 CTUs of the stream
+never come near a wrap. ``make model-wrap`` runs the same three checks with
+every such comparison made as the tracker makes it, modulo ``SEQ_RANGE`` for
+*S* and ``ROW_RANGE`` for *G*. The checks are named ``messages_wrap``,
+``cycles_wrap`` and ``cycles_deep_wrap``. The comparisons changed are the
+order and below-pointer checks of a HEAD, the test for a HEAD of the picture
+after next, the engine that is past the pointer, the two ownership rules and
+the window.
+
+A difference does not change when both numbers are shifted by the same
+amount, so where the wrap falls in the stream makes no difference to any
+decision. What matters is that the numbers compared stay less than half the
+range apart. With ranges of 32 and 8 the stream's 33 CTUs and 9 rows pass the
+wrap once, and every check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``SEQ_RANGE``, ``ROW_RANGE``
+     - States
+     - Time
+     - Result
+   * - messages_wrap
+     - 32, 8
+     - 5,186,435
+     - 96 s
+     - pass
+   * - cycles_wrap
+     - 32, 8
+     - 160,858
+     - 5 s
+     - pass
+   * - cycles_deep_wrap
+     - 32, 8
+     - 327,401
+     - 13 s
+     - pass
+
+The whole target took 2 minutes 49 seconds. The message model reaches the
+same states as the plain check. The cycle model reaches fewer, because it
+registers the ownership outputs of an engine in every cycle. An engine that
+pauses inside the last CTU of a picture while the other engine delivers the
+next one leaves those outputs comparing numbers 16 or more apart. They are
+not used, because the rest of that CTU has no reader. With the ownership
+rules left out, a version of ``cycles_wrap`` that stops on any comparison of
+numbers half the range apart or more passes, so the admission, no-supplier
+and window comparisons stay below 16 CTUs and 4 rows.
+
+With ``MODEL_SEQ_RANGE=16`` all three checks fail, within 41 s, with a HEAD
+admitted as a CTU that the engine did not mean (``messages_wrap`` and
+``cycles_wrap``) or an order flag without a fault (``cycles_deep_wrap``).
+With ``ROW_RANGE=4`` (and ``SEQ_RANGE=64``) the cycle model fails at once,
+with an arrival outside the window. In the design the numbers compared lie at
+most about two pictures of 2,048 CTUs apart, plus the offset of a HEAD outside
+its picture, far less than half of 2^16.
+
+The design keeps no 16-bit *G*. The tracker holds the global row only modulo
+8, as the scoreboard row, and measures an engine's lead over the pointer from
+the rows within the pictures. The window comparison of the models stands for
+that measurement.
 
 Counterexamples and their answers
 ---------------------------------
@@ -430,5 +502,5 @@ What the models leave out
 * Beat counts, rates and latency. The message model has no time, and the cycle model has 6 beats per CTU, a registered ``ready`` (one beat every two cycles), a 1-cycle admission decision and a 2-cycle readout. A release never waits for the readout.
 * Queue reads and writes in one cycle, and waits for a line-store entry, occur only in ``cycles_deep``.
 * A HEAD outside its picture by more than one row or column, and the picture placement of such a HEAD.
-* The 16-bit wrap of *S* and of the read-out count, resets in mid-traffic, APB and the configuration crossing. Software commits sets in picture order, each in one step. Engines read the pointer's picture at once, where ``STATUS`` lags by up to 4 ``pclk`` cycles, which only makes an engine wait longer.
+* The 16-bit width of *S*, which ``make model-wrap`` scales to 5 bits, resets in mid-traffic, APB and the configuration crossing. Software commits sets in picture order, each in one step. Engines read the pointer's picture at once, where ``STATUS`` lags by up to 4 ``pclk`` cycles, which only makes an engine wait longer.
 * The liveness property runs only with ``CHECK_PROGRESS=1``.

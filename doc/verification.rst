@@ -6,7 +6,7 @@ The collector is verified by a self-checking testbench written from
 filter port and APB as that page allows, keeps a reference model of every CTU
 that must leave, and compares each filter beat with it. The build that
 sign-off runs looks only at the ports. The builds of ``make bench`` and
-``make bench-4state`` add two internal checks, described below.
+``make bench-4state`` add three internal checks, described below.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ From the repository root::
 
    make bench          # the eleven runs in Verilator
    make bench-4state   # the same runs in the four-state simulator, from unknown state
-   make bench-long     # the long sequence run, about 30 s
+   make bench-long     # the long runs sequence and wrap, about 2 minutes
 
 Each run prints one line with its figures and leaves its log in
 ``build/bench/RUN.log``. Set ``BENCH_DIR`` to build elsewhere. To repeat one
@@ -45,7 +45,7 @@ run, or to try another random seed, call the binary yourself::
 Internal checks
 ---------------
 
-Two properties of the design cannot be seen at any port, so the builds of
+Three properties of the design cannot be seen at any port, so the builds of
 ``make bench`` and ``make bench-4state`` check them on signals inside the
 design. ``tb/files.f`` defines ``BENCH_INTERNAL_CHECKS`` for these builds.
 Sign-off builds the bench from ``design.json`` without the define, because
@@ -66,6 +66,9 @@ not run`` instead of the counts below.
    * - Unit clock gates while idle
      - In each cycle of the idle window of ``workload`` (2,400 cycles) and of the last 200 cycles before the idle core reset of ``reset``, once every expected CTU has left and every engine port has been quiet for 32 cycles
      - The enable of a unit clock gate of the data path is not 0
+   * - *S* of each release
+     - In ``wrap``, at each release that the tracker hands to the readout
+     - The release's *S*, row or column differs from that of the CTU expected next in that place on the filter port, with *S* taken modulo 2^16
 
 The interface gives no reset value for the core's copy of the monitor
 settings. The bench expects the reset values of the registers that they are
@@ -82,9 +85,18 @@ tracker, the readout, lanes 0 and 1 and the output stage. Every accepted
 crossings are not checked, because they follow APB traffic and the monitor
 enable rather than the engine ports. Each enable is sampled just before the
 ``clk`` edge that it would let through. An idle stretch in which the block
-never becomes idle fails the run, so the check cannot pass unseen. Neither
-check adds a cycle to any run, and together they add about 0.5 s to the
+never becomes idle fails the run, so the check cannot pass unseen. None of
+the checks adds a cycle to any run, and the first two add about 0.5 s to the
 eleven runs of ``make bench``.
+
+*S* never reaches a port. The third check reads it from the tracker's release
+register, so that ``wrap`` sees the design's own count pass from 65,535 to 0
+rather than only the bench's numbering of the pictures. It counts the releases
+since the run began and looks up the matching CTU in the filter port's
+expected order. A core reset drops expected CTUs at a point that this count
+cannot follow, so only ``wrap``, which has no reset after the first, turns
+the check on. The field holds the tracker's release pointer, the count that
+its admission and no-supplier checks compare with.
 
 Every run of these builds prints what was checked, for example::
 
@@ -139,6 +151,9 @@ The first eleven runs are the ones that sign-off repeats (listed in
    * - ``sequence``
      - 16,500 CTUs after one reset, so that *S* passes 16,384. Then each engine sends a CTU of the next engine after a later one of its own, and engines that skip a picture send HEADs two pictures ahead while the pointer is held in the first. Only in ``make bench-long``
      - 952,303
+   * - ``wrap``
+     - 66,430 CTUs in 65,612 CTU rows after one reset, so that *S* and *G* both pass 65,535 and start again at 0, with copies, a CTU sent by two engines, HEADs two pictures ahead and a HEAD outside the picture on both sides of each wrap (see *Wrap of S and G*). Only in ``make bench-long``, 76 to 95 s
+     - 2,894,479
 
 Mutants
 -------
@@ -270,9 +285,56 @@ and the mutant stays a survivor of the sign-off check. The ``sequence`` run
 catches it with either of its checks alone. With the mutant, the copy sent out
 of order is admitted and the filter port stops at that CTU. The HEAD two
 pictures ahead is dropped, so its CTU never leaves either. You should run ``make bench-long`` before a release and after any
-change to how the tracker numbers or compares CTUs. No run goes past about
-16,500 CTUs after a reset, so higher bits of *S* and its wrap are not
-exercised.
+change to how the tracker numbers or compares CTUs. The ``wrap`` run of the
+same target takes *S* through all its bits and its wrap, see below.
+
+**Wrap of S and G.** *S* and *G* start at 0 at a core reset and are compared
+modulo 2^16, so a core that decodes for hours without a reset passes 65,535
+every 65,536 CTUs and every 65,536 CTU rows. The ``wrap`` run takes both
+through their wrap after one reset, in 2,894,479 cycles, which take 76 to
+95 s in Verilator and 258 MB. It first sends 1,030 CTUs in pictures four and
+three CTUs wide, so that *S* runs ahead of *G*. Most of the run is pictures
+one CTU wide and 16 rows tall, with a tile row per CTU row and row *r* on
+engine *r* mod 4, so that all four engines deliver into one column and a row
+passes in about 44 cycles. The bench adds a picture whenever fewer than 96
+CTUs wait ahead of the filter port, so it holds only a few pictures at a
+time. Every filter beat is compared with the model as in the other runs, and
+the internal check compares the *S* of all 66,430 releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 40 30
+
+   * - Wrap
+     - Where
+     - Faults placed across it
+     - Outcome checked
+   * - *S*
+     - CTU (1,2) of a 4x4 picture in four one-CTU tile columns, after 65,536 CTUs, at *G* 64,741
+     - Engines 2 and 3 each send, after their first CTU past the wrap (*S* 0 and 1), a copy of a CTU before it (65,535 and 65,534), which its owner holds back until then. Engines 0 and 1 send copies of CTUs before the wrap once the pointer has passed it. Engine 2 sends CTU (2,3) together with engine 3. Engines 2 and 3 skip the next picture and send their HEADs of the one after while the pointer is held in the last row. Placed in the current picture such a HEAD numbers before the wrap (65,532 and 65,533) and the engine's last CTU after it (8 and 9)
+     - The four copies are dropped and ``ERROR`` reads ``0x00f``, one copy of (2,3) leaves, and the two HEADs wait until the pointer leaves the picture and are then admitted in the picture that the engines meant
+   * - *G*
+     - Row 8 of a picture one CTU wide and 16 rows tall, after 65,536 rows, at *S* 66,342 (806 modulo 2^16)
+     - Rows 0 to 7 go to engines 0 and 1 and rows 8 to 15 to engines 2 and 3, whose first HEADs (row 8, *G* 0) wait at the window. Engine 2 sends a copy of row 7 after its own row 8, once row 7 has left. Engine 3 sends row 8 together with engine 2. Engine 0 sends a HEAD of row 20
+     - The copy and the HEAD outside the picture are dropped with the order flags of engines 2 and 0, one copy of row 8 leaves, and engine 3's order flag is set only if its copy was dropped
+
+In the default run the CTU with *S* 65,536 leaves the filter port at clock
+edge 2,854,202 and the one with *G* 65,536 at edge 2,890,176. The run was
+seen to fail on a bad input. A scratch build whose tracker compared *S* in
+the admission checks as unsigned numbers passed the eleven runs and
+``sequence``, and failed ``wrap`` at the wrap of *S*, where the copies sent by
+engines 2 and 3 were admitted in place of the CTUs that their owners held
+back. A scratch bench that compared the release's *S* with the unreduced
+count failed the internal check at release 65,537. The record
+``runs/sequence_wrap.rst`` gives the lines.
+
+What the run leaves out:
+
+* The design keeps no 16-bit *G*. The tracker holds the global row only modulo 8, as the scoreboard row, and measures an engine's lead from the rows within the pictures, so row 65,536 is an ordinary row for it. The run shows that traffic across the wrap of *G* is handled, and the faults there test the ordinary rules.
+* In a picture one CTU wide the bottom row of row *r* waits for row *r* - 1 to be read out, so an engine cannot get a CTU past a row that is held back. The copy at the wrap of *G* is therefore always below the pointer.
+* The ownership rules compare the read-out count with *S* across the wrap in the 4x4 pictures. A scratch build with that comparison unsigned stalls at the first right column of ``monitor`` and ``workload``, so every run catches it. No form that is correct after a reset and wrong only at the wrap was tried.
+* Engines wait at the window only at the wrap of *G*. Elsewhere an engine cannot get far enough ahead: in a narrow picture it finishes row *r* only after row *r* - 1 has been read out, so its next HEAD is at most four rows past the pointer, and in the 4x4 pictures its queue of 5 CTUs stops it first.
+* One wrap of each, with one seed, and no core reset in the run.
 
 **Reset value of the monitor threshold.** The threshold and the enable of
 the monitor are loaded together from ``MON_THRESHOLD`` and ``CTRL``, and the

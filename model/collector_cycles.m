@@ -20,6 +20,10 @@ const
   VARIANT : 0;
   -- sum of: 1 an engine idle for a picture, 4 a missing supplier hidden by the window
   SCENARIO : 5;
+  -- 0 compares S and G as plain numbers, a power of two as the tracker's
+  -- signed difference modulo that range
+  SEQ_RANGE : 0;
+  ROW_RANGE : 0;
 
 type
   engine_t : 0..ENGINES-1;
@@ -35,6 +39,7 @@ type
   queue_slot_t : 0..QUEUE_CTUS-1;
   queue_count_t : 0..QUEUE_CTUS;
   parity_t : 0..1;
+  number_t : -2*CTUS..2*CTUS;
   head_seq_t : 0..CTUS+MAX_HEIGHT*MAX_WIDTH+MAX_WIDTH;
   beat_t : 0..BEATS-1;
   macro_t : 0..1;
@@ -272,6 +277,24 @@ begin
   return g + WINDOW_ROWS - 2;
 end;
 
+-- S and G as the tracker compares them: plain numbers when the range is 0,
+-- otherwise by the sign of their difference modulo the range
+function before(a : number_t; b : number_t; range : 0..64) : boolean;
+var difference : number_t;
+begin
+  if range = 0 then
+    return a < b;
+  endif;
+  difference := a - b;
+  while difference < 0 do
+    difference := difference + range;
+  endwhile;
+  while difference >= range do
+    difference := difference - range;
+  endwhile;
+  return difference >= range / 2;
+end;
+
 -- Engine history that the parity rule reads
 
 function ahead(e : engine_t) : boolean;
@@ -322,7 +345,7 @@ begin
     return false;
   endif;
   last := tracker.last_seq[e];
-  return row_of(last) = height(q) - 1 & seq_in(q, ingress[e].row, ingress[e].col) <= last;
+  return row_of(last) = height(q) - 1 & !before(last, seq_in(q, ingress[e].row, ingress[e].col), SEQ_RANGE);
 end;
 
 -- Picture that the HEAD in an engine's port selects, -1 while it waits
@@ -374,7 +397,7 @@ begin
   if head_picture(e) = -1 then
     return false;
   endif;
-  return !head_inside(e) | head_row(e) <= window_limit();
+  return !head_inside(e) | !before(window_limit(), head_row(e), ROW_RANGE);
 end;
 
 -- An engine is past the pointer once it has admitted a later CTU, or while
@@ -382,7 +405,7 @@ end;
 -- VARIANT 8 counts only admitted CTUs.
 function engine_past(e : engine_t) : boolean;
 begin
-  if tracker.last_seq[e] > tracker.pointer then
+  if recent(e) & before(tracker.pointer, tracker.last_seq[e], SEQ_RANGE) then
     return true;
   endif;
   if VARIANT = 8 | !admission_request(e) then
@@ -394,7 +417,7 @@ begin
   if head_picture(e) = -1 then
     return false;
   endif;
-  return head_inside(e) & head_row(e) > window_limit();
+  return head_inside(e) & before(window_limit(), head_row(e), ROW_RANGE);
 end;
 
 function release_ready() : boolean;
@@ -460,14 +483,14 @@ var p : picture_t;
 begin
   p := picture_of(s);
   if row_of(s) > 0 then
-    return read_count > s - width(p);
+    return before(s - width(p), read_count, SEQ_RANGE);
   endif;
-  return read_count >= first_seq(p);
+  return !before(read_count, first_seq(p), SEQ_RANGE);
 end;
 
 function right_rule(read_count : seq_t; s : seq_t) : boolean;
 begin
-  return read_count + LEFT_SLOTS - 1 > s;
+  return before(s, read_count + LEFT_SLOTS - 1, SEQ_RANGE);
 end;
 
 function flagged() : boolean;
@@ -740,7 +763,7 @@ begin
       else
         choose_seq := head_seq(e);
         choose_row := head_row(e);
-        choose_drop := recent(e) & choose_seq <= tracker.last_seq[e] | choose_seq < tracker.pointer
+        choose_drop := recent(e) & !before(tracker.last_seq[e], choose_seq, SEQ_RANGE) | before(choose_seq, tracker.pointer, SEQ_RANGE)
           | !isundefined(tracker.cells[choose_row % WINDOW_ROWS][ingress[e].col].claim);
       endif;
     endif;

@@ -16,6 +16,10 @@ const
   SCENARIO : 7;
   -- 1 also checks the liveness property, which takes far longer
   CHECK_PROGRESS : 0;
+  -- 0 compares S and G as plain numbers, a power of two as the tracker's
+  -- signed difference modulo that range
+  SEQ_RANGE : 0;
+  ROW_RANGE : 0;
 
 type
   engine_t : 0..ENGINES-1;
@@ -31,6 +35,7 @@ type
   queue_slot_t : 0..QUEUE_CTUS-1;
   queue_count_t : 0..QUEUE_CTUS;
   parity_t : 0..1;
+  number_t : -2*CTUS..2*CTUS;
   -- S of a HEAD in a given picture, also outside it
   head_seq_t : 0..CTUS+MAX_HEIGHT*MAX_WIDTH+MAX_WIDTH;
 
@@ -267,6 +272,24 @@ begin
   return CTUS;
 end;
 
+-- S and G as the tracker compares them: plain numbers when the range is 0,
+-- otherwise by the sign of their difference modulo the range
+function before(a : number_t; b : number_t; range : 0..64) : boolean;
+var difference : number_t;
+begin
+  if range = 0 then
+    return a < b;
+  endif;
+  difference := a - b;
+  while difference < 0 do
+    difference := difference + range;
+  endwhile;
+  while difference >= range do
+    difference := difference - range;
+  endwhile;
+  return difference >= range / 2;
+end;
+
 -- Tracker decisions
 
 function picture_of_pointer() : 0..PICTURES;
@@ -320,7 +343,7 @@ begin
   endif;
   last := tracker.last_seq[e];
   q := picture_of(last);
-  return row_of(last) = height(q) - 1 & seq_in(q, r, c) <= last;
+  return row_of(last) = height(q) - 1 & !before(last, seq_in(q, r, c), SEQ_RANGE);
 end;
 
 -- A HEAD with the pointer's parity that belongs to the picture after next
@@ -385,7 +408,7 @@ begin
   if !head_inside(e) & VARIANT != 9 then
     return true;
   endif;
-  return head_row(e) <= window_limit();
+  return !before(window_limit(), head_row(e), ROW_RANGE);
 end;
 
 function bottom_allowed(e : engine_t) : boolean;
@@ -398,9 +421,9 @@ begin
     return true;
   endif;
   if row_of(s) > 0 then
-    return tracker.read_count > s - width(p);
+    return before(s - width(p), tracker.read_count, SEQ_RANGE);
   endif;
-  return tracker.read_count >= first_seq(p);
+  return !before(tracker.read_count, first_seq(p), SEQ_RANGE);
 end;
 
 function right_allowed(e : engine_t) : boolean;
@@ -411,9 +434,9 @@ begin
     return true;
   endif;
   if VARIANT = 4 then
-    return tracker.read_count + LEFT_SLOTS > s;
+    return before(s, tracker.read_count + LEFT_SLOTS, SEQ_RANGE);
   endif;
-  return tracker.read_count + LEFT_SLOTS - 1 > s;
+  return before(s, tracker.read_count + LEFT_SLOTS - 1, SEQ_RANGE);
 end;
 
 -- An engine is past the pointer once it has admitted a later CTU, or while
@@ -422,7 +445,7 @@ end;
 -- admitted CTUs.
 function engine_past(e : engine_t) : boolean;
 begin
-  if tracker.last_seq[e] > tracker.pointer then
+  if recent(e) & before(tracker.pointer, tracker.last_seq[e], SEQ_RANGE) then
     return true;
   endif;
   if VARIANT = 8 | isundefined(head_channel[e].kind) | engines[e].queue_used >= QUEUE_CTUS then
@@ -434,7 +457,7 @@ begin
   if head_picture(e) = -1 then
     return false;
   endif;
-  return (head_inside(e) | VARIANT = 9) & head_row(e) > window_limit();
+  return (head_inside(e) | VARIANT = 9) & before(window_limit(), head_row(e), ROW_RANGE);
 end;
 
 function flagged() : boolean;
@@ -863,7 +886,7 @@ ruleset e : engine_t do
     if !drop then
       s := head_seq(e);
       g := head_row(e);
-      drop := recent(e) & s <= tracker.last_seq[e] | s < tracker.pointer
+      drop := recent(e) & !before(tracker.last_seq[e], s, SEQ_RANGE) | before(s, tracker.pointer, SEQ_RANGE)
             | !isundefined(tracker.cells[g % WINDOW_ROWS][m.col].claim);
     endif;
     undefine head_channel[e];

@@ -2,7 +2,7 @@
 
 BENCH_DIR := build/bench
 BENCH_RUNS := workload latency wide backpressure ownership edges reset apbreset monitor errors protocol
-BENCH_LONG_RUNS := sequence
+BENCH_LONG_RUNS := sequence wrap
 BENCH_PERIOD_NS := 1.25
 BENCH_SOURCES := $(filter-out +%,$(subst $${FLOW_HOME},$(FLOW_HOME),$(shell cat tb/files.f)))
 BENCH_BINARY := $(BENCH_DIR)/verilator/collector_tb
@@ -15,7 +15,7 @@ $(BENCH_BINARY): tb/files.f $(BENCH_SOURCES)
 	  --top-module collector_tb -Mdir $(BENCH_DIR)/verilator -o collector_tb -f tb/files.f \
 	  > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
 
-# Run every run, each ending in BENCH PASS; bench-long runs the long stream alone
+# Run every run, each ending in BENCH PASS; bench-long runs the long ones apart
 .PHONY: bench bench-long
 bench: RUNS = $(BENCH_RUNS)
 bench-long: RUNS = $(BENCH_LONG_RUNS)

@@ -113,6 +113,7 @@ package collector_model_pkg;
     int index;
     int parity;
     int base_seq;
+    int base_row;
     int width;
     int height;
     int width_px;
@@ -190,12 +191,15 @@ package collector_model_pkg;
   class picture_stream;
     picture pictures[$];
     int next_seq;
+    int next_row;
 
     function void add(picture pic);
       pic.index = pictures.size();
       pic.parity = pictures.size() % 2;
       pic.base_seq = next_seq;
+      pic.base_row = next_row;
       next_seq += pic.count();
+      next_row += pic.height;
       pictures.push_back(pic);
     endfunction
   endclass

@@ -10,6 +10,8 @@ module collector_tb;
 
   localparam int RESET_GRACE = 3;
   localparam int MAX_ERRORS = 40;
+  localparam int SEQ_RANGE = 65536;
+  localparam int FEED_AHEAD = 96;
 
   logic clk;
   logic pclk;
@@ -162,6 +164,7 @@ module collector_tb;
   duplicate duplicates [$];
   int stall_reports;
   bit trace_heads;
+  bit quiet;
   longint out_last_edge;
   longint flt_beats;
   logic sampled_alert;
@@ -432,9 +435,55 @@ module collector_tb;
     note($sformatf("internal checks: monitor inputs at %0d core resets, unit gates in %0d idle cycles",
                    monitor_checks, gate_checks));
   endfunction
+
+  // Compare each release that the tracker hands to the readout with the CTU
+  // that the filter port expects in that place, S taken modulo 2^16. Only the
+  // wrap run turns this on, because it has no core reset, which would drop
+  // expected CTUs at a point that the count of releases cannot follow.
+  bit release_checks_on;
+  longint releases;
+  longint seq_wrap_release_edge;
+
+  always @(core_sample_tick)
+    if (release_checks_on && rst_n === 1'b1 && dut.u_tracker.rel_valid === 1'b1 && dut.u_tracker.rel_ready === 1'b1)
+      check_release_seq();
+
+  function automatic void check_release_seq();
+    longint index = releases - out_done.size() - (out_current != null);
+    picture pic;
+    int pos;
+    bit [15:0] want_seq;
+    releases++;
+    if (index < 0 || index >= expect_pic.size()) begin
+      fail_once("release without an expected CTU",
+                $sformatf("release %0d handed to the readout with S %0d, but no CTU is expected in that place",
+                          releases, dut.u_tracker.rel.seq));
+      return;
+    end
+    pic = expect_pic[index];
+    pos = expect_pos[index];
+    want_seq = 16'(pic.base_seq + pos);
+    if (dut.u_tracker.rel.seq !== want_seq || dut.u_tracker.rel.row !== 6'(pos / pic.width) ||
+        dut.u_tracker.rel.col !== 5'(pos % pic.width))
+      fail_once("release S differs",
+                $sformatf("release %0d: tracker gives S %0d row %0d column %0d, expected CTU (%0d,%0d) of %s with S %0d (%0d mod 2^16)",
+                          releases, dut.u_tracker.rel.seq, dut.u_tracker.rel.row, dut.u_tracker.rel.col,
+                          pos / pic.width, pos % pic.width, pic.name(), pic.base_seq + pos, want_seq));
+    if (pic.base_seq + pos == SEQ_RANGE) seq_wrap_release_edge = edge_count + 1;
+  endfunction
+
+  function automatic void report_release_checks();
+    note($sformatf("internal checks: S of %0d releases compared with the bench, S 0 after 65535 handed to the readout at clk edge %0d",
+                   releases, seq_wrap_release_edge));
+    if (seq_wrap_release_edge == 0) fail("internal checks: no release with S 65536 (0 after the wrap) was seen");
+  endfunction
 `else
   function automatic void report_internal_checks();
     note("internal checks: not run, this build has no BENCH_INTERNAL_CHECKS (sign-off and netlist builds)");
+  endfunction
+
+  function automatic void report_release_checks();
+    note("internal checks: release S not compared, this build has no BENCH_INTERNAL_CHECKS");
   endfunction
 `endif
 
@@ -770,9 +819,9 @@ module collector_tb;
       out_last_edge = taken_at;
       out_current.pic.ctus_out++;
       out_done.push_back(out_current);
-      if (out_current.pic.ctus_out == out_current.pic.count())
+      if (!quiet && out_current.pic.ctus_out == out_current.pic.count())
         note($sformatf("%s: all %0d CTUs checked", out_current.pic.name(), out_current.pic.count()));
-      else if (out_done.size() % 32 == 0)
+      else if (!quiet && out_done.size() % 32 == 0)
         note($sformatf("%0d CTUs checked", out_done.size()));
       out_current = null;
     end
@@ -874,6 +923,7 @@ module collector_tb;
   class runner;
 
     longint level_edge;
+    int progress_mark;
 
     task wait_clk(int cycles);
       repeat (cycles) @(core_drive_tick);
@@ -1017,7 +1067,7 @@ module collector_tb;
         return;
       end
       pic.committed = 1;
-      note($sformatf("%s committed", pic.name()));
+      if (!quiet) note($sformatf("%s committed", pic.name()));
 
       // wait for set_valid, or for the picture to be on its way already
       start = pclk_edge_count;
@@ -1080,8 +1130,9 @@ module collector_tb;
         expect_pos.push_back(i);
       end
       sw_pending.push_back(pic);
-      note($sformatf("%s: %0dx%0d CTUs, %0d tile columns, first S %0d, flags %b", pic.name(),
-                     pic.width, pic.height, pic.tile_column_count(), pic.base_seq, pic.flags_reg()));
+      if (!quiet)
+        note($sformatf("%s: %0dx%0d CTUs, %0d tile columns, first S %0d, flags %b", pic.name(),
+                       pic.width, pic.height, pic.tile_column_count(), pic.base_seq, pic.flags_reg()));
     endfunction
 
     function void plan_tile(picture pic, int tile, int e);
@@ -1154,11 +1205,12 @@ module collector_tb;
       note($sformatf("flt_valid %b flt_ready %b, last CTU out at edge %0d", flt_valid, flt_ready, out_last_edge));
     endfunction
 
-    // wait until every expected CTU has left, failing on a long stall
-    task wait_output(string what, int stall_limit = 30000);
+    // wait until every expected CTU has left, or all but the given number,
+    // failing on a long stall
+    task wait_output(string what, int stall_limit = 30000, int left = 0);
       longint last_edge = edge_count;
       longint last_count = flt_beats + eng_beats;
-      while (expect_pic.size() > 0 || out_current != null) begin
+      while (expect_pic.size() > left || (left == 0 && out_current != null)) begin
         wait_clk(16);
         if (flt_beats + eng_beats != last_count) begin
           last_count = flt_beats + eng_beats;
@@ -2117,6 +2169,189 @@ module collector_tb;
       poll_reg(REG_ERROR, 32'hffff_ffff, 32'h00f, 8, "ERROR after each engine sent a CTU of the next after its own");
     endtask
 
+    // one CTU row per tile row, row r on engine r mod 4
+    function void plan_rows(picture pic);
+      for (int r = 0; r < pic.height; r++)
+        plan_block(pic, r % ENGINES, r, r, 0, pic.width - 1);
+    endfunction
+
+    task keep_software();
+      if (sw_starts == sw_ends) start_software();
+    endtask
+
+    function void report_progress();
+      if (out_done.size() < progress_mark) return;
+      note($sformatf("wrap: %0d CTUs checked, next picture %0d starts at S %0d (%0d mod 2^16) and G %0d (%0d mod 2^16)",
+                     out_done.size(), stream.pictures.size(), stream.next_seq, stream.next_seq % SEQ_RANGE,
+                     stream.next_row, stream.next_row % SEQ_RANGE));
+      progress_mark += 8192;
+    endfunction
+
+    // add a picture once few enough CTUs wait ahead of it
+    task feed(picture pic, bit narrow);
+      wait_output("wrap", 30000, FEED_AHEAD);
+      add_picture(pic);
+      if (narrow) plan_rows(pic);
+      else plan_picture(pic);
+      keep_software();
+      report_progress();
+    endtask
+
+    // one-CTU-wide pictures of up to 16 rows until S or G reaches the value given
+    task feed_narrow(int seq_end, int row_end);
+      while (stream.next_seq < seq_end && stream.next_row < row_end) begin
+        int rows = 16;
+        if (seq_end - stream.next_seq < rows) rows = seq_end - stream.next_seq;
+        if (row_end - stream.next_row < rows) rows = row_end - stream.next_row;
+        feed(builder.make(128, 128 * rows, 1, (64'd1 << rows) - 1), 1);
+      end
+    endtask
+
+    // Carry S and G through their wrap at 65,536 with all four engines
+    // delivering, and place admission, duplicate and order faults on both
+    // sides of each wrap. Narrow pictures with a tile row per CTU row keep
+    // all four engines busy on one column, so a row passes about as fast as
+    // a CTU and G wraps 806 CTUs after S. The run takes about 2.9 million
+    // cycles, so it runs only in make bench-long.
+    task test_wrap();
+      picture lead;
+      picture straddle;
+      picture skipped;
+      picture after;
+      picture crossing;
+      delivery copy;
+      delivery rival;
+      bit [31:0] want;
+      watchdog_ns = 8000000;
+      heads_before_commit = 1;
+      set_rates(0, 0, 1, 1);
+      flt_mode = 0;
+      quiet = 1;
+      progress_mark = 8192;
+`ifdef BENCH_INTERNAL_CHECKS
+      release_checks_on = 1;
+`endif
+
+      // put S ahead of G, at 2 mod 4 so that its wrap falls inside a row
+      for (int i = 0; i < 4; i++)
+        feed(builder.make(512, 8192, bits('{0, 1, 2, 3}), 1), 0);
+      feed(builder.make(384, 256, bits('{0, 1, 2}), 1), 0);
+      feed_narrow(SEQ_RANGE - 30, SEQ_RANGE);
+
+      // place the wrap of S at CTU (1,2) of a 4x4 picture
+      wait_output("wrap", 30000, FEED_AHEAD);
+      quiet = 0;
+      lead = builder.make(512, 768, bits('{0, 1, 2, 3}), 1);
+      add_picture(lead);
+      plan_picture(lead);
+      straddle = builder.make(512, 512, bits('{0, 1, 2, 3}), 1);
+      add_picture(straddle);
+      plan_picture(straddle);
+      skipped = builder.make(256, 128, bits('{0, 1}), 1);
+      add_picture(skipped);
+      plan_picture(skipped);
+      after = builder.make(512, 128, bits('{0, 1, 2, 3}), 1);
+      add_picture(after);
+      plan_picture(after);
+      if (straddle.base_seq + 6 != SEQ_RANGE)
+        fail($sformatf("bench: CTU (1,2) of the %s has S %0d, not %0d", straddle.name(), straddle.base_seq + 6, SEQ_RANGE));
+      note($sformatf("S wrap: CTU (1,1) of the %s has S 65535 and (1,2) has S 65536 (0 mod 2^16), at G %0d",
+                     straddle.name(), straddle.base_row + 1));
+
+      // Engines 2 and 3 each send, after their first CTU past the wrap, a copy
+      // of a CTU before it, which its owner holds back until then.
+      copy = dropped_copy(straddle, straddle.at(1, 1), 1, 1);
+      insert_after(2, straddle, 1, 2, copy);
+      eng_plan[1][find_delivery(1, straddle, 1, 1)].wait_record = copy.ctu;
+      copy = dropped_copy(straddle, straddle.at(1, 0), 1, 0);
+      insert_after(3, straddle, 1, 3, copy);
+      eng_plan[0][find_delivery(0, straddle, 1, 0)].wait_record = copy.ctu;
+
+      // send copies of CTUs before the wrap on engines 0 and 1 once the pointer has passed it
+      copy = dropped_copy(straddle, straddle.at(0, 1), 0, 1);
+      copy.wait_out = straddle.at(1, 1);
+      insert_after(0, straddle, 2, 0, copy);
+      copy = dropped_copy(straddle, straddle.at(1, 0), 1, 0);
+      copy.wait_out = straddle.at(1, 2);
+      insert_after(1, straddle, 2, 1, copy);
+
+      // send (2,3) on engine 2 together with engine 3's
+      rival = rival_copy(eng_plan[3][find_delivery(3, straddle, 2, 3)]);
+      rival.with_head = rival.pair.copy[0].ctu;
+      insert_after(2, straddle, 2, 2, rival);
+      duplicates.push_back(rival.pair);
+
+      // Engines 2 and 3 skip the next picture and send their HEADs of the one
+      // after while the pointer is held in the last row. Placed in this
+      // picture, such a HEAD numbers before the wrap and their last CTU after it.
+      eng_plan[0][find_delivery(0, straddle, 3, 0)].wait_head = after.at(0, 3);
+      eng_plan[1][find_delivery(1, straddle, 3, 1)].wait_head = after.at(0, 2);
+      keep_software();
+
+      // check the order flags of the four copies
+      feed_narrow(2 * SEQ_RANGE, stream.next_row + 32);
+      wait_ctus(after, after.count());
+      poll_reg(REG_ERROR, 32'hffff_ffff, 32'h00f, 8, "ERROR after the copies across the wrap of S");
+      write_reg(REG_ERROR, 32'h00f);
+      poll_reg(REG_ERROR, 32'hffff_ffff, 32'h000, 50, "ERROR after clearing the order flags");
+      quiet = 1;
+
+      // Place the wrap of G at row 8 of a narrow picture. Rows 0 to 7 go to
+      // engines 0 and 1 and rows 8 to 15 to engines 2 and 3, so that the
+      // first HEADs of engines 2 and 3, at G 0, wait at the window.
+      feed_narrow(2 * SEQ_RANGE, SEQ_RANGE - 8);
+      wait_output("wrap", 30000, FEED_AHEAD);
+      quiet = 0;
+      crossing = builder.make(128, 2048, 1, 64'hffff);
+      add_picture(crossing);
+      for (int r = 0; r < crossing.height; r++)
+        plan_block(crossing, (r < 8 ? 0 : 2) + r % 2, r, r, 0, 0);
+      if (crossing.base_row + 8 != SEQ_RANGE)
+        fail($sformatf("bench: row 8 of the %s has G %0d, not %0d", crossing.name(), crossing.base_row + 8, SEQ_RANGE));
+      note($sformatf("G wrap: row 7 of the %s has G 65535 and row 8 has G 65536 (0 mod 2^16), at S %0d (%0d mod 2^16)",
+                     crossing.name(), crossing.base_seq + 8, (crossing.base_seq + 8) % SEQ_RANGE));
+
+      // send a copy of (7,0) on engine 2 after its own (8,0), once (7,0) has left
+      copy = dropped_copy(crossing, crossing.at(7, 0), 7, 0);
+      copy.wait_out = crossing.at(7, 0);
+      insert_after(2, crossing, 8, 0, copy);
+
+      // send (8,0) on engine 3 together with engine 2's
+      rival = rival_copy(eng_plan[2][find_delivery(2, crossing, 8, 0)]);
+      rival.with_head = rival.pair.copy[0].ctu;
+      rival.engine = 3;
+      rival.gap_percent = rate_percent[3];
+      rival.gap_max = rate_max[3];
+      eng_plan[3].insert(find_delivery(3, crossing, 9, 0), rival);
+      duplicates.push_back(rival.pair);
+
+      // send a HEAD of row 20, outside the picture, on engine 0
+      insert_after(0, crossing, 6, 0, dropped_copy(crossing, crossing.at(6, 0), 20, 0));
+      keep_software();
+
+      // check the order flags, engine 3's only if its copy of (8,0) was dropped
+      feed_narrow(2 * SEQ_RANGE, stream.next_row + 64);
+      wait_ctus(crossing, crossing.count());
+      want = rival.pair.kept == rival ? 32'h005 : 32'h00d;
+      poll_reg(REG_ERROR, 32'hffff_ffff, want, 8, "ERROR after the faults across the wrap of G");
+      write_reg(REG_ERROR, want);
+      poll_reg(REG_ERROR, 32'hffff_ffff, 32'h000, 50, "ERROR after clearing the order flags");
+
+      // finish with a 4x4 picture in four tile columns
+      feed(builder.make(512, 512, bits('{0, 1, 2, 3}), 1), 0);
+      wait_output("wrap");
+      wait_software();
+      expect_reg(REG_STATUS, stream.pictures.size() % 2 == 1 ? 32'h10 : 32'h00, "STATUS at the end");
+      expect_reg(REG_ERROR, 32'h000, "ERROR at the end");
+      note($sformatf("wrap: the CTU with S 65536 left at clk edge %0d, the one with G 65536 (S %0d) at clk edge %0d",
+                     straddle.at(1, 2).first_out, crossing.base_seq + 8, crossing.at(8, 0).first_out));
+      report_release_checks();
+      $display("FIGURE ctus %0d", out_done.size());
+      $display("FIGURE rows %0d", stream.next_row);
+      $display("FIGURE seq_wrap_edge %0d", straddle.at(1, 2).first_out);
+      $display("FIGURE row_wrap_edge %0d", crossing.at(8, 0).first_out);
+    endtask
+
     // wait for the CTUs released before a stop, then for the no-supplier flag alone
     task wait_stop(string what, int e, delivery waiting);
       wait_output(what);
@@ -2400,6 +2635,7 @@ module collector_tb;
     sw_ends = 0;
     sw_retry = 0;
     trace_heads = 0;
+    quiet = 0;
     droop_monitor_env::level = 0;
 
     // plusargs
@@ -2444,6 +2680,7 @@ module collector_tb;
       "errors": run.test_errors();
       "protocol": run.test_protocol();
       "sequence": run.test_sequence();
+      "wrap": run.test_wrap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (expect_pic.size() > 0 || out_current != null)

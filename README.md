@@ -127,8 +127,9 @@ Other targets:
 |---|---|
 | `make bench` | every testbench run in Verilator |
 | `make bench-4state` | every testbench run in the four-state simulator |
-| `make bench-long` | the long sequence run, outside the sign-off list |
+| `make bench-long` | the two long runs, `sequence` and `wrap` (through the wrap of the sequence numbers), outside the sign-off list |
 | `make model` | the Murphi models of the release and ownership protocol (needs the Debian package `rumur`; about 3 minutes) |
+| `make model-wrap` | the same models with the sequence numbers compared modulo a small range, so that they wrap |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make floorplan`, `place`, `cts`, `route`, `final`, `eco` | the layout stages, each from the database of the one before |
 | `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
