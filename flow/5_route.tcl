@@ -11,6 +11,13 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+
+# Estimate wires from the extraction rules. The platform's layer values put
+# clk's tree 15 ps (placement) to 36 ps (global routes) later at FF than
+# extraction does, so hold repair mended misses that the final layout never has.
+set_extraction_rules_file $extraction_rules
+
+# Keep the cells and layers of the stage
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
@@ -26,7 +33,11 @@ report_tns -digits 1
 # Repair on the global routes, then legalize and route the changes again
 repair_design {*}$repair_design_options
 repair_timing -setup -skip_pin_swap
+
+# Repair hold with the delay cells too
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -congestion_report_file $flow_dir/logs/5_congestion.rpt

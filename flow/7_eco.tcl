@@ -43,7 +43,11 @@ remove_fillers
 global_route -start_incremental
 repair_design {*}$repair_design_options
 repair_timing -setup -skip_pin_swap
+
+# Repair hold with the delay cells too
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 
 # Lock every cell that kept its master, so that legalizing moves only new and
 # resized cells, then free them again

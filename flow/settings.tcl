@@ -120,8 +120,18 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
-set hold_margin 15
+set clock_balance_buffer BUFx4_ASAP7_75t_R
+set clock_balance_limit 12
+
+# Repair hold to the largest move of hold slack between the tree stage and
+# the extracted layout, the 1st percentile of each endpoint class with
+# estimates from the extraction rules (SRAM inputs, 7.0 ps)
+set hold_margin 7
 set hold_buffer_percent 40
+
+# Let hold repair alone use the delay cells, which the bar on *xp* cells
+# above would keep out
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing. Signals may use M1 to M7, but the router starts at M2, because M1
 # holds the cells' pins and a router wire on M1 beside a pin's contact breaks
