@@ -1,4 +1,4 @@
-# Layout pictures and the floorplan check
+# Layout pictures, path and power reports, and the floorplan check
 
 .PHONY: flow-pictures layout-picture floorplan-check
 flow-pictures: $(foreach stage,2_floorplan 3_place 4_cts 5_route 7_eco,$(FLOW_DIR)/$(stage).png)
@@ -23,3 +23,58 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 floorplan-check: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
 	@openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(check_floorplan|[0-9]+ passed)' $(FLOW_DIR)/logs/floorplan_check.log; exit $$status
+
+# Report the worst paths of the final layout, one mode and corner a session,
+# on the parasitics of a sign-off run of that layout. The open timer cannot
+# read the router's database, so each session reads the DEF written with it.
+REPORTS_DIR := build/reports
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+WORST_PATHS_LAYOUT ?= $(FLOW_DIR)/7_eco.def
+WORST_PATHS_RUN ?= $(SIGNOFF_OUT)
+WORST_PATHS_DIR ?= $(REPORTS_DIR)/worst_paths
+WORST_PATHS_SESSIONS := func-SS-setup func-FF-hold shift-FF-hold
+WORST_PATHS_TOLERANCE_PS := 5
+session_part = $(word $(2),$(subst -, ,$(1)))
+
+.PHONY: worst-paths $(addprefix worst-paths-,$(WORST_PATHS_SESSIONS))
+worst-paths:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=line $(addprefix worst-paths-,$(WORST_PATHS_SESSIONS))
+	python3 scripts/worst_paths.py $(WORST_PATHS_DIR) $(WORST_PATHS_RUN) $(WORST_PATHS_TOLERANCE_PS) \
+	  $(addprefix $(WORST_PATHS_DIR)/,$(WORST_PATHS_SESSIONS))
+
+$(addprefix worst-paths-,$(WORST_PATHS_SESSIONS)): worst-paths-%:
+	@mkdir -p $(WORST_PATHS_DIR)
+	@echo "worst paths: session $*, log in $(WORST_PATHS_DIR)/$*.log"
+	@PATHS_MODE=$(call session_part,$*,1) PATHS_CORNER=$(call session_part,$*,2) PATHS_CHECK=$(call session_part,$*,3) \
+	  PATHS_LAYOUT=$(WORST_PATHS_LAYOUT) PATHS_PARASITICS=$(WORST_PATHS_RUN)/parasitics/$(call session_part,$*,2).spef \
+	  PATHS_OUT=$(WORST_PATHS_DIR)/$* openroad -exit -no_init -no_splash -threads 4 scripts/worst_paths.tcl \
+	  > $(WORST_PATHS_DIR)/$*.log 2>&1; status=$$?; grep '^worst paths' $(WORST_PATHS_DIR)/$*.log; exit $$status
+
+# Split the sign-off run's power into standard cells and macros
+POWER_SPLIT_RUN ?= $(SIGNOFF_OUT)
+
+.PHONY: power-split
+power-split:
+	python3 scripts/power_split.py $(POWER_SPLIT_RUN) signoff/$(DESIGN_TOP).limits.toml $(REPORTS_DIR)/power_split.tsv
+
+# Show both reports failing on a run without its parasitics or power column
+REPORTS_CASES := $(REPORTS_DIR)/cases
+
+.PHONY: reports-bad
+reports-bad:
+	rm -rf $(REPORTS_CASES) && mkdir -p $(REPORTS_CASES)/no_spef $(REPORTS_CASES)/no_column/power
+	ln -s $(abspath $(SIGNOFF_OUT))/report.json $(REPORTS_CASES)/no_spef/report.json
+	ln -s $(abspath $(SIGNOFF_OUT))/report.json $(abspath $(SIGNOFF_OUT))/ir $(REPORTS_CASES)/no_column
+	ln -s $(abspath $(SIGNOFF_OUT))/power/power.log $(REPORTS_CASES)/no_column/power
+	cut -f 1-4,6 $(SIGNOFF_OUT)/power/instances.tsv > $(REPORTS_CASES)/no_column/power/instances.tsv
+	@echo "bad input: worst paths on a run without parasitics"
+	@if $(MAKE) --no-print-directory worst-paths-func-SS-setup WORST_PATHS_RUN=$(REPORTS_CASES)/no_spef \
+	  WORST_PATHS_DIR=$(REPORTS_CASES)/worst_paths > $(REPORTS_CASES)/no_spef.log 2>&1; then exit 1; fi
+	@grep '^worst paths' $(REPORTS_CASES)/no_spef.log
+	@grep -q 'FAIL, cannot read .*/parasitics/SS.spef' $(REPORTS_CASES)/no_spef.log
+	@echo "bad input: power split on instances without their leakage column"
+	@if $(MAKE) --no-print-directory power-split POWER_SPLIT_RUN=$(REPORTS_CASES)/no_column \
+	  REPORTS_DIR=$(REPORTS_CASES) > $(REPORTS_CASES)/no_column.log 2>&1; then exit 1; fi
+	@grep '^power split' $(REPORTS_CASES)/no_column.log
+	@grep -q 'FAIL, .*has no column leakage_w' $(REPORTS_CASES)/no_column.log
+	@echo "bad input: both reports failed, as they must"
