@@ -132,3 +132,23 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUT
 	@grep -E '^(views|worst slack)' $(FLOW_DIR)/logs/8_timing_view_$*.log
 
 include flow/reports.mk
+
+# Hold buffers of the final layout by endpoint class, stage, mode and corner,
+# and the endpoints under the margin after the tree, before repair
+HOLD_DIR := $(FLOW_DIR)/hold
+
+.PHONY: hold-breakdown
+hold-breakdown: $(FLOW_DIR)/7_eco.odb
+	@mkdir -p $(HOLD_DIR)
+	@for stage in 4_cts 5_route; do \
+	  grep -oE ' hold[0-9]+ ' $(FLOW_DIR)/$$stage.def | tr -d ' ' | sort -u > $(HOLD_DIR)/$$stage.names; done
+	@echo "hold breakdown: endpoints after the tree"
+	@HOLD_STEP=endpoints HOLD_OUT=$(HOLD_DIR)/endpoints.tsv HOLD_DB=$(FLOW_DIR)/4_cts_tree.odb \
+	  $(PNR) -log $(HOLD_DIR)/endpoints.log scripts/hold_breakdown.tcl > /dev/null || \
+	  { tail -n 20 $(HOLD_DIR)/endpoints.log; exit 1; }
+	@echo "hold breakdown: hold buffers of the final layout"
+	@HOLD_STEP=buffers HOLD_OUT=$(HOLD_DIR)/buffers.tsv HOLD_DB=$(FLOW_DIR)/7_eco.odb HOLD_SPEF=$(FLOW_DIR)/7_eco.spef \
+	  HOLD_STAGES="cts $(HOLD_DIR)/4_cts.names route $(HOLD_DIR)/5_route.names" \
+	  $(PNR) -log $(HOLD_DIR)/buffers.log scripts/hold_breakdown.tcl > /dev/null || \
+	  { tail -n 20 $(HOLD_DIR)/buffers.log; exit 1; }
+	@python3 scripts/hold_summary.py $(HOLD_DIR)/endpoints.tsv $(HOLD_DIR)/buffers.tsv | tee $(HOLD_DIR)/summary.txt
