@@ -49,7 +49,9 @@ routed on. The platform's default estimate for clock wires is 51 ohm/um, which
 would make the tree deeper than it is. Clock nets are routed on M4 to M7.
 The skew limit is 30 ps, given with the router's own options in ``tools/``.
 
-The tables below give run 15 of the run table, the signed-off layout.
+The tables below give run 15 of the run table, the signed-off layout. The
+insertion delay of that layout with extracted wires, at every corner, is in
+the integration notes.
 
 .. list-table:: Trees at the slow corner, on placement estimates
    :header-rows: 1

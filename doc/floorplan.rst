@@ -10,6 +10,16 @@ edge and the filter port leaves on the east edge. The layout scripts in
 structure. The figures on this page are those of the current netlist (51,954
 cells, 21,137 flops), the netlist of the RTL freeze.
 
+.. figure:: floorplan.png
+   :width: 500
+   :alt: Placed design with the SRAMs, their halos, the monitor and the pin groups
+
+   The placed design of the signed-off layout (``7_eco.def`` of commit
+   ``a9d3903``), drawn by ``make floorplan-picture`` without wires, grid,
+   fill or taps. Standard cells are blue and SRAMs green. Orange marks the
+   halo of each macro, where the rows are cut. The monitor is red, with its
+   routing keep-out hatched, and the pin groups are named beside their edges.
+
 Outline and rows
 ----------------
 
@@ -214,8 +224,8 @@ straps. M5 straps over each SRAM and the monitor join their M4 supply pins.
 
 Vias from M6 to M7 use a cut pitch of 0.34 x 0.08 um and vias from M8 to M9
 one of 0.114 um, because the default via arrays break the cut spacing rules
-there. Sign-off reads a static IR drop of 0.57% (3.6 mV) with the block fed
-over its M9 supply pins.
+there. Sign-off solves the static drop with the block fed over its M9 supply
+pins, and the integration notes give its figures.
 
 Scan
 ----
@@ -349,6 +359,8 @@ stages before it whose inputs changed.
      - the checks of this page on the placed design and the settings
    * - ``make flow-pictures``, ``make layout-picture``
      - a picture of each stage, and ``layout.png``, a small one of the final layout
+   * - ``make floorplan-picture``
+     - ``floorplan.png``, the placed design with the macros' halos and names (``FLOORPLAN_PICTURE_DEF``, by default the final layout)
 
 A stage is run again only when the content of one of its inputs changes, not
 its date. A stage stops with an error on a constraint that matches nothing,

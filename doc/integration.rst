@@ -4,17 +4,27 @@ Integration notes
 The collector is delivered as a flat hard block with the power team's droop
 and temperature monitor inside it. You place it in the decoder core with its
 west edge towards the entropy engines and its east edge towards the filter
-pipeline. This page lists the views, the boundary figures and the rules that
-the core must keep. The measured timing, drop and idle-power figures, with
-the run that made them, are in the README.
+pipeline.
+
+Every figure on this page comes from the signed-off layout of commit
+``a9d3903`` (``build/flow/7_eco.def``) and from the sign-off run made on it
+from a clean checkout, which ``runs/signoff_3.rst`` records.
+``make integration-figures`` measures them again on the final layout and the
+sign-off run in ``build/signoff/collector``, and writes them to
+``build/integration``. You can name another layout, sign-off run and
+idle-power result with ``FINAL_DEF``, ``SIGNOFF_OUT`` and
+``IDLE_POWER_RESULTS``, and each target fails unless the sign-off run
+measured that layout. The SRAM view is typical-only and the monitor's views
+are written from the power team's figures, so the timing of the macros, the
+power and the drop are estimates.
 
 Views
 -----
 
 ``make block-views`` writes every view into ``build/flow/views`` from the
 final layout. Each Liberty view is written in a session with one corner
-loaded, from constraints without the port drivers, so that a view's arcs hold
-the block's own delays only.
+loaded, from constraints without the port drivers, so that its arcs hold the
+block's own delays only.
 
 .. list-table::
    :header-rows: 1
@@ -36,74 +46,296 @@ the block's own delays only.
    * - Monitor
      - ``views/droop_monitor.lef``, ``views/droop_monitor_ss.lib``, ``_tt.lib``, ``_ff.lib``, ``views/droop_monitor.sv``
 
-The SRAM and monitor views are typical-only or written from the power team's
-figures, so every figure that rests on them is an estimate.
+Pins
+----
 
-Boundary
---------
+Signal pins are on M4 on the west and east edges and on M5 on the south
+edge, and the north edge has none. Within a group the pins follow the
+dictionary order of their names, north to south on the west and east edges
+and west to east on the south edge. The floorplan page gives the stretch of
+edge and the pitch of each group, and its picture shows where they lie.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Ports
      - Edge
-     - Clock
-     - Outside delay, in and out
-   * - Engine ports ``eng0_`` to ``eng3_``, engine 0 northmost
-     - west
-     - ``clk``
-     - 500 ps
-   * - Filter port ``flt_``
-     - east
-     - ``clk``
-     - 560 ps
-   * - APB ``apb_``
-     - south
-     - ``pclk``
-     - 4.5 ns
+     - Layer
+     - Place on the edge
+   * - ``eng0_`` to ``eng3_``
+     - West
+     - M4
+     - One quarter of the edge each, engine 0 northmost
+   * - ``flt_``
+     - East
+     - M4
+     - Spread over the edge
+   * - ``apb_``
+     - South
+     - M5
+     - West of the monitor
    * - ``mon_alert``
-     - south
+     - South
+     - M5
+     - Under the monitor
+   * - ``pclk``, ``clk``
+     - South
+     - M5
+     - At the middle, ``pclk`` west of ``clk``
+   * - ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - South
+     - M5
+     - East of the clocks, in this order
+   * - ``VDD``, ``VSS``
+     - Top face
+     - M9
+     - Vertical straps over the whole block
+
+Signals use M1 to M7 inside the block, so M8 and M9 above it carry the grid
+only. Every port has a register next to its pin, except ``mon_alert``, whose
+register sits as near the south edge as the monitor allows.
+
+Port timing
+-----------
+
+The budget of each port group, its driver and its load are given on the
+constraints page. Each budget counts from the mean arrival of the port's
+clock at the block's registers (see the clock section below).
+
+.. note::
+
+   This table is not filled yet. ``make views-timing``, the check of the
+   Liberty views against flat timing of the final layout, will fill it with
+   the worst slack of each group at every corner, flat and through the
+   block's Liberty view.
+
+.. list-table:: Port timing per corner (not yet measured)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack at SS, TT, FF (ps)
+     - Hold slack at SS, TT, FF (ps)
+     - Liberty view against flat, largest difference (ps)
+   * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - 680 ps out
-   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south
      -
      -
+     -
+   * - ``eng*_ready`` out
+     - ``clk``
+     -
+     -
+     -
+   * - ``flt_ready`` in
+     - ``clk``
+     -
+     -
+     -
+   * - ``flt_valid``, ``flt_data`` out
+     - ``clk``
+     -
+     -
+     -
+   * - ``mon_alert`` out
+     - ``clk``
+     -
+     -
+     -
+   * - ``apb_*`` in
+     - ``pclk``
+     -
+     -
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
+     - ``pclk``
+     -
+     -
+     -
+   * - ``test_mode``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     -
+     -
+     -
 
-Outside delays count from the mean arrival of ``clk`` at the block's
-registers, so the core's clock must reach the block's ``clk`` pin at that
-latency less the block's own insertion delay. Every port has a register next
-to its pin, except ``mon_alert``, whose register sits as near the south edge
-as the monitor allows. The drivers and loads that the budgets assume are
-derived in the constraints page.
+Clock insertion delay
+---------------------
 
-Resets and modes
-----------------
+``make clock-insertion`` reads the final layout with the extracted wires of
+the sign-off run and the functional constraints, one corner per session, and
+takes the arrival of the rising clock edge at every clock pin. Each pin's
+figure lies midway between its early and late arrival, where the 5% derate
+for on-chip variation cancels out, so it is the delay without derate. The
+mean over the registers is the figure that the port budgets refer to, and it
+matches the sign-off run's own figure at every corner. Clock gates are not
+counted as sinks, and the SRAM and monitor clock pins are listed on their
+own rows. Each session takes about 3 minutes and 2 GB, and ``make -j2``
+runs two of them at once.
 
-``rst_n`` and ``presetn`` are synchronized inside the block, in assertion and
-release. Hold each low for at least 6 cycles of its clock. A reset of one
-domain alone resets only that domain, as the interface page states. In scan
-shift, drive ``test_mode`` and ``scan_en`` high and both clocks at 10 ns. The
-8 chains start at ``scan_in[0]`` to ``scan_in[7]`` and end at
-``scan_out[0]`` to ``scan_out[7]``. A chain may invert its data, because the
-kit's scan flip-flop has only an inverted output. ``scan_out`` is 0 while
-``scan_en`` is low.
+.. list-table:: Insertion delay from the clock port, min, mean and max (ps)
+   :header-rows: 1
+
+   * - Clock pins
+     - Count
+     - SS
+     - TT
+     - FF
+   * - ``clk`` registers
+     - 20,553
+     - 440.0, 463.4, 478.7
+     - 318.7, 331.9, 345.1
+     - 246.9, 256.2, 267.7
+   * - ``clk`` SRAMs
+     - 18
+     - 439.6, 462.9, 483.7
+     - 318.4, 333.2, 346.5
+     - 248.1, 258.3, 268.0
+   * - ``clk`` monitor
+     - 1
+     - 470.9
+     - 336.2
+     - 258.0
+   * - ``pclk`` registers
+     - 584
+     - 293.3, 304.7, 309.5
+     - 211.3, 219.0, 222.2
+     - 164.2, 170.2, 172.2
+
+The SRAMs hang on the register tree, so their spread lies within that of the
+registers. The SRAM view is typical-only, so its clock pin load is the same
+at every corner. All three corners use one extraction, because the ASAP7
+platform has one set of extraction rules.
+
+The budgets assume that the core's registers on the other side of each port
+are clocked at the mean arrival of the block's registers. The core's clock
+must therefore reach the block's ``clk`` pin earlier than the core's own
+registers by the mean insertion delay of ``clk`` at the same corner, and the
+same holds for ``pclk``. You can do this by giving the core's tree builder
+the block's clock pins as sinks with that delay already inside them. Where
+the core's clock reaches the block later than that, every input budget gains
+the difference for setup and loses it for hold, and every output budget loses
+it for setup. The block's Liberty views carry the insertion delay in their
+arcs, so a core timed with them sees the same result.
 
 Power
 -----
 
-The block's supply pins are its top straps on M9. Signals use M1 to M7, so
-M8 and M9 above the block carry the grid only. The specification's limits on
-static drop (3% on each rail, 1.5% at the monitor's supply pins) are the
-block's own. In the decoder core, the core's grid adds its own drop on top of
-the block's, so the core's share must be budgeted against the same limits.
-The drop figures assume 1.8 mW for each SRAM and 0.4 mW for the monitor.
+``make block-power`` takes the full-load power from the sign-off run's power
+report and the idle power from the results of ``make idle-power`` (see the
+checks page). Both are at SS with the extracted wires. Full load is the
+busy window of the testbench's workload run, 8,419 ns long. Idle is a window of 3,000 ns after it, with the
+engine ports quiet and both clocks running. The idle figures here are those
+of the idle-power check that followed the same sign-off run, in
+``build/checks/idle_power`` of that build.
+
+.. list-table:: Block power at SS (mW)
+   :header-rows: 1
+
+   * - Share
+     - Full load
+     - Idle
+   * - Standard cells
+     - 16.29
+     - 0.698
+   * - 18 SRAMs and the monitor, from their Liberty views
+     - 25.46
+     - 2.722
+   * - Stated power of the SRAMs and the monitor, which sign-off adds
+     - 32.80
+     -
+   * - Block
+     - 74.55
+     - 3.420
+
+Sign-off adds the stated power to each macro on top of the power that its
+Liberty view gives, so the full-load figure counts the macros twice and is an
+upper bound. Without the stated power the block draws 41.75 mW at full load.
+At idle the unit clock gates stop the SRAM clocks, so the macros draw only
+the leakage of their views, and the stated power is not added. The monitor's
+view gives its stated power as leakage, which is drawn at idle too.
+
+Static drop
+-----------
+
+The static drop adds up across the levels of the hierarchy, so the core's
+grid may use only what the block leaves of each limit of the specification.
+``make supply-drop`` reads the sign-off run's solution of each rail, at SS
+with the full-load power of the table above and the block fed over its M9
+supply pins. It takes the worst node of each rail and the monitor's node.
+
+.. list-table:: Static drop at SS
+   :header-rows: 1
+
+   * - Where
+     - Limit (mV)
+     - Block (mV)
+     - Block (% of supply)
+     - Left for the core (mV)
+     - Left for the core (% of supply)
+   * - ``VDD``, worst node
+     - 18.90
+     - 3.46
+     - 0.55
+     - 15.44
+     - 2.45
+   * - ``VDD`` at the monitor
+     - 9.45
+     - 3.46
+     - 0.55
+     - 5.99
+     - 0.95
+   * - ``VSS``, worst node
+     - 18.90
+     - 3.61
+     - 0.57
+     - 15.29
+     - 2.43
+   * - ``VSS`` at the monitor
+     - 9.45
+     - 3.61
+     - 0.57
+     - 5.84
+     - 0.93
+
+The monitor is the worst node of both rails, so the monitor's limit binds.
+The core's grid must keep its own drop at the block's M9 pins within 5.99 mV
+on ``VDD`` and 5.84 mV on ``VSS``. Note that the monitor draws its current at
+one node, and that the sign-off power counts it twice (see the power
+section), so its drop is pessimistic.
+
+Resets and scan
+---------------
+
+``rst_n`` and ``presetn`` are synchronized inside the block, in assertion and
+release, and each must be held low for the time that the interface page
+gives. A reset of one domain alone resets only that domain, as the interface
+page states. In functional use the core must tie ``test_mode`` and
+``scan_en`` low, as the functional constraints assume.
+
+In scan shift, drive ``test_mode`` and ``scan_en`` high and both clocks from
+one tester clock at the shift period of the constraints page. The 8 chains
+start at ``scan_in[0]`` to ``scan_in[7]`` and end at ``scan_out[0]`` to
+``scan_out[7]``. A chain may invert its data, because the kit's scan
+flip-flop has only an inverted output. ``scan_out`` is 0 while ``scan_en`` is
+low.
 
 Monitor
 -------
 
-The monitor's centre is placed at 40% of the die width from the west edge and
-55% of its height. No cell lies within 3 um of it, and no signal is routed
-over it on M1 to M4. Its enable and threshold come from registers in
+The monitor's place, its halo and its routing keep-out are given and shown
+on the floorplan page. Its enable and threshold come from registers in
 ``monitor_ctrl``, and its code and alert are registered on ``clk``. Software
 reads the code through ``MON_CODE``, and the alert leaves on ``mon_alert``.
+
+Open items
+----------
+
+* The port timing table waits for the check of the Liberty views against
+  flat timing.
+* The SRAM has a typical Liberty view only, and the monitor's views are
+  written from the power team's figures. The SRAM clock pins, the power and
+  the drop are estimates.
+* The full-load power and the drop count the stated macro power on top of the
+  macros' Liberty power, as the sign-off configuration asks. The figures are
+  upper bounds until the SRAM and monitor views are replaced by measured
+  ones.

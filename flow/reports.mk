@@ -1,8 +1,9 @@
-# Layout pictures and the floorplan check
+# Layout pictures, reports and the floorplan check
 
-.PHONY: flow-pictures layout-picture floorplan-check
+.PHONY: flow-pictures layout-picture floorplan-picture floorplan-check
 flow-pictures: $(foreach stage,2_floorplan 3_place 4_cts 5_route 7_eco,$(FLOW_DIR)/$(stage).png)
 layout-picture: $(FLOW_DIR)/layout.png
+floorplan-picture: $(FLOW_DIR)/floorplan.png
 
 # Draw the signed-off layout small, for the documents
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/7_eco.def flow/picture.tcl
@@ -23,3 +24,62 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 floorplan-check: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
 	@openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(check_floorplan|[0-9]+ passed)' $(FLOW_DIR)/logs/floorplan_check.log; exit $$status
+
+# Draw the placed design without wires, with the macros' halos and names, the
+# monitor's routing keep-out and the pin groups
+FLOORPLAN_PICTURE_DEF ?= $(FINAL_DEF)
+PYTHON_EXE ?= python3
+FLOORPLAN_PIN_GROUPS := engine_0=eng0_* engine_1=eng1_* engine_2=eng2_* engine_3=eng3_* filter=flt_* apb=apb_* \
+  alert=mon_alert clocks=clk,pclk reset,_test,_scan=rst_n,presetn,test_mode,scan_*
+
+$(FLOW_DIR)/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture.py $(LAYOUT_LEFS)
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/floorplan_picture.py --def $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --monitor u_monitor \
+	  $(foreach group,$(FLOORPLAN_PIN_GROUPS),--pin-group '$(group)') --width 1000 --out $@.new
+	@convert $@.new -strip -colors 16 $@
+	@rm -f $@.new
+
+# Figures of the integration notes, from the final layout and its sign-off run
+INTEGRATION_DIR := build/integration
+INTEGRATION_CORNERS := SS TT FF
+IDLE_POWER_RESULTS ?= $(IDLE_POWER_DIR)
+RAIL_DROP_LIMIT_PCT := 3
+
+.PHONY: integration-figures clock-insertion block-power supply-drop
+integration-figures: clock-insertion block-power supply-drop
+
+# Stop unless the sign-off run measured the final layout
+define signoff_measured
+	@test -f $(SIGNOFF_OUT)/layout/final.def -a -f $(FINAL_DEF) || \
+	  { echo "$(1): FAIL, $(SIGNOFF_OUT)/layout/final.def or $(FINAL_DEF) is missing"; exit 1; }
+	@cmp -s $(SIGNOFF_OUT)/layout/final.def $(FINAL_DEF) || \
+	  { echo "$(1): FAIL, the sign-off run in $(SIGNOFF_OUT) measured another layout than $(FINAL_DEF)"; exit 1; }
+endef
+
+# Time each corner in a session of its own, with that corner's libraries alone
+clock-insertion: $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_DIR)/clock_insertion_$(corner).txt)
+	@grep -hv " sram " $^ | sed 's/^/clock insertion: /' | tee $(INTEGRATION_DIR)/clock_insertion.txt
+
+$(INTEGRATION_DIR)/clock_insertion_%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "clock insertion: $* corner, log in $(INTEGRATION_DIR)/clock_insertion_$*.log"
+	@INSERTION_CORNER=$* INSERTION_DEF=$(FINAL_DEF) INSERTION_RUN=$(SIGNOFF_OUT) INSERTION_OUT=$@.new \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/clock_insertion.tcl > $(INTEGRATION_DIR)/clock_insertion_$*.log 2>&1; \
+	  status=$$?; test $$status -eq 0 -a -s $@.new || \
+	  { grep "^clock insertion: FAIL" $(INTEGRATION_DIR)/clock_insertion_$*.log || tail -n 5 $(INTEGRATION_DIR)/clock_insertion_$*.log; \
+	    rm -f $@.new $@; exit 1; }
+	@mv $@.new $@
+
+# Power at full load from the sign-off run, idle from the idle-power check
+block-power:
+	$(call signoff_measured,block power)
+	@mkdir -p $(INTEGRATION_DIR)
+	tclsh scripts/block_power.tcl $(SIGNOFF_OUT) $(IDLE_POWER_RESULTS) fakeram_256x128 droop_monitor | \
+	  tee $(INTEGRATION_DIR)/block_power.txt
+
+# Static drop on each rail and at the monitor, and the share left for the core
+supply-drop:
+	$(call signoff_measured,supply drop)
+	@mkdir -p $(INTEGRATION_DIR)
+	tclsh scripts/supply_drop.tcl $(RAIL_DROP_LIMIT_PCT) $(MONITOR_DROP_LIMIT_PCT) $(SIGNOFF_OUT) u_monitor VDD VSS | \
+	  tee $(INTEGRATION_DIR)/supply_drop.txt

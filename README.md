@@ -50,9 +50,9 @@ run's own bench build.
 | Monitor arcs, every mode | met | met in func and shift at every corner |
 | Starting utilization | 54% | 54.00% (aspect 1.600), `make floorplan-check` |
 | SLVT share | at most 25% of cells | 1.74%, `make slvt-share` |
-| Static IR drop, each rail | at most 3% | VDD 0.55%, VSS 0.57% (estimate: typical-only SRAM view) |
-| Drop at the monitor's supply pins | at most 1.5% | VDD 0.55% (3.46 mV), VSS 0.57% (3.61 mV), `make monitor-drop` |
-| Idle standard-cell power | at most 15% of full load | 4.3% (0.698 mW idle, 16.16 mW busy, at SS), `make idle-power` |
+| Static IR drop, each rail | at most 3% | met on VDD and VSS, figures in `doc/integration.rst` (estimate: typical-only SRAM view) |
+| Drop at the monitor's supply pins | at most 1.5% | met on VDD and VSS, `make monitor-drop`, figures in `doc/integration.rst` |
+| Idle standard-cell power | at most 15% of full load | 4.3% at SS, `make idle-power` (power in `doc/integration.rst`) |
 | CTU interval, 1920x1080 workload | at most 64 cycles | 56.6 cycles, bench `test=workload` |
 | Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
 | CTU interval, 4096 wide, four 8-CTU tile columns | recorded | 92.7 cycles (limit of the queue size, see below), bench `test=wide` |
@@ -77,8 +77,9 @@ Short excerpt of the run:
 The six checks with nothing to judge say why: nothing is frozen, the kit has
 no antenna rules, no view is listed to rebuild, no macro is a hardened block,
 no fault is listed, and `--record` writes `runs/signoff.csv` rather than
-comparing with it. Power on the workload is 74.6 mW at SS, of which 58.3 mW
-is the SRAMs' and the monitor's stated power.
+comparing with it. The block's power, its clock insertion delay and its
+static drop, with the share of the drop limits left for the core, are in
+`doc/integration.rst`.
 
 ## Open items
 
@@ -133,6 +134,8 @@ Other targets:
 | `make floorplan`, `place`, `cts`, `route`, `final`, `eco` | the layout stages, each from the database of the one before |
 | `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
+| `make floorplan-picture` | `build/flow/floorplan.png`, the placed design with the macros' halos and names, as in `doc/floorplan.png` |
+| `make integration-figures` | clock insertion delay, block power and static drop of the final layout and its sign-off run, for `doc/integration.rst` |
 | `make signoff` | the layout to GDS through the ECO stage, the whole sign-off run, then `make checks` and the floorplan check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 
 The project needs the machine's sign-off command `signoff`, which judges the
