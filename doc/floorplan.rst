@@ -235,12 +235,25 @@ gate's test enable is joined to ``scan_en``. After global placement the flops
 are cut into 8 chains of equal length (2,642 or 2,643), the ``clk`` flops
 first and the ``pclk`` flops last, west to east. Each chain runs north up the
 west half of its stripe and back south down the east half, so that it starts
-and ends near the scan pins. In the one chain that holds flops of both clocks,
-the ``pclk`` flops come first, so that every chain ends on a ``clk`` flop. The
-change of clock domain has a lockup latch. A synchronizer's first stage never
+and ends near the scan pins. The one chain that holds flops of both clocks
+starts on one ``clk`` flop, passes into the ``pclk`` flops and back into the
+other ``clk`` flops, so that every chain starts and ends on a ``clk`` flop,
+whose clock times ``scan_in`` and ``scan_out``. Each change of clock domain
+has a lockup latch. A synchronizer's first stage never
 ends a chain. Each chain reaches ``scan_out`` through an AND gate with
 ``scan_en`` (``AND2x2``) and a buffer at the port, so that ``scan_out`` is 0
 in functional use and never shows a flop that reset leaves unknown.
+
+Once the clock tree is built, the tree stage orders the flops within each
+chain by the tree (``flow/scan_reorder.tcl``). Each chain keeps its flops,
+its lockup latches, its first and last flop and the flop ahead of each
+lockup latch, since a synchronizer's first stage must drive no latch. The
+others are grouped by their path from the clock pin, the branches with the latest clock come
+first, and each leaf is walked from the flop nearest the last one taken.
+Neighbours then share a leaf on 17,234 of the 21,137 links, and a link
+between two leaves runs from a later clock to an earlier one, which helps
+hold and costs shift setup nothing. Order by place alone had cost 7,363
+hold buffers on the scan links (``runs/hold_buffers.rst``).
 
 ``scan_en`` drives a tree that the stitching builds by place. Each level
 splits its loads in halves until every group has at most 24 loads within a

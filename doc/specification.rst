@@ -221,7 +221,8 @@ straight from the reset pin.
 Scan uses 8 chains of about equal length, stitched by location after the
 first global placement. The flip-flops are swapped for scan flip-flops
 after the floorplan. ``scan_en`` drives every clock gate's test enable. A
-lockup latch is placed where a chain passes from ``pclk`` to ``clk`` flops.
+lockup latch is placed wherever a chain passes between ``pclk`` and ``clk``
+flops, and every chain starts and ends on a ``clk`` flop.
 
 Sizes
 -----

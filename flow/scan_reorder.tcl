@@ -6,7 +6,8 @@
 # each chain's flops by the tree, so that neighbours share a leaf wherever
 # they can. Branches are taken latest first, so that a link between two
 # leaves runs from a later clock to an earlier one, which helps hold and
-# costs shift setup nothing. Chains keep their flops, lockup latches and ends.
+# costs shift setup nothing. Chains keep their flops, lockup latches and ends,
+# and the flop ahead of each lockup latch.
 set block [ord::get_db_block]
 
 proc reorder_centre {inst} {
@@ -185,17 +186,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [lindex $segments $tail end]
   set segments [lreplace $segments $tail $tail [lrange [lindex $segments $tail] 0 end-1]]
 
-  # Order each run of flops by the tree
+  # Order each run of flops by the tree. The flop ahead of a lockup latch
+  # stays too, because a synchronizer's first stage must drive no latch.
   set order [list $first]
   set position [reorder_centre $first]
   foreach {flops latch} $segments {
+    set before_latch {}
+    if {$latch ne "" && [llength $flops]} {
+      set before_latch [lindex $flops end]
+      set flops [lrange $flops 0 end-1]
+    }
     set items [lmap flop $flops {
       set clock_net [[$flop findITerm CLK] getNet]
       list [tree_path [$flop findITerm CLK]] {*}[reorder_centre $flop] $flop [leaf_latency $clock_net]
     }]
     lappend order {*}[order_branch $items 0 position]
     if {$latch ne ""} {
-      lappend order $latch
+      lappend order {*}$before_latch $latch
     }
   }
   lappend order $last

@@ -191,10 +191,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend members {*}[u_order $part]
   }
 
+  # Start the chain on a flop of the largest domain too, whose clock times
+  # scan_in. A chain that entered a pclk flop from scan_in would be timed
+  # from the port's clk budget into pclk under the crossing bound, where the
+  # shift mode's hold repair on the same link leaves it no room.
+  set main_domain [lindex $order 0]
+  if {[lindex $members 0 1] ne $main_domain} {
+    set head [lsearch -exact -index 1 $members $main_domain]
+    while {$head >= 0 && $head < [llength $members] && [lindex $members $head 4]} {
+      incr head
+    }
+    if {$head >= 0 && $head < [llength $members] - 1} {
+      set moved [lindex $members $head]
+      set members [linsert [lreplace $members $head $head] 0 $moved]
+    }
+  }
+
   # Keep a synchronizer's first stage off the end of the chain, and end it on
   # a flop of the largest domain even when that domain's tail is all
   # synchronizers, so that scan_out never starts a crossing in functional mode
-  set main_domain [lindex $order 0]
   set last [expr {[llength $members] - 1}]
   while {$last > 0 && ([lindex $members $last 4] || [lindex $members $last 1] ne $main_domain)} {
     incr last -1

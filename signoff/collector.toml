@@ -72,7 +72,7 @@ reason = "scan flops, chains and lockup latches are added at layout, so scan_in 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches hold scan data for half a cycle where a chain passes from pclk to clk flops"
+reason = "lockup latches hold scan data for half a cycle where a chain passes between clk and pclk flops"
 
 [[allow]]
 what = "unread_input"
