@@ -37,23 +37,25 @@ shift clocks every register.
 
 The tree builder keeps each unit gate whole (an option of the router, see
 ``tools/``) and balances the branches behind the gates against each other,
-so a unit gate is reached about 300 ps before the last register of ``clk``.
+so a unit gate is reached about 280 ps before the last register of ``clk``.
 Reports that count gate clock pins as sinks show that time as skew.
 
 Tree
 ----
 
 The tree is built from RVT buffers of drive 4, 8 and 12, with a BUFx12 at the
-root, and its wires are estimated as M5 wires (19 ohm/um), the layer they are
-routed on. The platform's default estimate for clock wires is 51 ohm/um, which
-would make the tree deeper than it is. Clock nets are routed on M4 to M7.
-The skew limit is 30 ps, given with the router's own options in ``tools/``.
+root. Clock nets are routed on M4 to M7, and the skew limit is 30 ps, given
+with the router's own options in ``tools/``. From the tree stage on, every
+wire, the clock's included, is estimated from the kit's extraction rules. The
+platform's layer values put ``clk``'s tree 15 ps (placement) to 36 ps
+(global routes) later at FF than extraction does, and ``pclk``'s by less, so
+hold repair on them mended misses that the extracted layout never has.
 
-The tables below give run 15 of the run table, the signed-off layout. The
-insertion delay of that layout with extracted wires, at every corner, is in
-the integration notes.
+The table below gives run 21 of the run table, the layout of the last
+sign-off. The insertion delay of that layout with extracted wires, at every
+corner, is in the integration notes.
 
-.. list-table:: Trees at the slow corner, on placement estimates
+.. list-table:: Trees at the slow corner, on estimates from the extraction rules
    :header-rows: 1
 
    * - Clock
@@ -65,21 +67,35 @@ the integration notes.
      - Largest slew at a register (ps)
      - Wire (um)
    * - ``clk``
-     - 20,572
-     - 830
-     - 8 to 10
-     - 474 to 500
-     - 26
-     - 48
-     - 45,523
+     - 20,573
+     - 961
+     - 7 to 8
+     - 426 to 454
+     - 27
+     - 51
+     - 40,016
    * - ``pclk``
      - 585
-     - 59
-     - 6 to 7
-     - 342 to 352
-     - 10
-     - 31
-     - 1,578
+     - 49, and 6 at the root
+     - 5
+     - 241 to 261, then 428 mean
+     - 20
+     - 40
+     - 1,119
+
+Bus clock delay
+---------------
+
+In scan shift the tester drives ``clk`` and ``pclk`` from one edge, and
+``pclk``'s small tree reaches its registers well before ``clk``'s. Every
+path from a ``pclk`` register to a ``clk`` register (the handshakes' payload)
+then misses hold by that gap, and in run 15 these took 1,609 hold buffers.
+``flow/clock_balance.tcl`` puts a chain of ``BUFx4`` between the ``pclk`` pin
+and the root of its tree until the mean arrival at the registers at SS
+reaches ``clk``'s: 6 buffers, 428.4 ps against 425.0 ps. The paths with the
+least logic run from ``pclk`` to ``clk``, so the chain errs late. In
+functional use the two clocks are unrelated and the delay costs nothing, and
+the APB port budgets follow ``pclk``'s mean arrival as they did before.
 
 SRAM clock pins
 ---------------
@@ -94,7 +110,10 @@ finished tree was tried first. With so heavy a pin at the end of a leaf, or
 behind a buffer of its own, the SRAMs were clocked 60 to 190 ps after their
 registers, every SRAM input then needed six to eight hold buffers, and these
 ate the setup slack of the SRAM address paths. The run record
-``runs/cts_sram_clocks.rst`` gives the figures.
+``runs/cts_sram_clocks.rst`` gives the figures. Moving each SRAM's clock pin
+from its leaf to the net above, to clock it one buffer earlier, clocked it
+later instead, because those nets are trunks that end far from the SRAMs
+(``runs/hold_buffers.rst``).
 
 Timing after the tree
 ---------------------
@@ -108,35 +127,44 @@ mean.
 Repair then runs in both modes (``func`` and ``shift``) at the slow (SS) and
 fast (FF) corners together. The shift mode times ``clk`` and ``pclk`` as one
 clock, so the crossings and the lockup latch get hold checks there that the
-functional mode does not make. Hold is repaired to a margin of 15 ps at every
-corner, on top of the 10 ps of uncertainty, because global routing and
-extraction move hold by up to 10 ps. The ECO stage repairs what is left to a
-margin of 5 ps.
+functional mode does not make. Hold is repaired to a margin of 7 ps at every
+corner, on top of the 10 ps of uncertainty. That is the largest move of hold
+slack between the tree stage and the extracted layout that one endpoint in a
+hundred exceeds, measured per class of endpoint (SRAM inputs, 7.0 ps). Hold
+repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+the general bar on ``*xp*`` cells keeps out of every other step. The ECO
+stage repairs what is left to a margin of 5 ps.
 
-The SRAM inputs ask for 50 ps of hold, and every SRAM input has room for
-about five hold buffers beside its macro. The scan inputs of the registers
-are checked for hold in both modes, because the flop library states no
-condition on ``SE`` for those checks.
+The tree stage also orders each scan chain by the tree (see the floorplan
+page), so that neighbours in a chain share a leaf. In run 15 the scan links
+took 7,363 hold buffers.
 
-.. list-table:: Hold buffers by stage
+The SRAM inputs ask for 50 ps of hold. The scan inputs of the registers are
+checked for hold in both modes, because the flop library states no condition
+on ``SE`` for those checks. ``make hold-breakdown`` classes every hold buffer
+of the final layout by its endpoints, and the run record
+``runs/hold_buffers.rst`` gives the causes class by class.
+
+.. list-table:: Hold cells by stage, run 21
    :header-rows: 1
 
    * - Stage
-     - Buffers
+     - Hold cells
      - Worst hold slack after the stage (ps)
    * - Clock tree
-     - 10,582
-     - 14.9 (placement estimate)
+     - 1,940
+     - 7.4 (estimate)
    * - Routing, on global routes
-     - 2,687
-     - 10.6 (extracted)
+     - 1,463
+     - 7.7 (extracted)
    * - ECO
-     - 249
-     - 13.4 (extracted)
+     - 147
+     - 7.7 (extracted)
 
-Of the 74,739 cells of the final layout (fill and taps aside, as sign-off
-counts them), 13,518 are hold buffers and 889 are clock buffers. Sign-off
-read +12.9 ps of hold slack at FF on it.
+Of the 65,741 cells of the final layout (fill and taps aside, as sign-off
+counts them), 3,550 are hold cells and 1,016 are clock buffers, the 6 of the
+``pclk`` delay among them. Sign-off's hold slack on it is in
+``runs/signoff_4.rst``.
 
 Running it
 ----------

@@ -173,9 +173,75 @@ of the RTL freeze.
      - 0
      - 39,369 (57%)
      - ``signoff_3.rst``
+   * - 16
+     - 51,954
+     - ECO and GDS; chains ordered by the tree, pclk delayed, delay cells for hold
+     - +102.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 38,525 (56%)
+     - ``hold_buffers.rst``
+   * - 17
+     - 51,954
+     - as run 16, hold margin 4 ps
+     - +106.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 38,608 (56%)
+     - ``hold_buffers.rst``
+   * - 18
+     - 51,954
+     - as run 16, wires estimated from the extraction rules
+     - +47.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 38,470 (56%)
+     - ``hold_buffers.rst``
+   * - 19
+     - 51,954
+     - as run 18, setup repaired to a margin of 50 ps
+     - +52.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 38,412 (56%)
+     - ``hold_buffers.rst``
+   * - 20
+     - 51,954
+     - as run 18, hold margin 7 ps (the measured move)
+     - +37.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 38,456 (56%)
+     - ``hold_buffers.rst``
+   * - 21
+     - 51,954
+     - as run 20, chain 7 starting on a ``clk`` flop, flop ahead of each lockup kept
+     - +81.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 38,504 (56%)
+     - ``hold_buffers.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
 run of the timing checks on run 8 gave +72.7 ps of setup slack for ``clk`` at
 SS, where the flow gave +40.4 ps. On run 13 sign-off gave +120.2 ps of setup
 at SS and +11.1 ps of hold at FF, where the flow gave +119.9 and +12.0 ps.
+
+Run 16 ran through ``make`` in a folder of its own, and runs 17 to 19 from its
+placement with the stage scripts changed as the table says. Run 20 was
+tried the same way and then run through ``make`` in the build folder, which
+gave the same DEF, and a whole sign-off run of it failed crossings. Run 21,
+through ``make``, is the layout that went to sign-off in ``signoff_4.rst``.
