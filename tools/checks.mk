@@ -154,7 +154,7 @@ endef
 CHECKS_CASES := $(CHECKS_DIR)/cases
 
 .PHONY: checks-bad slvt-share-bad monitor-drop-bad idle-power-bad scan-shift-bad xreset-bad
-checks-bad: slvt-share-bad monitor-drop-bad idle-power-bad scan-shift-bad xreset-bad
+checks-bad: slvt-share-bad monitor-drop-bad idle-power-bad scan-shift-bad xreset-bad views-monitor-bad
 	@echo "bad input: every check failed on its bad inputs"
 
 slvt-share-bad:

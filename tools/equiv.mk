@@ -69,3 +69,26 @@ $(CI_DIR)/equiv/passed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 
 .PHONY: equiv-placed
 equiv-placed: $(CI_DIR)/equiv/passed
+
+# Prove the views' netlist, which holds the clock tree, the hold buffers and
+# the ECO, with the taps, fill and decap left out as for the placed netlist
+VIEWS_EQUIV_DIR := build/checks/views/equiv
+VIEWS_EQUIV_NETLIST ?= $(FLOW_DIR)/views/$(DESIGN_TOP).v
+
+$(VIEWS_EQUIV_DIR)/passed: EQUIV_IGNORED := 'TAPCELL*', 'FILLER*', 'DECAP*'
+$(VIEWS_EQUIV_DIR)/passed: $(VIEWS_EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.mk
+	@mkdir -p $(dir $(VIEWS_EQUIV_DIR))
+	@date +%s > $(VIEWS_EQUIV_DIR).start
+	$(call prove_equal,$(VIEWS_EQUIV_NETLIST),$(VIEWS_EQUIV_DIR),$(SYNTH_DIR)/hints)
+	@echo $$(( $$(date +%s) - $$(cat $(VIEWS_EQUIV_DIR).start) )) > $(VIEWS_EQUIV_DIR)/seconds
+
+.PHONY: equiv-views
+equiv-views: $(VIEWS_EQUIV_DIR)/passed
+	@echo "views netlist: PASS, $(VIEWS_EQUIV_NETLIST) proved equal to the RTL with scan_en held low, in $$(cat $(VIEWS_EQUIV_DIR)/seconds) s at 4 threads"
+
+# Show the proof failing on the views' netlist with one output inverted
+.PHONY: equiv-views-bad
+equiv-views-bad: $(VIEWS_EQUIV_NETLIST)
+	@mkdir -p build/checks/views_bad
+	@tclsh tests/cases/views/netlist_output_inverted.tcl $< build/checks/views_bad/output_inverted.v
+	$(call expect_failure,equiv-views,VIEWS_EQUIV_NETLIST=build/checks/views_bad/output_inverted.v VIEWS_EQUIV_DIR=build/checks/views_bad/equiv)

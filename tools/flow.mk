@@ -109,26 +109,39 @@ VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_INPUTS := $(FLOW_DIR)/7_eco.odb $(FLOW_COMMON)
 
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+
+# Write the views with four threads, since they are no stage of the layout
+# and their sessions run beside the checks
+VIEW_PNR := laypnr -exit -no_splash -threads 4
+
 .PHONY: block-gds block-lef block-liberty block-netlist block-spef block-sdc block-views
 block-gds: $(VIEWS_DIR)/$(DESIGN_TOP).gds
 block-lef: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 block-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 block-netlist: $(VIEWS_DIR)/$(DESIGN_TOP).v
 block-spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
-block-sdc: $(VIEWS_DIR)/$(DESIGN_TOP).sdc
+block-sdc: $(VIEW_SDCS)
 block-views: block-gds block-lef block-liberty block-netlist block-spef block-sdc
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/7_eco.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).sdc &: $(VIEW_INPUTS) flow/8_abstract.tcl
-	$(call run_stage,8_abstract)
+# Write the abstract, the netlist and each mode's constraints in one session,
+# and drop the single constraints file that earlier flows wrote
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_SDCS) &: $(VIEW_INPUTS) flow/8_abstract.tcl
+	@echo "flow: running 8_abstract"
+	@rm -f $(VIEWS_DIR)/$(DESIGN_TOP).sdc
+	@$(VIEW_PNR) -log $(FLOW_DIR)/logs/8_abstract.log flow/8_abstract.tcl > /dev/null || \
+	  { tail -n 30 $(FLOW_DIR)/logs/8_abstract.log; echo "flow: 8_abstract failed, see $(FLOW_DIR)/logs/8_abstract.log"; exit 1; }
+	@grep -E '^(constraints|views)' $(FLOW_DIR)/logs/8_abstract.log
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) flow/8_timing_view.tcl
 	@echo "flow: running 8_timing_view at $*"
-	@VIEW_CORNER=$* $(PNR) -log $(FLOW_DIR)/logs/8_timing_view_$*.log flow/8_timing_view.tcl > /dev/null || \
+	@VIEW_CORNER=$* $(VIEW_PNR) -log $(FLOW_DIR)/logs/8_timing_view_$*.log flow/8_timing_view.tcl > /dev/null || \
 	  { tail -n 30 $(FLOW_DIR)/logs/8_timing_view_$*.log; echo "flow: 8_timing_view failed at $*"; exit 1; }
 	@grep -E '^(views|worst slack)' $(FLOW_DIR)/logs/8_timing_view_$*.log
 
-include flow/reports.mk
+include flow/reports.mk flow/views.mk
