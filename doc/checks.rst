@@ -143,12 +143,90 @@ fails the check. A chain ends on whatever flop lies last in place, and most
 flops have no reset, so the stitching gates each ``scan_out`` with
 ``scan_en``: with ``scan_en`` low, ``scan_out`` is 0.
 
+Hand-off views
+--------------
+
+``make views-check`` checks each view that ``make block-views`` writes, as
+the integrator of the decoder core will use it. It builds the views first if
+the layout has changed, runs six checks one after the other, goes on when one
+fails, and ends with ``views check: N of 6 checks passed``. Logs and figures
+go to ``build/checks/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Target
+     - What passes
+     - Read by
+   * - ``views-lef``
+     - The abstract is the size of the die of ``7_eco.def`` and has a pin for every port of the views' netlist. Engine pins are on the west edge, engine 0 northmost, filter pins on the east edge, the rest on the south edge, on M4 (west and east) and M5 (south). ``VDD`` and ``VSS`` are M9 straps over at least 90% of the height. The obstructions and pins together cover M1 to M7 over the whole block, and OpenROAD's router finds an access point on every signal pin with the block placed on the track lattice of a test top
+     - OpenROAD
+   * - ``views-timing``
+     - Each corner's model, in a top that gives the block the budgets, drivers and loads of the constraints, agrees with flat timing of the views' netlist and parasitics under ``constraints/func.sdc`` to within 3 ps, port by port. Ports with a known cause are listed apart with it
+     - OpenROAD, Tcl
+   * - ``views-netlist``
+     - The views' netlist is proved equal to the RTL with ``scan_en`` held low, taps left out
+     - the equivalence checker
+   * - ``views-sdc``
+     - Both modes' SDC files read onto the views' netlist at SS, TT and FF without a warning, with both clocks and the mode's ``clk`` period
+     - OpenROAD
+   * - ``views-spef``
+     - Each corner's SPEF reads onto the netlist without a warning, and every driver without parasitics drives nothing
+     - OpenROAD
+   * - ``views-monitor``
+     - The monitor's views hold the power team's figures in every corner (below)
+     - OpenROAD
+
+The timing check compares these figures for every port, each for a rising
+and a falling pin, with times from the clock edge at the clock port:
+
+* the setup requirement, the period less the latest arrival at the input that its checks allow,
+* the hold requirement, the earliest arrival that they allow,
+* the latest and the earliest arrival at each output,
+* the capacitance that each clock port drives.
+
+The flat side reads the constraints as sign-off does, with each budget
+referred to the register nearest the mean clock arrival. The top times the
+model with the uncertainty and the 5% derate of the constraints, and takes
+each budget from the mean clock arrival that the flat side measured, which the
+check prints. The differences whose cause is known are listed in
+``scripts/views_timing_compare.tcl`` with the cause, and the integration notes
+explain them.
+
+The monitor check reads ``views/droop_monitor.lef`` and each corner's Liberty
+and times a top that holds only the monitor. The specification gives one set
+of figures for every corner, and each corner's view must hold all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specified
+   * - Size
+     - 14 x 10 um
+   * - Pins
+     - ``clk``, ``enable``, ``threshold[7:0]``, ``code[9:0]``, ``alert``, on M4 at the west edge, and ``VDD``, ``VSS``
+   * - Obstruction
+     - M1 to M4 over the whole cell
+   * - Clock pin
+     - a clock pin of 4 fF
+   * - Setup and hold of ``enable`` and ``threshold``
+     - 100 ps and 30 ps
+   * - Clock to output of ``code`` and ``alert``
+     - 240 ps
+   * - Power from the core supply
+     - 0.4 mW
+
 Bad inputs
 ----------
 
 Every check has been seen to fail. The inputs are in ``tests/cases``, and
 ``make checks-bad`` runs each check on them and succeeds only when every one
-fails.
+fails. The views checks need the views, so ``make views-check-bad`` runs
+them apart, on edits of the current views that the scripts in
+``tests/cases/views`` make. ``make checks-bad`` takes only the monitor's
+case, which needs no layout.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +262,24 @@ fails.
    * - ``xreset-bad``
      - ``xreset_unreset.v``, ``flt_valid`` from a flop without reset
      - ``flt_valid`` stays unknown
+   * - ``views-lef-bad``
+     - the abstract with ``eng1_valid`` moved to the east edge
+     - ``eng1_valid`` is on the east edge
+   * - ``views-timing-bad``
+     - the SS model with the setup tables of ``eng0_valid`` raised by 50 ps
+     - ``eng0_valid`` differs from flat timing by 50 ps
+   * - ``views-netlist-bad``
+     - the views' netlist with the output buffer of ``eng0_ready`` turned into an inverter
+     - The proof fails
+   * - ``views-sdc-bad``
+     - ``views/sdc_unknown.sdc``, a port and a register that the block lacks
+     - The reader warns of both
+   * - ``views-spef-bad``
+     - the SS SPEF without its first net
+     - A driver with loads has no parasitics
+   * - ``views-monitor-bad``
+     - the monitor's SS Liberty with 250 ps from clock to output
+     - The clock to output is not 240 ps
 
 ``tests/cases/scan_small.v`` is a small stitched netlist of eight chains with
 an inverter, a lockup latch and a clock gate on them and a gate with

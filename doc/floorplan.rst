@@ -300,7 +300,10 @@ Views for the next level
 ``build/flow/views/`` from the ECO database. Each timing model is written
 in a session of its own with one corner's libraries, from the SDC without its
 driving cells, because a driver on the clock port would be counted into every
-arc of the model.
+arc of the model. The abstract closes every used layer over the whole block,
+since the writer's default left gaps between shapes and blocked the router's
+access to some pins. ``make views-check`` checks the views (see the checks
+page).
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +314,8 @@ arc of the model.
      - abstract of the block
    * - ``collector.v``
      - netlist without filler cells
-   * - ``collector.sdc``
-     - the functional constraints, with the port budgets referred to the tree
+   * - ``collector_func.sdc``, ``collector_shift.sdc``
+     - the constraints of each mode, with the port budgets referred to the tree
    * - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
      - timing models
    * - ``collector_SS.spef``, ``collector_TT.spef``, ``collector_FF.spef``
@@ -344,7 +347,7 @@ stages before it whose inputs changed.
    * - ``make eco`` or ``make layout``
      - ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``: the last repairs, the layout that is signed off
    * - ``make block-views``
-     - ``views/``: the abstract, the netlist, the SDC, Liberty and SPEF at SS, TT and FF, and the GDS
+     - ``views/``: the abstract, the netlist, the SDC of each mode, Liberty and SPEF at SS, TT and FF, and the GDS
    * - ``make floorplan-check``
      - the checks of this page on the placed design and the settings
    * - ``make flow-pictures``, ``make layout-picture``

@@ -14,7 +14,9 @@ Views
 ``make block-views`` writes every view into ``build/flow/views`` from the
 final layout. Each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs hold
-the block's own delays only.
+the block's own delays only. ``make views-check`` then checks each view as you
+will use it (see the checks page), and ``runs/block_views.rst`` has the
+figures of the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +33,51 @@ the block's own delays only.
      - ``collector.v``
    * - Parasitics, per corner
      - ``collector_SS.spef``, ``collector_TT.spef``, ``collector_FF.spef``
-   * - Constraints
-     - ``collector.sdc``
+   * - Constraints, functional and scan shift mode
+     - ``collector_func.sdc``, ``collector_shift.sdc``
    * - Monitor
      - ``views/droop_monitor.lef``, ``views/droop_monitor_ss.lib``, ``_tt.lib``, ``_ff.lib``, ``views/droop_monitor.sv``
 
 The SRAM and monitor views are typical-only or written from the power team's
 figures, so every figure that rests on them is an estimate.
+
+The abstract closes every layer that the block uses, M1 to M9, over the whole
+block, and the pins lie at the edge under that obstruction. OpenROAD's router
+finds an access point on each of them. The constraints refer each port budget
+to a register of the block's clock tree, as sign-off times the block, and
+name the macros' libraries by a wildcard, so they read at every corner.
+
+Timing models
+-------------
+
+Time each model with your own uncertainty and on-chip derate, as for any
+cell. The setup and hold arcs already hold the block's 5% derate and no
+uncertainty. The clock-to-output arcs are nominal and take your derate, which
+at 5% gives the flat block's figures. Timed so, each model agrees with flat
+timing of the block to within 3 ps on every port except the ones below. The
+models are written in the functional mode. The scan shift mode has its
+constraints but no model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Model against flat timing
+     - What you must do
+   * - ``rst_n``, ``presetn``
+     - The model's arc is a setup check against the clock at the block's pin, and it counts the block's clock insertion. The block bounds the same path by one period from the pin with the clock latency ignored, which is tighter by about that insertion.
+     - Time the resets against their clock from the register that drives them, rather than with a bound that ignores clock latency.
+   * - ``scan_in[7]``
+     - Chain 7 starts at a ``pclk`` flop, so the model gives this input setup and hold arcs against ``pclk``. In the functional mode the block times it under the exceptions between the clocks instead.
+     - Nothing, since the functional mode does not use the scan inputs.
+   * - ``apb_psel``
+     - The router's timer, which wrote the model, finds up to 11 ps more delay on one gate than the open timer, so the model asks for up to 11 ps more setup time.
+     - Nothing, since the model is on the safe side.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The models hold the block's clock insertion only in their clock tree path
+groups, which OpenSTA does not time, so ``make views-check`` prints the mean
+arrival for each clock and corner, and you add it to each budget at the top.
 
 Boundary
 --------

@@ -1,17 +1,33 @@
 # Block abstract, netlist and constraints
 
 source flow/settings.tcl
+set stage_modes $route_modes
 source flow/libraries.tcl
 file mkdir $views_dir
 
-# Read the final design and constraints
+# Read the final design and the constraints of every mode
 read_db $flow_dir/7_eco.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
-# Write the abstract, the netlist without fill and the constraints as the
-# tree left them
-write_abstract_lef $views_dir/$design.lef
+# Write the abstract with every used layer closed over the whole block
+# The writer's default leaves gaps between the bloated shapes, and the
+# router then finds no access to some pins (clk among them).
+write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 write_verilog -remove_cells $fill_cells $views_dir/$design.v
-write_sdc $views_dir/$design.sdc
-puts "views: wrote $views_dir/$design.lef, $design.v and $design.sdc"
+
+# Write the constraints of each mode as the tree left them
+# write_sdc names a lib cell by the library of the slow corner, which no
+# other corner reads, so the library becomes a wildcard.
+foreach {mode file} $stage_modes {
+  set sdc $views_dir/${design}_$mode.sdc
+  write_sdc -mode $mode $sdc
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  regsub -all {get_lib_cells \{[^/{} ]+/} $text "get_lib_cells \{*/" text
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
+puts "views: wrote $views_dir/$design.lef, $design.v and the constraints of [join [dict keys $stage_modes] { and }]"

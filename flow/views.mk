@@ -1,0 +1,158 @@
+# Checks of the hand-off views
+
+VIEWS_CHECK_DIR := build/checks/views
+VIEWS_CHECKS := views-lef views-timing views-netlist views-sdc views-spef views-monitor
+VIEWS_TIMING_TOLERANCE_PS := 3
+VIEWS_OPENROAD := openroad -exit -no_splash -threads 4
+VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN_TOP).v
+VIEWS_SDC_MODES := $(foreach mode,$(VIEW_MODES),$(mode) $(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+VIEWS_MONITOR_CORNERS := ss tt ff
+
+# Run one check script in OpenROAD, show its lines and fail unless it passed
+# $(1) script, $(2) log, $(3) prefix of its lines, $(4) environment
+define views_run
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(4) $(VIEWS_OPENROAD) $(1) > $(2) 2>&1; status=$$?; \
+	  grep "^$(3)" $(2); \
+	  test $$status -eq 0 && grep -q "^$(3) PASS" $(2) || \
+	  { grep -q "^$(3) \(FAIL\|cannot\)" $(2) || tail -5 $(2); echo "$(3) FAIL, see $(2)"; exit 1; }
+endef
+
+# Run every check, also after one fails, and count them
+.PHONY: views-check $(VIEWS_CHECKS)
+views-check: block-views
+	@failed=""; for check in $(VIEWS_CHECKS); do \
+	  echo "views check: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "views check: $$(( $(words $(VIEWS_CHECKS)) - $$(echo $$failed | wc -w) )) of $(words $(VIEWS_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
+	test -z "$$failed"
+
+# Abstract against the die, the pin plan and the router's pin access
+views-lef: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FLOW_DIR)/7_eco.def
+	$(call views_run,scripts/views_lef.tcl,$(VIEWS_CHECK_DIR)/lef.log,views lef:,\
+	  VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef VIEWS_DEF=$(FLOW_DIR)/7_eco.def VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_WORK=$(VIEWS_CHECK_DIR))
+
+# Each corner's model in a top of its own against flat timing of the same corner
+VIEWS_TIMING_INPUTS := scripts/views_timing.tcl flow/settings.tcl $(SDC) constraints/boundary.sdc
+
+$(VIEWS_CHECK_DIR)/timing_%_flat.txt: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_TIMING_INPUTS)
+	@mkdir -p $(@D)
+	@echo "views timing: flat timing at $*"
+	@VIEWS_SIDE=flat VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$@ \
+	  $(VIEWS_OPENROAD) scripts/views_timing.tcl > $(@:.txt=.log) 2>&1 || \
+	  { grep "^views timing" $(@:.txt=.log); tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+	@grep "^views timing: .*mean arrival" $(@:.txt=.log)
+
+$(VIEWS_CHECK_DIR)/timing_%_model.txt: $(VIEWS_CHECK_DIR)/timing_%_flat.txt $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib \
+    $(VIEWS_DIR)/$(DESIGN_TOP).lef scripts/views_top.sdc $(VIEWS_TIMING_INPUTS)
+	@echo "views timing: model at $*"
+	@VIEWS_SIDE=model VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_FLAT=$< VIEWS_OUT=$@ \
+	  $(VIEWS_OPENROAD) scripts/views_timing.tcl > $(@:.txt=.log) 2>&1 || \
+	  { grep "^views timing" $(@:.txt=.log); tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+
+# Keep the figures of each side, which the bad-input run reuses
+.PRECIOUS: $(VIEWS_CHECK_DIR)/timing_%_flat.txt $(VIEWS_CHECK_DIR)/timing_%_model.txt
+
+views-timing:
+	@$(MAKE) --no-print-directory -j 2 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timing_$(corner)_model.txt)
+	@tclsh scripts/views_timing_compare.tcl $(VIEWS_TIMING_TOLERANCE_PS) $(VIEWS_CHECK_DIR) $(VIEW_CORNERS)
+
+# Netlist against the RTL, by the equivalence checker
+views-netlist: equiv-views
+
+# Constraints of both modes read back onto the netlist at every corner
+views-sdc: $(VIEWS_NETLIST) $(VIEW_SDCS)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory views-sdc-corner VIEWS_SDC_CORNER=$$corner || status=1; \
+	done; exit $$status
+
+.PHONY: views-sdc-corner
+views-sdc-corner:
+	$(call views_run,scripts/views_sdc.tcl,$(VIEWS_CHECK_DIR)/sdc_$(VIEWS_SDC_CORNER).log,views sdc:,\
+	  VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_MODES="$(VIEWS_SDC_MODES)")
+
+# Parasitics of every corner read onto the netlist
+views-spef: $(VIEWS_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory views-spef-corner VIEWS_SPEF_CORNER=$$corner \
+	    VIEWS_SPEF_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef || status=1; \
+	done; exit $$status
+
+.PHONY: views-spef-corner
+views-spef-corner:
+	$(call views_run,scripts/views_spef.tcl,$(VIEWS_CHECK_DIR)/spef_$(VIEWS_SPEF_CORNER).log,views spef:,\
+	  VIEWS_CORNER=$(VIEWS_SPEF_CORNER) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_SPEF_FILE))
+
+# Monitor views of every corner against the power team's figures
+views-monitor:
+	@status=0; for corner in $(VIEWS_MONITOR_CORNERS); do \
+	  $(MAKE) --no-print-directory views-monitor-corner VIEWS_MONITOR_FILE=views/droop_monitor_$$corner.lib || status=1; \
+	done; exit $$status
+
+.PHONY: views-monitor-corner
+views-monitor-corner:
+	$(call views_run,scripts/views_monitor.tcl,$(VIEWS_CHECK_DIR)/monitor_$(notdir $(basename $(VIEWS_MONITOR_FILE))).log,views monitor:,\
+	  VIEWS_MONITOR_LEF=$(MONITOR_LEF) VIEWS_MONITOR_LIB=$(VIEWS_MONITOR_FILE) \
+	  VIEWS_OUT=$(VIEWS_CHECK_DIR)/monitor_top_$(notdir $(basename $(VIEWS_MONITOR_FILE))).v)
+
+# Show each views check failing on its bad input
+# The inputs are edits of the current views by the scripts in tests/cases/views,
+# except for the constraints, which are a file of their own there.
+VIEWS_BAD_DIR := build/checks/views_bad
+VIEWS_CASES := tests/cases/views
+
+# Run a check on a bad input and pass only when it fails
+# $(1) name of the case, $(2) command, $(3) log, $(4) prefix of its lines
+define views_expect_failure
+	@echo "bad input: $(1)"
+	@if $(2) > $(3) 2>&1; then grep "^$(4)" $(3); echo "bad input: $(1) passed, but it must fail"; exit 1; \
+	  else grep "^$(4).*\(FAIL\|cannot\|beyond\|drives loads\|WARNING\|ERROR\)" $(3); echo "bad input: $(1) failed, as it must"; fi
+endef
+
+.PHONY: views-check-bad views-lef-bad views-timing-bad views-sdc-bad views-spef-bad views-monitor-bad
+views-check-bad: views-lef-bad views-timing-bad views-netlist-bad views-sdc-bad views-spef-bad views-monitor-bad
+	@echo "bad input: every views check failed on its bad input"
+
+views-lef-bad: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FLOW_DIR)/7_eco.def
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@tclsh $(VIEWS_CASES)/lef_pin_moved.tcl $< $(VIEWS_BAD_DIR)/pin_moved.lef
+	$(call views_expect_failure,abstract with a pin moved,VIEWS_LEF=$(VIEWS_BAD_DIR)/pin_moved.lef \
+	  VIEWS_DEF=$(FLOW_DIR)/7_eco.def VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_WORK=$(VIEWS_BAD_DIR) \
+	  $(VIEWS_OPENROAD) scripts/views_lef.tcl,$(VIEWS_BAD_DIR)/lef.log,views lef:)
+
+# Time the changed SS model against the flat figures of the current views
+views-timing-bad: $(VIEWS_CHECK_DIR)/timing_SS_flat.txt $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib
+	@mkdir -p $(VIEWS_BAD_DIR)/timing $(VIEWS_BAD_DIR)/views
+	@for view in $(DESIGN_TOP).v $(DESIGN_TOP).lef $(DESIGN_TOP)_SS.spef; do \
+	  ln -sf $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_DIR)/views/$$view; done
+	@tclsh $(VIEWS_CASES)/lib_setup_raised.tcl $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib $(VIEWS_BAD_DIR)/views/$(DESIGN_TOP)_SS.lib
+	@cp $< $(VIEWS_BAD_DIR)/timing/timing_SS_flat.txt
+	@VIEWS_SIDE=model VIEWS_CORNER=SS VIEWS_DIR=$(VIEWS_BAD_DIR)/views VIEWS_FLAT=$< \
+	  VIEWS_OUT=$(VIEWS_BAD_DIR)/timing/timing_SS_model.txt \
+	  $(VIEWS_OPENROAD) scripts/views_timing.tcl > $(VIEWS_BAD_DIR)/timing/timing_SS_model.log 2>&1
+	$(call views_expect_failure,timing model with a setup figure raised,\
+	  tclsh scripts/views_timing_compare.tcl $(VIEWS_TIMING_TOLERANCE_PS) $(VIEWS_BAD_DIR)/timing SS,\
+	  $(VIEWS_BAD_DIR)/timing/compare.log,views timing:)
+
+views-netlist-bad: equiv-views-bad
+
+views-sdc-bad: $(VIEWS_NETLIST)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	$(call views_expect_failure,constraints naming unknown objects,VIEWS_CORNER=SS VIEWS_NETLIST=$(VIEWS_NETLIST) \
+	  VIEWS_MODES="func $(VIEWS_CASES)/sdc_unknown.sdc" $(VIEWS_OPENROAD) scripts/views_sdc.tcl,$(VIEWS_BAD_DIR)/sdc.log,views sdc:)
+
+views-spef-bad: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@tclsh $(VIEWS_CASES)/spef_net_dropped.tcl $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef $(VIEWS_BAD_DIR)/$(DESIGN_TOP)_SS.spef
+	$(call views_expect_failure,parasitics with a net left out,VIEWS_CORNER=SS VIEWS_NETLIST=$(VIEWS_NETLIST) \
+	  VIEWS_SPEF=$(VIEWS_BAD_DIR)/$(DESIGN_TOP)_SS.spef $(VIEWS_OPENROAD) scripts/views_spef.tcl,$(VIEWS_BAD_DIR)/spef.log,views spef:)
+	@rm -f $(VIEWS_BAD_DIR)/$(DESIGN_TOP)_SS.spef
+
+# The monitor case needs no layout, so the bad-input run of the project checks takes it too
+views-monitor-bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@tclsh $(VIEWS_CASES)/monitor_output_late.tcl views/droop_monitor_ss.lib $(VIEWS_BAD_DIR)/droop_monitor_ss.lib
+	$(call views_expect_failure,monitor view with a later clock to output,VIEWS_MONITOR_LEF=$(MONITOR_LEF) \
+	  VIEWS_MONITOR_LIB=$(VIEWS_BAD_DIR)/droop_monitor_ss.lib VIEWS_OUT=$(VIEWS_BAD_DIR)/monitor_top.v \
+	  $(VIEWS_OPENROAD) scripts/views_monitor.tcl,$(VIEWS_BAD_DIR)/monitor.log,views monitor:)

@@ -131,7 +131,8 @@ Other targets:
 | `make model` | the Murphi models of the release and ownership protocol (needs the Debian package `rumur`; about 3 minutes) |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make floorplan`, `place`, `cts`, `route`, `final`, `eco` | the layout stages, each from the database of the one before |
-| `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make views-check` | the checks of the hand-off views against the layout, flat timing, the RTL and the specification |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make signoff` | the layout to GDS through the ECO stage, the whole sign-off run, then `make checks` and the floorplan check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 
