@@ -133,7 +133,8 @@ Other targets:
 | `make model-wrap` | the same models with the sequence numbers compared modulo a small range, so that they wrap |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make floorplan`, `place`, `cts`, `route`, `final`, `eco` | the layout stages, each from the database of the one before |
-| `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make views-check` | the checks of the hand-off views against the layout, flat timing, the RTL and the specification |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make floorplan-picture` | `build/flow/floorplan.png`, the placed design with the macros' halos and names, as in `doc/floorplan.png` |
 | `make integration-figures` | clock insertion delay, block power and static drop of the final layout and its sign-off run, for `doc/integration.rst` |
