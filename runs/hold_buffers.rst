@@ -387,7 +387,21 @@ Sign-off figures are from the whole runs of ``signoff_3.rst`` (run 15) and
    * - Utilization of the core, cells and macros
      - 57.5%
      - 56.2%
-SIGNOFF_FIGURES
+   * - Setup slack at SS, func (sign-off, ps)
+     - +128.6
+     - +91.5
+   * - Hold slack at FF (sign-off, ps)
+     - +12.9
+     - +7.7
+   * - Power at SS on the workload (sign-off, mW)
+     - 74.6
+     - 74.2
+   * - Standard cells, busy and idle (``make idle-power``, mW)
+     - 16.16, 0.698
+     - 15.86, 0.628
+   * - Idle against full load
+     - 4.3%
+     - 3.96%
 
 The hold buffers' classes come from ``make hold-breakdown`` on each layout.
 For run 15 the endpoint list before repair was taken on a copy of its

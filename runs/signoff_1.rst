@@ -33,7 +33,7 @@ exceptions. Each of them passed on its items.
    * - Static IR drop
      - 0.58% (3.7 mV)
    * - Power on the workload
-     - 74.4 mW, of which 57.7 mW is the macros' stated power
+     - 74.4 mW, of which 57.7 mW is the macros' (their views' power with the stated 1.8 mW a SRAM and 0.4 mW for the monitor added)
    * - Utilization
      - 57.7%
 

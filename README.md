@@ -20,44 +20,51 @@ channel of the middle row.
 ## Status
 
 The block is **signed off**. `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_CORES=10`, run on a fresh clone of commit `a9d3903` with an empty
-build folder, rebuilt synthesis and the layout to GDS, ended with
-`SIGNOFF PASS` (28 checks passed, 6 with nothing to judge), and the
-project's own checks all passed after it. It took 73 minutes. The record is
-`runs/signoff_3.rst`, and `signoff/pending` is empty. A run with the release
-bars (`signoff run signoff/collector.toml --release`) on the same layout, at
-commit `dc07bc7`, also ended with `SIGNOFF PASS` (29 passed, the record check
-among them).
+SIGNOFF_CORES=10`, run on a fresh clone of commit `1b5d294` with an empty
+build folder, rebuilt synthesis and the layout to GDS (run 21 of
+`runs/runs.rst`), ended with `SIGNOFF PASS` (28 checks passed, 6 with
+nothing to judge), and the project's own checks passed after it. It took 75
+minutes, and the floorplan check passed 9 of 9 after it. The record is
+`runs/signoff_4.rst`, and `signoff/pending` is empty.
+
+Run 21 carries 3,550 hold cells where the layout signed off before (run 15,
+commit `a9d3903`) carried 13,518 hold buffers. The clock tree stage orders the
+scan chains by the tree, delays `pclk` at its root to `clk`'s arrival,
+estimates wires from the extraction rules, and lets hold repair use the
+kit's delay cells with a measured margin of 7 ps. `runs/hold_buffers.rst`
+classes every hold cell by endpoint, stage, mode and corner, and gives the
+cause of each class.
 
 The RTL is frozen at `2cef32a` (`LANES` = 2), with the outline that commit
 `ea819dc` pins in the floorplan: core 206.334 x 332.100 um, die 209.574 x
-335.340 um.
+335.340 um (70,278.5 um2 against the goal of 70,279 um2).
 
 ## Targets
 
-Figures come from the clean-checkout run of commit `a9d3903` (`LANES` = 2,
-51,954 cells after synthesis, 74,739 placed cells without fill and taps).
+Figures come from the clean-checkout run of commit `1b5d294` (`LANES` = 2,
+51,954 cells after synthesis, 65,741 placed cells without fill and taps).
 Sign-off figures are from its report, and the project's checks ran on the
 same build in the same target. The bench figures are those of the sign-off
 run's own bench build.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +128.6 ps (func, SS); +310.0 ps at TT, +384.4 ps at FF |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +12.9 ps (FF), +24.1 ps (TT), +39.5 ps (SS) |
-| Scan shift mode, 100 MHz | met | setup +4.15 ns, hold +12.9 ps |
-| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +91.5 ps (func, SS); +268.8 ps at TT, +354.1 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.7 ps (FF), +13.2 ps (TT), +24.2 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.17 ns, hold +7.7 ps |
+| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port timing of the views in `doc/integration.rst` |
 | Monitor arcs, every mode | met | met in func and shift at every corner |
 | Starting utilization | 54% | 54.00% (aspect 1.600), `make floorplan-check` |
-| SLVT share | at most 25% of cells | 1.74%, `make slvt-share` |
-| Static IR drop, each rail | at most 3% | met on VDD and VSS, figures in `doc/integration.rst` (estimate: typical-only SRAM view) |
-| Drop at the monitor's supply pins | at most 1.5% | met on VDD and VSS, `make monitor-drop`, figures in `doc/integration.rst` |
-| Idle standard-cell power | at most 15% of full load | 4.3% at SS, `make idle-power` (power in `doc/integration.rst`) |
+| Die area | goal at most 70,279 um2 | 70,278.5 um2 |
+| SLVT share | at most 25% of cells | 2.22%, `make slvt-share` |
+| Static IR drop, each rail | at most 3% | 0.55% (VDD), 0.57% (VSS); share left for the core in `doc/integration.rst` (estimate: typical-only SRAM view) |
+| Drop at the monitor's supply pins | at most 1.5% | 0.55% (VDD), 0.57% (VSS), `make monitor-drop` |
+| Idle standard-cell power | at most 15% of full load | 3.96% at SS (0.628 mW idle, 15.86 mW busy), `make idle-power` |
 | CTU interval, 1920x1080 workload | at most 64 cycles | 56.6 cycles, bench `test=workload` |
 | Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
 | CTU interval, 4096 wide, four 8-CTU tile columns | recorded | 92.7 cycles (limit of the queue size, see below), bench `test=wide` |
 | Cells | planned 48,000, ceiling 96,000 | 51,954 after synthesis |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 276 ps against 320 ps at SS) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 247 ps against 320 ps at SS) |
 | DRC, LVS | no class beyond a stock block's | 0 markers beyond stock (143 of 714 windows), LVS clean |
 | Coverage | 90% of lines and branches | 99.8%, 99.8% |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 19 of 20 (95%) |
@@ -66,20 +73,23 @@ run's own bench build.
 
 Short excerpt of the run:
 
-    PASS  electrical   13 of 13 items passed, 1089 s
-    PASS  slack        36 of 36 items passed, 1094 s
-    PASS  mutants      2 of 2 items passed, 1619 s
-    PASS  drc          3 of 3 items passed, 2334 s
-    PASS  ir           2 of 2 items passed, 2542 s
+    PASS  crossings    5 of 5 items passed, 216 s
+    PASS  slack        36 of 36 items passed, 1374 s
+    PASS  drc          3 of 3 items passed, 2349 s
+    PASS  ir           2 of 2 items passed, 2465 s
+    PASS  routing      5 of 5 items passed, 2830 s
     SIGNOFF PASS collector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    checks: all passed
 
 The six checks with nothing to judge say why: nothing is frozen, the kit has
 no antenna rules, no view is listed to rebuild, no macro is a hardened block,
 no fault is listed, and `--record` writes `runs/signoff.csv` rather than
-comparing with it. The block's power, its clock insertion delay and its
-static drop, with the share of the drop limits left for the core, are in
-`doc/integration.rst`.
+comparing with it. Of the 74.2 mW that sign-off reads on the workload at SS,
+the SRAMs and the monitor account for 58.3 mW: their views' own power plus
+the stated 1.8 mW a SRAM and 0.4 mW for the monitor, which sign-off adds on
+top, so the power and drop figures are conservative against the
+specification's macro figures (32.8 mW stated in all). `runs/worst_paths.rst`
+gives the split, and `doc/integration.rst` the block's power, insertion
+delay and drop for the integrator.
 
 ## Open items
 
@@ -98,8 +108,21 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   bench may not reach inside the design) and `bench-long` is too long for
   its list. See the verification page.
 * **DRC sample.** The deck runs on a sample of the die's windows, 143 of
-  714 a run. The whole run and DRC-only runs with `--seed 2` and `--seed 3`
-  found no marker beyond stock, and the other windows have not been judged.
+  714 a run. On run 21 only the default draw was run and found no marker
+  beyond stock. On run 15 two more draws (`--seed 2` and `--seed 3`) found
+  none either. The other windows have not been judged.
+* **Timing models against flat timing.** `make views-check` passes five of
+  its six checks on run 21. The Liberty models differ from flat timing of the
+  same layout by up to 5.5 ps (clock-to-output of `flt_data`, setup and hold
+  of the engine data inputs), beyond the check's 3 ps, and some differences
+  are on the optimistic side. The router's timer and the open timer agree on
+  the flat block to 0.3 ps, so the gap lies in the models. Its cause has not
+  been found, so keep 6 ps of margin on the block's ports at the top
+  (`runs/block_views.rst`).
+* **Hold cells left.** Of the 3,550 hold cells, 1,702 sit behind input ports,
+  whose specified minimum delay is 0 at the mean clock arrival, and 1,068 on
+  SRAM inputs, which ask for 50 ps of hold. Both causes are stated in
+  `runs/hold_buffers.rst`; neither class is fixed at its cause.
 * **Estimates.** The SRAM view is typical-only and the monitor's views are
   written from the power team's figures, so the power, drop and SRAM timing
   figures are estimates.
@@ -136,6 +159,9 @@ Other targets:
 | `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
 | `make views-check` | the checks of the hand-off views against the layout, flat timing, the RTL and the specification |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
+| `make hold-breakdown` | the hold cells of the final layout by endpoint class, stage, mode and corner, and the endpoints under the margin after the tree |
+| `make worst-paths`, `make power-split` | the worst paths of the final layout on a sign-off run's parasitics, and that run's power split into standard cells and macros |
+| `make checks-bad`, `make reports-bad`, `make views-check-bad` | each own check and report shown failing on a bad input |
 | `make floorplan-picture` | `build/flow/floorplan.png`, the placed design with the macros' halos and names, as in `doc/floorplan.png` |
 | `make integration-figures` | clock insertion delay, block power and static drop of the final layout and its sign-off run, for `doc/integration.rst` |
 | `make signoff` | the layout to GDS through the ECO stage, the whole sign-off run, then `make checks` and the floorplan check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
