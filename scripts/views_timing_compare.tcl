@@ -18,7 +18,6 @@ if {![string is double -strict $tolerance]} {
 set explained [dict create \
   rst_n [list setup any "The model holds the reset as a setup check against clk at the block's pin, which counts the block's clock insertion. The block bounds it by one period from the pin with the clock latency ignored, which is tighter by about that insertion."] \
   presetn [list setup any "The same as rst_n, against pclk."] \
-  scan_in\[7\] [list {setup hold} any "Chain 7 starts at a pclk flop, so in the functional mode this input, budgeted against clk, crosses into pclk under the exceptions between the clocks, which the model writer leaves out (it drops exceptions with -to)."] \
   apb_psel [list setup pessimistic "The router's timer gives the AO32x1 that apb_psel reaches through both its A1 and B1 pins up to 11 ps more delay than the open timer, and the model follows the router's timer."]]
 
 proc read_figures {file} {
