@@ -14,8 +14,8 @@ cells, 21,137 flops), the netlist of the RTL freeze.
    :width: 500
    :alt: Placed design with the SRAMs, their halos, the monitor and the pin groups
 
-   The placed design of the signed-off layout (``7_eco.def`` of commit
-   ``a9d3903``), drawn by ``make floorplan-picture`` without wires, grid,
+   The placed design of the signed-off layout (run 21, ``7_eco.def`` of
+   commit ``1b5d294``), drawn by ``make floorplan-picture`` without wires, grid,
    fill or taps. Standard cells are blue and SRAMs green. Orange marks the
    halo of each macro, where the rows are cut. The monitor is red, with its
    routing keep-out hatched, and the pin groups are named beside their edges.
@@ -250,7 +250,7 @@ its lockup latches, its first and last flop and the flop ahead of each
 lockup latch, since a synchronizer's first stage must drive no latch. The
 others are grouped by their path from the clock pin, the branches with the latest clock come
 first, and each leaf is walked from the flop nearest the last one taken.
-Neighbours then share a leaf on 17,234 of the 21,137 links, and a link
+Neighbours then share a leaf on 17,237 of the 21,137 links (run 21), and a link
 between two leaves runs from a later clock to an earlier one, which helps
 hold and costs shift setup nothing. Order by place alone had cost 7,363
 hold buffers on the scan links (``runs/hold_buffers.rst``).

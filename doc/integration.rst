@@ -6,15 +6,16 @@ and temperature monitor inside it. You place it in the decoder core with its
 west edge towards the entropy engines and its east edge towards the filter
 pipeline.
 
-Every figure on this page comes from the signed-off layout of commit
-``a9d3903`` (``build/flow/7_eco.def``) and from the sign-off run made on it
-from a clean checkout, which ``runs/signoff_3.rst`` records.
-``make integration-figures`` measures them again on the final layout and the
-sign-off run in ``build/signoff/collector``, and writes them to
-``build/integration``. You can name another layout, sign-off run and
-idle-power result with ``FINAL_DEF``, ``SIGNOFF_OUT`` and
+Every figure on this page comes from run 21, the signed-off layout of commit
+``1b5d294`` (``build/flow/7_eco.def``), and from the clean-checkout run of
+commit ``1b5d294`` (``runs/signoff_4.rst``).
+``make integration-figures`` measures the clock, power and drop figures again
+on the final layout and the sign-off run in ``build/signoff/collector``, and
+writes them to ``build/integration``. You can name another layout, sign-off
+run and idle-power result with ``FINAL_DEF``, ``SIGNOFF_OUT`` and
 ``IDLE_POWER_RESULTS``, and each target fails unless the sign-off run
-measured that layout. The SRAM view is typical-only and the monitor's views
+measured that layout. The port timing comes from the views check of the same
+layout. The SRAM view is typical-only and the monitor's views
 are written from the power team's figures, so the timing of the macros, the
 power and the drop are estimates.
 
@@ -26,27 +27,36 @@ final layout. Each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs hold
 the block's own delays only. ``make views-check`` then checks each view as you
 will use it (see the checks page), and ``runs/block_views.rst`` has the
-figures of the signed-off layout.
+figures of run 21. Five of the six checks passed on run 21, and the timing
+models missed their tolerance (see below).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Check on run 21
    * - Layout
      - ``collector.gds``
+     - none, a copy of the final GDS
    * - Abstract
      - ``collector.lef``
+     - passed, size, pins, obstruction and the router's pin access
    * - Timing, SS, TT and FF
      - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
+     - failed, flat timing differs by more than 3 ps
    * - Netlist
      - ``collector.v``
+     - passed, proved equal to the RTL
    * - Parasitics, per corner
      - ``collector_SS.spef``, ``collector_TT.spef``, ``collector_FF.spef``
+     - passed, read onto the netlist with no loaded net left out
    * - Constraints, functional and scan shift mode
      - ``collector_func.sdc``, ``collector_shift.sdc``
+     - passed, read at every corner with no warning
    * - Monitor
      - ``views/droop_monitor.lef``, ``views/droop_monitor_ss.lib``, ``_tt.lib``, ``_ff.lib``, ``views/droop_monitor.sv``
+     - passed against the power team's figures, behavioural model not checked
 
 Pins
 ----
@@ -111,11 +121,19 @@ Timing models
 
 Time each model with your own uncertainty and on-chip derate, as for any
 cell. The setup and hold arcs already hold the block's 5% derate and no
-uncertainty. The clock-to-output arcs are nominal and take your derate, which
-at 5% gives the flat block's figures. Timed so, each model agrees with flat
-timing of the block to within 3 ps on every port except the ones below. The
+uncertainty. The clock-to-output arcs are nominal and take your derate. The
 models are written in the functional mode. The scan shift mode has its
 constraints but no model.
+
+Timed so, the models of run 21 differ from flat timing of the block by more
+than the 3 ps tolerance of the views check, which failed, and the cause has
+not been found. The differences fall on both sides. The models ask the
+engine data inputs for less setup time than the block needs, and give the
+outputs a later earliest arrival than the block's, which is optimistic for
+hold at the core's registers. The port timing table gives the largest
+difference of each port group. Keep a margin of 5 ps on every port path that
+you time with the models, in setup and in hold, on top of your own
+uncertainty. The ports below differ by more, for a known cause.
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +144,6 @@ constraints but no model.
    * - ``rst_n``, ``presetn``
      - The model's arc is a setup check against the clock at the block's pin, and it counts the block's clock insertion. The block bounds the same path by one period from the pin with the clock latency ignored, which is tighter by about that insertion.
      - Time the resets against their clock from the register that drives them, rather than with a bound that ignores clock latency.
-   * - ``scan_in[7]``
-     - Chain 7 starts at a ``pclk`` flop, so the model gives this input setup and hold arcs against ``pclk``. In the functional mode the block times it under the exceptions between the clocks instead.
-     - Nothing, since the functional mode does not use the scan inputs.
    * - ``apb_psel``
      - The router's timer, which wrote the model, finds up to 11 ps more delay on one gate than the open timer, so the model asks for up to 11 ps more setup time.
      - Nothing, since the model is on the safe side.
@@ -143,63 +158,67 @@ Port timing
 
 The budget of each port group, its driver and its load are given on the
 constraints page. Each budget counts from the mean arrival of the port's
-clock at the block's registers (see the clock section below).
+clock at the block's registers (see the clock section below). The table
+gives the worst slack of each group in flat timing of the views' netlist and
+SPEF, with the budgets counted so, and how far the Liberty view strays from
+flat timing on that group at any corner. It is worked out from the
+requirement and arrival figures that ``make views-timing`` wrote for run 21
+in ``build/checks/views``, with the budgets of the check's test top.
 
-.. note::
-
-   This table is not filled yet. ``make views-timing``, the check of the
-   Liberty views against flat timing of the final layout, will fill it with
-   the worst slack of each group at every corner, flat and through the
-   block's Liberty view.
-
-.. list-table:: Port timing per corner (not yet measured)
+.. list-table:: Port timing of run 21, functional mode
    :header-rows: 1
 
    * - Ports
      - Clock
      - Setup slack at SS, TT, FF (ps)
      - Hold slack at SS, TT, FF (ps)
-     - Liberty view against flat, largest difference (ps)
+     - Liberty view against flat, up to (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     -
-     -
-     -
+     - +161.1, +328.2, +422.2
+     - +106.7, +71.4, +47.9
+     - 3.4 optimistic, 4.9 pessimistic
    * - ``eng*_ready`` out
      - ``clk``
-     -
-     -
-     -
+     - +191.2, +357.7, +453.0
+     - +236.1, +153.8, +105.0
+     - 3.2 optimistic, 5.0 pessimistic
    * - ``flt_ready`` in
      - ``clk``
-     -
-     -
-     -
+     - +136.4, +286.2, +368.3
+     - +114.7, +85.2, +70.5
+     - 2.8 optimistic, 4.2 pessimistic
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     -
-     -
-     -
+     - +164.8, +330.6, +423.4
+     - +164.1, +106.5, +71.8
+     - 3.7 optimistic, 5.5 pessimistic
    * - ``mon_alert`` out
      - ``clk``
-     -
-     -
-     -
+     - +117.4, +259.0, +340.6
+     - +276.4, +181.9, +124.9
+     - 3.3 optimistic, 4.9 pessimistic
    * - ``apb_*`` in
      - ``pclk``
-     -
-     -
-     -
+     - +5,130.5, +5,237.9, +5,297.7
+     - +65.1, +43.6, +30.9
+     - 0.4 optimistic, 11.4 pessimistic (``apb_psel``)
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     -
-     -
-     -
-   * - ``test_mode``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - +4,998.8, +5,156.1, +5,243.5
+     - +191.4, +124.7, +86.9
+     - 0.5 optimistic, 1.9 pessimistic
+   * - ``scan_in`` in
      - ``clk``
-     -
-     -
-     -
+     - +385.4, +501.0, +561.1
+     - +131.4, +82.1, +52.1
+     - 3.4 optimistic, 4.9 pessimistic
+
+A difference is optimistic where the model asks an input for less setup or
+hold time than the block needs, or gives an output a later earliest arrival
+or an earlier latest arrival than the block has. In the functional mode
+``test_mode`` and ``scan_en`` are held low and ``scan_out`` is 0, so they are
+not timed, and the resets are bounded as the timing models section states.
 
 Clock insertion delay
 ---------------------
@@ -210,12 +229,12 @@ takes the arrival of the rising clock edge at every clock pin. Each pin's
 figure lies midway between its early and late arrival, where the 5% derate
 for on-chip variation cancels out, so it is the delay without derate. The
 mean over the registers is the figure that the port budgets refer to, and it
-matches the sign-off run's own figure at every corner. Clock gates are not
-counted as sinks, and the SRAM and monitor clock pins are listed on their
-own rows. Each session takes about 3 minutes and 2 GB, and ``make -j2``
-runs two of them at once.
+matches the sign-off run's own figure within 0.1 ps at every corner. Clock
+gates are not counted as sinks, and the SRAM and monitor clock pins are
+listed on their own rows. Each session takes about 3 minutes and 2 GB, and
+``make -j2`` runs two of them at once.
 
-.. list-table:: Insertion delay from the clock port, min, mean and max (ps)
+.. list-table:: Insertion delay of run 21 from the clock port, min, mean and max (ps)
    :header-rows: 1
 
    * - Clock pins
@@ -225,29 +244,34 @@ runs two of them at once.
      - FF
    * - ``clk`` registers
      - 20,553
-     - 440.0, 463.4, 478.7
-     - 318.7, 331.9, 345.1
-     - 246.9, 256.2, 267.7
+     - 397.6, 416.3, 440.4
+     - 280.0, 295.5, 318.3
+     - 214.9, 228.2, 248.7
    * - ``clk`` SRAMs
      - 18
-     - 439.6, 462.9, 483.7
-     - 318.4, 333.2, 346.5
-     - 248.1, 258.3, 268.0
+     - 404.3, 425.6, 436.6
+     - 286.0, 302.0, 311.3
+     - 219.5, 232.5, 244.0
    * - ``clk`` monitor
      - 1
-     - 470.9
-     - 336.2
-     - 258.0
+     - 421.1
+     - 295.1
+     - 223.3
    * - ``pclk`` registers
      - 584
-     - 293.3, 304.7, 309.5
-     - 211.3, 219.0, 222.2
-     - 164.2, 170.2, 172.2
+     - 430.1, 432.4, 447.5
+     - 301.5, 307.7, 319.7
+     - 227.9, 236.0, 245.4
 
-The SRAMs hang on the register tree, so their spread lies within that of the
-registers. The SRAM view is typical-only, so its clock pin load is the same
+``pclk`` passes a chain of six buffers at its root before its own tree, so
+that its mean arrival at SS lies close to that of ``clk``. In scan shift both
+clocks come from one tester clock, and the delay keeps the ``pclk`` registers
+from launching far ahead of the ``clk`` registers that they feed. In
+functional use the two clocks are unrelated. The SRAMs hang on the register
+tree, so their spread lies within that of the registers. The SRAM view is typical-only, so its clock pin load is the same
 at every corner. All three corners use one extraction, because the ASAP7
-platform has one set of extraction rules.
+platform has one set of extraction rules. The clock ports load the core's
+tree with 11.8 to 12.1 fF on ``clk`` and 3.3 fF on ``pclk``.
 
 The budgets assume that the core's registers on the other side of each port
 are clocked at the mean arrival of the block's registers. The core's clock
@@ -265,34 +289,36 @@ Power
 
 ``make block-power`` takes the full-load power from the sign-off run's power
 report and the idle power from the results of ``make idle-power`` (see the
-checks page). Both are at SS with the extracted wires. Full load is the
-busy window of the testbench's workload run, 8,419 ns long. Idle is a window of 3,000 ns after it, with the
-engine ports quiet and both clocks running. The idle figures here are those
-of the idle-power check that followed the same sign-off run, in
-``build/checks/idle_power`` of that build.
+checks page). Both are at SS with the extracted wires. Full load is the busy
+window of the testbench's workload run, 8,419 ns long. Idle is a window of
+3,000 ns after it, with the engine ports quiet and both clocks running. The
+idle figures here are those of the idle-power check that followed the same
+sign-off run, in ``build/checks/idle_power`` of that build. That check puts
+the idle standard-cell power at 3.96% of full load, against its own busy
+window of 15.86 mW.
 
-.. list-table:: Block power at SS (mW)
+.. list-table:: Block power of run 21 at SS (mW)
    :header-rows: 1
 
    * - Share
      - Full load
      - Idle
    * - Standard cells
-     - 16.29
-     - 0.698
+     - 15.96
+     - 0.628
    * - 18 SRAMs and the monitor, from their Liberty views
-     - 25.46
+     - 25.47
      - 2.722
    * - Stated power of the SRAMs and the monitor, which sign-off adds
      - 32.80
      -
    * - Block
-     - 74.55
-     - 3.420
+     - 74.23
+     - 3.350
 
 Sign-off adds the stated power to each macro on top of the power that its
 Liberty view gives, so the full-load figure counts the macros twice and is an
-upper bound. Without the stated power the block draws 41.75 mW at full load.
+upper bound. Without the stated power the block draws 41.43 mW at full load.
 At idle the unit clock gates stop the SRAM clocks, so the macros draw only
 the leakage of their views, and the stated power is not added. The monitor's
 view gives its stated power as leakage, which is drawn at idle too.
@@ -306,7 +332,7 @@ grid may use only what the block leaves of each limit of the specification.
 with the full-load power of the table above and the block fed over its M9
 supply pins. It takes the worst node of each rail and the monitor's node.
 
-.. list-table:: Static drop at SS
+.. list-table:: Static drop of run 21 at SS
    :header-rows: 1
 
    * - Where
@@ -373,8 +399,8 @@ reads the code through ``MON_CODE``, and the alert leaves on ``mon_alert``.
 Open items
 ----------
 
-* The port timing table waits for the check of the Liberty views against
-  flat timing.
+* The timing models miss the tolerance of the views check, and the cause has
+  not been found. Keep the margin of the timing models section until it is.
 * The SRAM has a typical Liberty view only, and the monitor's views are
   written from the power team's figures. The SRAM clock pins, the power and
   the drop are estimates.

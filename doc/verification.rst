@@ -159,8 +159,9 @@ Mutants
 -------
 
 The mutant check was last run with the default seed in the whole sign-off
-run of commit ``a9d3903`` (``make signoff`` from a clean checkout, see the
-run records), on the frozen two-lane RTL. To run the check alone::
+run of commit ``1b5d294`` (``make signoff`` from a clean checkout, see the
+run records), on the frozen two-lane RTL and the bench with the wrap run.
+It gave the same results as the run of ``a9d3903`` before it. To run the check alone::
 
    signoff run signoff/collector.toml --only mutants -j 4 --out build/mutants/run
 
@@ -195,7 +196,7 @@ summaries use reference codes below 8, so bit 4 of a code is seldom set.
      - 70%
 
 The sign-off mutant check builds the bench without the internal checks, so
-mutants 10 and 107 survived it in the run of ``a9d3903`` as before. Each of the two was applied by hand
+mutants 10 and 107 survived it in the runs of ``a9d3903`` and ``1b5d294``. Each of the two was applied by hand
 to a copy of the RTL outside the repository, and the bench of ``make bench``
 was built against that copy:
 
@@ -249,7 +250,7 @@ Coverage
 --------
 
 The coverage check was last run in the whole sign-off run of commit
-``a9d3903``, on the frozen two-lane RTL and the bench of this page. CI runs it
+``1b5d294``, on the frozen two-lane RTL and the bench of this page. CI runs it
 on every landing.
 
 .. list-table::
