@@ -150,11 +150,12 @@ any layout was routed.
   first flop and last flop, groups the others by their path from the clock
   port, walks each leaf from the flop nearest the last one, and takes the
   branches with the latest clock first, so that a link between two leaves
-  runs from a later clock to an earlier one. 17,234 of the 21,137 links now
-  share a leaf.
+  runs from a later clock to an earlier one. 17,237 of the 21,137 links share
+  a leaf in run 21.
 * ``pclk`` gets a chain of ``BUFx4`` at its root until its mean arrival at SS
-  reaches ``clk``'s (``flow/clock_balance.tcl``, 8 buffers, 511.7 ps against
-  481.5 ps). In functional use the clocks are unrelated.
+  reaches ``clk``'s (``flow/clock_balance.tcl``). Run 20 took 8 buffers
+  (511.7 ps against 481.5 ps), run 21 took 6 (428.4 ps against 425.0 ps). In
+  functional use the clocks are unrelated.
 * The tree and routing stages estimate wires from the extraction rules.
 * Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
   which the general bar on ``*xp*`` cells kept out, and one of which does the
