@@ -150,7 +150,7 @@ The first eleven runs are the ones that sign-off repeats (listed in
      - 30,055
    * - ``sequence``
      - 16,500 CTUs after one reset, so that *S* passes 16,384. Then each engine sends a CTU of the next engine after a later one of its own, and engines that skip a picture send HEADs two pictures ahead while the pointer is held in the first. Only in ``make bench-long``
-     - 952,303
+     - 939,455
    * - ``wrap``
      - 66,430 CTUs in 65,612 CTU rows after one reset, so that *S* and *G* both pass 65,535 and start again at 0, with copies, a CTU sent by two engines, HEADs two pictures ahead and a HEAD outside the picture on both sides of each wrap (see *Wrap of S and G*). Only in ``make bench-long``, 76 to 95 s
      - 2,894,479

@@ -17,6 +17,29 @@ the west edge, the filter port on the east edge, APB, clocks and scan on the
 south edge, three rows of three SRAM pairs, and the monitor in the west
 channel of the middle row.
 
+## Release 1.0
+
+Release 1.0 is commit `76c1dfc` (tag `v1.0`). On a fresh clone of it with an
+empty build folder, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10`
+rebuilt run 21 exactly and ended with `SIGNOFF PASS` at the release bars
+(29 passed, the record check among them), the project's own checks and the
+floorplan check passed after it, and `make views-check` passed five of its six
+checks, the timing models missing its 3 ps tolerance by up to 2.5 ps. The
+record is `runs/release_1.rst`.
+
+What is signed off: the RTL, the bench, its mutants and coverage, synthesis,
+the layout of run 21 to GDS, its timing in both modes at SS, TT and FF, its
+clocks, electrical limits, DRC on the sampled windows, LVS, IR drop, power
+and the specification's goals, all as sign-off judges them, and the project's
+own checks (SLVT share, drop at the monitor, idle power, scan shift, reset
+from an unknown state, floorplan). What stays open or limited, each with its
+figure and cause, is listed under *Open items* below.
+
+Every figure in this README names its source: the targets table and the
+excerpts come from the clean-checkout run of `1b5d294`, which the release
+run repeated figure for figure (its record check compared them), and the
+release run's own lines are in `runs/release_1.rst`.
+
 ## Status
 
 The block is **signed off**. `make signoff SIGNOFF_ARGS=--record
@@ -132,7 +155,7 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   engines to have delivered.
 
 CI (`.ci/run`, with an empty `HOME`) passed on a clean checkout of
-`af082ca` in 17 minutes.
+`76c1dfc` in 16 minutes.
 
 ## Building and testing
 
