@@ -138,10 +138,10 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   its six checks on run 21. The Liberty models differ from flat timing of the
   same layout by up to 5.5 ps (clock-to-output of `flt_data`, setup and hold
   of the engine data inputs), beyond the check's 3 ps, and some differences
-  are on the optimistic side. The router's timer and the open timer agree on
-  the flat block to 0.3 ps, so the gap lies in the models. Its cause has not
-  been found, so keep 6 ps of margin on the block's ports at the top
-  (`runs/block_views.rst`).
+  are on the optimistic side, by up to 3.7 ps. The router's timer and the
+  open timer agree on the flat block to within 0.4 ps, so the gap lies in the
+  models. Its cause has not been found, so keep the port margin that the
+  integration notes give (`runs/block_views.rst`).
 * **Hold cells left.** Of the 3,550 hold cells, 1,702 sit behind input ports,
   whose specified minimum delay is 0 at the mean clock arrival, and 1,068 on
   SRAM inputs, which ask for 50 ps of hold. Both causes are stated in
