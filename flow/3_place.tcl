@@ -29,6 +29,10 @@ report_tns -digits 1
 
 # Buffer the ports, then repair slew and load
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
+
+# Put the inputs that global placement had buffered behind port buffers too,
+# and keep the nets from the pins to the port buffers
+source flow/port_buffers.tcl
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 

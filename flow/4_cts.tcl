@@ -24,6 +24,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # tree builder balances them with the registers of that unit.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
 
+# Bring clk's root buffer to its port
+set clock_root_port clk
+source flow/clock_root.tcl
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 source flow/constraints.tcl
@@ -35,6 +39,8 @@ estimate_parasitics -placement
 
 # Delay pclk to the arrival of clk, then take the port budgets again
 source flow/clock_balance.tcl
+set clock_root_port pclk
+source flow/clock_root.tcl
 source flow/constraints.tcl
 estimate_parasitics -placement
 puts "clock tree: after the tree"

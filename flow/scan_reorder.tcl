@@ -207,8 +207,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   lappend order $last
 
-  # Connect each element to the output of the one before it
-  set net [[$block findBTerm $port] getNet]
+  # Connect each element to the output of the one before it. The first keeps
+  # its scan input as it stands, through the port buffer at the pin.
+  set net [[$first findITerm [expr {[[$first getMaster] getName] eq $lockup_master ? "D" : "SI"}]] getNet]
   set previous_leaf ""
   foreach element $order {
     if {[[$element getMaster] getName] eq $lockup_master} {
