@@ -138,3 +138,20 @@ supply-drop:
 	@mkdir -p $(INTEGRATION_DIR)
 	tclsh scripts/supply_drop.tcl $(RAIL_DROP_LIMIT_PCT) $(MONITOR_DROP_LIMIT_PCT) $(SIGNOFF_OUT) u_monitor VDD VSS | \
 	  tee $(INTEGRATION_DIR)/supply_drop.txt
+
+# Worst slack of each port group of the views' flat netlist, one corner a
+# session, with the budgets of the views check's test top
+PORT_TIMING_CORNERS := SS TT FF
+
+.PHONY: port-timing
+port-timing: $(foreach corner,$(PORT_TIMING_CORNERS),$(INTEGRATION_DIR)/port_timing_$(corner).txt)
+	@cat $^ | tee $(INTEGRATION_DIR)/port_timing.txt
+
+$(INTEGRATION_DIR)/port_timing_%.txt: build/checks/views/timing_%_flat.txt scripts/port_timing.tcl scripts/views_top.sdc constraints/boundary.sdc
+	@mkdir -p $(@D)
+	@echo "port timing: $* corner, log in $(INTEGRATION_DIR)/port_timing_$*.log"
+	@PORTS_CORNER=$* PORTS_VIEWS=$(VIEWS_DIR) PORTS_FLAT=$< \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/port_timing.tcl > $(INTEGRATION_DIR)/port_timing_$*.log 2>&1; \
+	  status=$$?; test $$status -eq 0 && grep -q "^port timing: PASS" $(INTEGRATION_DIR)/port_timing_$*.log || \
+	  { grep "^port timing: FAIL" $(INTEGRATION_DIR)/port_timing_$*.log || tail -n 5 $(INTEGRATION_DIR)/port_timing_$*.log; exit 1; }
+	@grep "^port timing: $* " $(INTEGRATION_DIR)/port_timing_$*.log > $@
