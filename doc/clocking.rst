@@ -51,8 +51,8 @@ platform's layer values put ``clk``'s tree 15 ps (placement) to 36 ps
 (global routes) later at FF than extraction does, and ``pclk``'s by less, so
 hold repair on them mended misses that the extracted layout never has.
 
-The table below gives run 21 of the run table, the layout of the last
-sign-off. The insertion delay of that layout with extracted wires, at every
+The table below gives run 24 of the run table, the layout of the last
+sign-off, from the tree builder's summary in its log. The insertion delay of that layout with extracted wires, at every
 corner, is in the integration notes.
 
 .. list-table:: Trees at the slow corner, on estimates from the extraction rules
@@ -68,20 +68,33 @@ corner, is in the integration notes.
      - Wire (um)
    * - ``clk``
      - 20,573
-     - 961
-     - 7 to 8
-     - 426 to 454
-     - 27
-     - 51
-     - 40,016
+     - 977
+     - path depth 9 to 11
+     - 464 to 490
+     - 26
+     - 48
+     - 40,264
    * - ``pclk``
      - 585
-     - 49, and 6 at the root
-     - 5
-     - 241 to 261, then 428 mean
-     - 20
-     - 40
-     - 1,119
+     - 40, and 7 at the root
+     - path depth 5
+     - 243 to 265, then 465 mean
+     - 22
+     - 39
+     - 1,137
+
+Once the tree is built, ``flow/clock_root.tcl`` moves each clock port's
+single buffer, ``clk``'s root buffer and the first buffer of ``pclk``'s
+delay chain, into the row next to its pin. The tree builder had put
+``clk``'s root 97 um inside the block (run 21), and that wire made the
+block's timing models differ from its flat timing by up to 5.5 ps
+(``runs/block_views.rst``). Run 24's log::
+
+   clock root: clkbuf_0_clk (BUFx12_ASAP7_75t_R) on clk moved from (90.34, 11.61) to (104.36, 1.62), 1.58 um from the pin
+   clock root: pclk_delay_6 (BUFx4_ASAP7_75t_R) on pclk moved from (99.68, 11.61) to (103.60, 1.62), 1.58 um from the pin
+
+With the root at the die's edge the tree starts farther from the registers,
+and ``clk``'s latency at SS rose from 426 to 454 ps (run 21) to 464 to 490 ps.
 
 Bus clock delay
 ---------------
@@ -92,7 +105,7 @@ path from a ``pclk`` register to a ``clk`` register (the handshakes' payload)
 then misses hold by that gap, and in run 15 these took 1,609 hold buffers.
 ``flow/clock_balance.tcl`` puts a chain of ``BUFx4`` between the ``pclk`` pin
 and the root of its tree until the mean arrival at the registers at SS
-reaches ``clk``'s: 6 buffers, 428.4 ps against 425.0 ps. The paths with the
+reaches ``clk``'s: in run 24, 7 buffers, 464.5 ps against 463.0 ps. The paths with the
 least logic run from ``pclk`` to ``clk``, so the chain errs late. In
 functional use the two clocks are unrelated and the delay costs nothing, and
 the APB port budgets follow ``pclk``'s mean arrival as they did before.
@@ -145,26 +158,28 @@ on ``SE`` for those checks. ``make hold-breakdown`` classes every hold buffer
 of the final layout by its endpoints, and the run record
 ``runs/hold_buffers.rst`` gives the causes class by class.
 
-.. list-table:: Hold cells by stage, run 21
+.. list-table:: Hold cells by stage, run 24, from the stage logs
    :header-rows: 1
 
    * - Stage
-     - Hold cells
+     - Hold cells inserted
      - Worst hold slack after the stage (ps)
    * - Clock tree
-     - 1,940
-     - 7.4 (estimate)
+     - 2,199
+     - 7.2 (estimate)
    * - Routing, on global routes
-     - 1,463
-     - 7.7 (extracted)
+     - 754
+     - 7.5 (extracted)
    * - ECO
-     - 147
-     - 7.7 (extracted)
+     - 123
+     - 7.4 (extracted)
 
-Of the 65,741 cells of the final layout (fill and taps aside, as sign-off
-counts them), 3,550 are hold cells and 1,016 are clock buffers, the 6 of the
-``pclk`` delay among them. Sign-off's hold slack on it is in
-``runs/signoff_4.rst``.
+Of the 65,147 cells of the final layout (fill and taps aside, as sign-off
+counts them), 3,134 bear the hold repair's instance names, 1,017 the tree
+builder's (``clkbuf_``), and 7 form the ``pclk`` delay (counted by name in
+``7_eco.def``). Run 21 had 3,550 hold cells, which ``make hold-breakdown``
+classed (``runs/hold_buffers.rst``); run 24 was not classed. Sign-off's hold
+slack on run 24 is in ``runs/signoff_5.rst``.
 
 Running it
 ----------

@@ -177,6 +177,17 @@ corners, on M4 (west and east) and M5 (south).
      - 109.6 to 201.8
      - 4.848
 
+At placement every input gets a buffer next to its pin, and
+``flow/port_buffers.tcl`` adds one at the pin of any input whose first cell
+timing repair has moved far from it, then keeps each net from a pin to its
+buffer out of later repairs. The clock tree stage moves each clock port's
+single buffer into the row next to its pin (``flow/clock_root.tcl``). So a
+pin carries one short wire and one cell, as the block's timing models
+assume (``runs/block_views.rst``). In run 24 the script added 5 buffers and
+kept 780 port nets; ``apb_paddr[1:0]``, which drive nothing, and
+``scan_en`` and ``test_mode``, which feed their own buffer trees, are left
+as they stand.
+
 Power grid
 ----------
 
@@ -250,7 +261,11 @@ its lockup latches, its first and last flop and the flop ahead of each
 lockup latch, since a synchronizer's first stage must drive no latch. The
 others are grouped by their path from the clock pin, the branches with the latest clock come
 first, and each leaf is walked from the flop nearest the last one taken.
-Neighbours then share a leaf on 17,237 of the 21,137 links (run 21), and a link
+The first flop keeps the net that it had from the chain's scan input, so
+the input's port buffer stays at the pin; joining it to the port net
+instead had let hold repair put cells up to 156 um from the pin (run 22,
+``runs/block_views.rst``).
+Neighbours then share a leaf on 17,218 of the 21,137 links (run 24), and a link
 between two leaves runs from a later clock to an earlier one, which helps
 hold and costs shift setup nothing. Order by place alone had cost 7,363
 hold buffers on the scan links (``runs/hold_buffers.rst``).

@@ -6,15 +6,16 @@ and temperature monitor inside it. You place it in the decoder core with its
 west edge towards the entropy engines and its east edge towards the filter
 pipeline.
 
-Every figure on this page comes from run 21, the signed-off layout of commit
-``1b5d294`` (``build/flow/7_eco.def``), and from the clean-checkout run of
-commit ``1b5d294`` (``runs/signoff_4.rst``).
+Every figure on this page comes from run 24, the signed-off layout of commit
+``5fc53ed`` (``build/flow/7_eco.def``), from the clean-checkout run of
+that commit (``runs/signoff_5.rst``) and from ``make views-check``,
+``make integration-figures`` and ``make port-timing`` in the same build.
 ``make integration-figures`` measures the clock, power and drop figures again
 on the final layout and the sign-off run in ``build/signoff/collector``, and
 writes them to ``build/integration``. You can name another layout, sign-off
 run and idle-power result with ``FINAL_DEF``, ``SIGNOFF_OUT`` and
 ``IDLE_POWER_RESULTS``, and each target fails unless the sign-off run
-measured that layout. The port timing comes from the views check of the same
+measured that layout. The port timing comes from ``make port-timing`` on the views of the same
 layout. The SRAM view is typical-only and the monitor's views
 are written from the power team's figures, so the timing of the macros, the
 power and the drop are estimates.
@@ -27,15 +28,14 @@ final layout. Each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs hold
 the block's own delays only. ``make views-check`` then checks each view as you
 will use it (see the checks page), and ``runs/block_views.rst`` has the
-figures of run 21. Five of the six checks passed on run 21, and the timing
-models missed their tolerance (see below).
+figures of run 24. All six checks passed on run 24.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Check on run 21
+     - Check on run 24
    * - Layout
      - ``collector.gds``
      - none, a copy of the final GDS
@@ -44,7 +44,7 @@ models missed their tolerance (see below).
      - passed, size, pins, obstruction and the router's pin access
    * - Timing, SS, TT and FF
      - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
-     - failed, flat timing differs by more than 3 ps
+     - passed, within 2.4 ps of flat timing at every corner, three explained ports aside
    * - Netlist
      - ``collector.v``
      - passed, proved equal to the RTL
@@ -125,15 +125,13 @@ uncertainty. The clock-to-output arcs are nominal and take your derate. The
 models are written in the functional mode. The scan shift mode has its
 constraints but no model.
 
-Timed so, the models of run 21 differ from flat timing of the block by more
-than the 3 ps tolerance of the views check, which failed, and the cause has
-not been found. The differences fall on both sides. The models ask the
-engine data inputs for less setup time than the block needs, and give the
-outputs a later earliest arrival than the block's, which is optimistic for
-hold at the core's registers. The port timing table gives the largest
-difference of each port group. Keep a margin of 5 ps on every port path that
-you time with the models, in setup and in hold, on top of your own
-uncertainty. The ports below differ by more, for a known cause.
+Timed so, the models of run 24 agree with flat timing of the block within
+2.38 ps at every corner, on every figure but those of the three ports below.
+On run 21 they had differed by up to 5.5 ps, because long wires stood
+between the clock and some input pins and their first cells, which a model,
+holding each pin as one lumped load, cannot show. The layout now keeps those
+nets short (``runs/block_views.rst``), and no extra port margin is asked
+for. The ports below differ by more, for a known cause.
 
 .. list-table::
    :header-rows: 1
@@ -145,78 +143,73 @@ uncertainty. The ports below differ by more, for a known cause.
      - The model's arc is a setup check against the clock at the block's pin, and it counts the block's clock insertion. The block bounds the same path by one period from the pin with the clock latency ignored, which is tighter by about that insertion.
      - Time the resets against their clock from the register that drives them, rather than with a bound that ignores clock latency.
    * - ``apb_psel``
-     - The router's timer, which wrote the model, finds up to 11 ps more delay on one gate than the open timer, so the model asks for up to 11 ps more setup time.
+     - The router's timer, which wrote the model, finds more delay on one gate than the open timer, so the model asks for more setup time: 12.9 ps at SS, 8.7 ps at TT. That the whole difference comes from that gate was not checked on run 24.
      - Nothing, since the model is on the safe side.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
 groups, which OpenSTA does not time, so ``make views-check`` prints the mean
 arrival for each clock and corner, and you add it to each budget at the top.
+On run 24 the check's flat timing gives 459.6 ps for ``clk`` at SS, 7.1 ps
+less than the 466.7 ps of the sign-off run and of the clock insertion table
+below, where run 21's figures agreed within 0.6 ps. The cause has not been
+looked into. The check's test top and the port timing table use the
+former.
 
 Port timing
 -----------
 
 The budget of each port group, its driver and its load are given on the
 constraints page. Each budget counts from the mean arrival of the port's
-clock at the block's registers (see the clock section below). The table
-gives the worst slack of each group in flat timing of the views' netlist and
-SPEF, with the budgets counted so, and how far the Liberty view strays from
-flat timing on that group at any corner. It is worked out from the
-requirement and arrival figures that ``make views-timing`` wrote for run 21
-in ``build/checks/views``, with the budgets of the check's test top.
+clock at the block's registers (see the clock section below). ``make
+port-timing`` times the views' flat netlist and SPEF, one corner a session,
+under the budgets, drivers and loads of the views check's test top, and
+writes the worst setup and hold slack of each port group to
+``build/integration``. The Liberty views agree with these figures within
+the 2.38 ps of the views check, ``apb_psel`` and the resets aside (see the
+timing models section).
 
-.. list-table:: Port timing of run 21, functional mode
+.. list-table:: Port timing of run 24, functional mode, from ``make port-timing``
    :header-rows: 1
 
    * - Ports
      - Clock
      - Setup slack at SS, TT, FF (ps)
      - Hold slack at SS, TT, FF (ps)
-     - Liberty view against flat, up to (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +161.1, +328.2, +422.2
-     - +106.7, +71.4, +47.9
-     - 3.4 optimistic, 4.9 pessimistic
+     - +249.2, +377.6, +451.2
+     - +55.3, +41.8, +33.3
    * - ``eng*_ready`` out
      - ``clk``
-     - +191.2, +357.7, +453.0
-     - +236.1, +153.8, +105.0
-     - 3.2 optimistic, 5.0 pessimistic
+     - +286.4, +429.7, +509.1
+     - +234.5, +153.3, +104.8
    * - ``flt_ready`` in
      - ``clk``
-     - +136.4, +286.2, +368.3
-     - +114.7, +85.2, +70.5
-     - 2.8 optimistic, 4.2 pessimistic
+     - +218.2, +336.5, +397.5
+     - +76.3, +53.2, +40.4
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +164.8, +330.6, +423.4
-     - +164.1, +106.5, +71.8
-     - 3.7 optimistic, 5.5 pessimistic
+     - +220.4, +363.8, +445.2
+     - +154.6, +103.0, +73.3
    * - ``mon_alert`` out
      - ``clk``
-     - +117.4, +259.0, +340.6
-     - +276.4, +181.9, +124.9
-     - 3.3 optimistic, 4.9 pessimistic
+     - +240.7, +332.2, +385.1
+     - +170.6, +116.8, +84.0
    * - ``apb_*`` in
      - ``pclk``
-     - +5,130.5, +5,237.9, +5,297.7
-     - +65.1, +43.6, +30.9
-     - 0.4 optimistic, 11.4 pessimistic (``apb_psel``)
+     - +5,119.6, +5,235.5, +5,297.7
+     - +72.1, +46.7, +32.9
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +4,998.8, +5,156.1, +5,243.5
-     - +191.4, +124.7, +86.9
-     - 0.5 optimistic, 1.9 pessimistic
+     - +5,043.2, +5,183.0, +5,260.9
+     - +184.9, +121.3, +84.4
    * - ``scan_in`` in
      - ``clk``
-     - +385.4, +501.0, +561.1
-     - +131.4, +82.1, +52.1
-     - 3.4 optimistic, 4.9 pessimistic
+     - +438.7, +534.6, +588.1
+     - +99.1, +58.6, +35.0
 
-A difference is optimistic where the model asks an input for less setup or
-hold time than the block needs, or gives an output a later earliest arrival
-or an earlier latest arrival than the block has. In the functional mode
+In the functional mode
 ``test_mode`` and ``scan_en`` are held low and ``scan_out`` is 0, so they are
 not timed, and the resets are bounded as the timing models section states.
 
@@ -234,7 +227,7 @@ gates are not counted as sinks, and the SRAM and monitor clock pins are
 listed on their own rows. Each session takes about 3 minutes and 2 GB, and
 ``make -j2`` runs two of them at once.
 
-.. list-table:: Insertion delay of run 21 from the clock port, min, mean and max (ps)
+.. list-table:: Insertion delay of run 24 from the clock port, min, mean and max (ps)
    :header-rows: 1
 
    * - Clock pins
@@ -244,34 +237,39 @@ listed on their own rows. Each session takes about 3 minutes and 2 GB, and
      - FF
    * - ``clk`` registers
      - 20,553
-     - 397.6, 416.3, 440.4
-     - 280.0, 295.5, 318.3
-     - 214.9, 228.2, 248.7
+     - 450.8, 466.7, 492.8
+     - 320.4, 334.8, 356.1
+     - 244.7, 258.9, 277.9
    * - ``clk`` SRAMs
      - 18
-     - 404.3, 425.6, 436.6
-     - 286.0, 302.0, 311.3
-     - 219.5, 232.5, 244.0
+     - 463.2, 481.1, 499.1
+     - 332.1, 347.0, 362.0
+     - 256.0, 269.2, 281.7
    * - ``clk`` monitor
      - 1
-     - 421.1
-     - 295.1
-     - 223.3
+     - 480.8
+     - 343.4
+     - 263.5
    * - ``pclk`` registers
      - 584
-     - 430.1, 432.4, 447.5
-     - 301.5, 307.7, 319.7
-     - 227.9, 236.0, 245.4
+     - 459.7, 466.0, 475.4
+     - 323.6, 331.1, 335.9
+     - 245.3, 253.8, 256.7
 
-``pclk`` passes a chain of six buffers at its root before its own tree, so
+``pclk`` passes a chain of seven buffers at its root before its own tree, so
 that its mean arrival at SS lies close to that of ``clk``. In scan shift both
 clocks come from one tester clock, and the delay keeps the ``pclk`` registers
 from launching far ahead of the ``clk`` registers that they feed. In
 functional use the two clocks are unrelated. The SRAMs hang on the register
-tree, so their spread lies within that of the registers. The SRAM view is typical-only, so its clock pin load is the same
+tree; their mean arrival lies 10 to 14 ps after that of the registers, and
+the latest SRAM 6 ps (SS) after the latest register. The SRAM view is typical-only, so its clock pin load is the same
 at every corner. All three corners use one extraction, because the ASAP7
 platform has one set of extraction rules. The clock ports load the core's
-tree with 11.8 to 12.1 fF on ``clk`` and 3.3 fF on ``pclk``.
+tree with 1.3 to 1.5 fF on ``clk`` and 0.7 fF on ``pclk``: each clock's
+first buffer stands in the row next to its pin, so the pin carries that
+buffer's input and a wire of about 2 um. On run 21 the ``clk`` pin carried
+11.8 fF, nearly all of it the 97 um wire to a root buffer placed inside the
+block.
 
 The budgets assume that the core's registers on the other side of each port
 are clocked at the mean arrival of the block's registers. The core's clock
@@ -295,17 +293,17 @@ window of the testbench's workload run, 8,419 ns long. Idle is a window of
 idle figures here are those of the idle-power check that followed the same
 sign-off run, in ``build/checks/idle_power`` of that build. That check puts
 the idle standard-cell power at 3.96% of full load, against its own busy
-window of 15.86 mW.
+window of 16.06 mW.
 
-.. list-table:: Block power of run 21 at SS (mW)
+.. list-table:: Block power of run 24 at SS (mW)
    :header-rows: 1
 
    * - Share
      - Full load
      - Idle
    * - Standard cells
-     - 15.96
-     - 0.628
+     - 16.26
+     - 0.768
    * - 18 SRAMs and the monitor, from their Liberty views
      - 25.47
      - 2.722
@@ -313,12 +311,12 @@ window of 15.86 mW.
      - 32.80
      -
    * - Block
-     - 74.23
-     - 3.350
+     - 74.53
+     - 3.490
 
 Sign-off adds the stated power to each macro on top of the power that its
 Liberty view gives, so the full-load figure counts the macros twice and is an
-upper bound. Without the stated power the block draws 41.43 mW at full load.
+upper bound. Without the stated power the block draws 41.73 mW at full load.
 At idle the unit clock gates stop the SRAM clocks, so the macros draw only
 the leakage of their views, and the stated power is not added. The monitor's
 view gives its stated power as leakage, which is drawn at idle too.
@@ -332,7 +330,7 @@ grid may use only what the block leaves of each limit of the specification.
 with the full-load power of the table above and the block fed over its M9
 supply pins. It takes the worst node of each rail and the monitor's node.
 
-.. list-table:: Static drop of run 21 at SS
+.. list-table:: Static drop of run 24 at SS
    :header-rows: 1
 
    * - Where
@@ -343,32 +341,32 @@ supply pins. It takes the worst node of each rail and the monitor's node.
      - Left for the core (% of supply)
    * - ``VDD``, worst node
      - 18.90
-     - 3.46
+     - 3.47
      - 0.55
-     - 15.44
+     - 15.43
      - 2.45
    * - ``VDD`` at the monitor
      - 9.45
-     - 3.46
+     - 3.47
      - 0.55
-     - 5.99
+     - 5.98
      - 0.95
    * - ``VSS``, worst node
      - 18.90
-     - 3.61
+     - 3.62
      - 0.57
      - 15.29
      - 2.43
    * - ``VSS`` at the monitor
      - 9.45
-     - 3.61
+     - 3.62
      - 0.57
-     - 5.84
+     - 5.83
      - 0.93
 
 The monitor is the worst node of both rails, so the monitor's limit binds.
-The core's grid must keep its own drop at the block's M9 pins within 5.99 mV
-on ``VDD`` and 5.84 mV on ``VSS``. Note that the monitor draws its current at
+The core's grid must keep its own drop at the block's M9 pins within 5.98 mV
+on ``VDD`` and 5.83 mV on ``VSS``. Note that the monitor draws its current at
 one node, and that the sign-off power counts it twice (see the power
 section), so its drop is pessimistic.
 
@@ -399,8 +397,10 @@ reads the code through ``MON_CODE``, and the alert leaves on ``mon_alert``.
 Open items
 ----------
 
-* The timing models miss the tolerance of the views check, and the cause has
-  not been found. Keep the margin of the timing models section until it is.
+* The ``apb_psel`` difference of the timing models (12.9 ps at SS, on the
+  safe side) is larger than its stated cause covers, and the 7.1 ps between
+  the views check's mean ``clk`` arrival at SS and sign-off's has not been
+  looked into.
 * The SRAM has a typical Liberty view only, and the monitor's views are
   written from the power team's figures. The SRAM clock pins, the power and
   the drop are estimates.

@@ -1,22 +1,21 @@
 Hand-off views of the signed-off layout
 =======================================
 
-The views were written by ``make block-views`` from ``7_eco.odb`` of run 21,
-the layout of commit ``1b5d294`` that the clean-checkout run of commit
-``1b5d294`` (``runs/signoff_4.rst``) signed off, and checked by
-``make views-check``. The target wrote every view in about 2 minutes and ran
-the six checks in about 10 minutes, 12 minutes 17 seconds in all. It ended
-with one check failed::
+The views were written by ``make block-views`` from ``7_eco.odb`` of run 24,
+the layout of commit ``5fc53ed`` that the clean-checkout run of that commit
+(``runs/signoff_5.rst``) signed off, and checked by ``make views-check`` in
+the same build, in about 14 minutes beside another run. It ended with every
+check passed::
 
-   views check: 5 of 6 checks passed, failed: views-timing
+   views check: 6 of 6 checks passed
 
-The timing models differ from flat timing by up to 5.51 ps, beyond the
-check's 3 ps tolerance, on 2,126 to 2,666 figures a corner. This is a listed
-miss (see below). Its cause has not been found, and the tolerance and the
-check are unchanged. On run 15 the same checks passed, 6 of 6.
+On run 21 (commit ``1b5d294``) the timing models had missed the check's
+3 ps tolerance by up to 2.5 ps. The cause was found and fixed in the layout
+flow, not in the check, whose tolerance is unchanged; the section on the
+timing models gives the cause and the runs that showed it.
 
 Two views needed a fix in ``flow/8_abstract.tcl`` before they passed on run
-15, the abstract and the constraints, and both fixes hold on run 21. The
+15, the abstract and the constraints, and both fixes hold on run 24. The
 views are written with four threads.
 
 Abstract
@@ -30,7 +29,7 @@ block, and the pins stay at the edge under the obstruction of their layer. A
 test top with five nets to the block's pins on the west, east and south
 edges routed with no violation through OpenROAD's detailed router on the new
 abstract and stopped on ``clk`` with the old one (run 15, not repeated). The
-file is 122 kB. Run 21::
+file is 122 kB. Run 24 printed the same lines as run 21::
 
    views lef: size PASS (macro 209.574 x 335.340 um, die 209.574 x 335.340 um from (0.0, 0.0))
    views lef: ports PASS (786 signal pins for 786 ports, 0 missing, 0 extra)
@@ -55,7 +54,7 @@ The flow writes one file for each mode, ``collector_func.sdc`` and
 ``collector_shift.sdc``. On run 15 ``write_sdc`` named the monitor's lib cell
 in the macro derates by the library of the slow corner, which no other
 corner reads, so both files failed at TT and FF. The flow now writes the
-library of each lib cell as a wildcard. On run 21 both modes read back onto
+library of each lib cell as a wildcard. On run 24 both modes read back onto
 the views' netlist at every corner with no warning::
 
    views sdc: func collector_func.sdc: 2 create_clock, 1180 set_input_delay, 384 set_output_delay, 192 set_load, 594 set_driving_cell, 4 set_max_delay, 3 set_false_path, 2 set_case_analysis, 6 set_timing_derate
@@ -70,172 +69,162 @@ the views' netlist at every corner with no warning::
 Timing models
 -------------
 
-Each corner's model is timed in a top that gives the block the budgets,
-drivers and loads of the constraints, and compared with flat timing of the
-views' netlist and SPEF under ``constraints/func.sdc`` at the same corner,
-both in OpenROAD. For each port and edge the check compares the setup and
-hold requirement at an input, the latest and earliest arrival at an output,
-and the load on each clock port, 3,086 figures a corner. The model's setup
-and hold arcs hold the block's 5% derate and no uncertainty, and its
+Each corner's model is written in a session of its own, with that corner's
+libraries alone, from constraints without a driving cell on the clock
+ports. Each is timed in a top that gives the block the budgets, drivers and
+loads of the constraints, and compared with flat timing of the views'
+netlist and SPEF under ``constraints/func.sdc`` at the same corner, both in
+OpenROAD. For each port and edge the check compares the setup and hold
+requirement at an input, the latest and earliest arrival at an output, and
+the load on each clock port, 3,086 figures a corner. The model's setup and
+hold arcs hold the block's 5% derate and no uncertainty, and its
 clock-to-output arcs are nominal, so the top puts its own 5% derate on the
-model as on any cell. On run 15 every figure but those of four explained
-ports agreed within 2.51 ps.
+model as on any cell.
 
-On run 21 the check failed at every corner::
+On run 24 every figure but those of three explained ports agreed within
+2.38 ps::
 
-   views timing: SS FAIL (2666 unexplained differences)
-   views timing: TT FAIL (2650 unexplained differences)
-   views timing: FF FAIL (2126 unexplained differences)
-   views timing: largest difference, model less flat, explained ports aside
    views timing: corner     setup      hold      late     early    clk fF explained   clk ins  pclk ins  verdict
-   views timing: SS         +4.90     +4.20     +5.51     +3.67     +0.00         4     416.9     430.9  FAIL
-   views timing: TT         +4.88     +3.96     +4.52     +3.40     +0.00         4     294.9     305.7  FAIL
-   views timing: FF         +4.46     +3.63     +4.23     +3.23     +0.00         4     227.0     233.8  FAIL
-   views timing: FAIL
+   views timing: SS         +1.69     -1.40     +1.83     -0.71     +0.00         3     459.6     462.8  PASS
+   views timing: TT         +1.77     -1.51     +0.95     -0.47     +0.00         3     328.0     328.0  PASS
+   views timing: FF         +2.38     -1.52     +0.76     -0.35     +0.00         3     252.6     251.0  PASS
+   views timing: PASS
 
-Some of the lines beyond the tolerance at SS::
+The columns are the largest difference, model less flat, for the setup and
+hold requirement, the latest and earliest output arrival and the clock pin
+load, then the number of explained ports and the mean arrival of each clock
+at its registers in flat timing (ps).
 
-   views timing: SS difference beyond 3 ps, late flt_data[118] fall: flat 860.81, model 866.32, +5.51
-   views timing: SS difference beyond 3 ps, setup eng1_valid fall: flat 69.43, model 74.33, +4.90
-   views timing: SS difference beyond 3 ps, hold flt_ready fall: flat 302.23, model 306.43, +4.20
-   views timing: SS difference beyond 3 ps, setup eng3_data[59] fall: flat -66.10, model -69.53, -3.43
-   views timing: SS difference beyond 3 ps, hold eng1_valid fall: flat 303.12, model 299.83, -3.29
-   views timing: SS difference beyond 3 ps, early flt_data[113] fall: flat 745.57, model 749.24, +3.67
+The cause of run 21's miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A difference is pessimistic for you when the model asks an input for more
-setup or hold time than the block needs, or puts an output's latest arrival
-later or its earliest arrival earlier than the block does. The figures
-beyond 3 ps fall on both sides:
+On run 21 the models differed from flat timing by up to 5.51 ps (late
+``flt_data[118]`` at SS), on 2,126 to 2,666 figures a corner, nearly all
+leaning as if the model's clock reached the registers 3 to 5 ps later than
+in flat timing. A model holds each pin as one lumped load, and its arcs
+start from a clean ramp at the pin. Where a long wire stands between a port
+and its first cell, the flat block sees that wire's resistance and the
+ramp that the port's driver makes through it, and the model does not. On
+run 21 the tree builder had put ``clk``'s root buffer at (89.9, 81.8) um,
+97 um from the pin at (104.8, 0) um: 10.7 of the pin's 11.8 fF were that
+wire. Timed flat with an ideal ramp at ``clk``, the block reproduced the
+models' figures within about 1.5 ps; with the port's driving cell into the
+extracted wire it was up to 11 ps shorter inside the block. The same held,
+on a smaller scale, for three kinds of input:
 
-.. list-table:: Run 21, figures beyond 3 ps by kind and side, count and largest difference (ps)
+* ``scan_in``: the scan reorder joined each chain's first flop to the port
+  net and dropped the port buffer, and hold repair then put cells up to
+  156 um from the pin.
+* ``eng1_valid``, ``eng2_data[117:119]`` and one more input: timing repair
+  during global placement put buffers up to 107 um from the pins, and the
+  port buffering left such inputs alone.
+* ``clk`` and ``pclk``: the root buffer far from the pin, as above.
+
+The layout flow now keeps these nets short. ``flow/clock_root.tcl`` moves
+each clock port's single buffer into the row next to its pin after the tree
+is built (``clk``) and after the delay at ``pclk``'s root is set;
+``flow/scan_reorder.tcl`` leaves each chain's first element on its scan
+input net; and ``flow/port_buffers.tcl`` puts a port buffer at the pin of
+each input whose first cell stands far from it and keeps every net from a
+pin to its port buffer out of later repairs. Its log line in run 24::
+
+   port buffers: 5 added at their pins, 780 port nets kept, 4 ports left as they stand: apb_paddr[0] apb_paddr[1] scan_en test_mode
+
+``apb_paddr[1:0]`` drive nothing, and ``scan_en`` and ``test_mode`` feed
+their own buffer trees. The runs that showed each step, all of ``make
+views-check`` on the working build:
+
+.. list-table:: Largest difference beyond the explained ports, and figures beyond 3 ps over the three corners
    :header-rows: 1
 
-   * - Figure
-     - Side
-     - Ports
-     - SS
-     - TT
-     - FF
-   * - Setup requirement, model lower
-     - optimistic
-     - ``eng*_data``, ``eng*_type``
-     - 1,037, 3.43
-     - 1,010, 3.31
-     - 535, 3.16
-   * - Setup requirement, model higher
-     - pessimistic
-     - ``eng*_valid``, ``scan_in``
-     - 4, 4.90
-     - 6, 4.88
-     - 6, 4.46
-   * - Hold requirement, model higher
-     - pessimistic
-     - ``eng*_data``, ``eng*_type``, ``eng*_valid``, ``flt_ready``, ``scan_in``
-     - 1,062, 4.20
-     - 1,062, 3.96
-     - 1,058, 3.63
-   * - Hold requirement, model lower
-     - optimistic
-     - ``eng*_valid``, ``scan_in``
-     - 2, 3.29
-     - 2, 3.41
-     - 3, 3.12
-   * - Latest output arrival, model later
-     - pessimistic
-     - ``flt_*``, ``eng*_ready``, ``mon_alert``
-     - 300, 5.51
-     - 300, 4.52
-     - 300, 4.23
-   * - Earliest output arrival, model later
-     - optimistic
-     - ``flt_*``, ``eng*_ready``, ``mon_alert``
-     - 261, 3.67
-     - 270, 3.40
-     - 224, 3.23
+   * - Run
+     - Change
+     - Largest (ps)
+     - Beyond 3 ps
+   * - 21
+     - none (release 1.0)
+     - 5.51
+     - 7,442
+   * - 22
+     - clock roots at their pins
+     - 8.78 (``scan_in`` setup)
+     - 79
+   * - 23
+     - as 22, port nets kept, scan inputs left on their first flops
+     - 5.74 (``eng1_valid``)
+     - 24
+   * - 24
+     - as 23, port buffers at the pins
+     - 2.38
+     - 0
 
-The APB ports stay within 2 ps, and the clock pin loads agree exactly
-(``clk`` 11.8 to 12.1 fF, ``pclk`` 3.3 fF). The models are thus optimistic
-by up to 3.67 ps and pessimistic by up to 5.51 ps, and nearly every
-difference leans the same way, as if the model's clock reached the
-registers 3 to 5 ps later than in flat timing. The integration notes ask
-you to keep 5 ps of margin on port paths timed with the models.
+Run 22's clock-to-output figures were already within 1.77 ps, and the
+remaining differences sat on the ports named above. Run 23's logs were
+overwritten by run 24; its figures come from the notes taken at the time.
+With the root at the pin, ``clk``'s insertion at SS rose from about 417 ps
+(run 21) to 460 ps, since the tree now starts from the die's edge; the
+clock pin loads agree exactly at every corner.
 
-The flat side at SS was also timed in the router's timer, which writes the
-models. The two timers agree within 0.4 ps on all but five figures
-(``flt_ready`` up to 0.9 ps, ``apb_penable`` 0.5 ps and the two of
-``apb_psel``, the known difference below), so the gap lies between the models
-and the flat block, not between the timers. Note that run 21's ``clk`` pin
-load is 11.8 fF at SS against 4.0 fF in run 15, and that the clock at the
-pin has a transition of 54 ps at SS in the worst-path report of run 21. That
-lies between the table points of 0 and 80 ps of the models'
-clock-to-output arcs. Whether this accounts for the gap
-has not been checked.
+Explained ports
+~~~~~~~~~~~~~~~
 
-The check keeps four ports apart, with their own explanation:
+The check keeps three ports apart, with their own explanation:
 
 * ``rst_n`` and ``presetn``. The model writer turns the block's bound of one
   period from the pin, which ignores clock latency, into a setup arc against
-  the clock pin, which counts the clock insertion. The model allows 365 ps
-  (``rst_n``) and 404 ps (``presetn``) more at SS. The ``presetn`` figure
-  was 283 ps in run 15 and grew with the delay at ``pclk``'s root. The
-  integration notes say how to time the resets.
-* ``apb_psel``. The router's timer gives the AO32x1 that ``apb_psel``
-  reaches through both its A1 and B1 pins up to 11 ps more delay than
-  OpenROAD, and the model asks for 11.38 ps more setup time at SS, 7.47 ps at
-  TT and 5.58 ps at FF, which is on the safe side.
-* ``scan_in[7]``. The explanation dates from run 15, where chain 7 started
-  at a ``pclk`` flop. In run 21 chain 7 starts at a ``clk`` flop, both sides
-  time the port against ``clk``, and its differences (+3.44 to +4.60 ps on
-  setup) are those of ``scan_in[0]`` to ``scan_in[6]``. The port still
-  appears among the explained ones in the log, at every corner, because the
-  check's list still names it. The entry no longer applies and hides two
-  setup figures a corner.
+  the clock pin, which counts the clock insertion. The model allows 437 ps
+  (``rst_n``) and 441 ps (``presetn``) more at SS. The integration notes
+  say how to time the resets.
+* ``apb_psel``. The explanation reads that the router's timer gives the
+  AO32x1 that ``apb_psel`` reaches through both its A1 and B1 pins up to
+  11 ps more delay than OpenROAD. On run 24 the model asks for 12.91 ps more
+  setup time at SS (fall) and 8.71 ps at TT, which is on the safe side but
+  more than the 11 ps that the explanation states. Whether the whole
+  difference still comes from that cell was not checked on run 24; this is
+  a listed weakness of the explanation.
 
-::
+The entry for ``scan_in[7]``, which no longer applied after run 21, was
+taken out of the check's list, so that port is now compared like the
+others. Lines of run 24 at SS::
 
-   views timing: SS explained, scan_in[7]: Chain 7 starts at a pclk flop, so in the functional mode this input, budgeted against clk, crosses into pclk under the exceptions between the clocks, which the model writer leaves out (it drops exceptions with -to).
-   views timing: SS   setup scan_in[7] fall: flat -99.91, model -95.48, +4.43
-   views timing: SS   setup scan_in[7] rise: flat -94.37, model -90.93, +3.44
-   views timing: SS explained, rst_n: The model holds the reset as a setup check against clk at the block's pin, ...
-   views timing: SS   setup rst_n fall: flat 283.24, model -81.41, -364.65
-   views timing: SS   setup presetn fall: flat 232.10, model -172.34, -404.44
-   views timing: SS   setup apb_psel fall: flat -61.44, model -50.06, +11.38
+   views timing: SS   setup apb_psel fall: flat -96.63, model -83.72, +12.91
+   views timing: SS   setup apb_psel rise: flat -82.40, model -77.59, +4.81
+   views timing: SS   setup presetn fall: flat 237.23, model -203.51, -440.74
+   views timing: SS   setup rst_n fall: flat 264.05, model -172.62, -436.67
 
-In the top, with the budgets counted from the mean arrival, the worst port
-slack through the models was +112.4 ps setup and +64.6 ps hold at SS,
-+255.0 and +43.2 ps at TT, and +336.9 and +30.6 ps at FF. ``apb_paddr[1:0]``
-drive nothing in the block and have no arcs.
+``apb_paddr[1:0]`` drive nothing in the block and have no arcs.
 
 Netlist
 -------
 
 The views' netlist, with the clock tree, the hold cells and the ECO, was
-proved equal to the RTL with ``scan_en`` held low::
+proved equal to the RTL with ``scan_en`` held low. Run 24::
 
-   views netlist: PASS, build/flow/views/collector.v proved equal to the RTL with scan_en held low, in 56 s at 4 threads
+   views netlist: PASS, build/flow/views/collector.v proved equal to the RTL with scan_en held low, in 40 s at 4 threads
 
 Parasitics
 ----------
 
-Each corner's SPEF read onto the netlist with no warning, and 405 drivers
-have no parasitics, all of them on nets with no load and no wire::
+Each corner's SPEF read onto the netlist with no warning, and 400 drivers
+have no parasitics, all of them on nets with no load and no wire. Run 24 at
+SS::
 
-   views spef: collector_SS.spef read onto collector.v with the SS libraries, 68929 nets, 0 warnings
-   views spef: 29 unannotated drivers of INVx1_ASAP7_75t_R/Y drive nothing, such as _054564_/Y
-   views spef: 31 unannotated drivers of FAx1_ASAP7_75t_R/CON drive nothing, such as _064149_/CON
+   views spef: collector_SS.spef read onto collector.v with the SS libraries, 68335 nets, 0 warnings
+   views spef: 25 unannotated drivers of INVx1_ASAP7_75t_R/Y drive nothing, such as _054564_/Y
+   views spef: 22 unannotated drivers of FAx1_ASAP7_75t_R/CON drive nothing, such as _064149_/CON
+   views spef: 8 unannotated drivers of FAx1_ASAP7_75t_L/CON drive nothing, such as _064586_/CON
+   views spef: 1 unannotated drivers of FAx1_ASAP7_75t_SL/CON drive nothing, such as _076659_/CON
    views spef: 8 unannotated drivers of BUFx2_ASAP7_75t_L/Y drive nothing, such as _082047_/Y
-   views spef: 1 unannotated drivers of BUFx2_ASAP7_75t_R/Y drive nothing, such as rebuffer9929/Y
    views spef: 336 unannotated drivers of fakeram_256x128/rd_out drive nothing, such as u_left_store.u_ram0.u_macro/rd_out[100]
-   views spef: 405 drivers without parasitics, 405 of them with no load, 0 with loads, 0 with parts missing
+   views spef: 400 drivers without parasitics, 400 of them with no load, 0 with loads, 0 with parts missing
    views spef: PASS at SS
 
 TT and FF gave the same lines. The 336 SRAM outputs are read-data bits of the
 line and left store that no summary field uses, and the 31 full-adder outputs
 are carries that their adders do not need. The 8 ``BUFx2`` (``_082047_`` to
 ``_082054_``) hang on the tie-low net of the clock gates' test enables with
-their outputs open. The 29 inverters and ``rebuffer9929`` drive nets without
-loads, against 3 such inverters in run 15. These 38 cells serve no function
-and are left for the layout owner.
+their outputs open. The 25 inverters drive nets without loads. These 33
+cells serve no function and are left for the layout owner.
 
 Monitor
 -------
@@ -264,13 +253,14 @@ Bad inputs
 on its bad input (a pin moved in the abstract, a setup figure raised in the
 SS model, an output buffer turned into an inverter in the netlist, unknown
 objects in the constraints, a net left out of the SPEF and a later
-clock-to-output in the monitor's view). It was not run again on run 21.
+clock-to-output in the monitor's view). It was not run again on runs 21
+and 24.
 
 Not checked
 -----------
 
-* The cause of the 3 to 5.5 ps difference between the models and flat
-  timing.
+* Whether the whole ``apb_psel`` difference of run 24 (12.91 ps at SS)
+  comes from the AO32x1 that its explanation names.
 * The GDS is a copy of ``7_eco.gds`` and was not compared with anything.
 * No timing model exists for the scan shift mode, so only its constraints were checked.
 * Pin access was tried with OpenROAD's router only, and the routed test top had five nets.

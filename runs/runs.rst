@@ -233,6 +233,36 @@ of the RTL freeze.
      - 0
      - 38,504 (56%)
      - ``hold_buffers.rst``
+   * - 22
+     - 51,954
+     - as run 21, each clock's first buffer in the row next to its pin
+     - +79.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 38,501 (56%)
+     - ``block_views.rst``
+   * - 23
+     - 51,954
+     - as run 22, nets from the input pins to their first cell kept, scan chains' first flops left on their scan inputs
+     - +85.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 38,496 (56%)
+     - ``block_views.rst``
+   * - 24
+     - 51,954
+     - as run 23, a port buffer at the pin of each input whose first cell stood far from it
+     - +134.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 38,639 (56%)
+     - ``signoff_5.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
@@ -245,3 +275,10 @@ placement with the stage scripts changed as the table says. Run 20 was
 tried the same way and then run through ``make`` in the build folder, which
 gave the same DEF, and a whole sign-off run of it failed crossings. Run 21,
 through ``make``, is the layout that went to sign-off in ``signoff_4.rst``.
+
+Runs 22 to 24 ran through ``make`` in the build folder, each from the stage
+that its change touched. Their aim was the timing models, not slack: no repair
+setting changed, and the setup slack moved as the new buffers changed the
+placement and what the repairs met. Run 24, through ``make``, is the layout that went to sign-off in
+``signoff_5.rst``. The stage logs of run 23 were overwritten by run 24, and
+its figures above come from the notes taken at the time.

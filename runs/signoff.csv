@@ -7,16 +7,16 @@ collector,bench_cycles,11236
 collector,bench_idle_end_ns,14044
 collector,bench_idle_start_ns,11044
 collector,bench_release_latency_cycles,7
-collector,cell_area_um2,12792.1
+collector,cell_area_um2,12926.9
 collector,core_area_um2,68523.5
 collector,die_area_um2,70278.5
 collector,excepted_endpoints,526
 collector,exceptions,11
-collector,hold_slack_ns,0.007654
+collector,hold_slack_ns,0.007268
 collector,max_delays_ns,11.25
 collector,period_ns,1.25
-collector,power_mw,74.2309
-collector,setup_slack_ns,0.091496
+collector,power_mw,74.5288
+collector,setup_slack_ns,0.145394
 collector,synth_cells,51935
 collector,timed_endpoints,96046
-collector,wire_length_um,1.05414e+06
+collector,wire_length_um,1.05347e+06

@@ -17,46 +17,53 @@ the west edge, the filter port on the east edge, APB, clocks and scan on the
 south edge, three rows of three SRAM pairs, and the monitor in the west
 channel of the middle row.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `76c1dfc` (tag `v1.0`). On a fresh clone of it with an
-empty build folder, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10`
-rebuilt run 21 exactly and ended with `SIGNOFF PASS` at the release bars
-(29 passed, the record check among them), the project's own checks and the
-floorplan check passed after it, and `make views-check` passed five of its six
-checks, the timing models missing its 3 ps tolerance by up to 2.5 ps. The
-record is `runs/release_1.rst`.
+Release 1.1 is tagged `v1.1`. It carries the layout of run 24 of
+`runs/runs.rst`, whose clock and input port nets are kept short so that the
+block's timing models match its flat timing. Its release run, `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CORES=10` and `make views-check` on a fresh
+clone of the tagged commit, is recorded in `runs/release_1_1.rst`; until
+that record is in, release 1.1 is not declared, and release 1.0 (below)
+stands.
+
+Release 1.0 is commit `76c1dfc` (tag `v1.0`), the layout of run 21. Its
+release run ended with `SIGNOFF PASS` at the release bars and
+`make views-check` passed five of its six checks, the timing models missing
+the check's 3 ps tolerance by up to 2.5 ps (`runs/release_1.rst`).
+
+## Status
+
+The block is **signed off**. `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=10`, run on a fresh clone of commit `5fc53ed` with an empty
+build folder, rebuilt synthesis and the layout to GDS (run 24), ended with
+`SIGNOFF PASS` (27 checks passed, 7 with nothing to judge), and the
+project's own checks and the floorplan check (9 of 9) passed after it. It
+took 67 minutes. The record is `runs/signoff_5.rst`, and `signoff/pending`
+is empty. That clone had no locked limits beside it, so its lock check
+compared nothing; `signoff lock` in the working checkout passed.
+
+`make views-check` on the same build passed all six of its checks: the
+timing models now agree with flat timing within 2.4 ps at every corner,
+explained ports aside (`runs/block_views.rst`).
 
 What is signed off: the RTL, the bench, its mutants and coverage, synthesis,
-the layout of run 21 to GDS, its timing in both modes at SS, TT and FF, its
+the layout of run 24 to GDS, its timing in both modes at SS, TT and FF, its
 clocks, electrical limits, DRC on the sampled windows, LVS, IR drop, power
 and the specification's goals, all as sign-off judges them, and the project's
 own checks (SLVT share, drop at the monitor, idle power, scan shift, reset
 from an unknown state, floorplan). What stays open or limited, each with its
 figure and cause, is listed under *Open items* below.
 
-Every figure in this README names its source: the targets table and the
-excerpts come from the clean-checkout run of `1b5d294`, which the release
-run repeated figure for figure (its record check compared them), and the
-release run's own lines are in `runs/release_1.rst`.
-
-## Status
-
-The block is **signed off**. `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_CORES=10`, run on a fresh clone of commit `1b5d294` with an empty
-build folder, rebuilt synthesis and the layout to GDS (run 21 of
-`runs/runs.rst`), ended with `SIGNOFF PASS` (28 checks passed, 6 with
-nothing to judge), and the project's own checks passed after it. It took 75
-minutes, and the floorplan check passed 9 of 9 after it. The record is
-`runs/signoff_4.rst`, and `signoff/pending` is empty.
-
-Run 21 carries 3,550 hold cells where the layout signed off before (run 15,
-commit `a9d3903`) carried 13,518 hold buffers. The clock tree stage orders the
-scan chains by the tree, delays `pclk` at its root to `clk`'s arrival,
-estimates wires from the extraction rules, and lets hold repair use the
-kit's delay cells with a measured margin of 7 ps. `runs/hold_buffers.rst`
-classes every hold cell by endpoint, stage, mode and corner, and gives the
-cause of each class.
+The flow of run 24 inserted 3,076 hold cells (2,199 at the clock tree stage,
+754 at routing, 123 at the ECO, by its logs); run 21 carried 3,550 and the
+layout signed off before those (run 15, commit `a9d3903`) 13,518. The clock tree
+stage orders the scan chains by the tree, delays `pclk` at its root to
+`clk`'s arrival, estimates wires from the extraction rules and lets hold
+repair use the kit's delay cells with a measured margin of 7 ps.
+`runs/hold_buffers.rst` classes every hold cell of run 21 by endpoint,
+stage, mode and corner, and gives the cause of each class; it was not
+repeated on run 24.
 
 The RTL is frozen at `2cef32a` (`LANES` = 2), with the outline that commit
 `ea819dc` pins in the floorplan: core 206.334 x 332.100 um, die 209.574 x
@@ -64,30 +71,30 @@ The RTL is frozen at `2cef32a` (`LANES` = 2), with the outline that commit
 
 ## Targets
 
-Figures come from the clean-checkout run of commit `1b5d294` (`LANES` = 2,
-51,954 cells after synthesis, 65,741 placed cells without fill and taps).
-Sign-off figures are from its report, and the project's checks ran on the
-same build in the same target. The bench figures are those of the sign-off
-run's own bench build.
+Figures come from the clean-checkout run of commit `5fc53ed` (run 24,
+`LANES` = 2, 51,954 cells after synthesis, 65,147 placed cells without fill
+and taps). Sign-off figures are from its report, and the project's checks
+ran on the same build in the same target. The bench figures are those of
+the sign-off run's own bench build.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +91.5 ps (func, SS); +268.8 ps at TT, +354.1 ps at FF |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.7 ps (FF), +13.2 ps (TT), +24.2 ps (SS) |
-| Scan shift mode, 100 MHz | met | setup +4.17 ns, hold +7.7 ps |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +145.4 ps (func, SS); +311.6 ps at TT, +377.8 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.3 ps (FF), +11.6 ps (TT), +18.2 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.07 ns, hold +7.3 ps |
 | Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port timing of the views in `doc/integration.rst` |
 | Monitor arcs, every mode | met | met in func and shift at every corner |
 | Starting utilization | 54% | 54.00% (aspect 1.600), `make floorplan-check` |
 | Die area | goal at most 70,279 um2 | 70,278.5 um2 |
-| SLVT share | at most 25% of cells | 2.22%, `make slvt-share` |
+| SLVT share | at most 25% of cells | 2.93%, `make slvt-share` |
 | Static IR drop, each rail | at most 3% | 0.55% (VDD), 0.57% (VSS); share left for the core in `doc/integration.rst` (estimate: typical-only SRAM view) |
 | Drop at the monitor's supply pins | at most 1.5% | 0.55% (VDD), 0.57% (VSS), `make monitor-drop` |
-| Idle standard-cell power | at most 15% of full load | 3.96% at SS (0.628 mW idle, 15.86 mW busy), `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 4.78% at SS (0.768 mW idle, 16.06 mW busy), `make idle-power` |
 | CTU interval, 1920x1080 workload | at most 64 cycles | 56.6 cycles, bench `test=workload` |
 | Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
 | CTU interval, 4096 wide, four 8-CTU tile columns | recorded | 92.7 cycles (limit of the queue size, see below), bench `test=wide` |
 | Cells | planned 48,000, ceiling 96,000 | 51,954 after synthesis |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 247 ps against 320 ps at SS) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 297 ps against 320 ps at SS) |
 | DRC, LVS | no class beyond a stock block's | 0 markers beyond stock (143 of 714 windows), LVS clean |
 | Coverage | 90% of lines and branches | 99.8%, 99.8% |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 19 of 20 (95%) |
@@ -96,23 +103,24 @@ run's own bench build.
 
 Short excerpt of the run:
 
-    PASS  crossings    5 of 5 items passed, 216 s
-    PASS  slack        36 of 36 items passed, 1374 s
-    PASS  drc          3 of 3 items passed, 2349 s
-    PASS  ir           2 of 2 items passed, 2465 s
-    PASS  routing      5 of 5 items passed, 2830 s
-    SIGNOFF PASS collector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  crossings    5 of 5 items passed, 363 s
+    PASS  slack        36 of 36 items passed, 1147 s
+    PASS  drc          3 of 3 items passed, 2114 s
+    PASS  ir           2 of 2 items passed, 2344 s
+    PASS  routing      5 of 5 items passed, 2604 s
+    SIGNOFF PASS collector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The six checks with nothing to judge say why: nothing is frozen, the kit has
-no antenna rules, no view is listed to rebuild, no macro is a hardened block,
-no fault is listed, and `--record` writes `runs/signoff.csv` rather than
-comparing with it. Of the 74.2 mW that sign-off reads on the workload at SS,
-the SRAMs and the monitor account for 58.3 mW: their views' own power plus
-the stated 1.8 mW a SRAM and 0.4 mW for the monitor, which sign-off adds on
-top, so the power and drop figures are conservative against the
-specification's macro figures (32.8 mW stated in all). `runs/worst_paths.rst`
-gives the split, and `doc/integration.rst` the block's power, insertion
-delay and drop for the integrator.
+The checks with nothing to judge say why: the clone had no locked limits
+beside it, nothing is frozen, the kit has no antenna rules, no view is
+listed to rebuild, no macro is a hardened block, no fault is listed, and
+`--record` writes `runs/signoff.csv` rather than comparing with it. Of the
+74.5 mW that sign-off reads on the workload at SS, the SRAMs and the monitor
+account for 58.3 mW: their views' own power plus the stated 1.8 mW a SRAM
+and 0.4 mW for the monitor, which sign-off adds on top, so the power and
+drop figures are conservative against the specification's macro figures
+(32.8 mW stated in all). `runs/worst_paths.rst` gives the split on run 21,
+and `doc/integration.rst` the block's power, insertion delay and drop for
+the integrator.
 
 ## Open items
 
@@ -131,21 +139,14 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   bench may not reach inside the design) and `bench-long` is too long for
   its list. See the verification page.
 * **DRC sample.** The deck runs on a sample of the die's windows, 143 of
-  714 a run. On run 21 only the default draw was run and found no marker
+  714 a run. On run 24 only the default draw was run and found no marker
   beyond stock. On run 15 two more draws (`--seed 2` and `--seed 3`) found
   none either. The other windows have not been judged.
-* **Timing models against flat timing.** `make views-check` passes five of
-  its six checks on run 21. The Liberty models differ from flat timing of the
-  same layout by up to 5.5 ps (clock-to-output of `flt_data`, setup and hold
-  of the engine data inputs), beyond the check's 3 ps, and some differences
-  are on the optimistic side, by up to 3.7 ps. The router's timer and the
-  open timer agree on the flat block to within 0.4 ps, so the gap lies in the
-  models. Its cause has not been found, so keep the port margin that the
-  integration notes give (`runs/block_views.rst`).
-* **Hold cells left.** Of the 3,550 hold cells, 1,702 sit behind input ports,
-  whose specified minimum delay is 0 at the mean clock arrival, and 1,068 on
-  SRAM inputs, which ask for 50 ps of hold. Both causes are stated in
-  `runs/hold_buffers.rst`; neither class is fixed at its cause.
+* **Hold cells left.** Of run 21's 3,550 hold cells, 1,702 sat behind input
+  ports, whose specified minimum delay is 0 at the mean clock arrival, and
+  1,068 on SRAM inputs, which ask for 50 ps of hold. Both causes are stated
+  in `runs/hold_buffers.rst`; neither class is fixed at its cause, and run
+  24 was not classed again.
 * **Estimates.** The SRAM view is typical-only and the monitor's views are
   written from the power team's figures, so the power, drop and SRAM timing
   figures are estimates.
@@ -155,7 +156,7 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   engines to have delivered.
 
 CI (`.ci/run`, with an empty `HOME`) passed on a clean checkout of
-`76c1dfc` in 16 minutes.
+`5fc53ed` in 21 minutes, beside the views check of run 24.
 
 ## Building and testing
 
@@ -187,6 +188,7 @@ Other targets:
 | `make checks-bad`, `make reports-bad`, `make views-check-bad` | each own check and report shown failing on a bad input |
 | `make floorplan-picture` | `build/flow/floorplan.png`, the placed design with the macros' halos and names, as in `doc/floorplan.png` |
 | `make integration-figures` | clock insertion delay, block power and static drop of the final layout and its sign-off run, for `doc/integration.rst` |
+| `make port-timing` | the worst setup and hold slack of each port group of the views' flat netlist at SS, TT and FF, under the views check's port budgets, for `doc/integration.rst` |
 | `make signoff` | the layout to GDS through the ECO stage, the whole sign-off run, then `make checks` and the floorplan check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 
 The project needs the machine's sign-off command `signoff`, which judges the
