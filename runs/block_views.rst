@@ -253,8 +253,9 @@ Bad inputs
 on its bad input (a pin moved in the abstract, a setup figure raised in the
 SS model, an output buffer turned into an inverter in the netlist, unknown
 objects in the constraints, a net left out of the SPEF and a later
-clock-to-output in the monitor's view). It was not run again on runs 21
-and 24.
+clock-to-output in the monitor's view). It was not run on run 21. On run
+24's views (the record run's build) it ended with "every views check failed
+on its bad input" (``release_1_1.rst``).
 
 Not checked
 -----------

@@ -19,13 +19,19 @@ channel of the middle row.
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. It carries the layout of run 24 of
+Release 1.1 is commit `9e4307c` (tag `v1.1`), the layout of run 24 of
 `runs/runs.rst`, whose clock and input port nets are kept short so that the
-block's timing models match its flat timing. Its release run, `make signoff
-SIGNOFF_ARGS=--release SIGNOFF_CORES=10` and `make views-check` on a fresh
-clone of the tagged commit, is recorded in `runs/release_1_1.rst`; until
-that record is in, release 1.1 is not declared, and release 1.0 (below)
-stands.
+block's timing models match its flat timing. On a fresh clone of it with an
+empty build folder, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10`
+rebuilt run 24 exactly and ended with `SIGNOFF PASS` at the release bars
+(29 passed, the lock and record checks among them), the project's own
+checks and the floorplan check passed after it, and `make views-check`
+passed all six of its checks. The record is `runs/release_1_1.rst`.
+
+What is signed off in release 1.1, and what stays open or limited with its
+figure and cause, is given under *Status* and *Open items* below; the
+targets table takes its figures from the record run of `5fc53ed`, which the
+release run repeated (its record check compared them).
 
 Release 1.0 is commit `76c1dfc` (tag `v1.0`), the layout of run 21. Its
 release run ended with `SIGNOFF PASS` at the release bars and
@@ -147,6 +153,11 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   1,068 on SRAM inputs, which ask for 50 ps of hold. Both causes are stated
   in `runs/hold_buffers.rst`; neither class is fixed at its cause, and run
   24 was not classed again.
+* **Views, two small gaps.** The `apb_psel` model difference (12.9 ps at
+  SS, on the safe side) is larger than the 11 ps that its stated cause
+  covers, and the views check's flat mean `clk` arrival at SS (459.6 ps)
+  lies 7.1 ps below sign-off's (466.7 ps). Neither was looked into
+  (`runs/block_views.rst`, `doc/integration.rst`).
 * **Estimates.** The SRAM view is typical-only and the monitor's views are
   written from the power team's figures, so the power, drop and SRAM timing
   figures are estimates.
