@@ -131,6 +131,12 @@ proc nearest_index {members position} {
   return $best
 }
 
+# A lockup latch keeps its function when a repair swaps its threshold flavour
+proc is_lockup {inst} {
+  global lockup_master
+  string match [regsub {_[A-Z]+$} $lockup_master _*] [[$inst getMaster] getName]
+}
+
 # Map each chain element to the next, from the scan inputs of flops and
 # lockup latches and the A pins of the scan_out gates
 set next {}
@@ -138,7 +144,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     set pin [$inst findITerm SI]
-  } elseif {$master eq $lockup_master} {
+  } elseif {[is_lockup $inst]} {
     set pin [$inst findITerm D]
   } elseif {[string match scan_out_gate_* [$inst getName]]} {
     set pin [$inst findITerm A]
@@ -165,7 +171,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set element [dict get $next $port]
   set count 0
   while {![string match scan_out_gate_* [$element getName]]} {
-    if {[[$element getMaster] getName] eq $lockup_master} {
+    if {[is_lockup $element]} {
       lappend segments $segment $element
       set segment {}
     } else {
@@ -209,10 +215,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # Connect each element to the output of the one before it. The first keeps
   # its scan input as it stands, through the port buffer at the pin.
-  set net [[$first findITerm [expr {[[$first getMaster] getName] eq $lockup_master ? "D" : "SI"}]] getNet]
+  set net [[$first findITerm [expr {[is_lockup $first] ? "D" : "SI"}]] getNet]
   set previous_leaf ""
   foreach element $order {
-    if {[[$element getMaster] getName] eq $lockup_master} {
+    if {[is_lockup $element]} {
       set pin [$element findITerm D]
     } else {
       set pin [$element findITerm SI]
@@ -223,7 +229,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $pin connect $net
       incr moved
     }
-    if {[[$element getMaster] getName] eq $lockup_master} {
+    if {[is_lockup $element]} {
       set net [[$element findITerm Q] getNet]
       set previous_leaf ""
     } else {
