@@ -20,22 +20,54 @@ PLACED_DEF := $(FLOW_DIR)/3_place.def
 FINAL_DEF := $(FLOW_DIR)/7_eco.def
 FINAL_GDS := $(FLOW_DIR)/7_eco.gds
 CI_DIR := build/ci
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_CORES := 4
+
+# Build one layout for both speed grades, at the faster grade's period. Each
+# path of the core clock then has 139 ps more slack at 800 MHz than at 900.
+LAYOUT_SDC := constraints/func_900.sdc
+
+# Speed grades. Both judge that one layout; each has its own sign-off
+# configuration, design description, functional constraints and core
+# period, and its own folders of sign-off results, checks and views.
+# GRADE picks one for the targets that judge a single grade.
+GRADES := 800 900
+GRADE ?= 800
+ifeq ($(GRADE),800)
+GRADE_SUFFIX :=
+GRADE_PERIOD_NS := 1.25
+else ifeq ($(GRADE),900)
+GRADE_SUFFIX := _900
+GRADE_PERIOD_NS := 1.111
+else
+$(error GRADE is 800 or 900, not $(GRADE))
+endif
+GRADE_NAME := $(DESIGN_TOP)$(GRADE_SUFFIX)
+GRADE_SDC := constraints/func$(GRADE_SUFFIX).sdc
+GRADE_DESIGN := design$(GRADE_SUFFIX).json
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+SIGNOFF_OUT := build/signoff/$(GRADE_NAME)
 
 include $(sort $(wildcard tools/*.mk))
 -include tb/bench.mk model/model.mk
 
-# Check the lock, the design description, the bench, its mutants and coverage on the RTL
-.PHONY: ci ci-bench ci-early
+# Check the lock, the design description, the bench, its mutants and coverage
+# on the RTL, for each grade at its own clock
+.PHONY: ci ci-bench ci-early ci-bench-grade ci-early-grade
 ci-bench:
-	@echo "ci: sign-off checks of the lock, design, bench, mutants and coverage"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-bench-grade GRADE=$$grade || exit 1; done
 
-# Hold the placed design's constraints to the specification in every mode
+ci-bench-grade:
+	@echo "ci: sign-off checks of the lock, design, bench, mutants and coverage, $(GRADE_NAME)"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci$(GRADE_SUFFIX)
+
+# Hold the placed design's constraints to the specification in every mode,
+# the one placement against each grade's configuration
 ci-early: $(PLACED_DEF)
-	@echo "ci: early sign-off run on $(PLACED_DEF)"
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(CI_DIR)/early
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-early-grade GRADE=$$grade || exit 1; done
+
+ci-early-grade:
+	@echo "ci: early sign-off run of $(GRADE_NAME) on $(PLACED_DEF)"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(CI_DIR)/early$(GRADE_SUFFIX)
 
 # Run every landing check, from the RTL through global placement
 # The bench runs beside synthesis and placement, and the three checks of the
@@ -45,14 +77,20 @@ ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=line equiv-placed ci-early floorplan-check
 	@echo "ci: all checks passed"
 
-# Rebuild to GDS and run the whole sign-off, then the project's own checks on
-# its results and the floorplan check, also when sign-off fails. Either
-# failing fails the target. SIGNOFF_ARGS passes more options, such as --record.
-.PHONY: signoff
+# Rebuild to GDS and run the whole sign-off of each grade, then that grade's
+# own checks on its results and the floorplan check, also when sign-off
+# fails. Any of them failing fails the target. SIGNOFF_ARGS passes more
+# options, such as --record; signoff-grade runs one grade.
+.PHONY: signoff signoff-grade
 SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	status=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; exit $$status
+
+signoff-grade: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
-	  $(MAKE) --no-print-directory checks floorplan-check || status=1; \
+	  $(MAKE) --no-print-directory checks floorplan-check GRADE=$(GRADE) || status=1; \
 	  exit $$status
 
 .PHONY: FORCE

@@ -58,7 +58,7 @@
   "model": "tb/collector_model_pkg.sv",
   "macros": ["fakeram_256x128", "droop_monitor"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func_900.sdc"]},
   "goal": {"figure": "bench_ctu_interval_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,7 +1,10 @@
-# Functional mode
+# Functional mode of both speed grades
+#
+# The grade's file sets core_period, the core clock's period in ps, and
+# sources this file.
 
 # Define the clocks
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
@@ -63,14 +66,14 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Bound the clock domain crossings
 # The four-phase handshakes hold their data until the request has passed two
 # synchronizer stages, so one core period bounds every crossing and hold is not checked.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Bound the asynchronous resets
 # Reset assertion reaches the synchronizers and the handshake outputs without a
 # clock, so one period of its own domain bounds it and hold is not checked.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

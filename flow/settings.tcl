@@ -4,7 +4,7 @@
 set design collector
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/collector.v"}]
-set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func_900.sdc"}]
 set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 set monitor_lef [expr {[info exists ::env(MONITOR_LEF)] ? $::env(MONITOR_LEF) : "views/droop_monitor.lef"}]
 set monitor_lib [expr {[info exists ::env(MONITOR_LIB)] ? $::env(MONITOR_LIB) : "views/droop_monitor_ss.lib"}]
