@@ -2,7 +2,7 @@
 
 FLOW_DIR ?= build/flow
 NETLIST ?= build/synth/collector.v
-SDC ?= constraints/func.sdc
+SDC ?= $(LAYOUT_SDC)
 MONITOR_LEF ?= views/droop_monitor.lef
 MONITOR_LIB ?= views/droop_monitor_ss.lib
 export FLOW_DIR NETLIST SDC MONITOR_LEF MONITOR_LIB

@@ -1,9 +1,9 @@
 # Synthesis with gatesyn
 
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC := $(LAYOUT_SDC)
 SYNTH_FLAVOURS ?= RVT LVT
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
-SYNTH_INPUTS := design.json $(RTL_FILES) $(SYNTH_SDC) constraints/boundary.sdc tools/synth.tcl $(MACRO_SLOW_LIBS)
+SYNTH_INPUTS := design.json $(RTL_FILES) $(SYNTH_SDC) constraints/func_common.sdc constraints/boundary.sdc tools/synth.tcl $(MACRO_SLOW_LIBS)
 
 # Record what synthesis reads, so that a change of content, not of date, rebuilds it
 $(SYNTH_DIR)/inputs.sha256: FORCE
