@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``76c1dfc`` (tag ``v1.0``), which holds the layout of
+Release 1.0 is commit ``76c1dfc``, which holds the layout of
 run 21 and the record of its clean-checkout sign-off (``signoff_4.rst``). On
 a fresh clone of that commit with an empty build folder, one script ran
 ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10`` and then

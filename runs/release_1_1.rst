@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``9e4307c`` (tag ``v1.1``), which holds the layout of
+Release 1.1 is commit ``9e4307c``, which holds the layout of
 run 24 and the record of its clean-checkout sign-off (``signoff_5.rst``). On
 a fresh clone of that commit, placed beside the locked limits, with an
 empty build folder and an empty ``HOME``, one script ran ``make signoff

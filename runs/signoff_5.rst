@@ -24,7 +24,6 @@ target took 67 minutes, of which the sign-off command took 44::
    PASS  routing      5 of 5 items passed, 2604 s
    PASS  clocks       16 of 16 items passed, 2623 s
    PASS  goals        3 of 3 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS collector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    slvt share: 2.93% of the standard cells are SLVT, limit 25%
    monitor drop: PASS
@@ -34,9 +33,9 @@ target took 67 minutes, of which the sign-off command took 44::
    checks: all passed
    9 passed, 0 failed
 
-The last line is the floorplan check's. The clone stood in a folder without
-the locked limits beside it, so the lock check had nothing to compare and
-counted as not applicable, where run 21's record run passed it. The lock
+The last line is the floorplan check's. The lock check's own line is left
+out of the excerpt. No locked limits stood beside the clone, so the lock
+check had nothing to compare and counted as not applicable, where run 21's record run passed it. The lock
 was not compared in this run; the release run compares it. The figures are
 in ``runs/signoff.csv``, written by ``--record``.
 

@@ -19,7 +19,7 @@ channel of the middle row.
 
 ## Release 1.1
 
-Release 1.1 is commit `9e4307c` (tag `v1.1`), the layout of run 24 of
+Release 1.1 is commit `9e4307c`, the layout of run 24 of
 `runs/runs.rst`, whose clock and input port nets are kept short so that the
 block's timing models match its flat timing. On a fresh clone of it with an
 empty build folder, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10`
@@ -33,7 +33,7 @@ figure and cause, is given under *Status* and *Open items* below; the
 targets table takes its figures from the record run of `5fc53ed`, which the
 release run repeated (its record check compared them).
 
-Release 1.0 is commit `76c1dfc` (tag `v1.0`), the layout of run 21. Its
+Release 1.0 is commit `76c1dfc`, the layout of run 21. Its
 release run ended with `SIGNOFF PASS` at the release bars and
 `make views-check` passed five of its six checks, the timing models missing
 the check's 3 ps tolerance by up to 2.5 ps (`runs/release_1.rst`).
