@@ -37,8 +37,8 @@ estimate_parasitics -placement
 repair_design {*}$repair_design_options
 
 # Keep the scan enable tree below the pin's own net as the stitching built
-# it, since the repairs see its nets only as constants and would buffer them
-# without regard to slew
+# it, nets and buffers, since the repairs see its nets only as constants and
+# would buffer them, or size their drivers down, without regard to slew
 set port_net [[[ord::get_db_block] findBTerm $scan_en_port] getNet]
 set tree_nets [list $port_net]
 set kept 0
@@ -47,6 +47,7 @@ while {[llength $tree_nets]} {
   set tree_nets [lrange $tree_nets 1 end]
   if {$net ne $port_net} {
     $net setDoNotTouch 1
+    [[$net getFirstOutput] getInst] setDoNotTouch 1
     incr kept
   }
   foreach iterm [$net getITerms] {
@@ -61,8 +62,10 @@ while {[llength $tree_nets]} {
 puts "place: scan enable tree of $kept nets kept"
 
 # Keep the synthesized logic and pin order, so that the placed netlist stays
-# quick to prove equal to the RTL
-repair_timing -setup -skip_pin_swap
+# quick to prove equal to the RTL. Repair to a margin above zero, because the
+# tree clocks bank clock gates and some launching registers up to 85 ps apart,
+# which the ideal clock of this stage does not show.
+repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
 
 # Legalize and check
 detailed_placement

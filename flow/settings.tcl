@@ -113,6 +113,7 @@ set sync_first_stage u_first
 set signal_layers M1-M7
 set clock_layers M4-M7
 set place_density 0.60
+set place_setup_margin 80
 set port_buffer_master BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
