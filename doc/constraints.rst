@@ -1,13 +1,19 @@
 Constraints
 ===========
 
-The collector has two clocks and two modes. In the functional mode
-(``constraints/func.sdc``) ``clk`` runs at 800 MHz and ``pclk`` at 100 MHz,
-asynchronous to each other. In the scan shift mode (``constraints/shift.sdc``)
-the tester drives both clocks at 100 MHz from one source. Both files read
-``constraints/boundary.sdc`` for the drivers and loads at the ports, which are
-the same in both modes. Times are in ps and capacitances in fF, the units of
-the ASAP7 libraries.
+The collector has two clocks and two modes, and comes in two speed grades
+that share one layout. In the functional mode ``clk`` runs at 800 MHz
+(``constraints/func.sdc``) or at 900 MHz (``constraints/func_900.sdc``), and
+``pclk`` at 100 MHz, asynchronous to it. Each grade's file sets the core
+period and reads ``constraints/func_common.sdc``, which holds every other
+line of the mode. In the scan shift mode (``constraints/shift.sdc``) the
+tester drives both clocks at 100 MHz from one source, in both grades. The
+functional and shift files read ``constraints/boundary.sdc`` for the drivers
+and loads at the ports, which are the same in both modes. Times are in ps
+and capacitances in fF, the units of the ASAP7 libraries.
+
+The layout is synthesized, placed and routed against the 900 MHz file, and
+sign-off judges the same layout once with each grade's file.
 
 Clocks
 ------
@@ -17,14 +23,17 @@ Clocks
 
    * - Clock
      - Port
-     - Period, functional
+     - Period, functional, 800 MHz grade
+     - Period, functional, 900 MHz grade
      - Period, shift
    * - ``clk``
      - ``clk``
      - 1250 ps
+     - 1111 ps
      - 10000 ps
    * - ``pclk``
      - ``pclk``
+     - 10000 ps
      - 10000 ps
      - 10000 ps
 
@@ -43,8 +52,11 @@ built, the delays are set against the ideal clock. After clock tree synthesis
 the flow sets ``clock_tree_built`` to 1 and reads the SDC again, and each
 delay is then set against the register whose clock arrives nearest the mean
 (``at_mean_arrival``). A budget of 500 ps on an
-input therefore leaves 750 ps, less the setup time and uncertainty, from the
-pin to the first register, whatever the depth of the clock tree.
+input therefore leaves 750 ps at 800 MHz, or 611 ps at 900 MHz, less the
+setup time and uncertainty, from the pin to the first register, whatever
+the depth of the clock tree. The budgets keep their values in ps in both
+grades, because the engines' and the filter pipeline's own timing does not
+scale with the core clock.
 
 .. list-table::
    :header-rows: 1
@@ -143,14 +155,36 @@ Each exception has its reason in a comment right above it in the SDC.
      - ``scan_en`` and ``test_mode`` held at 0 by case analysis
      - The chip top ties both low in normal operation, which selects the functional data of every scan flop and the reset synchronizers.
    * - functional
-     - ``set_max_delay 1250 -ignore_clock_latency`` from ``pclk`` to ``clk`` and back, with ``set_false_path -hold``
+     - ``set_max_delay`` of one core period (1250 or 1111 ps) ``-ignore_clock_latency`` from ``pclk`` to ``clk`` and back, with ``set_false_path -hold``
      - The crossings are four-phase handshakes whose data is held until the request has passed two synchronizer stages. One core period bounds every crossing path, well inside that time. Hold between unrelated clocks has no meaning.
    * - functional
-     - ``set_max_delay 1250`` from ``rst_n`` and ``10000`` from ``presetn``, with ``set_false_path -hold``
+     - ``set_max_delay`` of one core period from ``rst_n`` and ``10000`` from ``presetn``, with ``set_false_path -hold``
      - Each reset enters its domain's synchronizer without a clock, so its path is bounded by one period of that domain instead of a budget.
    * - shift
      - ``scan_en`` and ``test_mode`` held at 1 by case analysis
      - The tester holds both high for the whole shift, which selects every scan input and drives the reset nets from the reset pins.
+
+Bounds of one core period
+-------------------------
+
+The crossing and ``rst_n`` bounds are one period of the core clock, so they
+are 1,250 ps in the 800 MHz grade and 1,111 ps in the 900 MHz grade.
+
+A crossing's request passes two synchronizer stages of the receiving clock
+before the data is loaded, so the data has at least one period of that
+clock, less its own uncertainty, to settle. For ``pclk`` to ``clk`` that is
+one core period, and the bound must shrink with it. From ``clk`` to ``pclk``
+the receiver has 10,000 ps, and the core period is simply the tighter of the
+two.
+
+``rst_n`` asserts the core's reset asynchronously. It reaches the reset
+synchronizer and, through the reset nets, the ``eng*_ready`` outputs, which
+must fall before the next edge that could accept a beat. A reset that falls
+just after an edge has one core period to get there. At 1,250 ps in the
+900 MHz grade such a reset could reach ``eng*_ready`` after the next edge at
+1,111 ps, and an ingress in reset would accept a beat. The bound is
+therefore the grade's own period. ``presetn`` keeps its bound of one
+``pclk`` period in both grades.
 
 No clock groups and no full false paths are used, so every path between the
 clocks stays bounded. In the shift mode the two clocks are timed against each
@@ -166,10 +200,12 @@ lines constrain the chains once they exist.
 Checking the constraints
 ------------------------
 
-You can check both modes on the synthesized netlist with the sign-off
-command's early run, which is what CI does on the placed design::
+You can check both modes of a grade on the synthesized netlist with the
+sign-off command's early run, which is what CI does on the placed design for
+each grade::
 
    signoff run signoff/collector.toml --early build/synth/collector.v
+   signoff run signoff/collector_900.toml --early build/synth/collector.v
 
 It reads each SDC in every mode and corner, and reports a port without a
 budget, a budget below the specification's, an exception without a reason or
