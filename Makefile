@@ -77,20 +77,24 @@ ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=line equiv-placed ci-early floorplan-check
 	@echo "ci: all checks passed"
 
-# Rebuild to GDS and run the whole sign-off of each grade, then that grade's
-# own checks on its results and the floorplan check, also when sign-off
-# fails. Any of them failing fails the target. SIGNOFF_ARGS passes more
-# options, such as --record; signoff-grade runs one grade.
+# Rebuild to GDS and run the whole sign-off of each grade in turn, each
+# followed by its own checks on its results, then the floorplan check, also
+# when sign-off fails. Any of them failing fails the target. SIGNOFF_ARGS
+# passes more options, such as --record; signoff-grade runs one grade.
+# The grades run one after the other, because two sign-off runs side by side
+# need more than the 47 GB of the build machine.
 .PHONY: signoff signoff-grade
 SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	exit $$status
 
 signoff-grade: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
-	  $(MAKE) --no-print-directory checks floorplan-check GRADE=$(GRADE) || status=1; \
+	  $(MAKE) --no-print-directory checks GRADE=$(GRADE) || status=1; \
 	  exit $$status
 
 .PHONY: FORCE
