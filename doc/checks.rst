@@ -22,11 +22,11 @@ unreadable line, a failed simulation or a missing figure is never a pass.
      - ``make slvt-share``
    * - Drop at the monitor
      - Static drop at most 1.5% of the supply on each rail at ``u_monitor``
-     - IR results of the sign-off run (``build/signoff/collector/ir``)
+     - IR results of the grade's sign-off run (``ir`` in the run's folder)
      - ``make monitor-drop``
    * - Idle power
      - Idle standard-cell power at most 15% of full load
-     - Netlist and SS parasitics of the final layout, as the sign-off run wrote them (``build/signoff/collector/layout/final.v``, ``parasitics/SS.spef``)
+     - Netlist and SS parasitics of the final layout, as the grade's sign-off run wrote them (``layout/final.v``, ``parasitics/SS.spef``)
      - ``make idle-power``
    * - Scan shift
      - Every one of the 8 chains shifts a pattern unchanged, apart from its own polarity
@@ -37,8 +37,32 @@ unreadable line, a failed simulation or a missing figure is never a pass.
      - Netlist of the final layout
      - ``make xreset``
 
-``make checks`` runs all five. Results go to ``build/checks``. Each input can be
-given on the command line (``SLVT_INPUT``, ``MONITOR_DROP_RUN``,
+``make checks`` runs all five for one speed grade. Both grades judge the
+same layout, and ``GRADE`` picks the one that a check runs for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GRADE``
+     - Core clock
+     - Functional constraints
+     - Sign-off run
+     - Results
+   * - ``800`` (default)
+     - 1.25 ns
+     - ``constraints/func.sdc``
+     - ``build/signoff/collector``
+     - ``build/checks``
+   * - ``900``
+     - 1.111 ns
+     - ``constraints/func_900.sdc``
+     - ``build/signoff/collector_900``
+     - ``build/checks_900``
+
+For example, ``make checks GRADE=900`` checks the 900 MHz grade. Each check
+prints the grade and the clock that it ran at. The SLVT share and the scan
+shift do not depend on the core clock, so they give the same result in both
+grades. Each input can be given on the command line (``SLVT_INPUT``, ``MONITOR_DROP_RUN``,
 ``MONITOR_DROP_LAYOUT``, ``IDLE_POWER_NETLIST``, ``IDLE_POWER_PARASITICS``,
 ``SCAN_NETLIST``, ``XRESET_NETLIST``), so you can run a check on an earlier
 stage before the final layout exists::
@@ -47,7 +71,7 @@ stage before the final layout exists::
    make scan-shift SCAN_NETLIST=build/flow/3_place.v
    make idle-power IDLE_POWER_NETLIST=build/flow/3_place.v IDLE_POWER_PARASITICS=build/flow/3_place.def
 
-The sign-off inputs come from ``build/signoff/collector``, where ``make
+The sign-off inputs come from the grade's sign-off run, where ``make
 signoff`` puts them. For a sign-off run with another output folder, give that
 folder as ``SIGNOFF_OUT`` (``make monitor-drop SIGNOFF_OUT=build/signoff/final``).
 Both checks that read the sign-off run fail unless the layout that the run
@@ -97,9 +121,9 @@ wraps it and dumps the ports of every cell of the netlist for one window.
 
 ``make idle-power`` runs these steps:
 
-#. It runs the workload on the netlist in the four-state simulator, from registers at 0, and reads the windows from the log. The run must end with ``BENCH PASS``.
+#. It runs the workload on the netlist in the four-state simulator, from registers at 0, with ``clk`` at the grade's period (the testbench's ``+period_ns``), and reads the windows from the log. The run must end with ``BENCH PASS``, and its first line must give the grade's period (``run workload: clk 1.111 ns`` for the 900 MHz grade).
 #. It runs the workload twice more, side by side, each dumping one window and ending at its end. The idle window's run must repeat the busy window's figures of the first run, which shows that the windows fall where the first run put them.
-#. OpenROAD reads the SS Liberty, the netlist, the functional constraints, the parasitics and each dump. Every net with a load must have parasitics, and at least 95% of the standard-cell pins must take their activity from the dump.
+#. OpenROAD reads the SS Liberty, the netlist, the grade's functional constraints, the parasitics and each dump. Every net with a load must have parasitics, and at least 95% of the standard-cell pins must take their activity from the dump.
 #. It sums the power of the whole design and of the macros (the SRAMs and the monitor). Standard-cell power is the difference, leakage included.
 #. It compares the idle standard-cell power with the busy one.
 
@@ -134,7 +158,8 @@ Reset from unknown state
 
 The four-state simulator starts the netlist with every register and SRAM
 word unknown. Both clocks run from the start at their functional periods,
-both resets are held low for 8 ``pclk`` cycles and then released, and every
+``clk`` at the grade's period (the testbench's ``+period_ns``, 1.25 ns unless
+given), both resets are held low for 8 ``pclk`` cycles and then released, and every
 other input is held idle (``test_mode`` and ``scan_en`` low). From the release
 on, for 32 ``pclk`` cycles, every ``clk`` edge samples ``eng0_ready`` to
 ``eng3_ready``, ``flt_valid``, ``mon_alert`` and ``scan_out``, and every
@@ -149,8 +174,17 @@ Hand-off views
 ``make views-check`` checks each view that ``make block-views`` writes, as
 the integrator of the decoder core will use it. It builds the views first if
 the layout has changed, runs six checks one after the other, goes on when one
-fails, and ends with ``views check: N of 6 checks passed``. Logs and figures
-go to ``build/checks/views``.
+fails, and ends with ``views check: N of 6 checks passed``.
+
+Each speed grade has views of its own, written from the one layout with the
+grade's functional constraints, and ``GRADE`` picks the grade as for the
+other checks. The views of the 800 MHz grade go to ``build/flow/views`` and
+their logs and figures to ``build/checks/views``. Those of the 900 MHz grade
+go to ``build/flow/views_900`` and ``build/checks_900/views``. Both grades
+must pass::
+
+   make views-check
+   make views-check GRADE=900
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +197,13 @@ go to ``build/checks/views``.
      - The abstract is the size of the die of ``7_eco.def`` and has a pin for every port of the views' netlist. Engine pins are on the west edge, engine 0 northmost, filter pins on the east edge, the rest on the south edge, on M4 (west and east) and M5 (south). ``VDD`` and ``VSS`` are M9 straps over at least 90% of the height. The obstructions and pins together cover M1 to M7 over the whole block, and OpenROAD's router finds an access point on every signal pin with the block placed on the track lattice of a test top
      - OpenROAD
    * - ``views-timing``
-     - Each corner's model, in a top that gives the block the budgets, drivers and loads of the constraints, agrees with flat timing of the views' netlist and parasitics under ``constraints/func.sdc`` to within 3 ps, port by port. Ports with a known cause are listed apart with it
+     - Each corner's model, in a top that gives the block the budgets, drivers and loads of the constraints at the grade's clock, agrees with flat timing of the views' netlist and parasitics under the grade's functional constraints to within 3 ps, port by port. Ports with a known cause are listed apart with it
      - OpenROAD, Tcl
    * - ``views-netlist``
      - The views' netlist is proved equal to the RTL with ``scan_en`` held low, taps left out
      - the equivalence checker
    * - ``views-sdc``
-     - Both modes' SDC files read onto the views' netlist at SS, TT and FF without a warning, with both clocks and the mode's ``clk`` period
+     - Both modes' SDC files read onto the views' netlist at SS, TT and FF without a warning, with both clocks and the mode's ``clk`` period (the grade's period in the functional mode, 10 ns in scan shift)
      - OpenROAD
    * - ``views-spef``
      - Each corner's SPEF reads onto the netlist without a warning, and every driver without parasitics drives nothing
@@ -190,12 +224,14 @@ The flat side reads the constraints as sign-off does, with each budget
 referred to the register nearest the mean clock arrival. The top times the
 model with the uncertainty and the 5% derate of the constraints, and takes
 each budget from the mean clock arrival that the flat side measured, which the
-check prints. The differences whose cause is known are listed in
+check prints. Both sides must run ``clk`` at the grade's period, and the
+check fails when either does not. The port budgets are the same in both
+grades, while the period and the bound on ``rst_n`` follow the grade. The differences whose cause is known are listed in
 ``scripts/views_timing_compare.tcl`` with the cause, and the integration notes
 explain them.
 
 The monitor check reads ``views/droop_monitor.lef`` and each corner's Liberty
-and times a top that holds only the monitor. The specification gives one set
+and times a top that holds only the monitor, clocked at the grade's period. The specification gives one set
 of figures for every corner, and each corner's view must hold all of them:
 
 .. list-table::
@@ -226,7 +262,8 @@ Every check has been seen to fail. The inputs are in ``tests/cases``, and
 fails. The views checks need the views, so ``make views-check-bad`` runs
 them apart, on edits of the current views that the scripts in
 ``tests/cases/views`` make. ``make checks-bad`` takes only the monitor's
-case, which needs no layout.
+case, which needs no layout. Both targets take ``GRADE`` and write into that
+grade's folders, and each must pass for both grades.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,12 @@ Every figure on this page comes from run 24, the signed-off layout of commit
 that commit (``runs/signoff_5.rst``) and from ``make views-check``,
 ``make integration-figures`` and ``make port-timing`` in the same build.
 ``make integration-figures`` measures the clock, power and drop figures again
-on the final layout and the sign-off run in ``build/signoff/collector``, and
-writes them to ``build/integration``. You can name another layout, sign-off
+on the final layout and the sign-off run of one speed grade, and writes them
+to that grade's folder. ``GRADE`` picks the grade: ``800`` (the default)
+reads ``build/signoff/collector`` and writes ``build/integration``, and
+``900`` reads ``build/signoff/collector_900`` and writes
+``build/integration_900``. ``make port-timing`` takes ``GRADE`` in the same
+way. You can name another layout, sign-off
 run and idle-power result with ``FINAL_DEF``, ``SIGNOFF_OUT`` and
 ``IDLE_POWER_RESULTS``, and each target fails unless the sign-off run
 measured that layout. The port timing comes from ``make port-timing`` on the views of the same
@@ -24,7 +28,10 @@ Views
 -----
 
 ``make block-views`` writes every view into ``build/flow/views`` from the
-final layout. Each Liberty view is written in a session with one corner
+final layout, with the constraints of the 800 MHz grade, and ``make
+block-views GRADE=900`` into ``build/flow/views_900`` with those of the
+900 MHz grade. The two sets differ only in the functional constraints and
+the timing models. Each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs hold
 the block's own delays only. ``make views-check`` then checks each view as you
 will use it (see the checks page), and ``runs/block_views.rst`` has the

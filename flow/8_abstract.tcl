@@ -3,12 +3,18 @@
 source flow/settings.tcl
 set stage_modes $route_modes
 source flow/libraries.tcl
+
+# Write into the speed grade's own folder
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views_dir $::env(VIEWS_DIR)
+}
 file mkdir $views_dir
 
 # Read the final design and the constraints of every mode
 read_db $flow_dir/7_eco.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
+puts "views: functional mode from $sdc_file, clk period [format %.1f [get_property [get_clocks clk] period]] ps"
 
 # Write the abstract with every used layer closed over the whole block
 # The writer's default leaves gaps between the bloated shapes, and the

@@ -4,6 +4,11 @@ source flow/settings.tcl
 set view_corner $::env(VIEW_CORNER)
 set stage_corners [list $view_corner]
 source flow/libraries.tcl
+
+# Write into the speed grade's own folder
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views_dir $::env(VIEWS_DIR)
+}
 file mkdir $views_dir
 
 # Read the final design
@@ -24,7 +29,7 @@ source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $views_dir/${design}_$view_corner.spef
 read_spef $views_dir/${design}_$view_corner.spef
-puts "views: $view_corner corner on extracted wires"
+puts "views: $view_corner corner on extracted wires, $sdc_file, clk period [format %.1f [get_property [get_clocks clk] period]] ps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

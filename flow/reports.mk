@@ -26,10 +26,10 @@ floorplan-check: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
 	  status=$$?; grep -E '^(check_floorplan|[0-9]+ passed)' $(FLOW_DIR)/logs/floorplan_check.log; exit $$status
 
 # Report the worst paths of the final layout, one mode and corner a session,
-# on the parasitics of a sign-off run of that layout. The open timer cannot
-# read the router's database, so each session reads the DEF written with it.
-REPORTS_DIR := build/reports
-SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+# on the parasitics of the grade's sign-off run of that layout and at the
+# grade's clock. The open timer cannot read the router's database, so each
+# session reads the DEF written with it.
+REPORTS_DIR := build/reports$(GRADE_SUFFIX)
 WORST_PATHS_LAYOUT ?= $(FLOW_DIR)/7_eco.def
 WORST_PATHS_RUN ?= $(SIGNOFF_OUT)
 WORST_PATHS_DIR ?= $(REPORTS_DIR)/worst_paths
@@ -45,8 +45,8 @@ worst-paths:
 
 $(addprefix worst-paths-,$(WORST_PATHS_SESSIONS)): worst-paths-%:
 	@mkdir -p $(WORST_PATHS_DIR)
-	@echo "worst paths: session $*, log in $(WORST_PATHS_DIR)/$*.log"
-	@PATHS_MODE=$(call session_part,$*,1) PATHS_CORNER=$(call session_part,$*,2) PATHS_CHECK=$(call session_part,$*,3) \
+	@echo "worst paths: session $* of $(GRADE_NAME) with $(GRADE_SDC), log in $(WORST_PATHS_DIR)/$*.log"
+	@SDC=$(GRADE_SDC) PATHS_MODE=$(call session_part,$*,1) PATHS_CORNER=$(call session_part,$*,2) PATHS_CHECK=$(call session_part,$*,3) \
 	  PATHS_LAYOUT=$(WORST_PATHS_LAYOUT) PATHS_PARASITICS=$(WORST_PATHS_RUN)/parasitics/$(call session_part,$*,2).spef \
 	  PATHS_OUT=$(WORST_PATHS_DIR)/$* openroad -exit -no_init -no_splash -threads 4 scripts/worst_paths.tcl \
 	  > $(WORST_PATHS_DIR)/$*.log 2>&1; status=$$?; grep '^worst paths' $(WORST_PATHS_DIR)/$*.log; exit $$status
@@ -56,7 +56,7 @@ POWER_SPLIT_RUN ?= $(SIGNOFF_OUT)
 
 .PHONY: power-split
 power-split:
-	python3 scripts/power_split.py $(POWER_SPLIT_RUN) signoff/$(DESIGN_TOP).limits.toml $(REPORTS_DIR)/power_split.tsv
+	python3 scripts/power_split.py $(POWER_SPLIT_RUN) signoff/$(GRADE_NAME).limits.toml $(REPORTS_DIR)/power_split.tsv
 
 # Show both reports failing on a run without its parasitics or power column
 REPORTS_CASES := $(REPORTS_DIR)/cases
@@ -94,8 +94,9 @@ $(FLOW_DIR)/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture.py
 	@convert $@.new -strip -colors 16 $@
 	@rm -f $@.new
 
-# Figures of the integration notes, from the final layout and its sign-off run
-INTEGRATION_DIR := build/integration
+# Figures of the integration notes, from the final layout and the grade's
+# sign-off run
+INTEGRATION_DIR := build/integration$(GRADE_SUFFIX)
 INTEGRATION_CORNERS := SS TT FF
 IDLE_POWER_RESULTS ?= $(IDLE_POWER_DIR)
 RAIL_DROP_LIMIT_PCT := 3
@@ -118,7 +119,7 @@ clock-insertion: $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_DIR)/cloc
 $(INTEGRATION_DIR)/clock_insertion_%.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "clock insertion: $* corner, log in $(INTEGRATION_DIR)/clock_insertion_$*.log"
-	@INSERTION_CORNER=$* INSERTION_DEF=$(FINAL_DEF) INSERTION_RUN=$(SIGNOFF_OUT) INSERTION_OUT=$@.new \
+	@SDC=$(GRADE_SDC) INSERTION_CORNER=$* INSERTION_DEF=$(FINAL_DEF) INSERTION_RUN=$(SIGNOFF_OUT) INSERTION_OUT=$@.new \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/clock_insertion.tcl > $(INTEGRATION_DIR)/clock_insertion_$*.log 2>&1; \
 	  status=$$?; test $$status -eq 0 -a -s $@.new || \
 	  { grep "^clock insertion: FAIL" $(INTEGRATION_DIR)/clock_insertion_$*.log || tail -n 5 $(INTEGRATION_DIR)/clock_insertion_$*.log; \
@@ -140,18 +141,32 @@ supply-drop:
 	  tee $(INTEGRATION_DIR)/supply_drop.txt
 
 # Worst slack of each port group of the views' flat netlist, one corner a
-# session, with the budgets of the views check's test top
+# session, with the budgets of the views check's test top at the grade's clock
 PORT_TIMING_CORNERS := SS TT FF
 
 .PHONY: port-timing
 port-timing: $(foreach corner,$(PORT_TIMING_CORNERS),$(INTEGRATION_DIR)/port_timing_$(corner).txt)
 	@cat $^ | tee $(INTEGRATION_DIR)/port_timing.txt
 
-$(INTEGRATION_DIR)/port_timing_%.txt: build/checks/views/timing_%_flat.txt scripts/port_timing.tcl scripts/views_top.sdc constraints/boundary.sdc
+$(INTEGRATION_DIR)/port_timing_%.txt: $(VIEWS_CHECK_DIR)/timing_%_flat.txt scripts/port_timing.tcl scripts/views_top.sdc \
+    constraints/boundary.sdc
 	@mkdir -p $(@D)
-	@echo "port timing: $* corner, log in $(INTEGRATION_DIR)/port_timing_$*.log"
-	@PORTS_CORNER=$* PORTS_VIEWS=$(VIEWS_DIR) PORTS_FLAT=$< \
+	@echo "port timing: $* corner of $(GRADE_NAME), clk period $(VIEWS_PERIOD_PS) ps, log in $(INTEGRATION_DIR)/port_timing_$*.log"
+	@PORTS_CORNER=$* PORTS_VIEWS=$(VIEWS_DIR) PORTS_FLAT=$< PORTS_PERIOD_PS=$(VIEWS_PERIOD_PS) \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/port_timing.tcl > $(INTEGRATION_DIR)/port_timing_$*.log 2>&1; \
 	  status=$$?; test $$status -eq 0 && grep -q "^port timing: PASS" $(INTEGRATION_DIR)/port_timing_$*.log || \
 	  { grep "^port timing: FAIL" $(INTEGRATION_DIR)/port_timing_$*.log || tail -n 5 $(INTEGRATION_DIR)/port_timing_$*.log; exit 1; }
 	@grep "^port timing: $* " $(INTEGRATION_DIR)/port_timing_$*.log > $@
+
+# Setup paths after the tree, before any repair, at SS, to judge a layout
+# against the bar for placed timing before routing
+TREE_SLACK_PS ?= -40
+
+.PHONY: tree-paths
+tree-paths: $(FLOW_DIR)/4_cts.odb
+	@mkdir -p $(REPORTS_DIR)
+	@echo "tree paths: $(FLOW_DIR)/4_cts_tree.odb with $(SDC), log in $(REPORTS_DIR)/tree_paths.log"
+	@TREE_DB=$(FLOW_DIR)/4_cts_tree.odb TREE_SLACK_PS=$(TREE_SLACK_PS) \
+	  $(PNR) -log $(REPORTS_DIR)/tree_paths.log scripts/tree_paths.tcl > /dev/null; status=$$?; \
+	  grep -E '^(tree paths|worst slack)' $(REPORTS_DIR)/tree_paths.log; \
+	  test $$status -eq 0 && grep -q '^tree paths: done' $(REPORTS_DIR)/tree_paths.log

@@ -1,6 +1,7 @@
 # Checks of the hand-off views
 
-VIEWS_CHECK_DIR := build/checks/views
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+VIEWS_PERIOD_PS := $(shell python3 -c 'print(round($(GRADE_PERIOD_NS) * 1000))')
 VIEWS_CHECKS := views-lef views-timing views-netlist views-sdc views-spef views-monitor
 VIEWS_TIMING_TOLERANCE_PS := 3
 VIEWS_OPENROAD := openroad -exit -no_splash -threads 4
@@ -12,7 +13,7 @@ VIEWS_MONITOR_CORNERS := ss tt ff
 # $(1) script, $(2) log, $(3) prefix of its lines, $(4) environment
 define views_run
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	@$(4) $(VIEWS_OPENROAD) $(1) > $(2) 2>&1; status=$$?; \
+	@$(4) VIEWS_PERIOD_PS=$(VIEWS_PERIOD_PS) $(VIEWS_OPENROAD) $(1) > $(2) 2>&1; status=$$?; \
 	  grep "^$(3)" $(2); \
 	  test $$status -eq 0 && grep -q "^$(3) PASS" $(2) || \
 	  { grep -q "^$(3) \(FAIL\|cannot\)" $(2) || tail -5 $(2); echo "$(3) FAIL, see $(2)"; exit 1; }
@@ -21,11 +22,12 @@ endef
 # Run every check, also after one fails, and count them
 .PHONY: views-check $(VIEWS_CHECKS)
 views-check: block-views
+	@echo "views check: $(GRADE_NAME), clk period $(VIEWS_PERIOD_PS) ps, $(GRADE_SDC), views in $(VIEWS_DIR)"
 	@failed=""; for check in $(VIEWS_CHECKS); do \
 	  echo "views check: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "views check: $$(( $(words $(VIEWS_CHECKS)) - $$(echo $$failed | wc -w) )) of $(words $(VIEWS_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
+	echo "views check: $(GRADE_NAME), $$(( $(words $(VIEWS_CHECKS)) - $$(echo $$failed | wc -w) )) of $(words $(VIEWS_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
 	test -z "$$failed"
 
 # Abstract against the die, the pin plan and the router's pin access
@@ -33,13 +35,16 @@ views-lef: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FLOW_DIR)/7_eco.def
 	$(call views_run,scripts/views_lef.tcl,$(VIEWS_CHECK_DIR)/lef.log,views lef:,\
 	  VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef VIEWS_DEF=$(FLOW_DIR)/7_eco.def VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_WORK=$(VIEWS_CHECK_DIR))
 
-# Each corner's model in a top of its own against flat timing of the same corner
-VIEWS_TIMING_INPUTS := scripts/views_timing.tcl flow/settings.tcl $(SDC) constraints/boundary.sdc
+# Each corner's model in a top of its own against flat timing of the same
+# corner, both at the grade's clock
+VIEWS_TIMING_INPUTS := scripts/views_timing.tcl flow/settings.tcl $(GRADE_SDC) constraints/func_common.sdc \
+  constraints/boundary.sdc
+VIEWS_TIMING_ENV := SDC=$(GRADE_SDC) VIEWS_PERIOD_PS=$(VIEWS_PERIOD_PS)
 
 $(VIEWS_CHECK_DIR)/timing_%_flat.txt: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_TIMING_INPUTS)
 	@mkdir -p $(@D)
 	@echo "views timing: flat timing at $*"
-	@VIEWS_SIDE=flat VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$@ \
+	@$(VIEWS_TIMING_ENV) VIEWS_SIDE=flat VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$@ \
 	  $(VIEWS_OPENROAD) scripts/views_timing.tcl > $(@:.txt=.log) 2>&1 || \
 	  { grep "^views timing" $(@:.txt=.log); tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
 	@grep "^views timing: .*mean arrival" $(@:.txt=.log)
@@ -47,7 +52,7 @@ $(VIEWS_CHECK_DIR)/timing_%_flat.txt: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP
 $(VIEWS_CHECK_DIR)/timing_%_model.txt: $(VIEWS_CHECK_DIR)/timing_%_flat.txt $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib \
     $(VIEWS_DIR)/$(DESIGN_TOP).lef scripts/views_top.sdc $(VIEWS_TIMING_INPUTS)
 	@echo "views timing: model at $*"
-	@VIEWS_SIDE=model VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_FLAT=$< VIEWS_OUT=$@ \
+	@$(VIEWS_TIMING_ENV) VIEWS_SIDE=model VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_FLAT=$< VIEWS_OUT=$@ \
 	  $(VIEWS_OPENROAD) scripts/views_timing.tcl > $(@:.txt=.log) 2>&1 || \
 	  { grep "^views timing" $(@:.txt=.log); tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
 
@@ -99,7 +104,7 @@ views-monitor-corner:
 # Show each views check failing on its bad input
 # The inputs are edits of the current views by the scripts in tests/cases/views,
 # except for the constraints, which are a file of their own there.
-VIEWS_BAD_DIR := build/checks/views_bad
+VIEWS_BAD_DIR := $(CHECKS_DIR)/views_bad
 VIEWS_CASES := tests/cases/views
 
 # Run a check on a bad input and pass only when it fails
@@ -128,7 +133,7 @@ views-timing-bad: $(VIEWS_CHECK_DIR)/timing_SS_flat.txt $(VIEWS_DIR)/$(DESIGN_TO
 	  ln -sf $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_DIR)/views/$$view; done
 	@tclsh $(VIEWS_CASES)/lib_setup_raised.tcl $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib $(VIEWS_BAD_DIR)/views/$(DESIGN_TOP)_SS.lib
 	@cp $< $(VIEWS_BAD_DIR)/timing/timing_SS_flat.txt
-	@VIEWS_SIDE=model VIEWS_CORNER=SS VIEWS_DIR=$(VIEWS_BAD_DIR)/views VIEWS_FLAT=$< \
+	@$(VIEWS_TIMING_ENV) VIEWS_SIDE=model VIEWS_CORNER=SS VIEWS_DIR=$(VIEWS_BAD_DIR)/views VIEWS_FLAT=$< \
 	  VIEWS_OUT=$(VIEWS_BAD_DIR)/timing/timing_SS_model.txt \
 	  $(VIEWS_OPENROAD) scripts/views_timing.tcl > $(VIEWS_BAD_DIR)/timing/timing_SS_model.log 2>&1
 	$(call views_expect_failure,timing model with a setup figure raised,\
@@ -140,6 +145,7 @@ views-netlist-bad: equiv-views-bad
 views-sdc-bad: $(VIEWS_NETLIST)
 	@mkdir -p $(VIEWS_BAD_DIR)
 	$(call views_expect_failure,constraints naming unknown objects,VIEWS_CORNER=SS VIEWS_NETLIST=$(VIEWS_NETLIST) \
+	  VIEWS_PERIOD_PS=$(VIEWS_PERIOD_PS) \
 	  VIEWS_MODES="func $(VIEWS_CASES)/sdc_unknown.sdc" $(VIEWS_OPENROAD) scripts/views_sdc.tcl,$(VIEWS_BAD_DIR)/sdc.log,views sdc:)
 
 views-spef-bad: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef
@@ -154,5 +160,6 @@ views-monitor-bad:
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@tclsh $(VIEWS_CASES)/monitor_output_late.tcl views/droop_monitor_ss.lib $(VIEWS_BAD_DIR)/droop_monitor_ss.lib
 	$(call views_expect_failure,monitor view with a later clock to output,VIEWS_MONITOR_LEF=$(MONITOR_LEF) \
+	  VIEWS_PERIOD_PS=$(VIEWS_PERIOD_PS) \
 	  VIEWS_MONITOR_LIB=$(VIEWS_BAD_DIR)/droop_monitor_ss.lib VIEWS_OUT=$(VIEWS_BAD_DIR)/monitor_top.v \
 	  $(VIEWS_OPENROAD) scripts/views_monitor.tcl,$(VIEWS_BAD_DIR)/monitor.log,views monitor:)

@@ -5,10 +5,13 @@ proc fail {text} {
   exit 1
 }
 
-if {[llength $argv] != 2} {
-  fail "usage: tclsh idle_power_windows.tcl RUN.log OUT_DIR"
+if {[llength $argv] != 3} {
+  fail "usage: tclsh idle_power_windows.tcl RUN.log OUT_DIR PERIOD_NS"
 }
-lassign $argv log_path out_dir
+lassign $argv log_path out_dir period_ns
+if {![string is double -strict $period_ns]} {
+  fail "the period $period_ns is not a number"
+}
 if {![file readable $log_path]} {
   fail "cannot read $log_path"
 }
@@ -16,11 +19,14 @@ set channel [open $log_path]
 set lines [split [read $channel] \n]
 close $channel
 
-# Read the figures and the verdict of the run
+# Read the clock, the figures and the verdict of the run
 set figures [dict create]
 set verdict ""
+set run_period ""
 foreach line $lines {
-  if {[regexp {^FIGURE (\S+) (\S+)\s*$} $line -> name value]} {
+  if {[regexp {^run workload: clk (\S+) ns} $line -> value]} {
+    set run_period $value
+  } elseif {[regexp {^FIGURE (\S+) (\S+)\s*$} $line -> name value]} {
     if {[dict exists $figures $name]} {
       fail "$log_path prints $name twice"
     }
@@ -33,6 +39,13 @@ if {$verdict ne "PASS"} {
   set errors [lsearch -all -inline -regexp $lines {^ERROR|BENCH FAIL}]
   fail "the workload run did not pass, so its activity is not the workload's: [join [lrange $errors 0 2] {; }]"
 }
+if {![string is double -strict $run_period]} {
+  fail "$log_path does not give the period of clk"
+}
+if {abs($run_period - $period_ns) > 0.0005} {
+  fail "the workload ran with clk at $run_period ns, not at $period_ns ns"
+}
+puts "windows: workload run with clk at $run_period ns"
 foreach name {busy_start_ns busy_end_ns idle_start_ns idle_end_ns} {
   if {![dict exists $figures $name]} {
     fail "$log_path does not print FIGURE $name"

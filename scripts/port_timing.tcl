@@ -7,7 +7,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {PORTS_CORNER PORTS_VIEWS PORTS_FLAT} {
+foreach name {PORTS_CORNER PORTS_VIEWS PORTS_FLAT PORTS_PERIOD_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -15,6 +15,10 @@ foreach name {PORTS_CORNER PORTS_VIEWS PORTS_FLAT} {
 set corner $::env(PORTS_CORNER)
 set views $::env(PORTS_VIEWS)
 set flat_figures $::env(PORTS_FLAT)
+set core_period $::env(PORTS_PERIOD_PS)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  fail "PORTS_PERIOD_PS is $core_period, not a period in ps"
+}
 if {[catch {source flow/settings.tcl} why]} {
   fail "flow/settings.tcl: $why"
 }
@@ -52,7 +56,7 @@ read_verilog $netlist
 link_design $design
 read_spef $parasitics
 source scripts/views_top.sdc
-puts "port timing: $design at $corner, mean arrival of clk $clock_insertion(clk) ps and of pclk $clock_insertion(pclk) ps"
+puts "port timing: $design at $corner, clk period $core_period ps, mean arrival of clk $clock_insertion(clk) ps and of pclk $clock_insertion(pclk) ps"
 
 # One row a group: {name direction patterns}
 set groups {

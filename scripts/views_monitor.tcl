@@ -33,7 +33,7 @@ set power_mw 0.4
 set inputs [concat enable [lmap bit {7 6 5 4 3 2 1 0} { string cat threshold\[$bit\] }]]
 set outputs [concat [lmap bit {9 8 7 6 5 4 3 2 1 0} { string cat code\[$bit\] }] alert]
 
-foreach name {VIEWS_MONITOR_LEF VIEWS_MONITOR_LIB} {
+foreach name {VIEWS_MONITOR_LEF VIEWS_MONITOR_LIB VIEWS_PERIOD_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     cannot_run "$name is not set"
   }
@@ -43,12 +43,16 @@ if {[catch {source flow/settings.tcl} why]} {
 }
 set abstract $::env(VIEWS_MONITOR_LEF)
 set lib $::env(VIEWS_MONITOR_LIB)
+set period $::env(VIEWS_PERIOD_PS)
+if {![string is double -strict $period] || $period <= 0} {
+  cannot_run "VIEWS_PERIOD_PS is $period, not a period in ps"
+}
 foreach path [list $tech_lef $abstract $lib] {
   if {![file readable $path]} {
     cannot_run "cannot read $path"
   }
 }
-puts "views monitor: [file tail $abstract] and [file tail $lib]"
+puts "views monitor: [file tail $abstract] and [file tail $lib], clk period $period ps"
 
 # Read the abstract
 read_lef $tech_lef
@@ -128,7 +132,7 @@ puts $channel "endmodule"
 close $channel
 read_verilog $top_file
 link_design monitor_top
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_input_delay 0 -clock clk [get_ports {enable threshold*}]
 set_output_delay 0 -clock clk [get_ports {code* alert}]
 
@@ -152,7 +156,6 @@ proc port_paths {port} {
 
 # Check the corner's figures through the timer
 sta::find_requireds
-set period 1250.0
 set setups {}
 set holds {}
 set delays {}

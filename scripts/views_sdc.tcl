@@ -5,7 +5,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {VIEWS_CORNER VIEWS_NETLIST VIEWS_MODES} {
+foreach name {VIEWS_CORNER VIEWS_NETLIST VIEWS_MODES VIEWS_PERIOD_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -18,6 +18,10 @@ set block_netlist $::env(VIEWS_NETLIST)
 set modes $::env(VIEWS_MODES)
 if {[llength $modes] % 2} {
   fail "VIEWS_MODES must pair each mode with its file"
+}
+set core_period $::env(VIEWS_PERIOD_PS)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  fail "VIEWS_PERIOD_PS is $core_period, not a period in ps"
 }
 set libs [concat [cell_libs $corner] [list $sram_lib [monitor_corner_lib $corner]]]
 foreach path [concat [list $tech_lef $sram_lef $monitor_lef $block_netlist] $cell_lefs $libs [dict values $modes]] {
@@ -42,7 +46,7 @@ puts "views sdc: [file tail $block_netlist] linked with the $corner libraries"
 
 # Read each mode's file and keep every warning
 set faults 0
-set periods {func 1250 shift 10000}
+set periods [list func $core_period shift 10000]
 foreach {mode file} $modes {
   set commands {}
   set channel [open $file]

@@ -5,7 +5,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {VIEWS_SIDE VIEWS_CORNER VIEWS_DIR VIEWS_OUT} {
+foreach name {VIEWS_SIDE VIEWS_CORNER VIEWS_DIR VIEWS_OUT VIEWS_PERIOD_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -13,8 +13,12 @@ foreach name {VIEWS_SIDE VIEWS_CORNER VIEWS_DIR VIEWS_OUT} {
 set side $::env(VIEWS_SIDE)
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
+set core_period $::env(VIEWS_PERIOD_PS)
 if {$side ni {flat model}} {
   fail "VIEWS_SIDE is $side, not flat or model"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  fail "VIEWS_PERIOD_PS is $core_period, not a period in ps"
 }
 if {[catch {source flow/settings.tcl} why]} {
   fail "flow/settings.tcl: $why"
@@ -51,8 +55,8 @@ if {$side eq "flat"} {
   puts "views timing: flat $design at $corner, [file tail $block_netlist] with [file tail $parasitics] and [file tail $sdc_file]"
 }
 
-# Read the model in a top of its own, with the budgets taken from the mean
-# clock arrival that the flat block measured
+# Read the model in a top of its own, at the grade's core period, with the
+# budgets taken from the mean clock arrival that the flat block measured
 if {$side eq "model"} {
   set channel [open $flat_figures]
   while {[gets $channel line] >= 0} {
@@ -114,6 +118,10 @@ foreach clock {clk pclk} {
   }
   dict set periods $clock [get_property [get_clocks $clock] period]
 }
+if {abs([dict get $periods clk] - $core_period) > 0.01} {
+  fail "clk has a period of [dict get $periods clk] ps, not the grade's $core_period ps"
+}
+puts [format "views timing: %s at %s, clk period %.1f ps, pclk period %.1f ps" $side $corner [dict get $periods clk] [dict get $periods pclk]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -190,8 +198,10 @@ foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $obje
 }
 puts "views timing: [llength [get_ports *]] ports, $timed port figures timed"
 
-# Take the capacitance that each clock port drives, wires and pins together
+# Take the capacitance that each clock port drives, wires and pins together,
+# and each clock's period
 foreach clock {clk pclk} {
+  lappend figures [list period $clock - - [format %.1f [dict get $periods $clock]]]
   set net [get_nets -quiet $clock]
   if {$net eq ""} {
     fail "the clock port $clock drives no net"

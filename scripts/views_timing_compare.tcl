@@ -33,7 +33,7 @@ proc read_figures {file} {
       fail "cannot read the line '$line' of $file"
     }
     lassign $line kind port edge clock value
-    if {$kind in {constant unloaded insertion}} {
+    if {$kind in {constant unloaded insertion period}} {
       dict set figures [list $kind $port] $value
     } else {
       dict set figures [list $kind $port $edge] [list $clock $value]
@@ -69,7 +69,7 @@ foreach corner $corners {
     if {$kind eq "insertion"} continue
     set flat_value [expr {[dict exists $flat $key] ? [dict get $flat $key] : "missing"}]
     set model_value [expr {[dict exists $model $key] ? [dict get $model $key] : "missing"}]
-    if {$kind in {constant unloaded}} {
+    if {$kind in {constant unloaded period}} {
       if {$kind eq "unloaded" && $model_value eq "missing"} {
         lappend notes "$port drives nothing in the block"
       } elseif {$flat_value ne $model_value} {
@@ -116,7 +116,10 @@ foreach corner $corners {
   }
 
   # Print the corner
-  puts "views timing: $corner, $compared figures compared, tolerance $tolerance ps"
+  if {![dict exists $flat [list period clk]]} {
+    fail "[file join $folder timing_${corner}_flat.txt] gives no clk period"
+  }
+  puts "views timing: $corner, $compared figures compared at a clk period of [dict get $flat [list period clk]] ps, tolerance $tolerance ps"
   foreach {kind name} $names {
     if {[dict exists $worst $kind]} {
       lassign [dict get $worst $kind] difference where

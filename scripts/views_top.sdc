@@ -1,7 +1,9 @@
 # Collector model in a test top
 
 # Define the clocks
-create_clock -name clk -period 1250 [get_ports clk]
+# The caller sets core_period to the grade's core period in ps, as the
+# grade's functional constraints do.
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
@@ -59,6 +61,6 @@ set_output_delay {*}$core -max [expr {500 - $core_arrival}] [get_ports scan_out*
 set_output_delay {*}$core -min [expr {-$core_arrival}] [get_ports scan_out*]
 
 # Bound the asynchronous resets as the block does
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -5,7 +5,6 @@ module xreset_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_NS = 1.25;
   localparam real PCLK_NS = 10.0;
   localparam int RESET_PCLK_CYCLES = 8;
   localparam int AFTER_PCLK_CYCLES = 32;
@@ -64,7 +63,13 @@ module xreset_tb;
   );
 
   // Run both clocks from time 0, out of phase
-  always #(CLK_NS / 2.0) clk = ~clk;
+  // The core clock starts after a zero delay, so that the main block has
+  // read the period (period_ns, 1.25 ns unless given) first.
+  real clk_ns = 1.25;
+  initial begin
+    #0;
+    forever #(clk_ns / 2.0) clk = ~clk;
+  end
   initial begin
     #(PCLK_NS * 0.37);
     forever #(PCLK_NS / 2.0) pclk = ~pclk;
@@ -105,15 +110,17 @@ module xreset_tb;
   end
 
   initial begin
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    $display("xreset: clk %0.3f ns, pclk %0.1f ns", clk_ns, PCLK_NS);
     $display("xreset: both resets low for %0d pclk cycles from unknown state, clocks running", RESET_PCLK_CYCLES);
     #(RESET_PCLK_CYCLES * PCLK_NS);
 
     // Release both resets between clock edges, then watch the outputs
-    #(CLK_NS * 0.3);
+    #(clk_ns * 0.3);
     rst_n = 1;
     presetn = 1;
     $display("xreset: resets released at %0.3f ns", $realtime);
-    #(CLK_NS * 0.2);
+    #(clk_ns * 0.2);
     checking = 1;
     #(AFTER_PCLK_CYCLES * PCLK_NS);
     checking = 0;
