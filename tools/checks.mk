@@ -1,6 +1,9 @@
 # Project checks
 
-CHECKS_DIR := build/checks
+# Results of each speed grade, and the cell models that serve both
+CHECKS_ROOT := build/checks
+CHECKS_DIR := $(CHECKS_ROOT)$(GRADE_SUFFIX)
+CHECKS_PERIOD_TEXT := $(shell printf %.3f $(GRADE_PERIOD_NS))
 CHECKS_THREADS := 4
 CHECKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -29,10 +32,10 @@ CHECKS_SUPPLY_LIB := $(firstword $(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_INVBUF
 CHECKS_LEFS := $(CHECKS_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(CHECKS_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(CHECKS_LEF_DIR)/fakeram_256x128.lef views/droop_monitor.lef
-CHECKS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECKS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
 
 # Build simulation models of the cells and macros
-CHECKS_MODELS := $(CHECKS_DIR)/models
+CHECKS_MODELS := $(CHECKS_ROOT)/models
 CHECKS_SIM_MODELS := $(CHECKS_MODELS)/cells.v $(CHECKS_MODELS)/gates.v $(CHECKS_MODELS)/fakeram_256x128.v \
   views/droop_monitor_env.sv views/droop_monitor.sv
 CHECKS_SIM := poppy sim -nospecify --timescale 1ns/1ps
@@ -60,23 +63,25 @@ checks-models: $(CHECKS_SIM_MODELS)
 # Share of SLVT cells
 .PHONY: slvt-share
 slvt-share:
+	@echo "slvt share: $(SLVT_INPUT), the one layout of both grades"
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) $(SLVT_INPUT)
 
 # Static drop at the monitor's supply pins, from the sign-off run
 .PHONY: monitor-drop
 monitor-drop:
+	@echo "monitor drop: $(GRADE_NAME), clk at $(GRADE_PERIOD_NS) ns, sign-off run in $(MONITOR_DROP_RUN)"
 	tclsh scripts/monitor_drop.tcl $(MONITOR_DROP_LIMIT_PCT) $(CHECKS_SUPPLY_LIB) u_monitor \
 	  $(MONITOR_DROP_RUN) VDD VSS $(MONITOR_DROP_LAYOUT)
 
-# Idle against full-load standard-cell power
+# Idle against full-load standard-cell power, at the grade's clock
 # The dump runs in the four-state simulator because Verilator 5.046 stops with
 # an internal error (V3Localize) when it traces this testbench.
 IDLE_POWER_DIR := $(CHECKS_DIR)/idle_power
 IDLE_POWER_SIM := $(CHECKS_SIM) --x-initial 0 --cache $(IDLE_POWER_DIR)/cache --top idle_power_harness \
   $(CHECKS_SIM_MODELS) $(IDLE_POWER_NETLIST) $(filter-out $(CHECKS_SIM_MODELS),$(CHECKS_BENCH_FILES)) \
-  scripts/idle_power_harness.sv +test=workload
+  scripts/idle_power_harness.sv +test=workload +period_ns=$(GRADE_PERIOD_NS)
 IDLE_POWER_ENV := POWER_LEFS="$(CHECKS_LEFS)" POWER_LIBS="$(CHECKS_CELL_LIBS) $(MACRO_SLOW_LIBS)" \
-  POWER_NETLIST=$(IDLE_POWER_NETLIST) POWER_PARASITICS=$(IDLE_POWER_PARASITICS) POWER_SDC=constraints/func.sdc \
+  POWER_NETLIST=$(IDLE_POWER_NETLIST) POWER_PARASITICS=$(IDLE_POWER_PARASITICS) POWER_SDC=$(GRADE_SDC) \
   POWER_SCOPE=idle_power_harness/bench/dut POWER_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 .PHONY: idle-power
@@ -86,16 +91,16 @@ idle-power: $(CHECKS_SIM_MODELS)
 	@case $(IDLE_POWER_PARASITICS) in $(SIGNOFF_OUT)/*) cmp -s $(SIGNOFF_OUT)/layout/final.def $(FINAL_DEF) || \
 	  { echo "idle power: FAIL, the sign-off run in $(SIGNOFF_OUT) measured another layout than $(FINAL_DEF)"; exit 1; };; esac
 	rm -rf $(IDLE_POWER_DIR) && mkdir -p $(IDLE_POWER_DIR)
-	@echo "idle power: workload run on $(IDLE_POWER_NETLIST), log in $(IDLE_POWER_DIR)/run.log"
+	@echo "idle power: $(GRADE_NAME), workload run with clk at $(GRADE_PERIOD_NS) ns on $(IDLE_POWER_NETLIST), log in $(IDLE_POWER_DIR)/run.log"
 	$(IDLE_POWER_SIM) --threads $(CHECKS_THREADS) > $(IDLE_POWER_DIR)/run.log 2>&1 || true
-	tclsh scripts/idle_power_windows.tcl $(IDLE_POWER_DIR)/run.log $(IDLE_POWER_DIR)
+	tclsh scripts/idle_power_windows.tcl $(IDLE_POWER_DIR)/run.log $(IDLE_POWER_DIR) $(GRADE_PERIOD_NS)
 	@echo "idle power: dumping both windows"
 	@$(IDLE_POWER_SIM) --threads 2 $$(cat $(IDLE_POWER_DIR)/busy.args) > $(IDLE_POWER_DIR)/busy.log 2>&1 & busy=$$!; \
 	$(IDLE_POWER_SIM) --threads 2 $$(cat $(IDLE_POWER_DIR)/idle.args) > $(IDLE_POWER_DIR)/idle.log 2>&1; idle=$$?; \
 	wait $$busy; busy=$$?; \
 	grep -h "^activity" $(IDLE_POWER_DIR)/busy.log $(IDLE_POWER_DIR)/idle.log; \
 	test $$busy -eq 0 -a $$idle -eq 0 || { echo "idle power: FAIL, a window run ended with an error"; exit 1; }
-	@echo "idle power: power of both windows, logs in $(IDLE_POWER_DIR)/*.power.log"
+	@echo "idle power: power of both windows with $(GRADE_SDC), logs in $(IDLE_POWER_DIR)/*.power.log"
 	@$(IDLE_POWER_ENV) POWER_VCD=$(IDLE_POWER_DIR)/busy.vcd POWER_OUT=$(IDLE_POWER_DIR)/busy.power \
 	  openroad -exit -no_splash -threads 2 scripts/idle_power.tcl > $(IDLE_POWER_DIR)/busy.power.log 2>&1 & busy=$$!; \
 	$(IDLE_POWER_ENV) POWER_VCD=$(IDLE_POWER_DIR)/idle.vcd POWER_OUT=$(IDLE_POWER_DIR)/idle.power \
@@ -106,13 +111,14 @@ idle-power: $(CHECKS_SIM_MODELS)
 	rm -f $(IDLE_POWER_DIR)/*.vcd
 	tclsh scripts/idle_power_ratio.tcl $(IDLE_POWER_LIMIT_PCT) $(IDLE_POWER_DIR)
 
-# Shift a pattern through every scan chain
+# Shift a pattern through every scan chain, at the 100 MHz of both grades
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
 
 .PHONY: scan-shift
 scan-shift: $(CHECKS_SIM_MODELS)
 	@test -f $(SCAN_NETLIST) || { echo "scan shift: FAIL, $(SCAN_NETLIST) is missing"; exit 1; }
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@echo "scan shift: $(GRADE_NAME), clk and pclk at 10 ns (shift mode of both grades), log in $(SCAN_DIR)/shift.log"
 	SCAN_LEFS="$(CHECKS_LEFS)" SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(SCAN_DIR)/chains.args \
 	  openroad -exit -no_splash -threads 1 scripts/scan_trace.tcl > $(SCAN_DIR)/trace.log 2>&1; status=$$?; \
 	  grep "^scan trace" $(SCAN_DIR)/trace.log; \
@@ -124,24 +130,26 @@ scan-shift: $(CHECKS_SIM_MODELS)
 	  { grep -q "^scan shift: FAIL" $(SCAN_DIR)/shift.log || tail -5 $(SCAN_DIR)/shift.log; \
 	    echo "scan shift: FAIL, see $(SCAN_DIR)/shift.log"; exit 1; }
 
-# Reset from unknown state
+# Reset from unknown state, with clk at the grade's period
 XRESET_DIR := $(CHECKS_DIR)/xreset
 
 .PHONY: xreset
 xreset: $(CHECKS_SIM_MODELS)
 	@test -f $(XRESET_NETLIST) || { echo "xreset: FAIL, $(XRESET_NETLIST) is missing"; exit 1; }
 	rm -rf $(XRESET_DIR) && mkdir -p $(XRESET_DIR)
-	@echo "xreset: $(XRESET_NETLIST) from unknown state, log in $(XRESET_DIR)/sim.log"
+	@echo "xreset: $(GRADE_NAME), $(XRESET_NETLIST) from unknown state with clk at $(GRADE_PERIOD_NS) ns, log in $(XRESET_DIR)/sim.log"
 	$(CHECKS_SIM) --threads $(CHECKS_THREADS) --top xreset_tb $(CHECKS_SIM_MODELS) $(XRESET_NETLIST) \
-	  scripts/xreset_tb.sv > $(XRESET_DIR)/sim.log 2>&1; status=$$?; \
+	  scripts/xreset_tb.sv +period_ns=$(GRADE_PERIOD_NS) > $(XRESET_DIR)/sim.log 2>&1; status=$$?; \
 	  grep "^xreset" $(XRESET_DIR)/sim.log; \
 	  test $$status -eq 0 && grep -qx "xreset: PASS" $(XRESET_DIR)/sim.log || \
 	  { grep -q "^xreset: FAIL" $(XRESET_DIR)/sim.log || tail -5 $(XRESET_DIR)/sim.log; \
-	    echo "xreset: FAIL, see $(XRESET_DIR)/sim.log"; exit 1; }
+	    echo "xreset: FAIL, see $(XRESET_DIR)/sim.log"; exit 1; }; \
+	  grep -q "^xreset: clk $(CHECKS_PERIOD_TEXT) ns," $(XRESET_DIR)/sim.log || \
+	  { echo "xreset: FAIL, the testbench did not run clk at $(GRADE_PERIOD_NS) ns"; exit 1; }
 
 .PHONY: checks
 checks: slvt-share monitor-drop idle-power scan-shift xreset
-	@echo "checks: all passed"
+	@echo "checks: all passed for $(GRADE_NAME), clk at $(GRADE_PERIOD_NS) ns"
 
 # Show each check failing on its bad inputs
 # A check passes here only when it fails on every case, as it must.
@@ -171,7 +179,8 @@ idle-power-bad:
 	@echo "bad input: idle power over the limit"
 	@if tclsh scripts/idle_power_ratio.tcl $(IDLE_POWER_LIMIT_PCT) tests/cases/idle_power/over; then exit 1; fi
 	@echo "bad input: a workload run that failed"
-	@if tclsh scripts/idle_power_windows.tcl tests/cases/idle_power/failed/run.log $(CHECKS_CASES)/idle_power; then exit 1; fi
+	@if tclsh scripts/idle_power_windows.tcl tests/cases/idle_power/failed/run.log $(CHECKS_CASES)/idle_power \
+	  $(GRADE_PERIOD_NS); then exit 1; fi
 	@echo "bad input: idle power failed on both, as it must"
 
 scan-shift-bad:

@@ -72,8 +72,9 @@ equiv-placed: $(CI_DIR)/equiv/passed
 
 # Prove the views' netlist, which holds the clock tree, the hold buffers and
 # the ECO, with the taps, fill and decap left out as for the placed netlist
-VIEWS_EQUIV_DIR := build/checks/views/equiv
-VIEWS_EQUIV_NETLIST ?= $(FLOW_DIR)/views/$(DESIGN_TOP).v
+# The views of each speed grade have a netlist and a proof of their own.
+VIEWS_EQUIV_DIR := $(CHECKS_DIR)/views/equiv
+VIEWS_EQUIV_NETLIST ?= $(FLOW_DIR)/views$(GRADE_SUFFIX)/$(DESIGN_TOP).v
 
 $(VIEWS_EQUIV_DIR)/passed: EQUIV_IGNORED := 'TAPCELL*', 'FILLER*', 'DECAP*'
 $(VIEWS_EQUIV_DIR)/passed: $(VIEWS_EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.mk
@@ -89,6 +90,6 @@ equiv-views: $(VIEWS_EQUIV_DIR)/passed
 # Show the proof failing on the views' netlist with one output inverted
 .PHONY: equiv-views-bad
 equiv-views-bad: $(VIEWS_EQUIV_NETLIST)
-	@mkdir -p build/checks/views_bad
-	@tclsh tests/cases/views/netlist_output_inverted.tcl $< build/checks/views_bad/output_inverted.v
-	$(call expect_failure,equiv-views,VIEWS_EQUIV_NETLIST=build/checks/views_bad/output_inverted.v VIEWS_EQUIV_DIR=build/checks/views_bad/equiv)
+	@mkdir -p $(CHECKS_DIR)/views_bad
+	@tclsh tests/cases/views/netlist_output_inverted.tcl $< $(CHECKS_DIR)/views_bad/output_inverted.v
+	$(call expect_failure,equiv-views,VIEWS_EQUIV_NETLIST=$(CHECKS_DIR)/views_bad/output_inverted.v VIEWS_EQUIV_DIR=$(CHECKS_DIR)/views_bad/equiv)

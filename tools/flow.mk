@@ -106,8 +106,8 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def flow/merge_gds.py $(KLAYOUT_TECH) $(CELL_GD
 
 # Views of the block for the next level: the abstract, the netlist and the
 # constraints from one session, and each corner's timing model and
-# parasitics from a session of its own
-VIEWS_DIR := $(FLOW_DIR)/views
+# parasitics from a session of its own, in a folder for each speed grade
+VIEWS_DIR := $(FLOW_DIR)/views$(GRADE_SUFFIX)
 VIEW_CORNERS := SS TT FF
 VIEW_INPUTS := $(FLOW_DIR)/7_eco.odb $(FLOW_COMMON)
 
@@ -116,7 +116,10 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc
 
 # Write the views with four threads, since they are no stage of the layout
 # and their sessions run beside the checks
-VIEW_PNR := laypnr -exit -no_splash -threads 4
+# The grade's functional constraints reach the sessions through SDC in their
+# environment alone. SDC on make's command line would change the key of
+# every layout stage.
+VIEW_PNR := SDC=$(GRADE_SDC) VIEWS_DIR=$(VIEWS_DIR) laypnr -exit -no_splash -threads 4
 
 .PHONY: block-gds block-lef block-liberty block-netlist block-spef block-sdc block-views
 block-gds: $(VIEWS_DIR)/$(DESIGN_TOP).gds
@@ -134,22 +137,25 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/7_eco.gds
 # Write the abstract, the netlist and each mode's constraints in one session,
 # and drop the single constraints file that earlier flows wrote
 $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_SDCS) &: $(VIEW_INPUTS) flow/8_abstract.tcl
-	@echo "flow: running 8_abstract"
+	@echo "flow: running 8_abstract for $(GRADE_NAME) with $(GRADE_SDC)"
 	@rm -f $(VIEWS_DIR)/$(DESIGN_TOP).sdc
-	@$(VIEW_PNR) -log $(FLOW_DIR)/logs/8_abstract.log flow/8_abstract.tcl > /dev/null || \
-	  { tail -n 30 $(FLOW_DIR)/logs/8_abstract.log; echo "flow: 8_abstract failed, see $(FLOW_DIR)/logs/8_abstract.log"; exit 1; }
-	@grep -E '^(constraints|views)' $(FLOW_DIR)/logs/8_abstract.log
+	@$(VIEW_PNR) -log $(FLOW_DIR)/logs/8_abstract$(GRADE_SUFFIX).log flow/8_abstract.tcl > /dev/null || \
+	  { tail -n 30 $(FLOW_DIR)/logs/8_abstract$(GRADE_SUFFIX).log; \
+	    echo "flow: 8_abstract failed, see $(FLOW_DIR)/logs/8_abstract$(GRADE_SUFFIX).log"; exit 1; }
+	@grep -E '^(constraints|views)' $(FLOW_DIR)/logs/8_abstract$(GRADE_SUFFIX).log
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) flow/8_timing_view.tcl
-	@echo "flow: running 8_timing_view at $*"
-	@VIEW_CORNER=$* $(VIEW_PNR) -log $(FLOW_DIR)/logs/8_timing_view_$*.log flow/8_timing_view.tcl > /dev/null || \
-	  { tail -n 30 $(FLOW_DIR)/logs/8_timing_view_$*.log; echo "flow: 8_timing_view failed at $*"; exit 1; }
-	@grep -E '^(views|worst slack)' $(FLOW_DIR)/logs/8_timing_view_$*.log
+	@echo "flow: running 8_timing_view at $* for $(GRADE_NAME) with $(GRADE_SDC)"
+	@VIEW_CORNER=$* $(VIEW_PNR) -log $(FLOW_DIR)/logs/8_timing_view_$*$(GRADE_SUFFIX).log flow/8_timing_view.tcl > /dev/null || \
+	  { tail -n 30 $(FLOW_DIR)/logs/8_timing_view_$*$(GRADE_SUFFIX).log; echo "flow: 8_timing_view failed at $*"; exit 1; }
+	@grep -E '^(views|worst slack)' $(FLOW_DIR)/logs/8_timing_view_$*$(GRADE_SUFFIX).log
 
-include flow/reports.mk flow/views.mk
+include flow/views.mk flow/reports.mk
 
 # Hold buffers of the final layout by endpoint class, stage, mode and corner,
 # and the endpoints under the margin after the tree, before repair
+# One breakdown serves both grades. It reads the stages' databases under the
+# layout's constraints, and no hold check depends on the core period.
 HOLD_DIR := $(FLOW_DIR)/hold
 
 .PHONY: hold-breakdown
