@@ -263,6 +263,36 @@ of the RTL freeze.
      - 0
      - 38,639 (56%)
      - ``signoff_5.rst``
+   * - 25
+     - 52,648
+     - synthesis and layout at 1,111 ps, for the 900 MHz grade
+     - +99.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 38,597 (56%)
+     - ``grade_900.rst``
+   * - 26
+     - 52,648
+     - as run 25, the scan enable tree's buffers kept at their size
+     - +76.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 38,599 (56%)
+     - ``grade_900.rst``
+   * - 27
+     - 52,648
+     - as run 26, placement repaired to a setup margin of 80 ps
+     - +76.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 38,601 (56%)
+     - ``grade_900.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
@@ -282,3 +312,10 @@ setting changed, and the setup slack moved as the new buffers changed the
 placement and what the repairs met. Run 24, through ``make``, is the layout that went to sign-off in
 ``signoff_5.rst``. The stage logs of run 23 were overwritten by run 24, and
 its figures above come from the notes taken at the time.
+
+From run 25 on, synthesis and the layout flow work at the 900 MHz grade's
+period of 1,111 ps, and the slacks in the table are at that period. Each path
+of the core clock has 139 ps more at 800 MHz. Run 25 ran through ``make``
+in the build folder and run 26 in a folder of its own. Run 27 ran first in a
+folder of its own and then in the build folder, which gave the same DEF. Run
+27 is the layout that went to sign-off for both grades.

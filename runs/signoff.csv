@@ -20,3 +20,24 @@ collector,setup_slack_ns,0.145394
 collector,synth_cells,51935
 collector,timed_endpoints,96046
 collector,wire_length_um,1.05347e+06
+collector_900,bench_busy_end_ns,9320
+collector_900,bench_busy_start_ns,1838
+collector_900,bench_ctu_interval_4096_cycles,92.7
+collector_900,bench_ctu_interval_cycles,56.6
+collector_900,bench_cycles,11292
+collector_900,bench_idle_end_ns,12545
+collector_900,bench_idle_start_ns,9878
+collector_900,bench_release_latency_cycles,7
+collector_900,cell_area_um2,12889.1
+collector_900,core_area_um2,68523.5
+collector_900,die_area_um2,70278.5
+collector_900,excepted_endpoints,526
+collector_900,exceptions,11
+collector_900,hold_slack_ns,0.007233
+collector_900,max_delays_ns,11.111
+collector_900,period_ns,1.111
+collector_900,power_mw,79.2381
+collector_900,setup_slack_ns,0.080231
+collector_900,synth_cells,52629
+collector_900,timed_endpoints,96046
+collector_900,wire_length_um,1.08278e+06
