@@ -77,20 +77,38 @@ ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=line equiv-placed ci-early floorplan-check
 	@echo "ci: all checks passed"
 
-# Rebuild to GDS and run the whole sign-off of each grade in turn, each
-# followed by its own checks on its results, then the floorplan check, also
-# when sign-off fails. Any of them failing fails the target. SIGNOFF_ARGS
-# passes more options, such as --record; signoff-grade runs one grade.
-# The grades run one after the other, because two sign-off runs side by side
-# need more than the 47 GB of the build machine.
+# Rebuild to GDS and run the whole sign-off of each grade, then each grade's
+# own checks on its results and the floorplan check, also when sign-off
+# fails. Any of them failing fails the target. SIGNOFF_ARGS passes more
+# options, such as --record; signoff-grade runs one grade.
+# The sign-off runs go one after the other, because two side by side need
+# more than the 47 GB of the build machine. Each grade's checks run beside
+# the next grade's sign-off.
 .PHONY: signoff signoff-grade
 SIGNOFF_ARGS ?=
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	status=0; for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+SIGNOFF_STATUS := build/signoff/status
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) checks-models
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j 2 --output-sync=line $(addprefix signoff-checks-,$(GRADES))
+	$(MAKE) --no-print-directory floorplan-check; echo $$? > $(SIGNOFF_STATUS)/floorplan
+	@failed=""; for step in $(foreach grade,$(GRADES),run-$(grade) checks-$(grade)) floorplan; do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 || failed="$$failed $$step"; \
 	done; \
-	$(MAKE) --no-print-directory floorplan-check || status=1; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every grade's sign-off run and checks, and the floorplan check, passed"
+
+# Run each grade's sign-off after the one before, keeping its exit status
+signoff-run-900: signoff-run-800
+
+signoff-run-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-grade-run; echo $$? > $(SIGNOFF_STATUS)/run-$*
+
+signoff-checks-%: signoff-run-%
+	$(MAKE) --no-print-directory GRADE=$* checks; echo $$? > $(SIGNOFF_STATUS)/checks-$*
+
+.PHONY: signoff-grade-run
+signoff-grade-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-grade: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
