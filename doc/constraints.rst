@@ -177,13 +177,12 @@ one core period, and the bound must shrink with it. From ``clk`` to ``pclk``
 the receiver has 10,000 ps, and the core period is simply the tighter of the
 two.
 
-``rst_n`` asserts the core's reset asynchronously. It reaches the reset
-synchronizer and, through the reset nets, the ``eng*_ready`` outputs, which
-must fall before the next edge that could accept a beat. A reset that falls
-just after an edge has one core period to get there. At 1,250 ps in the
-900 MHz grade such a reset could reach ``eng*_ready`` after the next edge at
-1,111 ps, and an ingress in reset would accept a beat. The bound is
-therefore the grade's own period. ``presetn`` keeps its bound of one
+``rst_n`` enters the core's reset synchronizer without a clock. Its bound
+keeps the assertion's arrival within one core period, as in the 800 MHz
+grade. A bound of 1,250 ps at 900 MHz would let a reset that falls just
+after an edge arrive after the next edge at 1,111 ps, a cycle late, and an
+ingress could still accept a beat in that cycle. The bound is therefore the grade's own period.
+``presetn`` keeps its bound of one
 ``pclk`` period in both grades.
 
 No clock groups and no full false paths are used, so every path between the

@@ -3,11 +3,11 @@ Design review
 
 The plan of the collector was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. A
-second round worked four more cases through the plan later. Each finding
-below has its failing case, the change that the plan and the interface took,
-and the test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``); the protocol models are described in the protocol models
-page.
+second round worked four more cases through the plan later, and a third
+round the plan of the 900 MHz grade. Each finding below has its failing
+case, the change that the plan and the interface took, and the test or run
+that covers it. Bench runs are named by their plusargs (``test=NAME``); the
+protocol models are described in the protocol models page.
 
 First round
 -----------
@@ -110,3 +110,41 @@ Second round
      - A core reset alone clears the core's copy of the settings while the APB registers keep theirs, so the monitor is off and the engines meet a core without a picture size.
      - After a core reset the APB side resends the monitor enable and threshold without a write. The configuration sets are cleared with the pictures, ``STATUS.set_valid`` shows it, and engines hold until software commits a set.
      - ``test=reset`` (monitor settings return, engines wait, traffic after a new commit matches the model).
+
+900 MHz grade
+-------------
+
+The plan of the 900 MHz grade was reviewed before its work, from the
+requirements, the plan and the limits of both grades, by working cases
+through the budgets and mode changes. Four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - With one design description (``clk`` at 1.25 ns) the grade's bench, power and drop figures would be taken at 800 MHz, about 5 mW low, and the idle ratio at the wrong clock.
+     - The grade has its own design description (``design_900.json``, ``clk`` at 1.111 ns), and the project's checks take the grade's period.
+     - The bench log of the grade's sign-off run (``run workload: clk 1.111 ns``). Its power check reads 79.2 mW at 1.111 ns (``runs/grade_900.rst``).
+   * - G2
+     - high
+     - The crossing and ``rst_n`` bounds of 1,250 ps would let a reset that falls just after an edge arrive after the next 900 MHz edge. Neither grade's limits bound a maximum delay, so sign-off would pass it.
+     - Every bound of one core period follows the clock: 1,111 ps in ``constraints/func_900.sdc``.
+     - The grade's sign-off timing with its own constraints, and the derivation in the constraints page.
+   * - G3
+     - medium
+     - Without a bar on placed timing, a layout 120 ps short after the tree could be routed and left to repair.
+     - Placed and tree-stage setup at SS within 5% of 1.111 ns (-56 ps) before routing; a larger miss goes to the RTL.
+     - The grade's closure record, ``runs/grade_900.rst``, with the placed and tree-stage slack of each run.
+   * - G4
+     - medium
+     - Views, the views check and the port timing written for 1,250 ps would stand for both grades and be 139 ps too kind at 900 MHz.
+     - The views, their check and the port timing run for each grade at its period.
+     - ``make views-check`` and ``make port-timing`` for each grade, recorded in the integration notes.
+
