@@ -7,19 +7,19 @@ collector,bench_cycles,11236
 collector,bench_idle_end_ns,14044
 collector,bench_idle_start_ns,11044
 collector,bench_release_latency_cycles,7
-collector,cell_area_um2,12926.9
+collector,cell_area_um2,12889.1
 collector,core_area_um2,68523.5
 collector,die_area_um2,70278.5
 collector,excepted_endpoints,526
 collector,exceptions,11
-collector,hold_slack_ns,0.007268
+collector,hold_slack_ns,0.007233
 collector,max_delays_ns,11.25
 collector,period_ns,1.25
-collector,power_mw,74.5288
-collector,setup_slack_ns,0.145394
-collector,synth_cells,51935
+collector,power_mw,74.4354
+collector,setup_slack_ns,0.219231
+collector,synth_cells,52629
 collector,timed_endpoints,96046
-collector,wire_length_um,1.05347e+06
+collector,wire_length_um,1.08278e+06
 collector_900,bench_busy_end_ns,9320
 collector_900,bench_busy_start_ns,1838
 collector_900,bench_ctu_interval_4096_cycles,92.7
