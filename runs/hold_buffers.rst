@@ -408,3 +408,55 @@ The hold buffers' classes come from ``make hold-breakdown`` on each layout.
 For run 15 the endpoint list before repair was taken on a copy of its
 placement with the tree stage of that commit, whose estimates used the
 platform's layer values.
+
+Run 27
+------
+
+``make hold-breakdown`` on run 27, the layout of both speed grades, counts
+2,979 hold cells. The classes and their causes are those of run 21 above.
+
+.. list-table:: Hold buffers of run 27 by endpoint class and stage
+   :header-rows: 1
+
+   * - Class
+     - Tree stage
+     - Routing
+     - ECO
+     - Total
+   * - Input port
+     - 968
+     - 347
+     - 16
+     - 1,331
+   * - SRAM input
+     - 506
+     - 403
+     - 45
+     - 954
+   * - Register
+     - 252
+     - 171
+     - 9
+     - 432
+   * - Scan link
+     - 41
+     - 91
+     - 28
+     - 160
+   * - Crossing
+     - 45
+     - 46
+     - 9
+     - 100
+   * - Monitor
+     - 2
+     - 0
+     - 0
+     - 2
+
+All but 4 of the cells outside the crossings serve endpoints whose worst
+hold is in the functional mode at FF, and the crossings' 100 serve the shift
+mode at FF. After the tree, before
+repair, 2,198 endpoint checks behind input ports and 1,000 on SRAM inputs
+were under the margin, over both modes and both corners.
+

@@ -352,6 +352,46 @@ make first:
 * Let the repairs use LVT cells on those paths. The SLVT share is 2.22%
   against the specification's 25%.
 
+Run 27, both grades
+-------------------
+
+``make worst-paths GRADE=900`` on run 27, the layout of both grades, with
+the parasitics of the 900 MHz grade's record run:
+
+.. list-table:: Run 27, setup at SS, 1,111 ps
+   :header-rows: 1
+
+   * - Startpoint
+     - Endpoint
+     - Slack (ps)
+   * - ``flt_ready``
+     - ``clockgate$_15/ENA``
+     - +80.2
+   * - ``flt_ready``
+     - ``clockgate$_14/ENA``
+     - +80.5
+   * - ``flt_ready``
+     - ``clockgate$_18/ENA``
+     - +84.4
+   * - ``u_tracker.engine_seq[16]``
+     - ``u_tracker.bot_allowed[1]``
+     - +94.1
+   * - ``u_ingress3.read_ptr[0]``
+     - ``u_line_store.u_bank3_buf0`` ``wd_in[70]``
+     - +122.3
+
+The worst paths now run from ``flt_ready`` into the output stage's bank
+clock gates. The filter port budget of 560 ps counts from the mean ``clk``
+arrival (462 ps at SS), and the tree clocks those gates at 365 ps, so the
+path has 97 ps less than a register at the mean would give it. The
+tracker's compares follow at +94.1 ps and the line store's write data at
++122.3 ps. Of the 1,492 setup endpoints within a fifth of the period, 468
+are in the tracker, 459 in the line store and 228 are bank clock gates (216
+of them reached from ``flt_ready``). Every path of the core clock has
+139 ps more in the 800 MHz grade, whose worst setup slack at SS is
++219.2 ps on the same path. Hold is the same in both grades: +7.2 ps at FF,
+on a scan link in the tracker. The SRAM inputs hold by +13.4 ps at FF.
+
 Power split
 -----------
 
