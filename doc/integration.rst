@@ -6,10 +6,13 @@ and temperature monitor inside it. You place it in the decoder core with its
 west edge towards the entropy engines and its east edge towards the filter
 pipeline.
 
-Every figure on this page comes from run 24, the signed-off layout of commit
-``5fc53ed`` (``build/flow/7_eco.def``), from the clean-checkout run of
-that commit (``runs/signoff_5.rst``) and from ``make views-check``,
-``make integration-figures`` and ``make port-timing`` in the same build.
+The block comes in two speed grades of one layout, 800 MHz and 900 MHz,
+which differ only in the core clock's period and the bounds that follow it
+(see the constraints page). Every figure on this page comes from run 27, the
+layout of both grades (``build/flow/7_eco.def``), from the record run of
+each grade on it (``runs/grade_900.rst``) and from ``make views-check``,
+``make integration-figures`` and ``make port-timing`` for each grade in the
+same build. Figures that differ between the grades are given for each.
 ``make integration-figures`` measures the clock, power and drop figures again
 on the final layout and the sign-off run of one speed grade, and writes them
 to that grade's folder. ``GRADE`` picks the grade: ``800`` (the default)
@@ -35,14 +38,14 @@ the timing models. Each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs hold
 the block's own delays only. ``make views-check`` then checks each view as you
 will use it (see the checks page), and ``runs/block_views.rst`` has the
-figures of run 24. All six checks passed on run 24.
+figures of earlier runs. All six checks passed on run 27 for each grade.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Check on run 24
+     - Check on run 27, each grade
    * - Layout
      - ``collector.gds``
      - none, a copy of the final GDS
@@ -51,7 +54,7 @@ figures of run 24. All six checks passed on run 24.
      - passed, size, pins, obstruction and the router's pin access
    * - Timing, SS, TT and FF
      - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
-     - passed, within 2.4 ps of flat timing at every corner, three explained ports aside
+     - passed, within 1.7 ps of flat timing at every corner, the two reset ports aside
    * - Netlist
      - ``collector.v``
      - passed, proved equal to the RTL
@@ -132,13 +135,13 @@ uncertainty. The clock-to-output arcs are nominal and take your derate. The
 models are written in the functional mode. The scan shift mode has its
 constraints but no model.
 
-Timed so, the models of run 24 agree with flat timing of the block within
-2.38 ps at every corner, on every figure but those of the three ports below.
-On run 21 they had differed by up to 5.5 ps, because long wires stood
-between the clock and some input pins and their first cells, which a model,
-holding each pin as one lumped load, cannot show. The layout now keeps those
-nets short (``runs/block_views.rst``), and no extra port margin is asked
-for. The ports below differ by more, for a known cause.
+Timed so, the models of run 27 agree with flat timing of the block within
+1.7 ps at every corner, in both grades, on every figure but those of the two
+reset ports below. On run 21 they had differed by up to 5.5 ps, because long
+wires stood between the clock and some input pins and their first cells,
+which a model, holding each pin as one lumped load, cannot show. The layout
+keeps those nets short (``runs/block_views.rst``), and no extra port margin
+is asked for. The reset ports differ by more, for a known cause.
 
 .. list-table::
    :header-rows: 1
@@ -149,19 +152,22 @@ for. The ports below differ by more, for a known cause.
    * - ``rst_n``, ``presetn``
      - The model's arc is a setup check against the clock at the block's pin, and it counts the block's clock insertion. The block bounds the same path by one period from the pin with the clock latency ignored, which is tighter by about that insertion.
      - Time the resets against their clock from the register that drives them, rather than with a bound that ignores clock latency.
-   * - ``apb_psel``
-     - The router's timer, which wrote the model, finds more delay on one gate than the open timer, so the model asks for more setup time: 12.9 ps at SS, 8.7 ps at TT. That the whole difference comes from that gate was not checked on run 24.
-     - Nothing, since the model is on the safe side.
+
+On run 24 the ``apb_psel`` model had asked for 12.9 ps more setup time than
+flat timing at SS. On run 27 the two agree within 0.1 ps, and the cause of
+run 24's difference was not found.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
 groups, which OpenSTA does not time, so ``make views-check`` prints the mean
 arrival for each clock and corner, and you add it to each budget at the top.
-On run 24 the check's flat timing gives 459.6 ps for ``clk`` at SS, 7.1 ps
-less than the 466.7 ps of the sign-off run and of the clock insertion table
-below, where run 21's figures agreed within 0.6 ps. The cause has not been
-looked into. The check's test top and the port timing table use the
-former.
+On run 27 the check's flat timing gives 424.5 ps for ``clk`` at SS in both
+grades, 6.2 ps less than the 430.7 ps of the sign-off runs. ``make
+clock-insertion``, on the same layout and constraints with the sign-off
+run's parasitics, gives 430.7 ps as well, so the difference comes with the
+views' parasitics, which the flow's extraction writes, against sign-off's
+own. Which nets differ was not looked into. The check's test top and the
+port timing tables use the former.
 
 Port timing
 -----------
@@ -171,12 +177,13 @@ constraints page. Each budget counts from the mean arrival of the port's
 clock at the block's registers (see the clock section below). ``make
 port-timing`` times the views' flat netlist and SPEF, one corner a session,
 under the budgets, drivers and loads of the views check's test top, and
-writes the worst setup and hold slack of each port group to
-``build/integration``. The Liberty views agree with these figures within
-the 2.38 ps of the views check, ``apb_psel`` and the resets aside (see the
-timing models section).
+writes the worst setup and hold slack of each port group to the grade's
+folder. The Liberty views agree with these figures within the 1.7 ps of the
+views check, the resets aside (see the timing models section). Hold does not
+depend on the grade, and every setup slack of a ``clk`` port is 139 ps
+smaller at 900 MHz.
 
-.. list-table:: Port timing of run 24, functional mode, from ``make port-timing``
+.. list-table:: Port timing of run 27, 800 MHz grade, functional mode, from ``make port-timing``
    :header-rows: 1
 
    * - Ports
@@ -185,36 +192,76 @@ timing models section).
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +249.2, +377.6, +451.2
-     - +55.3, +41.8, +33.3
+     - +280.1, +403.5, +463.9
+     - +72.4, +55.6, +41.2
    * - ``eng*_ready`` out
      - ``clk``
-     - +286.4, +429.7, +509.1
-     - +234.5, +153.3, +104.8
+     - +301.4, +427.0, +492.0
+     - +183.4, +118.0, +79.9
    * - ``flt_ready`` in
      - ``clk``
-     - +218.2, +336.5, +397.5
-     - +76.3, +53.2, +40.4
+     - +250.7, +355.8, +411.1
+     - +105.5, +81.6, +68.0
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +220.4, +363.8, +445.2
-     - +154.6, +103.0, +73.3
+     - +234.6, +372.5, +451.8
+     - +132.9, +90.0, +63.4
    * - ``mon_alert`` out
      - ``clk``
-     - +240.7, +332.2, +385.1
-     - +170.6, +116.8, +84.0
+     - +354.2, +401.3, +428.5
+     - +90.4, +64.1, +48.6
    * - ``apb_*`` in
      - ``pclk``
-     - +5,119.6, +5,235.5, +5,297.7
-     - +72.1, +46.7, +32.9
+     - +5,099.2, +5,216.4, +5,280.0
+     - +75.7, +50.5, +34.0
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +5,043.2, +5,183.0, +5,260.9
-     - +184.9, +121.3, +84.4
+     - +5,057.6, +5,190.3, +5,266.4
+     - +166.5, +109.3, +76.1
    * - ``scan_in`` in
      - ``clk``
-     - +438.7, +534.6, +588.1
-     - +99.1, +58.6, +35.0
+     - +413.1, +513.5, +571.0
+     - +104.4, +68.7, +46.7
+
+.. list-table:: Port timing of run 27, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack at SS, TT, FF (ps)
+     - Hold slack at SS, TT, FF (ps)
+   * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
+     - ``clk``
+     - +141.1, +264.5, +324.9
+     - +72.4, +55.6, +41.2
+   * - ``eng*_ready`` out
+     - ``clk``
+     - +162.4, +288.0, +353.0
+     - +183.4, +118.0, +79.9
+   * - ``flt_ready`` in
+     - ``clk``
+     - +111.7, +216.8, +272.1
+     - +105.5, +81.6, +68.0
+   * - ``flt_valid``, ``flt_data`` out
+     - ``clk``
+     - +95.6, +233.5, +312.8
+     - +132.9, +90.0, +63.4
+   * - ``mon_alert`` out
+     - ``clk``
+     - +215.2, +262.3, +289.5
+     - +90.4, +64.1, +48.6
+   * - ``apb_*`` in
+     - ``pclk``
+     - +5,099.2, +5,216.4, +5,280.0
+     - +75.7, +50.5, +34.0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
+     - ``pclk``
+     - +5,057.6, +5,190.3, +5,266.4
+     - +166.5, +109.3, +76.1
+   * - ``scan_in`` in
+     - ``clk``
+     - +274.1, +374.5, +432.0
+     - +104.4, +68.7, +46.7
 
 In the functional mode
 ``test_mode`` and ``scan_en`` are held low and ``scan_out`` is 0, so they are
@@ -234,7 +281,7 @@ gates are not counted as sinks, and the SRAM and monitor clock pins are
 listed on their own rows. Each session takes about 3 minutes and 2 GB, and
 ``make -j2`` runs two of them at once.
 
-.. list-table:: Insertion delay of run 24 from the clock port, min, mean and max (ps)
+.. list-table:: Insertion delay of run 27 from the clock port, min, mean and max (ps), both grades
    :header-rows: 1
 
    * - Clock pins
@@ -244,32 +291,33 @@ listed on their own rows. Each session takes about 3 minutes and 2 GB, and
      - FF
    * - ``clk`` registers
      - 20,553
-     - 450.8, 466.7, 492.8
-     - 320.4, 334.8, 356.1
-     - 244.7, 258.9, 277.9
+     - 412.1, 430.7, 452.5
+     - 291.6, 307.9, 329.6
+     - 219.8, 237.5, 259.2
    * - ``clk`` SRAMs
      - 18
-     - 463.2, 481.1, 499.1
-     - 332.1, 347.0, 362.0
-     - 256.0, 269.2, 281.7
+     - 420.5, 442.6, 457.6
+     - 299.0, 318.1, 333.2
+     - 229.3, 246.4, 261.3
    * - ``clk`` monitor
      - 1
-     - 480.8
-     - 343.4
-     - 263.5
+     - 432.6
+     - 305.1
+     - 231.4
    * - ``pclk`` registers
      - 584
-     - 459.7, 466.0, 475.4
-     - 323.6, 331.1, 335.9
-     - 245.3, 253.8, 256.7
+     - 455.8, 458.8, 467.0
+     - 317.0, 322.7, 328.6
+     - 236.8, 244.2, 248.4
 
-``pclk`` passes a chain of seven buffers at its root before its own tree, so
+The insertion delay is that of the layout, so it is the same in both grades.
+``pclk`` passes a chain of six buffers at its root before its own tree, so
 that its mean arrival at SS lies close to that of ``clk``. In scan shift both
 clocks come from one tester clock, and the delay keeps the ``pclk`` registers
 from launching far ahead of the ``clk`` registers that they feed. In
 functional use the two clocks are unrelated. The SRAMs hang on the register
-tree; their mean arrival lies 10 to 14 ps after that of the registers, and
-the latest SRAM 6 ps (SS) after the latest register. The SRAM view is typical-only, so its clock pin load is the same
+tree; their mean arrival lies 9 to 12 ps after that of the registers, and
+the latest SRAM 5 ps (SS) after the latest register. The SRAM view is typical-only, so its clock pin load is the same
 at every corner. All three corners use one extraction, because the ASAP7
 platform has one set of extraction rules. The clock ports load the core's
 tree with 1.3 to 1.5 fF on ``clk`` and 0.7 fF on ``pclk``: each clock's
@@ -292,38 +340,49 @@ arcs, so a core timed with them sees the same result.
 Power
 -----
 
-``make block-power`` takes the full-load power from the sign-off run's power
-report and the idle power from the results of ``make idle-power`` (see the
-checks page). Both are at SS with the extracted wires. Full load is the busy
-window of the testbench's workload run, 8,419 ns long. Idle is a window of
-3,000 ns after it, with the engine ports quiet and both clocks running. The
-idle figures here are those of the idle-power check that followed the same
-sign-off run, in ``build/checks/idle_power`` of that build. That check puts
-the idle standard-cell power at 3.96% of full load, against its own busy
-window of 16.06 mW.
+``make block-power`` takes the full-load power from the grade's sign-off
+run and the idle power from the results of the grade's ``make idle-power``
+(see the checks page). Both are at SS with the extracted wires, and the
+testbench runs at the grade's clock. Full load is the busy window of the
+testbench's workload run, 8,419 ns long at 800 MHz and 7,482 ns at 900 MHz.
+Idle is a window after it, with the engine ports quiet and both clocks
+running. The idle-power check puts the idle standard-cell power at 5.34% of
+full load at 800 MHz (0.858 of 16.06 mW) and at 4.96% at 900 MHz (0.888 of
+17.92 mW), each against its own busy window.
 
-.. list-table:: Block power of run 24 at SS (mW)
+.. list-table:: Block power of run 27 at SS (mW)
    :header-rows: 1
 
    * - Share
-     - Full load
-     - Idle
+     - Full load, 800 MHz
+     - Idle, 800 MHz
+     - Full load, 900 MHz
+     - Idle, 900 MHz
    * - Standard cells
-     - 16.26
-     - 0.768
+     - 16.13
+     - 0.858
+     - 18.08
+     - 0.888
    * - 18 SRAMs and the monitor, from their Liberty views
-     - 25.47
+     - 25.50
+     - 2.722
+     - 28.35
      - 2.722
    * - Stated power of the SRAMs and the monitor, which sign-off adds
      - 32.80
      -
+     - 32.80
+     -
    * - Block
-     - 74.53
-     - 3.490
+     - 74.44
+     - 3.580
+     - 79.24
+     - 3.610
 
 Sign-off adds the stated power to each macro on top of the power that its
 Liberty view gives, so the full-load figure counts the macros twice and is an
-upper bound. Without the stated power the block draws 41.73 mW at full load.
+upper bound. Without the stated power the block draws 41.64 mW at full load
+at 800 MHz and 46.44 mW at 900 MHz.
 At idle the unit clock gates stop the SRAM clocks, so the macros draw only
 the leakage of their views, and the stated power is not added. The monitor's
 view gives its stated power as leakage, which is drawn at idle too.
@@ -333,47 +392,49 @@ Static drop
 
 The static drop adds up across the levels of the hierarchy, so the core's
 grid may use only what the block leaves of each limit of the specification.
-``make supply-drop`` reads the sign-off run's solution of each rail, at SS
-with the full-load power of the table above and the block fed over its M9
-supply pins. It takes the worst node of each rail and the monitor's node.
+``make supply-drop`` reads the grade's sign-off run's solution of each
+rail, at SS with the full-load power of the table above and the block fed
+over its M9 supply pins. It takes the worst node of each rail and the
+monitor's node.
 
-.. list-table:: Static drop of run 24 at SS
+.. list-table:: Static drop of run 27 at SS
    :header-rows: 1
 
    * - Where
      - Limit (mV)
-     - Block (mV)
-     - Block (% of supply)
-     - Left for the core (mV)
-     - Left for the core (% of supply)
+     - Block, 800 MHz (mV, %)
+     - Left for the core, 800 MHz (mV)
+     - Block, 900 MHz (mV, %)
+     - Left for the core, 900 MHz (mV)
    * - ``VDD``, worst node
      - 18.90
-     - 3.47
-     - 0.55
-     - 15.43
-     - 2.45
+     - 3.45, 0.55
+     - 15.45
+     - 3.50, 0.56
+     - 15.40
    * - ``VDD`` at the monitor
      - 9.45
-     - 3.47
-     - 0.55
-     - 5.98
-     - 0.95
+     - 3.45, 0.55
+     - 6.00
+     - 3.50, 0.56
+     - 5.95
    * - ``VSS``, worst node
      - 18.90
-     - 3.62
-     - 0.57
-     - 15.29
-     - 2.43
+     - 3.59, 0.57
+     - 15.31
+     - 3.64, 0.58
+     - 15.26
    * - ``VSS`` at the monitor
      - 9.45
-     - 3.62
-     - 0.57
-     - 5.83
-     - 0.93
+     - 3.59, 0.57
+     - 5.86
+     - 3.64, 0.58
+     - 5.81
 
 The monitor is the worst node of both rails, so the monitor's limit binds.
-The core's grid must keep its own drop at the block's M9 pins within 5.98 mV
-on ``VDD`` and 5.83 mV on ``VSS``. Note that the monitor draws its current at
+The core's grid must keep its own drop at the block's M9 pins within 5.95 mV
+on ``VDD`` and 5.81 mV on ``VSS`` for the 900 MHz grade, and within 6.00
+and 5.86 mV for the 800 MHz grade. Note that the monitor draws its current at
 one node, and that the sign-off power counts it twice (see the power
 section), so its drop is pessimistic.
 
@@ -404,10 +465,8 @@ reads the code through ``MON_CODE``, and the alert leaves on ``mon_alert``.
 Open items
 ----------
 
-* The ``apb_psel`` difference of the timing models (12.9 ps at SS, on the
-  safe side) is larger than its stated cause covers, and the 7.1 ps between
-  the views check's mean ``clk`` arrival at SS and sign-off's has not been
-  looked into.
+* The views check's mean ``clk`` arrival at SS lies 6.2 ps below
+  sign-off's (see the timing models section).
 * The SRAM has a typical Liberty view only, and the monitor's views are
   written from the power team's figures. The SRAM clock pins, the power and
   the drop are estimates.

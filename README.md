@@ -169,8 +169,10 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
 * **Views, one small gap.** `make views-check` passed all six checks for
   each grade on run 27, the timing models within 1.7 ps of flat timing at
   every corner. The views check's flat mean `clk` arrival at SS (424.5 ps)
-  lies 6.2 ps below the figure of sign-off's clock check (430.7 ps), and
-  its cause has not been found. The `apb_psel` model difference of run 24
+  lies 6.2 ps below sign-off's (430.7 ps). `make clock-insertion` gives
+  sign-off's figure on the same layout with sign-off's parasitics, so the
+  gap comes with the views' parasitics from the flow's extraction; which
+  nets differ was not looked into. The `apb_psel` model difference of run 24
   (12.9 ps) is 0.1 ps on run 27, so it no longer shows, and its cause on
   run 24 was not found either.
 * **Not tried for 900 MHz.** The layout met the 900 MHz grade without the
