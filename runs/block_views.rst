@@ -267,3 +267,25 @@ Not checked
 * Pin access was tried with OpenROAD's router only, and the routed test top had five nets.
 * The models' clock tree path groups, which OpenSTA does not time, were not compared.
 * The monitor's behavioural model was not checked against the figures.
+
+Run 27, both grades
+-------------------
+
+Run 27 is the layout of both speed grades. ``make views-check`` and ``make
+views-check GRADE=900`` each passed all six checks. The timing models agree
+with flat timing within 1.7 ps, and the comparison gives the same figures at
+both periods::
+
+   views timing: corner     setup      hold      late     early    clk fF explained   clk ins  pclk ins  verdict
+   views timing: SS         +0.65     +0.67     +1.70     -0.80     +0.00         2     424.5     456.5  PASS
+   views timing: TT         +0.88     -0.68     +0.90     -0.52     +0.00         2     302.2     320.1  PASS
+   views timing: FF         +0.70     +1.19     +0.66     -0.28     +0.00         2     232.3     241.8  PASS
+
+The two explained ports are ``rst_n`` and ``presetn``. ``apb_psel``, which
+run 24's models had given 12.9 ps more setup time than flat timing at SS,
+now agrees within 0.1 ps, and the cause of run 24's difference was not
+found. The flat mean ``clk`` arrival at SS, 424.5 ps, lies 6.2 ps below the
+sign-off runs' 430.7 ps. ``make clock-insertion`` reads the same layout and
+constraints with the sign-off run's parasitics and gives 430.7 ps, so the
+gap comes with the views' parasitics, which the flow's extraction writes.
+
