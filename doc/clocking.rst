@@ -1,8 +1,9 @@
 Clocking
 ========
 
-The collector has two clocks. ``clk`` (1.25 ns) clocks the core and ``pclk``
-(10 ns) clocks the APB registers. Both enter at the middle of the south edge,
+The collector has two clocks. ``clk`` clocks the core, at 1.25 ns in the
+800 MHz grade and 1.111 ns in the 900 MHz grade, and ``pclk`` (10 ns) clocks
+the APB registers. Both grades share one clock tree. Both enter at the middle of the south edge,
 ``pclk`` 1 um west of ``clk``. Every unit's registers hang on a
 ``clock_gate`` at the root of the unit's subtree, and synthesis adds a gate
 for each bank of registers that shares an enable below it. The clock tree is

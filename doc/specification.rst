@@ -7,8 +7,9 @@ records and 4x4-block edge summaries, each on its own port. The collector
 stores them, releases the CTUs in picture raster order once their left and
 upper neighbours' summaries are in, derives the deblocking boundary strengths
 across each CTU's left and top edges, and sends the record, the strengths and
-the edge flags to the filter pipeline. It is built flat in ASAP7 at 800 MHz
-with 18 SRAM macros and the power team's droop and temperature monitor.
+the edge flags to the filter pipeline. It is built flat in ASAP7 with 18
+SRAM macros and the power team's droop and temperature monitor, in two
+speed grades of one layout, 800 MHz and 900 MHz.
 
 What you see at the ports and registers is given in the interface page. The
 unit ports are given in the units page. This page gives the structure, its
@@ -197,8 +198,9 @@ the queue size of the requirements, and the bench prints it as
 Clocks, resets and test
 -----------------------
 
-``clk`` (1.25 ns) clocks the core and ``pclk`` (10 ns) the APB registers. The
-two are asynchronous. Two four-phase transfers cross between them, built from
+``clk`` clocks the core, at 1.25 ns in the 800 MHz grade and at 1.111 ns
+in the 900 MHz grade, and ``pclk`` (10 ns) the APB registers. The two are
+asynchronous. Two four-phase transfers cross between them, built from
 ``sync_cell``: ``cdc_config`` carries the configuration set, the monitor
 settings and the error clears from APB to core, and ``cdc_code`` carries the
 monitor code and alert back. Status and error flags are single bits, each
