@@ -17,6 +17,24 @@ the west edge, the filter port on the east edge, APB, clocks and scan on the
 south edge, three rows of three SRAM pairs, and the monitor in the west
 channel of the middle row.
 
+## Release 1.2
+
+Release 1.2 is commit `958845b`: both speed grades on the layout of run 27.
+On a fresh clone of the project beside the locked limits, with an empty
+build folder and an empty `HOME`, `make signoff SIGNOFF_ARGS=--release
+SIGNOFF_CORES=12` ended with `SIGNOFF PASS` at the release bars for
+`collector` and for `collector_900` (29 passed each, the lock and record
+checks among them), each grade's own checks passed, and the floorplan check
+passed. The clone's layout was built at commit `196a68a` and the clone then
+brought to `958845b`, which changes no input of synthesis or layout, so make
+rebuilt nothing; netlist and DEF are the same files as in the record runs'
+build. `make views-check` passed all six checks for each grade on the same
+layout. The record is `runs/release_1_2.rst`.
+
+Release 1.1 is commit `9e4307c` (the 800 MHz grade alone, run 24) and
+release 1.0 is commit `76c1dfc` (run 21); their records are
+`runs/release_1_1.rst` and `runs/release_1.rst`.
+
 ## Speed grades
 
 Both grades are one RTL and one layout, signed off twice, as two speed bins
@@ -56,8 +74,7 @@ What stays open or limited, each with its figure and cause, is listed under
 The RTL is frozen at `2cef32a` (`LANES` = 2), with the outline that commit
 `ea819dc` pins in the floorplan: core 206.334 x 332.100 um, die 209.574 x
 335.340 um (70,278.5 um2 against the goal of 70,279 um2). Release 1.1
-(commit `9e4307c`, the 800 MHz grade alone, run 24) stays buildable as it
-is.
+stays buildable as it is.
 
 ## Targets, 800 MHz grade
 
