@@ -114,6 +114,12 @@ if {$mode eq "shift"} {
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
+# Silence the timer's note that clk and pclk share no common period, which it
+# gives for a core period of 1,111 ps. The note would land in every report
+# written to a file and spoil the JSON, and the crossings are bounded by
+# set_max_delay in any case.
+suppress_message STA 1010
+
 # Read the parasitics again, because the port loads set after the first read
 # are not timed until then
 read_parasitics $parasitics
@@ -235,7 +241,7 @@ if {$check eq "setup"} {
     puts $near [format "%.1f\t%s\t%s" $slack [get_full_name $start] [get_full_name $end]]
   }
   close $near
-  puts "worst paths: [llength $path_ends] setup endpoints within [expr {0.2 * $period}] ps"
+  puts [format "worst paths: %d setup endpoints within %.1f ps" [llength $path_ends] [expr {0.2 * $period}]]
 }
 
 puts "worst paths: wrote $out_dir"
