@@ -154,8 +154,11 @@ is asked for. The reset ports differ by more, for a known cause.
      - Time the resets against their clock from the register that drives them, rather than with a bound that ignores clock latency.
 
 On run 24 the ``apb_psel`` model had asked for 12.9 ps more setup time than
-flat timing at SS. On run 27 the two agree within 0.1 ps, and the cause of
-run 24's difference was not found.
+flat timing at SS. On run 27 the two agree within 0.1 ps. The cause is a gate
+on that path with both inputs on one net: the router's timer, which writes
+the models, adds delay there that grows with the input slew (about 3 ps at
+10 ps of falling slew, 10.5 ps at 100 ps and 18.7 ps at 200 ps), where the
+open timer adds none. With the inputs on separate nets the two timers agree.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
@@ -164,9 +167,14 @@ arrival for each clock and corner, and you add it to each budget at the top.
 On run 27 the check's flat timing gives 424.5 ps for ``clk`` at SS in both
 grades, 6.2 ps less than the 430.7 ps of the sign-off runs. ``make
 clock-insertion``, on the same layout and constraints with the sign-off
-run's parasitics, gives 430.7 ps as well, so the difference comes with the
-views' parasitics, which the flow's extraction writes, against sign-off's
-own. Which nets differ was not looked into. The check's test top and the
+run's parasitics, gives 430.7 ps as well, and so does the views' flat
+session when it reads sign-off's parasitics, at every sink. The difference
+therefore comes with the views' parasitics, which the flow's extraction
+writes. Most of it sits on ``clknet_0_clk``, the 130 um wire from the root
+buffer at the pin to the first buffer of the tree, which sign-off's
+extraction writes as one 1,590 ohm resistor with its coupling at the far
+end, and the flow's as about 40 segments with the capacitance spread along
+it. The check's test top and the
 port timing tables use the former.
 
 Port timing

@@ -283,9 +283,18 @@ both periods::
 
 The two explained ports are ``rst_n`` and ``presetn``. ``apb_psel``, which
 run 24's models had given 12.9 ps more setup time than flat timing at SS,
-now agrees within 0.1 ps, and the cause of run 24's difference was not
-found. The flat mean ``clk`` arrival at SS, 424.5 ps, lies 6.2 ps below the
+now agrees within 0.1 ps. On a two-gate test design, the router's timer adds
+delay on a gate whose two inputs share one net, growing with the input slew
+(3.0 ps at 10 ps of falling slew, 10.5 ps at 100 ps, 18.7 ps at 200 ps), and
+agrees with the open timer when the inputs are on separate nets. Run 24's
+12.9 ps fits a falling slew of about 130 ps at that gate, which is an
+estimate, because run 24 was not rebuilt. The flat mean ``clk`` arrival at SS, 424.5 ps, lies 6.2 ps below the
 sign-off runs' 430.7 ps. ``make clock-insertion`` reads the same layout and
 constraints with the sign-off run's parasitics and gives 430.7 ps, so the
 gap comes with the views' parasitics, which the flow's extraction writes.
+The views' flat session with sign-off's SS parasitics gives 430.7 ps, every
+sink within 0.0005 ps of sign-off's. Each sink arrives 3.4 to 13.6 ps later
+with them, mostly on ``clknet_0_clk``, the 130 um root wire, which
+sign-off's extraction writes as one 1,590 ohm resistor with its coupling at
+the far end, and the flow's extraction as about 40 segments of 45 ohm.
 

@@ -186,12 +186,18 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
 * **Views, one small gap.** `make views-check` passed all six checks for
   each grade on run 27, the timing models within 1.7 ps of flat timing at
   every corner. The views check's flat mean `clk` arrival at SS (424.5 ps)
-  lies 6.2 ps below sign-off's (430.7 ps). `make clock-insertion` gives
-  sign-off's figure on the same layout with sign-off's parasitics, so the
-  gap comes with the views' parasitics from the flow's extraction; which
-  nets differ was not looked into. The `apb_psel` model difference of run 24
-  (12.9 ps) is 0.1 ps on run 27, so it no longer shows, and its cause on
-  run 24 was not found either.
+  lies 6.2 ps below sign-off's (430.7 ps). The views' flat session run with
+  sign-off's SS parasitics gives 430.7 ps at every sink, so the gap is the
+  extraction: most of it sits on `clknet_0_clk`, the 130 um root wire, which
+  sign-off's extraction writes as one 1,590 ohm resistor with its coupling at
+  the far end and the flow's as about 40 segments. Writing the views from
+  sign-off's parasitics, or a buffer midway on the root wire, would close
+  it; neither was done. The `apb_psel` difference of run 24 (12.9 ps) is
+  0.1 ps on run 27. Its cause is a gate with both inputs on one net, on
+  which the router's timer adds delay that grows with the input slew (3 ps
+  at 10 ps, 10.5 ps at 100 ps, 18.7 ps at 200 ps, falling), so the stated
+  11 ps holds at one slew only; the explanation entry in the views check is
+  now unused and was not restated.
 * **Not tried for 900 MHz.** The layout met the 900 MHz grade without the
   RTL candidates and the implementation steps that `runs/worst_paths.rst`
   lists for that clock, so none of them was tried (`runs/grade_900.rst`).
