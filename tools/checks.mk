@@ -2,7 +2,7 @@
 
 # Results of each speed grade, and the cell models that serve both
 CHECKS_ROOT := build/checks
-CHECKS_DIR := $(CHECKS_ROOT)$(GRADE_SUFFIX)
+CHECKS_DIR := $(CHECKS_ROOT)$(GRADE_SUFFIX)$(ECO_SUFFIX)
 CHECKS_PERIOD_TEXT := $(shell printf %.3f $(GRADE_PERIOD_NS))
 CHECKS_THREADS := 4
 CHECKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -32,7 +32,7 @@ CHECKS_SUPPLY_LIB := $(firstword $(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_INVBUF
 CHECKS_LEFS := $(CHECKS_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(CHECKS_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(CHECKS_LEF_DIR)/fakeram_256x128.lef views/droop_monitor.lef
-CHECKS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
+CHECKS_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
 
 # Build simulation models of the cells and macros
 CHECKS_MODELS := $(CHECKS_ROOT)/models
@@ -77,7 +77,7 @@ monitor-drop:
 # The dump runs in the four-state simulator because Verilator 5.046 stops with
 # an internal error (V3Localize) when it traces this testbench.
 IDLE_POWER_DIR := $(CHECKS_DIR)/idle_power
-IDLE_POWER_SIM := $(CHECKS_SIM) --x-initial 0 --cache $(IDLE_POWER_DIR)/cache --top idle_power_harness \
+IDLE_POWER_SIM = $(CHECKS_SIM) --x-initial 0 --cache $(IDLE_POWER_DIR)/cache --top idle_power_harness \
   $(CHECKS_SIM_MODELS) $(IDLE_POWER_NETLIST) $(filter-out $(CHECKS_SIM_MODELS),$(CHECKS_BENCH_FILES)) \
   scripts/idle_power_harness.sv +test=workload +period_ns=$(GRADE_PERIOD_NS)
 IDLE_POWER_ENV := POWER_LEFS="$(CHECKS_LEFS)" POWER_LIBS="$(CHECKS_CELL_LIBS) $(MACRO_SLOW_LIBS)" \
