@@ -17,8 +17,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOW_DIR ?= build/flow
 PLACED_NETLIST := $(FLOW_DIR)/3_place.v
 PLACED_DEF := $(FLOW_DIR)/3_place.def
-FINAL_DEF := $(FLOW_DIR)/7_eco.def
-FINAL_GDS := $(FLOW_DIR)/7_eco.gds
+RELEASED_DEF := $(FLOW_DIR)/7_eco.def
+RELEASED_GDS := $(FLOW_DIR)/7_eco.gds
 CI_DIR := build/ci
 SIGNOFF_CORES := 4
 
@@ -41,13 +41,43 @@ GRADE_PERIOD_NS := 1.111
 else
 $(error GRADE is 800 or 900, not $(GRADE))
 endif
-GRADE_NAME := $(DESIGN_TOP)$(GRADE_SUFFIX)
 GRADE_SDC := constraints/func$(GRADE_SUFFIX).sdc
-GRADE_DESIGN := design$(GRADE_SUFFIX).json
+
+# Functional ECOs on release 1.2's routed database. ECO names the change that
+# the targets judge: its patched copy of the RTL and bench, its resynthesized
+# netlist, its own layout stage on release 1.2's database, and its sign-off
+# configurations. ECO=none judges release 1.2 itself.
+ECO ?= alert_hold
+ifeq ($(ECO),none)
+ECO_SUFFIX :=
+JUDGED_DESIGN_DIR := .
+JUDGED_RTL_FILES := $(RTL_FILES)
+JUDGED_SYNTH_DIR := $(SYNTH_DIR)
+LAYOUT_DIR := $(FLOW_DIR)
+FINAL_STAGE := 7_eco
+else
+ECO_SUFFIX := _$(ECO)
+ECO_DIR := build/$(ECO)
+JUDGED_DESIGN_DIR := $(ECO_DIR)
+JUDGED_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/src/rtl/%,$(RTL_FILES))
+JUDGED_SYNTH_DIR := $(ECO_DIR)/synth
+LAYOUT_DIR := $(ECO_DIR)/flow
+FINAL_STAGE := $(ECO)
+endif
+JUDGED_SYNTH_NETLIST := $(JUDGED_SYNTH_DIR)/$(DESIGN_TOP).v
+FINAL_ODB := $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+FINAL_DEF := $(LAYOUT_DIR)/$(FINAL_STAGE).def
+FINAL_GDS := $(LAYOUT_DIR)/$(FINAL_STAGE).gds
+FINAL_NETLIST := $(LAYOUT_DIR)/$(FINAL_STAGE).v
+
+# Name the sign-off configuration, design description and result folder of
+# the grade and change that the targets judge
+GRADE_NAME := $(DESIGN_TOP)$(GRADE_SUFFIX)$(ECO_SUFFIX)
+GRADE_DESIGN := $(JUDGED_DESIGN_DIR)/design$(GRADE_SUFFIX).json
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_OUT := build/signoff/$(GRADE_NAME)
 
-include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard tools/*.mk)) eco/eco.mk
 -include tb/bench.mk model/model.mk
 
 # Check the lock, the design description, the bench, its mutants and coverage

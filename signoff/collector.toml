@@ -11,3 +11,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Release 1.2
+[files]
+synth = "build/synth/collector.v"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"

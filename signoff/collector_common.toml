@@ -1,12 +1,8 @@
 # Collector sign-off, the parts that both speed grades share
 #
 # Both grades judge one layout; each grade's file names its limits, its design
-# description and its functional-mode constraints, and includes this file.
-
-[files]
-synth = "build/synth/collector.v"
-def = "build/flow/7_eco.def"
-gds = "build/flow/7_eco.gds"
+# description, its functional-mode constraints and the layout, and includes
+# this file. The ECO configurations include it too.
 
 # Port budgets, drivers and loads of doc/constraints.rst, for what the specification leaves open
 [[timing.port]]
