@@ -5,7 +5,7 @@ EQUIV_LIBS := $(sort $(foreach flavour,$(EQUIV_FLAVOURS),$(foreach group,AO INVB
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))) $(MACRO_SLOW_LIBS)
 EQUIV_WALL_S := 1800
 
-# Prove netlist $(1) equal to the RTL in folder $(2), guided by the hints in $(3)
+# Prove netlist $(1) equal to the RTL files $(4) in folder $(2), guided by the hints in $(3)
 # eqcheck refuses symbolic links and inputs beside its job, so it runs in the
 # real folder with every input copied one folder below. The scan outputs come
 # off both sides, and scan_en is held low, because chains exist only in the netlist.
@@ -15,7 +15,7 @@ define prove_equal
 	@echo "equivalence: $(1) against the RTL, in $(2)"
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1
+	  --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(4) > $(2)/reference.log 2>&1
 	@grep -E '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt | sed 's/^/equivalence: the RTL leaves open /' || true
 	perl -0777 -pe 's{^(module\s+$(DESIGN_TOP)\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); \
 	  $$p =~ s/\bscan_out\b\s*,?//; $$p =~ s/,\s*$$//; "$$h$$p$$t"}sme; \
@@ -56,7 +56,7 @@ $(EQUIV_DIR).sha256: $(SYNTH_NETLIST) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR).sha256
-	$(call prove_equal,$(SYNTH_NETLIST),$(EQUIV_DIR),$(SYNTH_DIR)/hints)
+	$(call prove_equal,$(SYNTH_NETLIST),$(EQUIV_DIR),$(SYNTH_DIR)/hints,$(RTL_FILES))
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/passed
@@ -65,7 +65,7 @@ equiv: $(EQUIV_DIR)/passed
 # Layout adds taps, which have no function.
 $(CI_DIR)/equiv/passed: EQUIV_IGNORED := 'TAPCELL*', 'FILLER*', 'DECAP*'
 $(CI_DIR)/equiv/passed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call prove_equal,$(PLACED_NETLIST),$(CI_DIR)/equiv,$(SYNTH_DIR)/hints)
+	$(call prove_equal,$(PLACED_NETLIST),$(CI_DIR)/equiv,$(SYNTH_DIR)/hints,$(RTL_FILES))
 
 .PHONY: equiv-placed
 equiv-placed: $(CI_DIR)/equiv/passed
@@ -77,10 +77,10 @@ VIEWS_EQUIV_DIR := $(CHECKS_DIR)/views/equiv
 VIEWS_EQUIV_NETLIST ?= $(FLOW_DIR)/views$(GRADE_SUFFIX)/$(DESIGN_TOP).v
 
 $(VIEWS_EQUIV_DIR)/passed: EQUIV_IGNORED := 'TAPCELL*', 'FILLER*', 'DECAP*'
-$(VIEWS_EQUIV_DIR)/passed: $(VIEWS_EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.mk
+$(VIEWS_EQUIV_DIR)/passed: $(VIEWS_EQUIV_NETLIST) $(JUDGED_SYNTH_NETLIST) $(JUDGED_RTL_FILES) tools/equiv.mk
 	@mkdir -p $(dir $(VIEWS_EQUIV_DIR))
 	@date +%s > $(VIEWS_EQUIV_DIR).start
-	$(call prove_equal,$(VIEWS_EQUIV_NETLIST),$(VIEWS_EQUIV_DIR),$(SYNTH_DIR)/hints)
+	$(call prove_equal,$(VIEWS_EQUIV_NETLIST),$(VIEWS_EQUIV_DIR),$(JUDGED_SYNTH_DIR)/hints,$(JUDGED_RTL_FILES))
 	@echo $$(( $$(date +%s) - $$(cat $(VIEWS_EQUIV_DIR).start) )) > $(VIEWS_EQUIV_DIR)/seconds
 
 .PHONY: equiv-views
@@ -93,3 +93,22 @@ equiv-views-bad: $(VIEWS_EQUIV_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/views_bad
 	@tclsh tests/cases/views/netlist_output_inverted.tcl $< $(CHECKS_DIR)/views_bad/output_inverted.v
 	$(call expect_failure,equiv-views,VIEWS_EQUIV_NETLIST=$(CHECKS_DIR)/views_bad/output_inverted.v VIEWS_EQUIV_DIR=$(CHECKS_DIR)/views_bad/equiv)
+
+# Prove an ECO's resynthesized netlist and its final netlist equal to the
+# patched RTL, with the taps, fill and decap left out of the final one
+ifneq ($(ECO),none)
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+$(ECO_EQUIV_DIR)/synth/passed: $(JUDGED_SYNTH_NETLIST) $(JUDGED_RTL_FILES) tools/equiv.mk
+	@mkdir -p $(ECO_EQUIV_DIR)
+	$(call prove_equal,$(JUDGED_SYNTH_NETLIST),$(ECO_EQUIV_DIR)/synth,$(JUDGED_SYNTH_DIR)/hints,$(JUDGED_RTL_FILES))
+
+$(ECO_EQUIV_DIR)/final/passed: EQUIV_IGNORED := 'TAPCELL*', 'FILLER*', 'DECAP*'
+$(ECO_EQUIV_DIR)/final/passed: $(FINAL_NETLIST) $(JUDGED_SYNTH_NETLIST) $(JUDGED_RTL_FILES) tools/equiv.mk
+	@mkdir -p $(ECO_EQUIV_DIR)
+	$(call prove_equal,$(FINAL_NETLIST),$(ECO_EQUIV_DIR)/final,$(JUDGED_SYNTH_DIR)/hints,$(JUDGED_RTL_FILES))
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV_DIR)/synth/passed $(ECO_EQUIV_DIR)/final/passed
+	@echo "equivalence: the $(ECO) ECO's resynthesized and final netlists are equal to its patched RTL"
+endif
