@@ -97,12 +97,41 @@ $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(FLOW_DIR)/7
 # Stream a routed DEF to GDS with KLayout, the cells' own layouts in place of
 # their abstracts. The LEF files are passed by absolute path, because the
 # technology file would look for them beside the DEF and drop the vias.
-$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def flow/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(LAYOUT_LEFS)
+define stream_gds
 	@echo "flow: streaming $@"
 	@klayout -zz -r flow/merge_gds.py -rd tech=$(KLAYOUT_TECH) -rd def_file=$< -rd out=$@ -rd top=$(DESIGN_TOP) \
 	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd cells="$(CELL_GDS)" -rd black_boxes="$(GDS_BLACK_BOXES)" \
-	  > $(FLOW_DIR)/logs/$*_gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/$*_gds.log; rm -f $@; exit 1; }
-	@grep -E '^merge' $(FLOW_DIR)/logs/$*_gds.log
+	  > $(@D)/logs/$*_gds.log 2>&1 || { tail -n 20 $(@D)/logs/$*_gds.log; rm -f $@; exit 1; }
+	@grep -E '^merge' $(@D)/logs/$*_gds.log
+endef
+
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def flow/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(LAYOUT_LEFS)
+	$(stream_gds)
+
+# Functional ECO: a stage of its own that reads the released routed database
+# and writes the ECO's database, DEF, netlist and GDS in the ECO's folder
+ifneq ($(ECO),none)
+ECO_KEY := $(LAYOUT_DIR)/$(ECO).key
+
+$(ECO_KEY): flow-force $(FLOW_DIR)/7_eco.odb
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@sha256sum $(sort $(FLOW_COMMON) $(FLOW_DIR)/7_eco.odb flow/eco_$(ECO).tcl) > $@.new
+	@echo "$(PNR)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of the $(ECO) ECO changed"; fi
+
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(ECO_KEY)
+	@echo "flow: running the $(ECO) ECO on $(FLOW_DIR)/7_eco.odb"
+	@ECO_START_DB=$(FLOW_DIR)/7_eco.odb ECO_OUT_DIR=$(LAYOUT_DIR) \
+	  $(PNR) -log $(LAYOUT_DIR)/logs/$(ECO).log flow/eco_$(ECO).tcl > /dev/null || \
+	  { tail -n 30 $(LAYOUT_DIR)/logs/$(ECO).log; echo "flow: the $(ECO) ECO failed, see $(LAYOUT_DIR)/logs/$(ECO).log"; exit 1; }
+	@grep -E '^(eco|worst slack|tns|Design area)|DRT-0199' $(LAYOUT_DIR)/logs/$(ECO).log
+
+$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.def flow/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(LAYOUT_LEFS)
+	$(stream_gds)
+
+.PHONY: eco-layout
+eco-layout: $(FINAL_GDS)
+endif
 
 # Views of the block for the next level: the abstract, the netlist and the
 # constraints from one session, and each corner's timing model and
