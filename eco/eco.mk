@@ -7,6 +7,7 @@ ECO_NAMES := alert_hold
 ECO_COPY_INPUTS = $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.mk tb/pending tb/cells/* views/*.sv) design.json design_900.json \
   $(wildcard eco/$(1)/*.patch) eco/eco.mk
 
+.PRECIOUS: build/%/src.sha256
 build/%/src.sha256: FORCE
 	@test -d eco/$* || { echo "eco: no ECO named $*"; exit 1; }
 	@mkdir -p $(@D)

@@ -20,10 +20,20 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 	  openroad -exit -no_init -no_splash -threads 4 flow/picture.tcl > $(FLOW_DIR)/logs/$*_picture.log 2>&1 || \
 	  { tail -n 20 $(FLOW_DIR)/logs/$*_picture.log; exit 1; }
 
-# Hold the placed design and the settings to the floorplan and scan targets
-floorplan-check: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
+# Hold the placed design and the settings to the floorplan and scan targets,
+# and an ECO's final layout to the same keep-outs, pins and chains
+.PHONY: floorplan-check floorplan-check-placed floorplan-check-final
+floorplan-check: floorplan-check-placed $(if $(filter none,$(ECO)),,floorplan-check-final)
+
+floorplan-check-placed: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
 	@openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(check_floorplan|[0-9]+ passed)' $(FLOW_DIR)/logs/floorplan_check.log; exit $$status
+
+floorplan-check-final: $(FLOW_DIR)/2_floorplan.def $(FINAL_DEF)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@FLOORPLAN_CHECK_DEF=$(FINAL_DEF) openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/logs/floorplan_check.log 2>&1; \
+	  status=$$?; grep -E '^(check_floorplan|[0-9]+ passed)' $(LAYOUT_DIR)/logs/floorplan_check.log; exit $$status
 
 # Report the worst paths of the final layout, one mode and corner a session,
 # on the parasitics of the grade's sign-off run of that layout and at the

@@ -25,7 +25,8 @@ if {[catch {source $settings} why]} {
   cannot_run "$settings: $why"
 }
 set floorplan_def $flow_dir/2_floorplan.def
-set placed_def $flow_dir/3_place.def
+set placed_def [expr {[info exists ::env(FLOORPLAN_CHECK_DEF)] ? $::env(FLOORPLAN_CHECK_DEF) : "$flow_dir/3_place.def"}]
+puts "check_floorplan: floorplan $floorplan_def, placed design $placed_def"
 foreach file [concat [list $tech_lef] $cell_lefs [list $sram_lef $monitor_lef $floorplan_def $placed_def]] {
   if {![file readable $file]} {
     cannot_run "$file is missing"
