@@ -135,15 +135,15 @@ set count_enable [new_net count_enable]
 add_cell NAND2x1_ASAP7_75t_R eco_alert_hold_run_n [list A [lindex $reset_terms 0] B [lindex $reset_terms 1] Y $run_n]
 add_cell NOR2x1_ASAP7_75t_R eco_alert_hold_enable [list A $run_n B $enable_n_net Y $count_enable]
 
-# Decode a count of 0
+# Decode a count of 0, and the lower bits at 0 for each bit
 set low2 [new_net low2]
 set low3 [new_net low3]
-set high_zero [new_net high_zero]
+set low4 [new_net low4]
 set holding [new_net holding]
 add_cell AND2x2_ASAP7_75t_R eco_alert_hold_low2 [list A $count0_n B $count1_n Y $low2]
 add_cell AND3x1_ASAP7_75t_R eco_alert_hold_low3 [list A $count0_n B $count1_n C $count2_n Y $low3]
-add_cell AND2x2_ASAP7_75t_R eco_alert_hold_high_zero [list A $count3_n B $count4_n Y $high_zero]
-add_cell NAND2x1_ASAP7_75t_R eco_alert_hold_holding [list A $low3 B $high_zero Y $holding]
+add_cell AND2x2_ASAP7_75t_R eco_alert_hold_low4 [list A $low3 B $count3_n Y $low4]
+add_cell NAND2x1_ASAP7_75t_R eco_alert_hold_holding [list A $low4 B $count4_n Y $holding]
 
 # Hold the alert register's input high while the count is not 0
 set alert_or_holding [new_net alert_or_holding]
@@ -151,18 +151,26 @@ add_cell OR2x2_ASAP7_75t_R eco_alert_hold_alert [list A $alert_net B $holding Y 
 $alert_input disconnect
 $alert_input connect $alert_or_holding
 
-# Load 16 on an alert, else count down to 0
+# Load 16 on an alert, else count down to 0. Each bit of the count toggles
+# when the bits below it are all 0. The decrement covers all 5 bits, so that
+# the next state equals the RTL's also in the counts above 16, which never
+# occur.
 set alert_n [new_net alert_n]
 set count_down [new_net count_down]
 add_cell INVx1_ASAP7_75t_R eco_alert_hold_alert_n [list A $alert_net Y $alert_n]
 add_cell AND3x1_ASAP7_75t_R eco_alert_hold_count_down [list A $count_enable B $alert_n C $holding Y $count_down]
-add_cell AND2x2_ASAP7_75t_R eco_alert_hold_next4 [list A $count_enable B $alert_net Y [lindex $count_next 4]]
 add_cell AND2x2_ASAP7_75t_R eco_alert_hold_next0 [list A $count_down B $count0_n Y [lindex $count_next 0]]
 set bit_index 1
-foreach {bit_n lower} [list $count1_n $count0_n $count2_n $low2 $count3_n $low3] {
+foreach {bit_n lower} [list $count1_n $count0_n $count2_n $low2 $count3_n $low3 $count4_n $low4] {
   set toggle [new_net toggle$bit_index]
   add_cell XNOR2x1_ASAP7_75t_R eco_alert_hold_toggle$bit_index [list A $bit_n B $lower Y $toggle]
-  add_cell AND2x2_ASAP7_75t_R eco_alert_hold_next$bit_index [list A $count_down B $toggle Y [lindex $count_next $bit_index]]
+  if {$bit_index < 4} {
+    add_cell AND2x2_ASAP7_75t_R eco_alert_hold_next$bit_index \
+      [list A $count_down B $toggle Y [lindex $count_next $bit_index]]
+  } else {
+    add_cell AO22x1_ASAP7_75t_R eco_alert_hold_next4 \
+      [list A1 $count_enable A2 $alert_net B1 $count_down B2 $toggle Y [lindex $count_next 4]]
+  }
   incr bit_index
 }
 puts "eco: [llength $added] cells added"
