@@ -80,31 +80,40 @@ SIGNOFF_OUT := build/signoff/$(GRADE_NAME)
 include $(sort $(wildcard tools/*.mk)) eco/eco.mk
 -include tb/bench.mk model/model.mk
 
-# Check the lock, the design description, the bench, its mutants and coverage
-# on the RTL, for each grade at its own clock
+# Check the lock, the design description and the bench of the judged change
+# for each grade at its own clock, and its mutants and coverage at the first
+# grade. Release 1.2's RTL and bench are frozen, and their mutants and
+# coverage are not run again.
 .PHONY: ci ci-bench ci-early ci-bench-grade ci-early-grade
-ci-bench:
-	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-bench-grade GRADE=$$grade || exit 1; done
+CI_BENCH_CHECKS = lock,design,bench$(if $(filter $(firstword $(GRADES)),$(GRADE)),$(comma)mutants$(comma)coverage)
+comma := ,
 
-ci-bench-grade:
-	@echo "ci: sign-off checks of the lock, design, bench, mutants and coverage, $(GRADE_NAME)"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci$(GRADE_SUFFIX)
+ci-bench: $(foreach grade,$(GRADES),ci-bench-$(grade))
+
+ci-bench-%:
+	$(MAKE) --no-print-directory ci-bench-grade GRADE=$*
+
+ci-bench-grade: $(if $(filter none,$(ECO)),,$(ECO_DIR)/src/applied)
+	@echo "ci: sign-off checks $(CI_BENCH_CHECKS) of $(GRADE_NAME)"
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci$(GRADE_SUFFIX)$(ECO_SUFFIX)
 
 # Hold the placed design's constraints to the specification in every mode,
-# the one placement against each grade's configuration
+# the one placement against each grade's configuration of release 1.2, whose
+# placement every ECO keeps
 ci-early: $(PLACED_DEF)
-	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-early-grade GRADE=$$grade || exit 1; done
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-early-grade GRADE=$$grade ECO=none || exit 1; done
 
 ci-early-grade:
 	@echo "ci: early sign-off run of $(GRADE_NAME) on $(PLACED_DEF)"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(CI_DIR)/early$(GRADE_SUFFIX)
 
-# Run every landing check, from the RTL through global placement
-# The bench runs beside synthesis and placement, and the three checks of the
-# placed design run side by side, each within its own four threads.
+# Run every landing check: the bench of each grade beside the layout, which
+# is built through routing and the ECO, then the proofs of the placed and
+# the ECO's netlists, the early runs and the floorplan check of the placed
+# and the final layout
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-bench place
-	$(MAKE) --no-print-directory -j 3 --output-sync=line equiv-placed ci-early floorplan-check
+	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-bench $(FINAL_DEF)
+	$(MAKE) --no-print-directory -j 4 --output-sync=line equiv-placed eco-equiv ci-early floorplan-check
 	@echo "ci: all checks passed"
 
 # Rebuild to GDS and run the whole sign-off of each grade, then each grade's
@@ -117,15 +126,22 @@ ci:
 .PHONY: signoff signoff-grade
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS := build/signoff/status
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) checks-models
+SIGNOFF_EQUIV := $(if $(filter none,$(ECO)),,equiv)
+signoff: $(JUDGED_SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) checks-models
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -j 2 --output-sync=line $(addprefix signoff-checks-,$(GRADES))
 	$(MAKE) --no-print-directory floorplan-check; echo $$? > $(SIGNOFF_STATUS)/floorplan
-	@failed=""; for step in $(foreach grade,$(GRADES),run-$(grade) checks-$(grade)) floorplan; do \
+	$(if $(SIGNOFF_EQUIV),$(MAKE) --no-print-directory eco-equiv; echo $$? > $(SIGNOFF_STATUS)/equiv)
+	@failed=""; for step in $(foreach grade,$(GRADES),run-$(grade) checks-$(grade)) floorplan $(SIGNOFF_EQUIV); do \
 	  test "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every grade's sign-off run and checks, and the floorplan check, passed"
+	echo "signoff: every grade's sign-off run and checks, and the floorplan check, passed for $(if $(filter none,$(ECO)),release 1.2,the $(ECO) ECO)"
+
+# Run release 1.2's own sign-off configurations on its layout
+.PHONY: signoff-release-1.2
+signoff-release-1.2:
+	$(MAKE) --no-print-directory signoff ECO=none
 
 # Run each grade's sign-off after the one before, keeping its exit status
 signoff-run-900: signoff-run-800
@@ -140,7 +156,7 @@ signoff-checks-%: signoff-run-%
 signoff-grade-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-grade: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff-grade: $(JUDGED_SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	  $(MAKE) --no-print-directory checks GRADE=$(GRADE) || status=1; \
 	  exit $$status
