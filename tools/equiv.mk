@@ -72,9 +72,10 @@ equiv-placed: $(CI_DIR)/equiv/passed
 
 # Prove the views' netlist, which holds the clock tree, the hold buffers and
 # the ECO, with the taps, fill and decap left out as for the placed netlist
-# The views of each speed grade have a netlist and a proof of their own.
+# The views of each speed grade and change have a netlist and a proof of
+# their own, against the RTL of that change.
 VIEWS_EQUIV_DIR := $(CHECKS_DIR)/views/equiv
-VIEWS_EQUIV_NETLIST ?= $(FLOW_DIR)/views$(GRADE_SUFFIX)/$(DESIGN_TOP).v
+VIEWS_EQUIV_NETLIST ?= $(LAYOUT_DIR)/views$(GRADE_SUFFIX)/$(DESIGN_TOP).v
 
 $(VIEWS_EQUIV_DIR)/passed: EQUIV_IGNORED := 'TAPCELL*', 'FILLER*', 'DECAP*'
 $(VIEWS_EQUIV_DIR)/passed: $(VIEWS_EQUIV_NETLIST) $(JUDGED_SYNTH_NETLIST) $(JUDGED_RTL_FILES) tools/equiv.mk

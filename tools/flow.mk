@@ -134,11 +134,14 @@ eco-layout: $(FINAL_GDS)
 endif
 
 # Views of the block for the next level: the abstract, the netlist and the
-# constraints from one session, and each corner's timing model and
-# parasitics from a session of its own, in a folder for each speed grade
-VIEWS_DIR := $(FLOW_DIR)/views$(GRADE_SUFFIX)
+# constraints from one session, and each corner's timing model from a
+# session of its own on the parasitics that flow/views.mk extracts. They are
+# written from the final database of the judged change, in a folder for each
+# speed grade beside that database.
+VIEWS_DIR := $(LAYOUT_DIR)/views$(GRADE_SUFFIX)
 VIEW_CORNERS := SS TT FF
-VIEW_INPUTS := $(FLOW_DIR)/7_eco.odb $(FLOW_COMMON)
+VIEW_INPUTS := $(FINAL_ODB) $(FLOW_COMMON)
+VIEW_LOGS := $(LAYOUT_DIR)/logs
 
 VIEW_MODES := func shift
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
@@ -148,7 +151,7 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc
 # The grade's functional constraints reach the sessions through SDC in their
 # environment alone. SDC on make's command line would change the key of
 # every layout stage.
-VIEW_PNR := SDC=$(GRADE_SDC) VIEWS_DIR=$(VIEWS_DIR) laypnr -exit -no_splash -threads 4
+VIEW_PNR := SDC=$(GRADE_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_ODB) laypnr -exit -no_splash -threads 4
 
 .PHONY: block-gds block-lef block-liberty block-netlist block-spef block-sdc block-views
 block-gds: $(VIEWS_DIR)/$(DESIGN_TOP).gds
@@ -159,25 +162,27 @@ block-spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner
 block-sdc: $(VIEW_SDCS)
 block-views: block-gds block-lef block-liberty block-netlist block-spef block-sdc
 
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/7_eco.gds
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Write the abstract, the netlist and each mode's constraints in one session,
 # and drop the single constraints file that earlier flows wrote
 $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_SDCS) &: $(VIEW_INPUTS) flow/8_abstract.tcl
-	@echo "flow: running 8_abstract for $(GRADE_NAME) with $(GRADE_SDC)"
+	@echo "flow: running 8_abstract on $(FINAL_ODB) for $(GRADE_NAME) with $(GRADE_SDC)"
+	@mkdir -p $(VIEW_LOGS)
 	@rm -f $(VIEWS_DIR)/$(DESIGN_TOP).sdc
-	@$(VIEW_PNR) -log $(FLOW_DIR)/logs/8_abstract$(GRADE_SUFFIX).log flow/8_abstract.tcl > /dev/null || \
-	  { tail -n 30 $(FLOW_DIR)/logs/8_abstract$(GRADE_SUFFIX).log; \
-	    echo "flow: 8_abstract failed, see $(FLOW_DIR)/logs/8_abstract$(GRADE_SUFFIX).log"; exit 1; }
-	@grep -E '^(constraints|views)' $(FLOW_DIR)/logs/8_abstract$(GRADE_SUFFIX).log
+	@$(VIEW_PNR) -log $(VIEW_LOGS)/8_abstract$(GRADE_SUFFIX).log flow/8_abstract.tcl > /dev/null || \
+	  { tail -n 30 $(VIEW_LOGS)/8_abstract$(GRADE_SUFFIX).log; \
+	    echo "flow: 8_abstract failed, see $(VIEW_LOGS)/8_abstract$(GRADE_SUFFIX).log"; exit 1; }
+	@grep -E '^(constraints|views)' $(VIEW_LOGS)/8_abstract$(GRADE_SUFFIX).log
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) flow/8_timing_view.tcl
-	@echo "flow: running 8_timing_view at $* for $(GRADE_NAME) with $(GRADE_SDC)"
-	@VIEW_CORNER=$* $(VIEW_PNR) -log $(FLOW_DIR)/logs/8_timing_view_$*$(GRADE_SUFFIX).log flow/8_timing_view.tcl > /dev/null || \
-	  { tail -n 30 $(FLOW_DIR)/logs/8_timing_view_$*$(GRADE_SUFFIX).log; echo "flow: 8_timing_view failed at $*"; exit 1; }
-	@grep -E '^(views|worst slack)' $(FLOW_DIR)/logs/8_timing_view_$*$(GRADE_SUFFIX).log
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef flow/8_timing_view.tcl
+	@echo "flow: running 8_timing_view at $* on $(FINAL_ODB) for $(GRADE_NAME) with $(GRADE_SDC)"
+	@mkdir -p $(VIEW_LOGS)
+	@VIEW_CORNER=$* $(VIEW_PNR) -log $(VIEW_LOGS)/8_timing_view_$*$(GRADE_SUFFIX).log flow/8_timing_view.tcl > /dev/null || \
+	  { tail -n 30 $(VIEW_LOGS)/8_timing_view_$*$(GRADE_SUFFIX).log; echo "flow: 8_timing_view failed at $*"; exit 1; }
+	@grep -E '^(views|worst slack)' $(VIEW_LOGS)/8_timing_view_$*$(GRADE_SUFFIX).log
 
 include flow/views.mk flow/reports.mk
 
