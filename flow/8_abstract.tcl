@@ -10,8 +10,10 @@ if {[info exists ::env(VIEWS_DIR)]} {
 }
 file mkdir $views_dir
 
-# Read the final design and the constraints of every mode
-read_db $flow_dir/7_eco.odb
+# Read the final design of the judged change and the constraints of every mode
+set views_db $::env(VIEWS_DB)
+read_db $views_db
+puts "views: design from $views_db"
 set ::clock_tree_built 1
 source flow/constraints.tcl
 puts "views: functional mode from $sdc_file, clk period [format %.1f [get_property [get_clocks clk] period]] ps"

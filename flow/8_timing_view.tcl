@@ -11,8 +11,10 @@ if {[info exists ::env(VIEWS_DIR)]} {
 }
 file mkdir $views_dir
 
-# Read the final design
-read_db $flow_dir/7_eco.odb
+# Read the final design of the judged change
+set views_db $::env(VIEWS_DB)
+read_db $views_db
+puts "views: design from $views_db"
 
 # Read the constraints without their driving cells. The timing model would
 # count the clock port's driver into every arc, which shows the next level
@@ -23,13 +25,10 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
-source $platform_dir/setRC.tcl
 
-# Extract the wires, write them and time the block on them
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $views_dir/${design}_$view_corner.spef
+# Time the block on the parasitics that the views' extraction wrote
 read_spef $views_dir/${design}_$view_corner.spef
-puts "views: $view_corner corner on extracted wires, $sdc_file, clk period [format %.1f [get_property [get_clocks clk] period]] ps"
+puts "views: $view_corner corner on ${design}_$view_corner.spef, $sdc_file, clk period [format %.1f [get_property [get_clocks clk] period]] ps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -39,8 +39,8 @@ floorplan-check-final: $(FLOW_DIR)/2_floorplan.def $(FINAL_DEF)
 # on the parasitics of the grade's sign-off run of that layout and at the
 # grade's clock. The open timer cannot read the router's database, so each
 # session reads the DEF written with it.
-REPORTS_DIR := build/reports$(GRADE_SUFFIX)
-WORST_PATHS_LAYOUT ?= $(FLOW_DIR)/7_eco.def
+REPORTS_DIR := build/reports$(GRADE_SUFFIX)$(ECO_SUFFIX)
+WORST_PATHS_LAYOUT ?= $(FINAL_DEF)
 WORST_PATHS_RUN ?= $(SIGNOFF_OUT)
 WORST_PATHS_DIR ?= $(REPORTS_DIR)/worst_paths
 WORST_PATHS_SESSIONS := func-SS-setup func-FF-hold shift-FF-hold
@@ -66,7 +66,7 @@ POWER_SPLIT_RUN ?= $(SIGNOFF_OUT)
 
 .PHONY: power-split
 power-split:
-	python3 scripts/power_split.py $(POWER_SPLIT_RUN) signoff/$(GRADE_NAME).limits.toml $(REPORTS_DIR)/power_split.tsv
+	python3 scripts/power_split.py $(POWER_SPLIT_RUN) signoff/$(DESIGN_TOP)$(GRADE_SUFFIX).limits.toml $(REPORTS_DIR)/power_split.tsv
 
 # Show both reports failing on a run without its parasitics or power column
 REPORTS_CASES := $(REPORTS_DIR)/cases
@@ -106,7 +106,7 @@ $(FLOW_DIR)/floorplan.png: $(FLOORPLAN_PICTURE_DEF) scripts/floorplan_picture.py
 
 # Figures of the integration notes, from the final layout and the grade's
 # sign-off run
-INTEGRATION_DIR := build/integration$(GRADE_SUFFIX)
+INTEGRATION_DIR := build/integration$(GRADE_SUFFIX)$(ECO_SUFFIX)
 INTEGRATION_CORNERS := SS TT FF
 IDLE_POWER_RESULTS ?= $(IDLE_POWER_DIR)
 RAIL_DROP_LIMIT_PCT := 3
@@ -170,13 +170,16 @@ $(INTEGRATION_DIR)/port_timing_%.txt: $(VIEWS_CHECK_DIR)/timing_%_flat.txt scrip
 
 # Setup paths after the tree, before any repair, at SS, to judge a layout
 # against the bar for placed timing before routing
+# The tree stage belongs to release 1.2's layout, which every ECO starts
+# from, so its report does not follow ECO.
 TREE_SLACK_PS ?= -40
+TREE_PATHS_DIR := build/reports$(GRADE_SUFFIX)
 
 .PHONY: tree-paths
 tree-paths: $(FLOW_DIR)/4_cts.odb
-	@mkdir -p $(REPORTS_DIR)
-	@echo "tree paths: $(FLOW_DIR)/4_cts_tree.odb with $(SDC), log in $(REPORTS_DIR)/tree_paths.log"
+	@mkdir -p $(TREE_PATHS_DIR)
+	@echo "tree paths: $(FLOW_DIR)/4_cts_tree.odb with $(SDC), log in $(TREE_PATHS_DIR)/tree_paths.log"
 	@TREE_DB=$(FLOW_DIR)/4_cts_tree.odb TREE_SLACK_PS=$(TREE_SLACK_PS) \
-	  $(PNR) -log $(REPORTS_DIR)/tree_paths.log scripts/tree_paths.tcl > /dev/null; status=$$?; \
-	  grep -E '^(tree paths|worst slack)' $(REPORTS_DIR)/tree_paths.log; \
-	  test $$status -eq 0 && grep -q '^tree paths: done' $(REPORTS_DIR)/tree_paths.log
+	  $(PNR) -log $(TREE_PATHS_DIR)/tree_paths.log scripts/tree_paths.tcl > /dev/null; status=$$?; \
+	  grep -E '^(tree paths|worst slack)' $(TREE_PATHS_DIR)/tree_paths.log; \
+	  test $$status -eq 0 && grep -q '^tree paths: done' $(TREE_PATHS_DIR)/tree_paths.log

@@ -1,4 +1,4 @@
-# Checks of the hand-off views
+# Parasitics and checks of the hand-off views
 
 VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
 VIEWS_PERIOD_PS := $(shell python3 -c 'print(round($(GRADE_PERIOD_NS) * 1000))')
@@ -8,6 +8,21 @@ VIEWS_OPENROAD := openroad -exit -no_splash -threads 4
 VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN_TOP).v
 VIEWS_SDC_MODES := $(foreach mode,$(VIEW_MODES),$(mode) $(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 VIEWS_MONITOR_CORNERS := ss tt ff
+
+# Extract the views' parasitics from the final DEF in OpenROAD, with the
+# rules and the via resistance that sign-off's extraction uses, once for
+# every corner. The router's own extraction, which the layout stages use,
+# splits and values the wires differently.
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+
+$(VIEW_SPEFS) &: $(FINAL_DEF) scripts/views_parasitics.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEW_LOGS)
+	@echo "flow: extracting the views' parasitics from $(FINAL_DEF)"
+	@VIEWS_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEW_CORNERS)" \
+	  $(VIEWS_OPENROAD) -no_init scripts/views_parasitics.tcl > $(VIEW_LOGS)/8_parasitics$(GRADE_SUFFIX).log 2>&1 || \
+	  { grep "^views parasitics" $(VIEW_LOGS)/8_parasitics$(GRADE_SUFFIX).log; tail -n 10 $(VIEW_LOGS)/8_parasitics$(GRADE_SUFFIX).log; \
+	    rm -f $(VIEW_SPEFS); exit 1; }
+	@grep "^views parasitics" $(VIEW_LOGS)/8_parasitics$(GRADE_SUFFIX).log
 
 # Run one check script in OpenROAD, show its lines and fail unless it passed
 # $(1) script, $(2) log, $(3) prefix of its lines, $(4) environment
@@ -20,20 +35,28 @@ define views_run
 endef
 
 # Run every check, also after one fails, and count them
+# Each check runs in a make call of its own, which takes no -o from this one,
+# so the layout and the synthesized netlists are held there as they are. The
+# checks judge the views that block-views wrote and never start a layout
+# stage or a synthesis.
+VIEWS_HELD := $(sort $(foreach stage,$(FLOW_DIR)/7_eco $(LAYOUT_DIR)/$(FINAL_STAGE),$(addprefix $(stage),.odb .def .gds .v)) \
+  $(SYNTH_NETLIST) $(JUDGED_SYNTH_NETLIST))
+VIEWS_HOLD := $(addprefix -o ,$(VIEWS_HELD))
+
 .PHONY: views-check $(VIEWS_CHECKS)
 views-check: block-views
-	@echo "views check: $(GRADE_NAME), clk period $(VIEWS_PERIOD_PS) ps, $(GRADE_SDC), views in $(VIEWS_DIR)"
+	@echo "views check: $(GRADE_NAME), clk period $(VIEWS_PERIOD_PS) ps, $(GRADE_SDC), views of $(FINAL_ODB) in $(VIEWS_DIR)"
 	@failed=""; for check in $(VIEWS_CHECKS); do \
 	  echo "views check: $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $(VIEWS_HOLD) $$check || failed="$$failed $$check"; \
 	done; \
 	echo "views check: $(GRADE_NAME), $$(( $(words $(VIEWS_CHECKS)) - $$(echo $$failed | wc -w) )) of $(words $(VIEWS_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
 	test -z "$$failed"
 
 # Abstract against the die, the pin plan and the router's pin access
-views-lef: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FLOW_DIR)/7_eco.def
+views-lef: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FINAL_DEF)
 	$(call views_run,scripts/views_lef.tcl,$(VIEWS_CHECK_DIR)/lef.log,views lef:,\
-	  VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef VIEWS_DEF=$(FLOW_DIR)/7_eco.def VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_WORK=$(VIEWS_CHECK_DIR))
+	  VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef VIEWS_DEF=$(FINAL_DEF) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_WORK=$(VIEWS_CHECK_DIR))
 
 # Each corner's model in a top of its own against flat timing of the same
 # corner, both at the grade's clock
@@ -60,7 +83,7 @@ $(VIEWS_CHECK_DIR)/timing_%_model.txt: $(VIEWS_CHECK_DIR)/timing_%_flat.txt $(VI
 .PRECIOUS: $(VIEWS_CHECK_DIR)/timing_%_flat.txt $(VIEWS_CHECK_DIR)/timing_%_model.txt
 
 views-timing:
-	@$(MAKE) --no-print-directory -j 2 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timing_$(corner)_model.txt)
+	@$(MAKE) --no-print-directory $(VIEWS_HOLD) -j 2 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timing_$(corner)_model.txt)
 	@tclsh scripts/views_timing_compare.tcl $(VIEWS_TIMING_TOLERANCE_PS) $(VIEWS_CHECK_DIR) $(VIEW_CORNERS)
 
 # Netlist against the RTL, by the equivalence checker
@@ -115,15 +138,16 @@ define views_expect_failure
 	  else grep "^$(4).*\(FAIL\|cannot\|beyond\|drives loads\|WARNING\|ERROR\)" $(3); echo "bad input: $(1) failed, as it must"; fi
 endef
 
-.PHONY: views-check-bad views-lef-bad views-timing-bad views-sdc-bad views-spef-bad views-monitor-bad
-views-check-bad: views-lef-bad views-timing-bad views-netlist-bad views-sdc-bad views-spef-bad views-monitor-bad
+.PHONY: views-check-bad views-lef-bad views-timing-bad views-explained-bad views-sdc-bad views-spef-bad views-monitor-bad
+views-check-bad: views-lef-bad views-timing-bad views-explained-bad views-netlist-bad views-sdc-bad views-spef-bad \
+  views-monitor-bad
 	@echo "bad input: every views check failed on its bad input"
 
-views-lef-bad: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FLOW_DIR)/7_eco.def
+views-lef-bad: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FINAL_DEF)
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@tclsh $(VIEWS_CASES)/lef_pin_moved.tcl $< $(VIEWS_BAD_DIR)/pin_moved.lef
 	$(call views_expect_failure,abstract with a pin moved,VIEWS_LEF=$(VIEWS_BAD_DIR)/pin_moved.lef \
-	  VIEWS_DEF=$(FLOW_DIR)/7_eco.def VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_WORK=$(VIEWS_BAD_DIR) \
+	  VIEWS_DEF=$(FINAL_DEF) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_WORK=$(VIEWS_BAD_DIR) \
 	  $(VIEWS_OPENROAD) scripts/views_lef.tcl,$(VIEWS_BAD_DIR)/lef.log,views lef:)
 
 # Time the changed SS model against the flat figures of the current views
@@ -139,6 +163,20 @@ views-timing-bad: $(VIEWS_CHECK_DIR)/timing_SS_flat.txt $(VIEWS_DIR)/$(DESIGN_TO
 	$(call views_expect_failure,timing model with a setup figure raised,\
 	  tclsh scripts/views_timing_compare.tcl $(VIEWS_TIMING_TOLERANCE_PS) $(VIEWS_BAD_DIR)/timing SS,\
 	  $(VIEWS_BAD_DIR)/timing/compare.log,views timing:)
+
+# Compare the current SS figures with one more explanation entry, for a port
+# whose model agrees with flat timing
+VIEWS_UNUSED_ENTRY := flt_ready {setup pessimistic {An entry for a port whose model agrees with flat timing.}}
+
+views-explained-bad: $(VIEWS_CHECK_DIR)/timing_SS_flat.txt $(VIEWS_CHECK_DIR)/timing_SS_model.txt
+	@mkdir -p $(VIEWS_BAD_DIR)/explained
+	@cp $^ $(VIEWS_BAD_DIR)/explained/
+	$(call views_expect_failure,an explanation entry that explains nothing,\
+	  VIEWS_TIMING_MORE_EXPLAINED='$(VIEWS_UNUSED_ENTRY)' \
+	  tclsh scripts/views_timing_compare.tcl $(VIEWS_TIMING_TOLERANCE_PS) $(VIEWS_BAD_DIR)/explained SS,\
+	  $(VIEWS_BAD_DIR)/explained/compare.log,views timing:)
+	@grep -q "^views timing: FAIL, the entry for flt_ready explains no difference" $(VIEWS_BAD_DIR)/explained/compare.log || \
+	  { echo "bad input: the compare failed for another cause than the unused entry"; exit 1; }
 
 views-netlist-bad: equiv-views-bad
 

@@ -14,11 +14,20 @@ if {![string is double -strict $tolerance]} {
 }
 
 # Differences whose cause is known, by port and kind of figure. A difference
-# marked pessimistic passes only while the model stays on the safe side.
+# marked pessimistic passes only while the model stays on the safe side. An
+# entry that explains no difference at any corner fails the check, so that
+# it is restated or removed once its cause has gone.
 set explained [dict create \
   rst_n [list setup any "The model holds the reset as a setup check against clk at the block's pin, which counts the block's clock insertion. The block bounds it by one period from the pin with the clock latency ignored, which is tighter by about that insertion."] \
-  presetn [list setup any "The same as rst_n, against pclk."] \
-  apb_psel [list setup pessimistic "The router's timer gives the AO32x1 that apb_psel reaches through both its A1 and B1 pins up to 11 ps more delay than the open timer, and the model follows the router's timer."]]
+  presetn [list setup any "The same as rst_n, against pclk."]]
+
+# Take more entries from the environment, as the bad-input run does
+if {[info exists ::env(VIEWS_TIMING_MORE_EXPLAINED)]} {
+  if {[catch {dict size $::env(VIEWS_TIMING_MORE_EXPLAINED)}]} {
+    fail "VIEWS_TIMING_MORE_EXPLAINED is not a list of ports and entries"
+  }
+  set explained [dict merge $explained $::env(VIEWS_TIMING_MORE_EXPLAINED)]
+}
 
 proc read_figures {file} {
   if {![file readable $file]} {
@@ -54,6 +63,7 @@ proc pessimistic {kind difference} {
 set names {setup "setup requirement" hold "hold requirement" late "clock to output, late" early "clock to output, early" capacitance "clock pin capacitance"}
 set table {}
 set failures 0
+set explaining {}
 foreach corner $corners {
   set flat [read_figures [file join $folder timing_${corner}_flat.txt]]
   set model [read_figures [file join $folder timing_${corner}_model.txt]]
@@ -134,6 +144,7 @@ foreach corner $corners {
     puts "views timing: $corner $note"
   }
   dict for {port texts} $used {
+    dict set explaining $port 1
     puts "views timing: $corner explained, $port: [lindex [dict get $explained $port] 2]"
     foreach text $texts {
       puts "views timing: $corner   $text"
@@ -165,5 +176,14 @@ foreach row $table {
   }
   puts [format "views timing: %-6s %9s %9s %9s %9s %9s %9d %9.1f %9.1f  %s" $corner {*}$cells $count $clock_insertion $bus_insertion $verdict]
 }
+
+# Fail on each entry that explained nothing
+foreach port [dict keys $explained] {
+  if {![dict exists $explaining $port]} {
+    puts "views timing: FAIL, the entry for $port explains no difference at [join $corners {, }]: [lindex [dict get $explained $port] 2]"
+    incr failures
+  }
+}
+puts "views timing: [dict size $explained] explanation entries, [dict size $explaining] of them used ([join [dict keys $explaining] {, }])"
 puts "views timing: [expr {$failures ? "FAIL" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]
