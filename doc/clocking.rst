@@ -14,9 +14,10 @@ Clock gates
 -----------
 
 Every gate is an ASAP7 ICG cell whose test enable is ``scan_en``, so a scan
-shift clocks every register.
+shift clocks every register. Run 27 has 3,089 of them, counted in its
+``7_eco.def``.
 
-.. list-table::
+.. list-table:: Clock gates of run 27
    :header-rows: 1
 
    * - Gate
@@ -38,8 +39,9 @@ shift clocks every register.
 
 The tree builder keeps each unit gate whole (an option of the router, see
 ``tools/``) and balances the branches behind the gates against each other,
-so a unit gate is reached about 280 ps before the last register of ``clk``.
-Reports that count gate clock pins as sinks show that time as skew.
+so a unit gate is reached well before the last register of ``clk`` (328.6 ps
+in run 27, by the tree builder's log). Reports that count gate clock pins as
+sinks show that time as skew.
 
 Tree
 ----
@@ -47,14 +49,19 @@ Tree
 The tree is built from RVT buffers of drive 4, 8 and 12, with a BUFx12 at the
 root. Clock nets are routed on M4 to M7, and the skew limit is 30 ps, given
 with the router's own options in ``tools/``. From the tree stage on, every
-wire, the clock's included, is estimated from the kit's extraction rules. The
-platform's layer values put ``clk``'s tree 15 ps (placement) to 36 ps
-(global routes) later at FF than extraction does, and ``pclk``'s by less, so
-hold repair on them mended misses that the extracted layout never has.
+wire, the clock's included, is estimated from the kit's extraction rules. On
+run 15 the platform's layer values had put ``clk``'s tree 15 ps (placement)
+to 36 ps (global routes) later at FF than extraction does, and ``pclk``'s by
+less, so hold repair on them mended misses that the extracted layout never
+has (``runs/hold_buffers.rst``).
 
-The table below gives run 24 of the run table, the layout of the last
-sign-off, from the tree builder's summary in its log. The insertion delay of that layout with extracted wires, at every
-corner, is in the integration notes.
+The table below gives run 27 of the run table, the released layout of both
+speed grades, from the tree builder's summary in ``build/flow/logs/4_cts.log``.
+The tree was built at the 900 MHz grade's period, and the same tree serves
+both grades. The builder reports 32.2 ps of skew for ``clk`` against the
+limit of 30 ps and lets it pass, because it counts part of the limit as
+kept back for legalizing and routing. The insertion delay of that layout
+with extracted wires, at every corner, is in the integration notes.
 
 .. list-table:: Trees at the slow corner, on estimates from the extraction rules
    :header-rows: 1
@@ -69,33 +76,35 @@ corner, is in the integration notes.
      - Wire (um)
    * - ``clk``
      - 20,573
-     - 977
-     - path depth 9 to 11
-     - 464 to 490
-     - 26
-     - 48
-     - 40,264
+     - 852
+     - path depth 8 to 10
+     - 432.5 to 464.7
+     - 32.2
+     - 51.0
+     - 44,149
    * - ``pclk``
      - 585
-     - 40, and 7 at the root
-     - path depth 5
-     - 243 to 265, then 465 mean
-     - 22
-     - 39
-     - 1,137
+     - 56, and 6 at the root
+     - path depth 5 to 6
+     - 268.4 to 277.5, then 454.2 mean
+     - 9.1
+     - 38.0
+     - 1,350
 
 Once the tree is built, ``flow/clock_root.tcl`` moves each clock port's
 single buffer, ``clk``'s root buffer and the first buffer of ``pclk``'s
 delay chain, into the row next to its pin. The tree builder had put
 ``clk``'s root 97 um inside the block (run 21), and that wire made the
 block's timing models differ from its flat timing by up to 5.5 ps
-(``runs/block_views.rst``). Run 24's log::
+(``runs/block_views.rst``). Run 27's log::
 
-   clock root: clkbuf_0_clk (BUFx12_ASAP7_75t_R) on clk moved from (90.34, 11.61) to (104.36, 1.62), 1.58 um from the pin
-   clock root: pclk_delay_6 (BUFx4_ASAP7_75t_R) on pclk moved from (99.68, 11.61) to (103.60, 1.62), 1.58 um from the pin
+   clock root: clkbuf_0_clk (BUFx12_ASAP7_75t_R) on clk moved from (100.55, 5.40) to (104.36, 1.62), 1.58 um from the pin
+   clock root: pclk_delay_5 (BUFx4_ASAP7_75t_R) on pclk moved from (72.47, 64.53) to (103.60, 1.62), 1.58 um from the pin
 
-With the root at the die's edge the tree starts farther from the registers,
-and ``clk``'s latency at SS rose from 426 to 454 ps (run 21) to 464 to 490 ps.
+With the root at the die's edge the tree starts farther from the registers.
+``clk``'s latency at SS was 426 to 454 ps in run 21, with the root inside
+the block, and 464 to 490 ps in run 24, the first run with the root at the
+edge. Run 27 has 432.5 to 464.7 ps.
 
 Bus clock delay
 ---------------
@@ -106,8 +115,10 @@ path from a ``pclk`` register to a ``clk`` register (the handshakes' payload)
 then misses hold by that gap, and in run 15 these took 1,609 hold buffers.
 ``flow/clock_balance.tcl`` puts a chain of ``BUFx4`` between the ``pclk`` pin
 and the root of its tree until the mean arrival at the registers at SS
-reaches ``clk``'s: in run 24, 7 buffers, 464.5 ps against 463.0 ps. The paths with the
-least logic run from ``pclk`` to ``clk``, so the chain errs late. In
+reaches ``clk``'s. In run 27 that took 6 buffers, and ``pclk`` arrives at
+454.2 ps against 427.2 ps for ``clk``, as the tree stage estimates them. The
+paths with the least logic run from ``pclk`` to ``clk``, so the chain errs
+late. In
 functional use the two clocks are unrelated and the delay costs nothing, and
 the APB port budgets follow ``pclk``'s mean arrival as they did before.
 
@@ -159,28 +170,31 @@ on ``SE`` for those checks. ``make hold-breakdown`` classes every hold buffer
 of the final layout by its endpoints, and the run record
 ``runs/hold_buffers.rst`` gives the causes class by class.
 
-.. list-table:: Hold cells by stage, run 24, from the stage logs
+.. list-table:: Hold cells by stage, run 27, counted by name in each stage's DEF, with the slack from the stage logs
    :header-rows: 1
 
    * - Stage
      - Hold cells inserted
      - Worst hold slack after the stage (ps)
    * - Clock tree
-     - 2,199
-     - 7.2 (estimate)
+     - 1,814
+     - 8.2 (estimate)
    * - Routing, on global routes
-     - 754
-     - 7.5 (extracted)
+     - 1,058
+     - 7.4 (extracted)
    * - ECO
-     - 123
+     - 107
      - 7.4 (extracted)
 
-Of the 65,147 cells of the final layout (fill and taps aside, as sign-off
-counts them), 3,134 bear the hold repair's instance names, 1,017 the tree
-builder's (``clkbuf_``), and 7 form the ``pclk`` delay (counted by name in
-``7_eco.def``). Run 21 had 3,550 hold cells, which ``make hold-breakdown``
-classed (``runs/hold_buffers.rst``); run 24 was not classed. Sign-off's hold
-slack on run 24 is in ``runs/signoff_5.rst``.
+The repair messages of the stage logs (RSZ-0032) add up to 1,790, 1,051 and
+107 hold buffers, 31 fewer than the DEFs hold, and the difference was not
+traced. Of the 64,944 standard cells of the final layout (fill, taps and the
+19 macros aside), 2,979 bear the hold repair's instance names, 908 the tree
+builder's (``clkbuf_``), and 6 form the ``pclk`` delay (counted by name in
+``7_eco.def`` of run 27). Run 21 had 3,550 hold cells, which ``make
+hold-breakdown`` classed (``runs/hold_buffers.rst``). Sign-off's hold slack
+on run 27, +7.2 ps at FF in both grades, is in the README's targets tables
+and ``runs/signoff.csv``.
 
 Running it
 ----------
