@@ -113,7 +113,8 @@ proc new_net {name} {
 }
 
 # Make the hold counter's registers, named as synthesis names them, each
-# giving the inverted count bit
+# giving the inverted count bit. The database escapes the brackets of a
+# name that is no bus, so the new names do too.
 set count_n {}
 foreach bit {0 1 2 3 4} {
   lappend count_n [new_net count${bit}_n]
@@ -124,7 +125,7 @@ foreach bit {0 1 2 3 4} {
 }
 set flops {}
 foreach bit {0 1 2 3 4} {
-  lappend flops [add_cell SDFHx1_ASAP7_75t_R "u_monitor_ctrl.hold_count\[$bit\]\$_SDFFE_PP0P_" \
+  lappend flops [add_cell SDFHx1_ASAP7_75t_R [string map [list @ $bit] {u_monitor_ctrl.hold_count\[@\]$_SDFFE_PP0P_}] \
     [list D [lindex $count_next $bit] QN [lindex $count_n $bit]]]
 }
 lassign $count_n count0_n count1_n count2_n count3_n count4_n
