@@ -8,44 +8,62 @@ pipeline.
 
 The block comes in two speed grades of one layout, 800 MHz and 900 MHz,
 which differ only in the core clock's period and the bounds that follow it
-(see the constraints page). Every figure on this page comes from run 27, the
-layout of both grades (``build/flow/7_eco.def``), from the record run of
-each grade on it (``runs/grade_900.rst``) and from ``make views-check``,
-``make integration-figures`` and ``make port-timing`` for each grade in the
-same build. Figures that differ between the grades are given for each.
-``make integration-figures`` measures the clock, power and drop figures again
-on the final layout and the sign-off run of one speed grade, and writes them
-to that grade's folder. ``GRADE`` picks the grade: ``800`` (the default)
-reads ``build/signoff/collector`` and writes ``build/integration``, and
-``900`` reads ``build/signoff/collector_900`` and writes
-``build/integration_900``. ``make port-timing`` takes ``GRADE`` in the same
-way. You can name another layout, sign-off
-run and idle-power result with ``FINAL_DEF``, ``SIGNOFF_OUT`` and
-``IDLE_POWER_RESULTS``, and each target fails unless the sign-off run
-measured that layout. The port timing comes from ``make port-timing`` on the views of the same
-layout. The SRAM view is typical-only and the monitor's views
-are written from the power team's figures, so the timing of the macros, the
-power and the drop are estimates.
+(see the constraints page). From release 1.3 on, the layout is run 27, the
+layout of release 1.2, with the alert hold ECO on it
+(``build/alert_hold/flow/alert_hold.def``). The ECO adds 23 cells beside
+the monitor control, moves none, and changes only the behaviour of
+``mon_alert`` (see the monitor section).
+
+The views, their checks and the port timing on this page come from ``make
+block-views views-check port-timing`` for each grade on the ECO's layout,
+written by the ECO stage of commit ``5ddf4c1`` (``runs/views_eco.rst``).
+The ECO has no sign-off run yet, so the clock insertion, power and drop
+figures are those of run 27, from the record run of each grade on it
+(``runs/grade_900.rst``) and from ``make integration-figures`` of release
+1.2 in the same build. They were not measured on the ECO's layout. Figures that differ
+between the grades are given for each.
+
+``make integration-figures`` measures the clock, power and drop figures
+again on the final layout and the sign-off run of one speed grade and one
+change, and writes them to a folder of that grade and change. ``GRADE``
+picks the grade (``800``, the default, or ``900``) and ``ECO`` the change
+(``alert_hold``, the default, or ``none`` for release 1.2). The 800 MHz
+grade of the ECO reads ``build/signoff/collector_alert_hold`` and writes
+``build/integration_alert_hold``, and ``GRADE=900`` reads
+``build/signoff/collector_900_alert_hold`` and writes
+``build/integration_900_alert_hold``. With ``ECO=none`` the names lose
+``_alert_hold``. ``make port-timing`` takes ``GRADE`` and ``ECO`` in the
+same way. You can name another layout, sign-off run and idle-power result
+with ``FINAL_DEF``, ``SIGNOFF_OUT`` and ``IDLE_POWER_RESULTS``, and each
+target fails unless the sign-off run measured that layout. The SRAM view is
+typical-only and the monitor's views are written from the power team's
+figures, so the timing of the macros, the power and the drop are
+estimates.
 
 Views
 -----
 
-``make block-views`` writes every view into ``build/flow/views`` from the
-final layout, with the constraints of the 800 MHz grade, and ``make
-block-views GRADE=900`` into ``build/flow/views_900`` with those of the
-900 MHz grade. The two sets differ only in the functional constraints and
-the timing models. Each Liberty view is written in a session with one corner
-loaded, from constraints without the port drivers, so that a view's arcs hold
-the block's own delays only. ``make views-check`` then checks each view as you
-will use it (see the checks page), and ``runs/block_views.rst`` has the
-figures of earlier runs. All six checks passed on run 27 for each grade.
+``make block-views`` writes every view into ``build/alert_hold/flow/views``
+from the ECO's final layout, with the constraints of the 800 MHz grade, and
+``make block-views GRADE=900`` into ``build/alert_hold/flow/views_900`` with
+those of the 900 MHz grade. With ``ECO=none`` the views of release 1.2 go to
+``build/flow/views`` and ``views_900`` from run 27. The two grades' sets
+differ only in the functional constraints and the timing models. The
+parasitics are extracted from the final DEF with the extraction that
+sign-off uses, and each Liberty view is written in a session with one corner
+loaded, from constraints without the port drivers, so that a view's arcs
+hold the block's own delays only. ``make views-check`` then checks each view
+as you will use it (see the checks page), and ``runs/block_views.rst`` and
+``runs/views_eco.rst`` have the figures of the runs. All six checks passed
+on the ECO's views for each grade, and the netlist was proved equal to the
+RTL with the ECO's change.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Check on run 27, each grade
+     - Check on the ECO's views, each grade
    * - Layout
      - ``collector.gds``
      - none, a copy of the final GDS
@@ -54,7 +72,7 @@ figures of earlier runs. All six checks passed on run 27 for each grade.
      - passed, size, pins, obstruction and the router's pin access
    * - Timing, SS, TT and FF
      - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
-     - passed, within 1.7 ps of flat timing at every corner, the two reset ports aside
+     - passed, within 1.93 ps of flat timing at every corner, the two reset ports aside
    * - Netlist
      - ``collector.v``
      - passed, proved equal to the RTL
@@ -135,9 +153,9 @@ uncertainty. The clock-to-output arcs are nominal and take your derate. The
 models are written in the functional mode. The scan shift mode has its
 constraints but no model.
 
-Timed so, the models of run 27 agree with flat timing of the block within
-1.7 ps at every corner, in both grades, on every figure but those of the two
-reset ports below. On run 21 they had differed by up to 5.5 ps, because long
+Timed so, the models of the ECO's views agree with flat timing of the block
+within 1.93 ps at every corner, in both grades, on every figure but those of
+the two reset ports below. On run 21 they had differed by up to 5.5 ps, because long
 wires stood between the clock and some input pins and their first cells,
 which a model, holding each pin as one lumped load, cannot show. The layout
 keeps those nets short (``runs/block_views.rst``), and no extra port margin
@@ -164,18 +182,14 @@ The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
 groups, which OpenSTA does not time, so ``make views-check`` prints the mean
 arrival for each clock and corner, and you add it to each budget at the top.
-On run 27 the check's flat timing gives 424.5 ps for ``clk`` at SS in both
-grades, 6.2 ps less than the 430.7 ps of the sign-off runs. ``make
-clock-insertion``, on the same layout and constraints with the sign-off
-run's parasitics, gives 430.7 ps as well, and so does the views' flat
-session when it reads sign-off's parasitics, at every sink. The difference
-therefore comes with the views' parasitics, which the flow's extraction
-writes. Most of it sits on ``clknet_0_clk``, the 130 um wire from the root
-buffer at the pin to the first buffer of the tree, which sign-off's
-extraction writes as one 1,590 ohm resistor with its coupling at the far
-end, and the flow's as about 40 segments with the capacitance spread along
-it. The check's test top and the
-port timing tables use the former.
+The views' parasitics are extracted as sign-off extracts them, so these
+arrivals are sign-off's. On the ECO's views the check's flat timing gives
+430.7, 307.9 and 237.5 ps for ``clk`` at SS, TT and FF in both grades, the
+same as ``make clock-insertion`` on run 27 with its sign-off run's
+parasitics. Release 1.2's views had taken their parasitics from the
+router's own extraction, which put ``clk`` at SS 6.2 ps earlier (424.5 ps on
+run 27). The check's test top and the port timing tables use these
+arrivals.
 
 Port timing
 -----------
@@ -186,12 +200,13 @@ clock at the block's registers (see the clock section below). ``make
 port-timing`` times the views' flat netlist and SPEF, one corner a session,
 under the budgets, drivers and loads of the views check's test top, and
 writes the worst setup and hold slack of each port group to the grade's
-folder. The Liberty views agree with these figures within the 1.7 ps of the
-views check, the resets aside (see the timing models section). Hold does not
-depend on the grade, and every setup slack of a ``clk`` port is 139 ps
-smaller at 900 MHz.
+folder. The Liberty views agree with these figures within the 1.93 ps of
+the views check, the resets aside (see the timing models section). Hold does
+not depend on the grade, and every setup slack of a ``clk`` port is 139 ps
+smaller at 900 MHz. Against run 27 the ECO moves only ``mon_alert`` by more
+than 0.1 ps.
 
-.. list-table:: Port timing of run 27, 800 MHz grade, functional mode, from ``make port-timing``
+.. list-table:: Port timing of the ECO on run 27, 800 MHz grade, functional mode, from ``make port-timing``
    :header-rows: 1
 
    * - Ports
@@ -200,38 +215,38 @@ smaller at 900 MHz.
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +280.1, +403.5, +463.9
-     - +72.4, +55.6, +41.2
+     - +285.6, +402.1, +461.9
+     - +70.1, +54.7, +38.0
    * - ``eng*_ready`` out
      - ``clk``
-     - +301.4, +427.0, +492.0
-     - +183.4, +118.0, +79.9
+     - +293.9, +424.5, +488.9
+     - +179.2, +115.8, +78.6
    * - ``flt_ready`` in
      - ``clk``
-     - +250.7, +355.8, +411.1
-     - +105.5, +81.6, +68.0
+     - +250.3, +354.6, +409.7
+     - +105.6, +82.5, +69.2
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +234.6, +372.5, +451.8
-     - +132.9, +90.0, +63.4
+     - +237.8, +374.2, +452.2
+     - +128.6, +87.0, +62.0
    * - ``mon_alert`` out
      - ``clk``
-     - +354.2, +401.3, +428.5
-     - +90.4, +64.1, +48.6
+     - +360.3, +404.6, +429.8
+     - +82.6, +59.2, +45.8
    * - ``apb_*`` in
      - ``pclk``
-     - +5,099.2, +5,216.4, +5,280.0
-     - +75.7, +50.5, +34.0
+     - +5,101.3, +5,216.7, +5,279.4
+     - +77.7, +52.5, +35.9
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +5,057.6, +5,190.3, +5,266.4
-     - +166.5, +109.3, +76.1
+     - +5,063.5, +5,197.4, +5,272.3
+     - +166.2, +109.7, +76.6
    * - ``scan_in`` in
      - ``clk``
-     - +413.1, +513.5, +571.0
-     - +104.4, +68.7, +46.7
+     - +426.9, +522.4, +577.1
+     - +100.6, +66.9, +45.1
 
-.. list-table:: Port timing of run 27, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
+.. list-table:: Port timing of the ECO on run 27, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
    :header-rows: 1
 
    * - Ports
@@ -240,36 +255,36 @@ smaller at 900 MHz.
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +141.1, +264.5, +324.9
-     - +72.4, +55.6, +41.2
+     - +146.6, +263.1, +322.9
+     - +70.1, +54.7, +38.0
    * - ``eng*_ready`` out
      - ``clk``
-     - +162.4, +288.0, +353.0
-     - +183.4, +118.0, +79.9
+     - +154.9, +285.5, +349.9
+     - +179.2, +115.8, +78.6
    * - ``flt_ready`` in
      - ``clk``
-     - +111.7, +216.8, +272.1
-     - +105.5, +81.6, +68.0
+     - +111.3, +215.6, +270.7
+     - +105.6, +82.5, +69.2
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +95.6, +233.5, +312.8
-     - +132.9, +90.0, +63.4
+     - +98.8, +235.2, +313.2
+     - +128.6, +87.0, +62.0
    * - ``mon_alert`` out
      - ``clk``
-     - +215.2, +262.3, +289.5
-     - +90.4, +64.1, +48.6
+     - +221.3, +265.6, +290.8
+     - +82.6, +59.2, +45.8
    * - ``apb_*`` in
      - ``pclk``
-     - +5,099.2, +5,216.4, +5,280.0
-     - +75.7, +50.5, +34.0
+     - +5,101.3, +5,216.7, +5,279.4
+     - +77.7, +52.5, +35.9
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +5,057.6, +5,190.3, +5,266.4
-     - +166.5, +109.3, +76.1
+     - +5,063.5, +5,197.4, +5,272.3
+     - +166.2, +109.7, +76.6
    * - ``scan_in`` in
      - ``clk``
-     - +274.1, +374.5, +432.0
-     - +104.4, +68.7, +46.7
+     - +287.9, +383.4, +438.1
+     - +100.6, +66.9, +45.1
 
 In the functional mode
 ``test_mode`` and ``scan_en`` are held low and ``scan_out`` is 0, so they are
@@ -287,7 +302,10 @@ mean over the registers is the figure that the port budgets refer to, and it
 matches the sign-off run's own figure within 0.1 ps at every corner. Clock
 gates are not counted as sinks, and the SRAM and monitor clock pins are
 listed on their own rows. Each session takes about 3 minutes and 2 GB, and
-``make -j2`` runs two of them at once.
+``make -j2`` runs two of them at once. The table gives run 27, because the
+ECO has no sign-off run yet. The ECO moves no cell of the tree, and the
+views check gives the same mean arrivals at the registers on the ECO's
+layout as on run 27.
 
 .. list-table:: Insertion delay of run 27 from the clock port, min, mean and max (ps), both grades
    :header-rows: 1
@@ -470,11 +488,43 @@ on the floorplan page. Its enable and threshold come from registers in
 ``monitor_ctrl``, and its code and alert are registered on ``clk``. Software
 reads the code through ``MON_CODE``, and the alert leaves on ``mon_alert``.
 
+From release 1.3 on, ``mon_alert`` holds the alert, so that a supply that
+hovers at the threshold gives the power manager one rising edge and not one
+for each crossing. Release 1.2 lacks the hold. The interface page gives the
+exact rules, and the table below compares the two releases. E is the
+``clk`` edge at which the core's monitor enable register loads 0.
+
+.. list-table:: ``mon_alert`` in release 1.2 and from release 1.3 on
+   :header-rows: 1
+
+   * - Event
+     - Release 1.2
+     - Release 1.3
+   * - The level reaches the threshold
+     - ``mon_alert`` rises 2 ``clk`` cycles later
+     - The same
+   * - The level falls below the threshold
+     - ``mon_alert`` falls 2 ``clk`` cycles later
+     - ``mon_alert`` stays high until the monitor's registered alert has been low for 16 consecutive ``clk`` cycles, so it falls 16 cycles later than in release 1.2. An alert of 1 in those cycles starts the count again.
+   * - The monitor is disabled
+     - A high ``mon_alert`` falls at edge E+2
+     - ``mon_alert`` falls at edge E+2, also when the hold keeps it high, and the hold is cleared
+   * - Core reset
+     - ``mon_alert`` is cleared
+     - ``mon_alert`` and the hold are cleared at the edge at which release 1.2 clears ``mon_alert``
+
+The count is 16 ``clk`` cycles in both speed grades, 20 ns at 800 MHz and
+17.8 ns at 900 MHz. A settings reload with the monitor still enabled
+(``COMMIT``, an ``ERROR`` clear or a threshold write) leaves the hold as it
+is, so it gives no new rising edge. ``MON_CODE`` bit 16 reads ``mon_alert``
+with its hold. If your power manager relied on the alert falling 2 cycles
+after the level, allow for the 16 cycles of the hold.
+
 Open items
 ----------
 
-* The views check's mean ``clk`` arrival at SS lies 6.2 ps below
-  sign-off's (see the timing models section).
+* The ECO has no sign-off run yet. Its clock insertion, power and drop were
+  not measured, and the tables give run 27's.
 * The SRAM has a typical Liberty view only, and the monitor's views are
   written from the power team's figures. The SRAM clock pins, the power and
   the drop are estimates.
