@@ -89,11 +89,14 @@ equiv-views: $(VIEWS_EQUIV_DIR)/passed
 	@echo "views netlist: PASS, $(VIEWS_EQUIV_NETLIST) proved equal to the RTL with scan_en held low, in $$(cat $(VIEWS_EQUIV_DIR)/seconds) s at 4 threads"
 
 # Show the proof failing on the views' netlist with one output inverted
+# The proof's own make call holds the layout and the netlists, as the views
+# check does.
 .PHONY: equiv-views-bad
 equiv-views-bad: $(VIEWS_EQUIV_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/views_bad
 	@tclsh tests/cases/views/netlist_output_inverted.tcl $< $(CHECKS_DIR)/views_bad/output_inverted.v
-	$(call expect_failure,equiv-views,VIEWS_EQUIV_NETLIST=$(CHECKS_DIR)/views_bad/output_inverted.v VIEWS_EQUIV_DIR=$(CHECKS_DIR)/views_bad/equiv)
+	$(call expect_failure,equiv-views,$(VIEWS_HOLD) VIEWS_EQUIV_NETLIST=$(CHECKS_DIR)/views_bad/output_inverted.v \
+	  VIEWS_EQUIV_DIR=$(CHECKS_DIR)/views_bad/equiv)
 
 # Prove an ECO's resynthesized netlist and its final netlist equal to the
 # patched RTL, with the taps, fill and decap left out of the final one
