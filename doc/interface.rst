@@ -456,8 +456,26 @@ port is ready, a CTU leaves every 64 cycles or less.
 Monitor port
 ------------
 
-``mon_alert`` (out) is the monitor's alert, registered once on ``clk``. It is
-0 while ``CTRL.mon_enable`` is 0 and during a core reset.
+``mon_alert`` (out) is the monitor's alert, registered on ``clk`` and held
+so that a level that hovers at the threshold gives one rising edge and not
+one per crossing. The hold is the behaviour from release 1.3 on. Release 1.2
+lacks it: there ``mon_alert`` is the monitor's alert registered once, and it
+follows every crossing 2 ``clk`` cycles later.
+
+In the rules below, the unheld alert is the monitor's alert registered once,
+which is what release 1.2 shows at the port, and E is the ``clk`` edge at
+which the core's monitor enable register loads 0.
+
+* ``mon_alert`` rises at the same edge as the unheld alert, 2 ``clk`` cycles after the level reaches the threshold.
+* Once high, ``mon_alert`` stays high until the unheld alert has been 0 for 16 consecutive ``clk`` cycles, and falls at the edge after that. A 1 during those cycles starts the count again. ``mon_alert`` therefore falls 16 cycles later than the unheld alert, and a single one-cycle crossing keeps it high for 17 cycles. The count is 16 ``clk`` cycles in both speed grades.
+* A disable ends the hold. ``mon_alert`` is 0 at edge E+2 and for as long as the enable register stays 0, whether the unheld alert or the hold kept it high. E+2 is the edge at which release 1.2 drops a high alert at a disable. The hold is cleared while the enable register is 0, so only a load of the register from 0 to 1 starts with no hold.
+* Every ``COMMIT``, ``ERROR`` clear and monitor write sends ``CTRL`` and ``MON_THRESHOLD`` to the core again. Such a load with ``mon_enable`` at 1 leaves the hold as it is, so it can neither end a hold early nor add a rising edge.
+* A core reset clears ``mon_alert`` and the hold at the edge at which release 1.2 clears ``mon_alert``, and ``mon_alert`` stays 0 until the reset has ended and the monitor is enabled again.
+
+Put another way, ``mon_alert`` after edge *t* is the OR of the unheld alert
+after edges *t* - 16 to *t*, counting only the edges after the last core
+reset edge and after the last edge from E+2 on at which the enable register
+was still 0.
 
 APB port
 --------
@@ -498,7 +516,7 @@ core-reset rule above gives ``pslverr``.
      - ``MON_CODE``
      - RO
      - 0
-     - 9:0 last code, 16 alert
+     - 9:0 last code, 16 ``mon_alert`` as the port shows it
    * - ``0x010``
      - ``STATUS``
      - RO
@@ -557,7 +575,10 @@ that arrives is exactly the one that was staged at the ``COMMIT`` write.
 Writes to ``CTRL`` and ``MON_THRESHOLD`` reach the monitor within 40
 ``pclk`` cycles. ``MON_CODE`` is refreshed from the core at least every 40
 ``pclk`` cycles while the monitor is enabled; a read returns the last complete
-transfer, never a mix of two codes.
+transfer, never a mix of two codes. Bit 16 is ``mon_alert`` with its hold, so
+from release 1.3 on a read can show a code below the threshold with bit 16
+still at 1, and bit 16 stays 1 for as long as the hold keeps ``mon_alert``
+high.
 
 ``STATUS`` and ``ERROR`` are read through synchronizers and lag the core by up
 to 4 ``pclk`` cycles. A write of 1 to an ``ERROR`` bit clears it in the core.
@@ -577,6 +598,9 @@ to stand for the measured supply.
 
 ``monitor_ctrl`` drives ``enable`` and ``threshold`` from registers loaded from
 ``CTRL`` and ``MON_THRESHOLD``, registers ``code`` and ``alert`` on every
-``clk`` edge, and drives ``mon_alert`` from the alert register. A change of
-``level`` is seen at ``mon_alert`` 2 ``clk`` cycles later and in ``MON_CODE``
-within 40 ``pclk`` cycles.
+``clk`` edge, and drives ``mon_alert`` from the alert register, which from
+release 1.3 on includes the hold. A rise of ``level`` to the threshold is
+seen at ``mon_alert`` 2 ``clk`` cycles later. A fall below it is seen 18
+``clk`` cycles later, after the 16 cycles of the hold (2 cycles in release
+1.2). Either is seen in ``MON_CODE`` within 40 ``pclk`` cycles of its change
+at ``mon_alert``.

@@ -91,7 +91,7 @@ Units
      - Four-phase transfers between the domains
    * - ``monitor_ctrl``
      - ``u_monitor_ctrl``
-     - Monitor inputs, code capture, alert register
+     - Monitor inputs, code capture, alert register, and from release 1.3 on the alert hold
    * - ``droop_monitor``
      - ``u_monitor``
      - The power team's monitor, a black box
@@ -194,6 +194,32 @@ the engine must refill the queue while its CTUs are read, on the same
 single-port macros. The estimate is 67 to 92 cycles a CTU. This is a limit of
 the queue size of the requirements, and the bench prints it as
 ``ctu_interval_4096_cycles``.
+
+Monitor alert
+-------------
+
+From release 1.3 on, ``monitor_ctrl`` holds the alert, so that a supply that
+hovers at the threshold gives the power manager one rising edge of
+``mon_alert`` and not one per crossing. A 5-bit count on the unit's gated
+clock is loaded with 16 at every edge at which the monitor's alert is 1,
+counts down to 0 otherwise, and is cleared by the core reset and at every
+edge that finds the enable register at 0. ``mon_alert`` is registered as the
+monitor's alert OR a count other than 0. It rises 2 ``clk`` cycles after the
+level reaches the threshold, as in release 1.2, and falls 18 cycles after the
+level drops below it, 16 cycles later than in release 1.2. A new crossing
+after 16 or fewer cycles below the threshold keeps it high, and a single
+one-cycle crossing holds it for 17 cycles. The hold counts ``clk`` cycles, so it lasts 16
+cycles in both speed grades (20 ns at 800 MHz, 17.8 ns at 900 MHz).
+
+When the enable register loads 0 at edge E, the count is cleared at E+1 and
+``mon_alert`` is 0 at E+2, the edge at which release 1.2 drops a high alert
+at a disable. The unit's clock gate stays open for those two edges, so the
+count is 0 before the clock stops, and the next enable starts with no hold.
+Every ``COMMIT``, ``ERROR`` clear and monitor write loads the settings again,
+and a load with the enable at 1 leaves the count as it is. A core reset
+clears the count and ``mon_alert`` at the same edge. Release 1.2 lacks the
+hold and drives ``mon_alert`` from the alert registered once. The rules at
+the port are given in the interface page.
 
 Clocks, resets and test
 -----------------------
