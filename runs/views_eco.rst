@@ -15,7 +15,7 @@ the same with ``_900``).
 
 Every run below was made in the build folder on run 27, the layout of
 release 1.2, and on the ECO's database that the alert hold stage wrote from
-it at 05:17 UTC (``build/alert_hold/flow/alert_hold.odb``). The release
+it (``build/alert_hold/flow/alert_hold.odb``). The release
 1.2 ECO stage (``7_eco``) ran again in the build folder at 05:16, from
 another make call, while the views of run 27 were being checked. Its new
 DEF extracts to the same SPEF as before, sign-off's, so run 27 did not
@@ -121,6 +121,11 @@ corner:
 Sign-off's setup slack of run 27 at 800 MHz is +219.2 ps, against +218.5 ps
 in the session at SS.
 
+``make block-views views-check port-timing ECO=none GRADE=900`` wrote
+release 1.2's views of the 900 MHz grade with the new extraction as well.
+All six checks passed, with the same mean arrivals and differences as at
+800 MHz but for 0.01 ps.
+
 The port timing of run 27 moves by up to 13.8 ps with the new parasitics
 (``scan_in`` setup at SS, +413.1 to +426.9 ps), and no group comes near
 its budget. The integration notes give the ECO's figures, which now stand
@@ -152,18 +157,42 @@ Views of the ECO
 ----------------
 
 ``make block-views views-check port-timing`` for each grade on the ECO's
-database passed all six checks, in 7 minutes for each grade. The database
-was written by the ECO stage as it stands at commit ``5ddf4c1`` (the stage
-key holds that script's checksum). The equivalence proof read the patched
-RTL of the ECO's copy (``build/alert_hold/src/rtl``)::
+database passed all six checks, in 7 minutes for each grade. The views were
+first written from the database of 05:17 UTC. The ECO stage wrote its
+database again at 05:40, with the script of commit ``5ddf4c1`` (the stage
+key holds that script's checksum), so the views of both grades were written
+again from it, with the same figures to the last digit. The lines below are
+those of the second run. The equivalence proof read the patched RTL of the
+ECO's copy (``build/alert_hold/src/rtl``)::
 
-   views netlist: PASS, build/alert_hold/flow/views/collector.v proved equal to the RTL with scan_en held low, in 19 s at 4 threads
+   views netlist: PASS, build/alert_hold/flow/views/collector.v proved equal to the RTL with scan_en held low, in 22 s at 4 threads
    views check: collector_alert_hold, 6 of 6 checks passed
-   views netlist: PASS, build/alert_hold/flow/views_900/collector.v proved equal to the RTL with scan_en held low, in 18 s at 4 threads
+   views netlist: PASS, build/alert_hold/flow/views_900/collector.v proved equal to the RTL with scan_en held low, in 17 s at 4 threads
    views check: collector_900_alert_hold, 6 of 6 checks passed
 
 The views timing check gave the same figures in both grades, because the
 models and flat timing move together with the period.
+
+The views' SPEF of the ECO equals, but for its date, the SPEF that a
+sign-off run of the ECO's 900 MHz configuration extracted from the same DEF
+(``build/signoff/eco_900_try2``, a trial run of the ECO's sign-off that is
+no record run).
+
+As a probe, the ECO's views netlist of the 05:17 database was also given
+to the proof against release 1.2's RTL, which lacks the hold, with the
+ECO's synthesis hints. The proof ended undecided after 14 minutes, so make
+failed, but it showed no counterexample::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The probe therefore does not show that the proof would find a wrong ECO.
+``make equiv-views-bad`` on the ECO's views at 800 MHz, whose netlist has
+``eng0_ready``'s output buffer turned into an inverter, did fail, in 2.5
+minutes::
+
+   bad input: output10993, the buffer of eng0_ready, turned into an INVx2 in build/checks_alert_hold/views_bad/output_inverted.v
+   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+   bad input: equiv-views failed, as it must
 
 .. list-table:: Views check of the ECO, largest difference of model less flat (ps) and mean arrival, 800 MHz grade
    :header-rows: 1
@@ -227,11 +256,8 @@ hold is the same, as the integration notes give.
 Not checked
 -----------
 
-* The ECO has no sign-off run yet, so its views' SPEF was not compared with
-  sign-off's extraction of the ECO's layout, and ``make clock-insertion``,
+* The ECO has no record sign-off run yet, so ``make clock-insertion``,
   ``make block-power`` and ``make supply-drop`` were not run on it.
-* Release 1.2's views of the 900 MHz grade were not written again with the
-  new extraction. The parasitics are those of the 800 MHz grade, which do
-  not depend on the grade.
-* ``make views-check-bad`` was not run whole. Only the new
-  ``views-explained-bad`` was run.
+* ``make views-check-bad`` was not run whole. Of its parts only the new
+  ``views-explained-bad`` (on run 27) and ``equiv-views-bad`` (on the ECO)
+  were run.
