@@ -3,8 +3,9 @@ Design review
 
 The plan of the collector was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. A
-second round worked four more cases through the plan later, and a third
-round the plan of the 900 MHz grade. Each finding below has its failing
+second round worked four more cases through the plan later, a third round
+the plan of the 900 MHz grade, and a fourth the plan of the alert hold ECO
+of release 1.3, cycle by cycle through the change. Each finding below has its failing
 case, the change that the plan and the interface took, and the test or run
 that covers it. Bench runs are named by their plusargs (``test=NAME``); the
 protocol models are described in the protocol models page.
@@ -147,4 +148,32 @@ through the budgets and mode changes. Four faults were found.
      - Views, the views check and the port timing written for 1,250 ps would stand for both grades and be 139 ps too kind at 900 MHz.
      - The views, their check and the port timing run for each grade at its period.
      - ``make views-check`` and ``make port-timing`` for each grade, recorded in the integration notes.
+
+Alert hold ECO
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - A single hold lasts 16 ``clk`` cycles, under 2 ``pclk`` cycles, while a ``MON_CODE`` read returns a sample 3 or more ``pclk`` cycles old and new monitor settings reach the core within 40 ``pclk`` cycles. A read or a write aimed into one hold sees the same as in release 1.2, so tests built that way pass on the released RTL.
+     - The tests keep the hold alive: a chatter of one-cycle alerts at most 15 cycles apart for more than 60 ``pclk`` cycles, with reads, a COMMIT, an ERROR clear and a threshold write inside it, and single crossings with gaps of 1, 15, 16 and 17 cycles checked at the exact fall cycle.
+     - ``test=alert_hold`` of the patched bench, which fails on release 1.2's RTL (the ECO page).
+   * - A2
+     - high
+     - The disable rule was tied to the cycle after the alert's fall, which does not exist while the hold keeps ``mon_alert`` high, and "an enable" could be read as any reload of the monitor settings, so that each COMMIT would end the hold and give the power manager the rising edge that the change removes.
+     - A disable ends the hold at edge E+2, E being the edge at which the enable register loads 0. Only a load of the enable register from 0 to 1 starts from no hold; reloads with the enable at 1 leave it.
+     - The bench build with internal checks (exact E+2 and core reset edge); ``test=alert_hold`` at the port (disable and core reset during the chatter, COMMIT, ERROR clear and threshold write inside it).
+   * - A3
+     - medium
+     - CI ran the released configurations' bench and the floorplan check read only the placed design, so a fault of the ECO's bench, netlist or layout would land unseen.
+     - CI applies the ECO, runs the bench of both ECO configurations (mutants and coverage at 800 MHz), proves the ECO's netlist, and holds the ECO's final DEF to the keep-outs, pins and chains.
+     - ``.ci/run`` (``make ci``), ``make floorplan-check`` on the ECO's DEF, ``make eco-equiv``.
 
