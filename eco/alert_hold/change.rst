@@ -331,4 +331,56 @@ Weak points
 Layout
 ------
 
-This section is written with the ECO stage.
+The ECO stage, ``make eco-layout`` (``flow/eco_alert_hold.tcl``), reads
+release 1.2's routed database, which ``make eco`` still builds unchanged, and
+writes ``build/alert_hold/flow/alert_hold.{odb,def,v,gds}``. It finds its
+objects by query and changes only these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Role
+   * - ``SDFHx1`` scan registers ``u_monitor_ctrl.hold_count[0]`` to ``[4]``
+     - 5
+     - The count, each giving its inverted bit, named as synthesis of the patched RTL names them
+   * - ``NAND2`` and ``NOR2``
+     - 2
+     - Count enable: out of reset, from the two reset terms of the released alert register's AND3, and the enable register at 1
+   * - ``AND2``, ``AND3``, ``AND2``, ``NAND2``
+     - 4
+     - Lower count bits at 0, and the count other than 0
+   * - ``OR2``
+     - 1
+     - The monitor's alert OR the count other than 0, into the released AND3 in place of the alert alone
+   * - ``INVx1``, ``AND3``
+     - 2
+     - Count down: enabled, no alert, count other than 0
+   * - ``AND2`` and ``XNOR2`` for bits 0 to 3, ``XNOR2`` and ``AO22`` for bit 4
+     - 9
+     - Next count: 16 on an alert, else the count less 1, all five bits as the RTL computes them
+
+That is 23 cells added, none removed, resized or moved, the ECO's own goals
+in its sign-off configurations (``cells_added`` at most 23, ``cells_moved``,
+``cells_resized`` and ``cells_removed`` 0). The released AND3 that loads
+``u_monitor_ctrl.mon_alert`` stays, with its alert input on the new OR2.
+
+The new cells are placed in free sites next to the alert register, 12 um
+from it at most and outside the monitor's 3 um keep-out, and are legalized
+alone, with every other cell locked. Of the fill taken out of that window,
+each cell that no new cell overlaps is put back by name and place, and 5
+new fill cells fill what is left. The registers enter scan chain 2 (``scan_in[2]``) between
+``u_monitor_ctrl.mon_alert`` and ``u_monitor_ctrl.draining[1]``, the link
+between two of the unit's registers nearest to them, which makes that chain
+2,647 flops long (2,642 before). They hang on the unit's gated clock, on the
+leaf of ``mon_alert``. The 30 nets whose pins changed are routed
+incrementally, and the router ends with no violation.
+
+Timing changes little. Sign-off at 900 MHz gave +80.1 ps of setup against
++80.2 ps for release 1.2 on the same machine, and +6.9 ps of hold against
++7.2 ps. The worst hold path is the new first scan link, from
+``mon_alert`` to ``hold_count[0]`` in shift mode at FF. The runs, their
+failures and the figures before and after are in
+``runs/eco_alert_hold.rst``. The ECO's netlist and the resynthesized
+netlist are proved equal to the patched RTL (``make eco-equiv``).
