@@ -366,3 +366,19 @@ gate open until they clear, and the data registers are loaded only after a
 read, so a queue that is idle at the reset has nothing left to reset. Its
 macros see no clock edge during the reset, with chip enable low in either
 case. The check sets mutant 1 aside for this reason, and no test can show it.
+
+Alert hold ECO
+--------------
+
+The bench in ``tb/`` is release 1.2's and stays as it is. The alert hold of
+release 1.3 adds its bench changes as a patch (``eco/alert_hold/bench.patch``),
+which make applies to a copy with the patched RTL: a model of the hold that
+every run compares with ``mon_alert`` at each ``clk`` edge, the changes of
+the ``monitor`` run that the hold needs, and a twelfth run, ``alert_hold``,
+which keeps the hold alive while it reads and writes the registers. You run
+the copy's bench with ``make eco-bench``, ``make eco-bench-long`` and
+``make eco-bench-4state``, and sign-off runs it through the ECO's
+configurations. The ECO's page (``eco/alert_hold/change.rst``) gives the
+runs, the checks seen failing, the mutants of the hold counter and the
+results on the patched copy (lines 99.82%, branches 99.78%, mutants 27 of
+30 and 19 of 20 at 800 MHz).
