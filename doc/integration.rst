@@ -8,15 +8,16 @@ pipeline.
 
 The block comes in two speed grades of one layout, 800 MHz and 900 MHz,
 which differ only in the core clock's period and the bounds that follow it
-(see the constraints page). From release 1.3 on, the layout is run 27, the
-layout of release 1.2, with the alert hold ECO on it
-(``build/alert_hold/flow/alert_hold.def``). The ECO adds 23 cells beside
+(see the constraints page). From release 1.3 on, the layout is run 33, the
+alert hold ECO on run 27, which is the layout of release 1.2
+(``build/alert_hold/flow/alert_hold.def``, ``runs/eco_alert_hold.rst``).
+The ECO adds 23 cells beside
 the monitor control, moves none, and changes only the behaviour of
 ``mon_alert`` (see the monitor section).
 
 The views, their checks and the port timing on this page come from ``make
-block-views views-check port-timing`` for each grade on the ECO's layout,
-written by the ECO stage of commit ``5ddf4c1`` (``runs/views_eco.rst``).
+block-views views-check port-timing`` for each grade on run 33, written by
+the ECO stage of commit ``5ddf4c1`` (``runs/views_eco.rst``).
 The ECO has no sign-off run yet, so the clock insertion, power and drop
 figures are those of run 27, from the record run of each grade on it
 (``runs/grade_900.rst``) and from ``make integration-figures`` of release
@@ -206,7 +207,7 @@ not depend on the grade, and every setup slack of a ``clk`` port is 139 ps
 smaller at 900 MHz. Against run 27 the ECO moves only ``mon_alert`` by more
 than 0.1 ps.
 
-.. list-table:: Port timing of the ECO on run 27, 800 MHz grade, functional mode, from ``make port-timing``
+.. list-table:: Port timing of run 33, 800 MHz grade, functional mode, from ``make port-timing``
    :header-rows: 1
 
    * - Ports
@@ -246,7 +247,7 @@ than 0.1 ps.
      - +426.9, +522.4, +577.1
      - +100.6, +66.9, +45.1
 
-.. list-table:: Port timing of the ECO on run 27, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
+.. list-table:: Port timing of run 33, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
    :header-rows: 1
 
    * - Ports

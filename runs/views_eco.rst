@@ -158,11 +158,11 @@ Views of the ECO
 
 ``make block-views views-check port-timing`` for each grade on the ECO's
 database passed all six checks, in 7 minutes for each grade. The views were
-first written from the database of 05:17 UTC. The ECO stage wrote its
-database again at 05:40, with the script of commit ``5ddf4c1`` (the stage
-key holds that script's checksum), so the views of both grades were written
-again from it, with the same figures to the last digit. The lines below are
-those of the second run. The equivalence proof read the patched RTL of the
+first written from the database of run 32 (05:17 UTC). The ECO stage wrote
+run 33 at 05:40, with the script of commit ``5ddf4c1`` (the stage key holds
+that script's checksum), so the views of both grades were written again
+from it, with the same figures to the last digit. The lines below are those
+of run 33 (``runs/eco_alert_hold.rst`` has the ECO's runs). The equivalence proof read the patched RTL of the
 ECO's copy (``build/alert_hold/src/rtl``)::
 
    views netlist: PASS, build/alert_hold/flow/views/collector.v proved equal to the RTL with scan_en held low, in 22 s at 4 threads
@@ -178,7 +178,7 @@ sign-off run of the ECO's 900 MHz configuration extracted from the same DEF
 (``build/signoff/eco_900_try2``, a trial run of the ECO's sign-off that is
 no record run).
 
-As a probe, the ECO's views netlist of the 05:17 database was also given
+As a probe, the views netlist of run 32 was also given
 to the proof against release 1.2's RTL, which lacks the hold, with the
 ECO's synthesis hints. The proof ended undecided after 14 minutes, so make
 failed, but it showed no counterexample::
@@ -194,7 +194,7 @@ minutes::
    [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
    bad input: equiv-views failed, as it must
 
-.. list-table:: Views check of the ECO, largest difference of model less flat (ps) and mean arrival, 800 MHz grade
+.. list-table:: Views check of run 33, largest difference of model less flat (ps) and mean arrival, 800 MHz grade
    :header-rows: 1
 
    * - Corner
@@ -239,7 +239,7 @@ tree:
 
    * - Corner
      - Run 27, same extraction
-     - ECO
+     - Run 33
    * - SS
      - +353.9, +89.8
      - +360.3, +82.6
