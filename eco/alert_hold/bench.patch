@@ -776,13 +776,16 @@
      task test_errors();
        picture pic;
        delivery item;
-@@ -2630,6 +3140,25 @@
+@@ -2630,6 +3140,28 @@
      flt_beats = 0;
      eng_beats = 0;
      sampled_alert = 0;
 +    apb_mon_enable = 0;
 +    apb_mon_threshold = 8'hff;
-+    add_core_setting(1'b0, 8'hff, 3);
++    // Take the enable and threshold registers as unknown until the first core
++    // reset loads them at edge 4, since a netlist can start in any state.
++    add_core_setting(1'b1, 8'h00, 0);
++    add_core_setting(1'b0, 8'hff, 4);
 +    enable_low_before_edge = ALERT_EITHER;
 +    alert_model = new;
 +    alert_expected = ALERT_EITHER;
@@ -802,7 +805,7 @@
      sw_abort = 0;
      sw_starts = 0;
      sw_ends = 0;
-@@ -2677,6 +3206,7 @@
+@@ -2677,6 +3209,7 @@
        "reset": run.test_reset();
        "apbreset": run.test_apbreset();
        "monitor": run.test_monitor();

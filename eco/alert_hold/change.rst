@@ -310,12 +310,31 @@ where it could not know the core's settings or reset. At 900 MHz it
 compared 4,794 edges and left 680 open. In ``make eco-bench``, with the
 internal checks, it compared 4,940 edges and left none open.
 
+Gate-level runs from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole sign-off run of the ECO (800 MHz) failed its gate-level
+check on the resynthesized netlist from the first random start, in every
+run::
+
+   fail synth/test=workload: fails from seed1: BENCH FAIL (1 errors in run workload), after: ERROR [3.7 ns, clk edge 3] mon_alert is 1 after clk edge 3, the model expects 0
+
+The sign-off build took the enable and threshold registers at their reset
+values from the first edge on, so the model cleared the hold at every edge
+before the first core reset. A netlist can start in any state, and the
+core reset loads those registers, and clears the hold, only at edge 4. The
+testbench now takes both registers as unknown until then, which leaves the
+model open at the first three edges. The same sign-off checks then passed
+(bench 16 of 16, gatesim 24 of 24 items), and ``make eco-bench`` and
+``make eco-bench-4state`` passed 12 of 12 runs again. RTL simulation starts
+the registers at 0 and could not show it.
+
 Not run
 -------
 
-The whole sign-off, gate-level simulation of the patched netlists, the
-four-state reset check, the scan shift simulation, equivalence and the
-layout were not run with these patches. Mutants and coverage were not run
+The whole sign-off, the four-state reset check, the scan shift simulation,
+equivalence and the layout ran with the ECO's layout and are recorded in
+the README and ``runs/``. Mutants and coverage were not run
 for the 900 MHz configuration, and neither were ``eco-bench-long`` nor
 ``eco-bench-4state`` at 1.111 ns. The four-state runs used seed 1 only.
 
