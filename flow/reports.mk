@@ -2,15 +2,16 @@
 
 .PHONY: flow-pictures layout-picture floorplan-picture floorplan-check
 flow-pictures: $(foreach stage,2_floorplan 3_place 4_cts 5_route 7_eco,$(FLOW_DIR)/$(stage).png)
-layout-picture: $(FLOW_DIR)/layout.png
+layout-picture: $(LAYOUT_DIR)/layout.png
 floorplan-picture: $(FLOW_DIR)/floorplan.png
 
-# Draw the signed-off layout small, for the documents
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/7_eco.def flow/picture.tcl
+# Draw the signed-off layout of the judged change small, for the documents
+$(LAYOUT_DIR)/layout.png: $(FINAL_DEF) flow/picture.tcl
 	@echo "flow: drawing $@"
+	@mkdir -p $(LAYOUT_DIR)/logs
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 \
-	  openroad -exit -no_init -no_splash -threads 4 flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 || \
-	  { tail -n 20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
+	  openroad -exit -no_init -no_splash -threads 4 flow/picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1 || \
+	  { tail -n 20 $(LAYOUT_DIR)/logs/layout_picture.log; exit 1; }
 	@convert $@ -strip -colors 32 $@
 
 # Draw a stage without its power grid
