@@ -293,6 +293,66 @@ of the RTL freeze.
      - 0
      - 38,601 (56%)
      - ``grade_900.rst``
+   * - 28
+     - run 27's, 22 cells added
+     - alert hold ECO on run 27, stopped before routing (ODB-0373)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco_alert_hold.rst``
+   * - 29
+     - run 27's, 22 cells added
+     - ECO routed, registers on the link end's clock leaf
+     - +76.9
+     - 0
+     - -3.2
+     - 0
+     - 0
+     - 38,605 (56%)
+     - ``eco_alert_hold.rst``
+   * - 30
+     - run 27's, 22 cells added
+     - ECO, registers on the link start's leaf
+     - +76.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 38,605 (56%)
+     - ``eco_alert_hold.rst``
+   * - 31
+     - run 27's, 22 cells added
+     - ECO, nets named apart from cells
+     - +76.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 38,605 (56%)
+     - ``eco_alert_hold.rst``
+   * - 32
+     - run 27's, 23 cells added
+     - ECO, full decrement of the count
+     - +76.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 38,605 (56%)
+     - ``eco_alert_hold.rst``
+   * - 33
+     - run 27's, 23 cells added
+     - ECO, registers named with escaped brackets
+     - +76.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 38,605 (56%)
+     - ``eco_alert_hold.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
@@ -319,3 +379,10 @@ of the core clock has 139 ps more at 800 MHz. Run 25 ran through ``make``
 in the build folder and run 26 in a folder of its own. Run 27 ran first in a
 folder of its own and then in the build folder, which gave the same DEF. Run
 27 is the layout that went to sign-off for both grades.
+
+Runs 28 to 33 are the alert hold ECO of release 1.3, each a run of its own
+stage on run 27's routed database through ``make eco-layout``, with the
+flow's slacks on its extraction. Their netlist is run 27's with the cells
+that the row names added; overflow is that of the incremental global route.
+Run 33 is the layout that went to sign-off for both grades of release 1.3.
+

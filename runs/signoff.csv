@@ -41,3 +41,45 @@ collector_900,setup_slack_ns,0.080231
 collector_900,synth_cells,52629
 collector_900,timed_endpoints,96046
 collector_900,wire_length_um,1.08278e+06
+collector_900_alert_hold,bench_busy_end_ns,9320
+collector_900_alert_hold,bench_busy_start_ns,1838
+collector_900_alert_hold,bench_ctu_interval_4096_cycles,92.7
+collector_900_alert_hold,bench_ctu_interval_cycles,56.6
+collector_900_alert_hold,bench_cycles,11292
+collector_900_alert_hold,bench_idle_end_ns,12545
+collector_900_alert_hold,bench_idle_start_ns,9878
+collector_900_alert_hold,bench_release_latency_cycles,7
+collector_900_alert_hold,cell_area_um2,12892.9
+collector_900_alert_hold,core_area_um2,68523.5
+collector_900_alert_hold,die_area_um2,70278.5
+collector_900_alert_hold,excepted_endpoints,526
+collector_900_alert_hold,exceptions,11
+collector_900_alert_hold,hold_slack_ns,0.006947
+collector_900_alert_hold,max_delays_ns,11.111
+collector_900_alert_hold,period_ns,1.111
+collector_900_alert_hold,power_mw,79.2389
+collector_900_alert_hold,setup_slack_ns,0.080121
+collector_900_alert_hold,synth_cells,52393
+collector_900_alert_hold,timed_endpoints,96066
+collector_900_alert_hold,wire_length_um,1.08312e+06
+collector_alert_hold,bench_busy_end_ns,10429
+collector_alert_hold,bench_busy_start_ns,2010
+collector_alert_hold,bench_ctu_interval_4096_cycles,92.7
+collector_alert_hold,bench_ctu_interval_cycles,56.6
+collector_alert_hold,bench_cycles,11236
+collector_alert_hold,bench_idle_end_ns,14044
+collector_alert_hold,bench_idle_start_ns,11044
+collector_alert_hold,bench_release_latency_cycles,7
+collector_alert_hold,cell_area_um2,12892.9
+collector_alert_hold,core_area_um2,68523.5
+collector_alert_hold,die_area_um2,70278.5
+collector_alert_hold,excepted_endpoints,526
+collector_alert_hold,exceptions,11
+collector_alert_hold,hold_slack_ns,0.006947
+collector_alert_hold,max_delays_ns,11.25
+collector_alert_hold,period_ns,1.25
+collector_alert_hold,power_mw,74.4361
+collector_alert_hold,setup_slack_ns,0.219121
+collector_alert_hold,synth_cells,52393
+collector_alert_hold,timed_endpoints,96066
+collector_alert_hold,wire_length_um,1.08312e+06
