@@ -384,11 +384,13 @@ stages before it whose inputs changed.
    * - ``make final``
      - ``6_final.odb``, ``.def`` and ``.gds``: fill and supply connections
    * - ``make eco`` or ``make layout``
-     - ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``: the last repairs, the layout that is signed off
+     - ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``: the last repairs, the layout of release 1.2
+   * - ``make eco-layout``
+     - ``build/alert_hold/flow/alert_hold.odb``, ``.def``, ``.v`` and ``.gds``: the alert hold ECO on ``7_eco.odb``, the layout of release 1.3 that is signed off
    * - ``make block-views``
      - ``views/``: the abstract, the netlist, the SDC of each mode, Liberty and SPEF at SS, TT and FF, and the GDS
    * - ``make floorplan-check``
-     - the checks of this page on the placed design and the settings
+     - the checks of this page on the placed design and the settings, and again on the ECO's final DEF (``ECO=none`` leaves that out)
    * - ``make flow-pictures``, ``make layout-picture``
      - a picture of each stage, and ``layout.png``, a small one of the final layout
    * - ``make floorplan-picture``
