@@ -18,10 +18,10 @@ the monitor control, moves none, and changes only the behaviour of
 The views, their checks and the port timing on this page come from ``make
 block-views views-check port-timing`` for each grade on run 33, written by
 the ECO stage of commit ``5ddf4c1`` (``runs/views_eco.rst``).
-The ECO has no sign-off run yet, so the clock insertion, power and drop
-figures are those of run 27, from the record run of each grade on it
-(``runs/grade_900.rst``) and from ``make integration-figures`` of release
-1.2 in the same build. They were not measured on the ECO's layout. Figures that differ
+The clock insertion, power and drop figures come from ``make
+integration-figures`` for each grade on run 33 and the record sign-off run
+of that grade on it (``build/signoff/collector_alert_hold`` and
+``collector_900_alert_hold``), in the same build. Figures that differ
 between the grades are given for each.
 
 ``make integration-figures`` measures the clock, power and drop figures
@@ -183,14 +183,14 @@ The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
 groups, which OpenSTA does not time, so ``make views-check`` prints the mean
 arrival for each clock and corner, and you add it to each budget at the top.
-The views' parasitics are extracted as sign-off extracts them, so these
-arrivals are sign-off's. On the ECO's views the check's flat timing gives
-430.7, 307.9 and 237.5 ps for ``clk`` at SS, TT and FF in both grades, the
-same as ``make clock-insertion`` on run 27 with its sign-off run's
-parasitics. Release 1.2's views had taken their parasitics from the
-router's own extraction, which put ``clk`` at SS 6.2 ps earlier (424.5 ps on
-run 27). The check's test top and the port timing tables use these
-arrivals.
+The views' parasitics are extracted as sign-off extracts them, and on run
+33 the views' SPEF equals that of the record sign-off runs but for its
+date. On the views of run 33 the check's flat timing gives 430.7, 307.9 and
+237.5 ps for ``clk`` at SS, TT and FF in both grades, the same as ``make
+clock-insertion`` with the record runs' parasitics. Release 1.2's views had
+taken their parasitics from the router's own extraction, which put ``clk``
+at SS 6.2 ps earlier (424.5 ps on run 27). The check's test top and the
+port timing tables use these arrivals.
 
 Port timing
 -----------
@@ -303,12 +303,11 @@ mean over the registers is the figure that the port budgets refer to, and it
 matches the sign-off run's own figure within 0.1 ps at every corner. Clock
 gates are not counted as sinks, and the SRAM and monitor clock pins are
 listed on their own rows. Each session takes about 3 minutes and 2 GB, and
-``make -j2`` runs two of them at once. The table gives run 27, because the
-ECO has no sign-off run yet. The ECO moves no cell of the tree, and the
-views check gives the same mean arrivals at the registers on the ECO's
-layout as on run 27.
+``make -j2`` runs two of them at once. Both grades' record runs give the
+same table. The ECO moves no cell of the tree. Its five new registers join the ``clk`` registers (20,558 against
+20,553 on run 27), and no figure moves by more than 0.1 ps from run 27's.
 
-.. list-table:: Insertion delay of run 27 from the clock port, min, mean and max (ps), both grades
+.. list-table:: Insertion delay of run 33 from the clock port, min, mean and max (ps), both grades
    :header-rows: 1
 
    * - Clock pins
@@ -317,15 +316,15 @@ layout as on run 27.
      - TT
      - FF
    * - ``clk`` registers
-     - 20,553
+     - 20,558
      - 412.1, 430.7, 452.5
      - 291.6, 307.9, 329.6
      - 219.8, 237.5, 259.2
    * - ``clk`` SRAMs
      - 18
      - 420.5, 442.6, 457.6
-     - 299.0, 318.1, 333.2
-     - 229.3, 246.4, 261.3
+     - 299.0, 318.0, 333.2
+     - 229.3, 246.3, 261.3
    * - ``clk`` monitor
      - 1
      - 432.6
@@ -333,9 +332,9 @@ layout as on run 27.
      - 231.4
    * - ``pclk`` registers
      - 584
-     - 455.8, 458.8, 467.0
-     - 317.0, 322.7, 328.6
-     - 236.8, 244.2, 248.4
+     - 455.8, 458.9, 467.1
+     - 317.0, 322.7, 328.7
+     - 236.8, 244.2, 248.5
 
 The insertion delay is that of the layout, so it is the same in both grades.
 ``pclk`` passes a chain of six buffers at its root before its own tree, so
@@ -373,11 +372,13 @@ run and the idle power from the results of the grade's ``make idle-power``
 testbench runs at the grade's clock. Full load is the busy window of the
 testbench's workload run, 8,419 ns long at 800 MHz and 7,482 ns at 900 MHz.
 Idle is a window after it, with the engine ports quiet and both clocks
-running. The idle-power check puts the idle standard-cell power at 5.34% of
-full load at 800 MHz (0.858 of 16.06 mW) and at 4.96% at 900 MHz (0.888 of
-17.92 mW), each against its own busy window.
+running. On run 33 the idle-power check puts the idle standard-cell power
+at 5.38% of full load at 800 MHz (0.858 of 15.96 mW) and at 4.96% at
+900 MHz (0.888 of 17.92 mW), each against its own busy window. Run 27 had
+5.34% at 800 MHz (0.858 of 16.06 mW) and the same at 900 MHz. Every figure
+of the table below is the same on run 27.
 
-.. list-table:: Block power of run 27 at SS (mW)
+.. list-table:: Block power of run 33 at SS (mW)
    :header-rows: 1
 
    * - Share
@@ -424,7 +425,7 @@ rail, at SS with the full-load power of the table above and the block fed
 over its M9 supply pins. It takes the worst node of each rail and the
 monitor's node.
 
-.. list-table:: Static drop of run 27 at SS
+.. list-table:: Static drop of run 33 at SS, the same as on run 27
    :header-rows: 1
 
    * - Where
@@ -524,8 +525,6 @@ after the level, allow for the 16 cycles of the hold.
 Open items
 ----------
 
-* The ECO has no sign-off run yet. Its clock insertion, power and drop were
-  not measured, and the tables give run 27's.
 * The SRAM has a typical Liberty view only, and the monitor's views are
   written from the power team's figures. The SRAM clock pins, the power and
   the drop are estimates.

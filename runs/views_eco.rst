@@ -173,10 +173,17 @@ ECO's copy (``build/alert_hold/src/rtl``)::
 The views timing check gave the same figures in both grades, because the
 models and flat timing move together with the period.
 
-The views' SPEF of the ECO equals, but for its date, the SPEF that a
-sign-off run of the ECO's 900 MHz configuration extracted from the same DEF
-(``build/signoff/eco_900_try2``, a trial run of the ECO's sign-off that is
-no record run).
+The views' SPEF of run 33 equals, but for its date, the SPEF of each
+grade's record sign-off run of the ECO (``build/signoff/collector_alert_hold``
+and ``collector_900_alert_hold``, both SIGNOFF PASS), which extracted it
+from the same DEF. ``make integration-figures`` on those runs gives the same
+clock insertion, power and drop as on run 27, to the digits that the
+integration notes give, with 5 more ``clk`` registers (20,558) and 0.1 ps
+more on a few extremes of ``pclk`` and the SRAMs. The one figure that moved
+is the idle-power check's ratio at 800 MHz, 5.38% (0.858 of 15.96 mW)
+against 5.34% (0.858 of 16.06 mW). The check's own busy window gave
+0.10 mW less standard-cell power on the ECO's copy, and the cause was not
+looked into. At 900 MHz it stays 4.96%.
 
 As a probe, the views netlist of run 32 was also given
 to the proof against release 1.2's RTL, which lacks the hold, with the
@@ -256,8 +263,6 @@ hold is the same, as the integration notes give.
 Not checked
 -----------
 
-* The ECO has no record sign-off run yet, so ``make clock-insertion``,
-  ``make block-power`` and ``make supply-drop`` were not run on it.
 * ``make views-check-bad`` was not run whole. Of its parts only the new
   ``views-explained-bad`` (on run 27) and ``equiv-views-bad`` (on the ECO)
   were run.
