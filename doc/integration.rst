@@ -11,18 +11,17 @@ which differ only in the core clock's period and the bounds that follow it
 (see the constraints page). From release 1.3 on, the layout is run 33, the
 alert hold ECO on run 27, which is the layout of release 1.2
 (``build/alert_hold/flow/alert_hold.def``, ``runs/eco_alert_hold.rst``).
-The ECO adds 23 cells beside
-the monitor control, moves none, and changes only the behaviour of
-``mon_alert`` (see the monitor section).
+The ECO adds 23 cells beside the monitor control, moves none, and changes
+only the behaviour of ``mon_alert`` (see the monitor section).
 
 The views, their checks and the port timing on this page come from ``make
-block-views views-check port-timing`` for each grade on run 33, written by
-the ECO stage of commit ``5ddf4c1`` (``runs/views_eco.rst``).
-The clock insertion, power and drop figures come from ``make
-integration-figures`` for each grade on run 33 and the record sign-off run
-of that grade on it (``build/signoff/collector_alert_hold`` and
-``collector_900_alert_hold``), in the same build. Figures that differ
-between the grades are given for each.
+block-views views-check port-timing`` for each grade on run 33, which the
+ECO stage of commit ``5ddf4c1`` wrote (``runs/views_eco.rst``). The clock
+insertion, power and drop figures come from ``make integration-figures``
+for each grade on run 33 and the record sign-off run of that grade on it
+(``build/signoff/collector_alert_hold`` and ``collector_900_alert_hold``),
+in the same build. Figures that differ between the grades are given for
+each.
 
 ``make integration-figures`` measures the clock, power and drop figures
 again on the final layout and the sign-off run of one speed grade and one
