@@ -176,12 +176,16 @@ the integrator of the decoder core will use it. It builds the views first if
 the layout has changed, runs six checks one after the other, goes on when one
 fails, and ends with ``views check: N of 6 checks passed``.
 
-Each speed grade has views of its own, written from the one layout with the
-grade's functional constraints, and ``GRADE`` picks the grade as for the
-other checks. The views of the 800 MHz grade go to ``build/flow/views`` and
-their logs and figures to ``build/checks/views``. Those of the 900 MHz grade
-go to ``build/flow/views_900`` and ``build/checks_900/views``. Both grades
-must pass::
+Each speed grade has views of its own, written from the final layout of
+the judged change with the grade's functional constraints, and ``GRADE`` and
+``ECO`` pick them as for the other checks. The views of the alert hold ECO
+at 800 MHz go to ``build/alert_hold/flow/views`` and their logs and figures
+to ``build/checks_alert_hold/views``. Those of the 900 MHz grade go to
+``build/alert_hold/flow/views_900`` and ``build/checks_900_alert_hold/views``.
+With ``ECO=none`` the views of release 1.2 go to ``build/flow/views`` and
+``views_900``. The views' parasitics are extracted in OpenROAD from the
+final DEF with the same rules and via resistances as sign-off's extraction
+(``scripts/views_parasitics.tcl``). Both grades must pass::
 
    make views-check
    make views-check GRADE=900
@@ -194,13 +198,13 @@ must pass::
      - What passes
      - Read by
    * - ``views-lef``
-     - The abstract is the size of the die of ``7_eco.def`` and has a pin for every port of the views' netlist. Engine pins are on the west edge, engine 0 northmost, filter pins on the east edge, the rest on the south edge, on M4 (west and east) and M5 (south). ``VDD`` and ``VSS`` are M9 straps over at least 90% of the height. The obstructions and pins together cover M1 to M7 over the whole block, and OpenROAD's router finds an access point on every signal pin with the block placed on the track lattice of a test top
+     - The abstract is the size of the die of the final DEF and has a pin for every port of the views' netlist. Engine pins are on the west edge, engine 0 northmost, filter pins on the east edge, the rest on the south edge, on M4 (west and east) and M5 (south). ``VDD`` and ``VSS`` are M9 straps over at least 90% of the height. The obstructions and pins together cover M1 to M7 over the whole block, and OpenROAD's router finds an access point on every signal pin with the block placed on the track lattice of a test top
      - OpenROAD
    * - ``views-timing``
-     - Each corner's model, in a top that gives the block the budgets, drivers and loads of the constraints at the grade's clock, agrees with flat timing of the views' netlist and parasitics under the grade's functional constraints to within 3 ps, port by port. Ports with a known cause are listed apart with it
+     - Each corner's model, in a top that gives the block the budgets, drivers and loads of the constraints at the grade's clock, agrees with flat timing of the views' netlist and parasitics under the grade's functional constraints to within 3 ps, port by port. Ports with a known cause are listed apart with it, and an entry of that list that explains no difference at any corner fails the check
      - OpenROAD, Tcl
    * - ``views-netlist``
-     - The views' netlist is proved equal to the RTL with ``scan_en`` held low, taps left out
+     - The views' netlist is proved equal to the judged change's RTL (the patched RTL of an ECO) with ``scan_en`` held low, taps left out
      - the equivalence checker
    * - ``views-sdc``
      - Both modes' SDC files read onto the views' netlist at SS, TT and FF without a warning, with both clocks and the mode's ``clk`` period (the grade's period in the functional mode, 10 ns in scan shift)
@@ -305,6 +309,9 @@ grade's folders, and each must pass for both grades.
    * - ``views-timing-bad``
      - the SS model with the setup tables of ``eng0_valid`` raised by 50 ps
      - ``eng0_valid`` differs from flat timing by 50 ps
+   * - ``views-explained-bad``
+     - an explanation entry for ``flt_ready``, whose model agrees with flat timing
+     - the entry explains no difference
    * - ``views-netlist-bad``
      - the views' netlist with the output buffer of ``eng0_ready`` turned into an inverter
      - The proof fails

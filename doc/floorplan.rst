@@ -335,8 +335,9 @@ Views for the next level
 ------------------------
 
 ``make block-views`` writes the views of the block into
-``build/flow/views/`` (``build/flow/views_900/`` with ``GRADE=900``) from
-the ECO database. Each timing model is written
+``build/alert_hold/flow/views/`` (``views_900/`` with ``GRADE=900``) from
+the final database of the alert hold ECO, and into ``build/flow/views/``
+from ``7_eco.odb`` with ``ECO=none``. Each timing model is written
 in a session of its own with one corner's libraries, from the SDC without its
 driving cells, because a driver on the clock port would be counted into every
 arc of the model. The abstract closes every used layer over the whole block,
