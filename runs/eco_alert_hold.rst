@@ -64,9 +64,11 @@ each in about 50 s at 8 threads.
 Before and after
 ----------------
 
-Sign-off of the 900 MHz grade on this machine, release 1.2's configuration on
-run 27 against the ECO's configuration on run 33 (``--only`` the layout and
-timing checks; the bench checks follow the patched bench):
+Sign-off of the 900 MHz grade, release 1.2's configuration on run 27 (a
+whole run, SIGNOFF PASS, in the build of this work) against the ECO's
+configuration on run 33 (``--only`` the layout and timing checks, before the
+bench patch had landed). The ECO's record runs later gave the same figures
+for every row:
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,19 @@ mode at FF, on one clock leaf (+6.9 ps); release 1.2's worst,
 to make room. The flow's own
 figures, on its extraction, are +76.9 ps setup before and after, and hold
 +7.4 ps before and +7.3 ps after.
+
+At 800 MHz the record runs give +219.2 ps of setup for release 1.2 (the
+record of release 1.2 in ``runs/signoff.csv``) and +219.1 ps for the ECO,
++7.2 and +6.9 ps of hold, and 74.44 mW of power in both.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` on the build of
+commit ``8756d7f`` ended with SIGNOFF PASS for ``collector_alert_hold`` and
+``collector_900_alert_hold``, 29 passed each, in 44 minutes with each
+grade's checks, the floorplan check of the placed and the final layout, and
+the ECO's proofs. A first such run, on the commit before, failed gatesim on
+the resynthesized netlist from a random start (the bench's fault, described
+in the ECO's page) and was stopped during its 900 MHz run.
+
