@@ -20,15 +20,21 @@ channel of the middle row.
 
 ## Release 1.3
 
-Release 1.3 is the alert hold ECO on release 1.2's routed database: from
-release 1.3 on, `mon_alert` stays high until the monitor's alert has been
-low for 16 `clk` cycles, so that a supply hovering at the threshold gives
-the power manager one rising edge (the interface page, Monitor port). It is
-signed off in both speed grades on the layout of run 33, which is run 27
-with 23 cells added and nothing moved. The release commit and its release
-run on a clean clone are given in `runs/release_1_3.rst` once that run has
-ended; until then the figures below come from the record runs (see
-*Status*).
+Release 1.3 is commit `d98b67c`: the alert hold ECO on release 1.2's routed
+database. From release 1.3 on, `mon_alert` stays high until the monitor's
+alert has been low for 16 `clk` cycles, so that a supply hovering at the
+threshold gives the power manager one rising edge (the interface page,
+Monitor port). Both speed grades are signed off on the layout of run 33,
+which is run 27 with 23 cells added and nothing moved. On a fresh clone of
+`d98b67c` itself, beside the locked limits, with an empty build folder and
+an empty `HOME`, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=12`
+rebuilt release 1.2 to GDS, applied the ECO and ended with `SIGNOFF PASS` at
+the release bars for `collector_alert_hold` and `collector_900_alert_hold`
+(30 passed each, the lock, frozen, goals and record checks among them);
+each grade's own checks, the floorplan check of the placed design and of
+the ECO's DEF, and the ECO's proofs passed, in 51 minutes. Its netlists and
+DEFs are byte for byte those of the record runs' build. The record is
+`runs/release_1_3.rst`.
 
 Release 1.2 is commit `958845b` (both grades on run 27), release 1.1 is
 commit `9e4307c` (the 800 MHz grade alone, run 24) and release 1.0 is commit
@@ -267,10 +273,8 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   taken as delivering a later picture's CTU. `no_supplier` needs all four
   engines to have delivered.
 
-CI (`.ci/run`) was last run on a clean checkout of `5fc53ed` (release 1.1),
-where it passed in 21 minutes. It now runs the bench, mutants and coverage
-and the early check for both grades, and was not run again; its early
-checks of both grades passed on run 27's placement (`make ci-early`).
+CI (`.ci/run`) ran on a clean checkout of `0b8fa68` (release 1.3 and its
+records) with an empty `HOME` and passed in 10 minutes 22 seconds.
 
 ## Building and testing
 
