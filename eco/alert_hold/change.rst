@@ -332,11 +332,13 @@ the registers at 0 and could not show it.
 Not run
 -------
 
-The whole sign-off, the four-state reset check, the scan shift simulation,
-equivalence and the layout ran with the ECO's layout and are recorded in
-the README and ``runs/``. Mutants and coverage were not run
-for the 900 MHz configuration, and neither were ``eco-bench-long`` nor
-``eco-bench-4state`` at 1.111 ns. The four-state runs used seed 1 only.
+The whole sign-off of both configurations, with mutants, coverage and the
+gate-level runs, the four-state reset check, the scan shift simulation and
+the equivalence proofs ran on the ECO's layout with the committed patches;
+the README and ``runs/release_1_3.rst`` give their figures (mutants 27 of 30
+and 19 of 20, lines 99.82%, branches 99.78% in both). ``eco-bench-long`` and
+``eco-bench-4state`` were not run at 1.111 ns, and the four-state runs used
+seed 1 only.
 
 Weak points
 -----------
