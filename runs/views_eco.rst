@@ -187,10 +187,9 @@ looked into. At 900 MHz it stays 4.96%.
 
 As a probe, the views netlist of run 32 was also given
 to the proof against release 1.2's RTL, which lacks the hold, with the
-ECO's synthesis hints. The proof ended undecided after 14 minutes, so make
-failed, but it showed no counterexample::
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+ECO's synthesis hints. The proof ended undecided after 14 minutes (exit
+status 2, no relation found between the registers), so make failed, but it
+showed no counterexample.
 
 The probe therefore does not show that the proof would find a wrong ECO.
 ``make equiv-views-bad`` on the ECO's views at 800 MHz, whose netlist has
@@ -198,8 +197,9 @@ The probe therefore does not show that the proof would find a wrong ECO.
 minutes::
 
    bad input: output10993, the buffer of eng0_ready, turned into an INVx2 in build/checks_alert_hold/views_bad/output_inverted.v
-   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
    bad input: equiv-views failed, as it must
+
+The equivalence check found the netlists not equivalent (exit status 1).
 
 .. list-table:: Views check of run 33, largest difference of model less flat (ps) and mean arrival, 800 MHz grade
    :header-rows: 1
