@@ -261,7 +261,17 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   explains no difference now fails the check, and the unused `apb_psel`
   entry is gone (`runs/views_eco.rst`). The layout stages still time on the
   router's own extraction, which they must keep for release 1.2 to rebuild
-  as it is.
+  as it is. The via resistances of the views' extraction are typed into its
+  script, and no check compares the views' SPEF with sign-off's; that was
+  done by hand on run 27, run 33 and the record runs (equal but for the
+  date). On the same parasitics the router's timer gives 0.6 to 0.7 ps less
+  setup than sign-off. A probe that proved the ECO's views' netlist against
+  release 1.2's RTL ended undecided after 14 minutes, so it does not show
+  that the views' proof would catch a wrong ECO; one inverted output does
+  fail it (`make equiv-views-bad`).
+* **Clock page counts.** The clocking page gives run 27's tree figures; its
+  hold cells counted from the repair messages (2,948) are 31 fewer than in
+  the stage DEFs (2,979), and the difference was not traced.
 * **Not tried for 900 MHz.** The layout met the 900 MHz grade without the
   RTL candidates and the implementation steps that `runs/worst_paths.rst`
   lists for that clock, so none of them was tried (`runs/grade_900.rst`).
@@ -274,7 +284,9 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   engines to have delivered.
 
 CI (`.ci/run`) ran on a clean checkout of `0b8fa68` (release 1.3 and its
-records) with an empty `HOME` and passed in 10 minutes 22 seconds.
+records) with an empty `HOME` and passed in 10 minutes 22 seconds. The
+commits after it change records and documents only, and CI was not run on
+them.
 
 ## Building and testing
 
