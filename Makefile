@@ -90,7 +90,7 @@ comma := ,
 
 ci-bench: $(foreach grade,$(GRADES),ci-bench-$(grade))
 
-ci-bench-%:
+ci-bench-%: $(if $(filter none,$(ECO)),,$(ECO_DIR)/src/applied)
 	$(MAKE) --no-print-directory ci-bench-grade GRADE=$*
 
 ci-bench-grade: $(if $(filter none,$(ECO)),,$(ECO_DIR)/src/applied)

@@ -7,12 +7,14 @@ ECO_NAMES := alert_hold
 ECO_COPY_INPUTS = $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.mk tb/pending tb/cells/* views/*.sv) design.json design_900.json \
   $(wildcard eco/$(1)/*.patch) eco/eco.mk
 
+# Each make that needs the copy checks it, so that the grades' sub-makes of
+# CI can run side by side; the checksum goes through a file of the process's own.
 .PRECIOUS: build/%/src.sha256
 build/%/src.sha256: FORCE
 	@test -d eco/$* || { echo "eco: no ECO named $*"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(call ECO_COPY_INPUTS,$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(call ECO_COPY_INPUTS,$*) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 build/%/src/applied: build/%/src.sha256
 	@echo "eco: copying the released sources to build/$*/src and applying eco/$*"
