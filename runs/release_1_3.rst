@@ -108,6 +108,12 @@ Runs outside the release target
    * - ``.ci/run`` with an empty ``HOME``
      - a clean checkout of ``0b8fa68`` (this release and its records)
      - passed in 10 minutes 22 seconds
+   * - ``.ci/run`` with an empty ``HOME``
+     - a clean checkout of ``72a4be7``
+     - failed after 5 minutes: the two grades' bench runs, side by side, wrote and moved one temporary checksum file of the patched copy at once (``mv: cannot stat 'build/alert_hold/src.sha256.new'``); the run of ``0b8fa68`` had passed by chance
+   * - ``.ci/run`` with an empty ``HOME``
+     - a clean checkout of ``2cb0401``, which makes the copy once before the grades' runs
+     - passed in 10 minutes 35 seconds
    * - ``signoff run signoff/collector_900_alert_hold.toml --only drc --seed 2``, ``--seed 3``
      - the working build of run 33
      - PASS each, 143 other windows, no marker beyond stock

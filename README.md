@@ -283,10 +283,12 @@ Nothing stands in `signoff/pending`. What is still limited or unchecked:
   taken as delivering a later picture's CTU. `no_supplier` needs all four
   engines to have delivered.
 
-CI (`.ci/run`) ran on a clean checkout of `0b8fa68` (release 1.3 and its
-records) with an empty `HOME` and passed in 10 minutes 22 seconds. The
-commits after it change records and documents only, and CI was not run on
-them.
+CI (`.ci/run`) passed on a clean checkout of `0b8fa68` (release 1.3 and its
+records) with an empty `HOME` in 10 minutes 22 seconds. On a clean checkout
+of `72a4be7` it failed after 5 minutes: its two grades' bench runs wrote the
+patched copy's checksum file at once. With the copy made once before them
+(`2cb0401`), CI passed on a clean checkout of `2cb0401` with an empty `HOME`
+in 10 minutes 35 seconds, beside a sign-off run of release 1.2.
 
 ## Building and testing
 
