@@ -120,6 +120,9 @@ Runs outside the release target
    * - ``signoff run signoff/collector_900.toml`` (release 1.2's configuration, whole)
      - the working build of run 27, before the ECO
      - SIGNOFF PASS, 29 passed, in 25 minutes
+   * - ``make signoff-release-1.2 SIGNOFF_CORES=10``
+     - the working build of commit ``72a4be7``, run 27
+     - SIGNOFF PASS for ``collector`` and ``collector_900``, 29 passed each with the record check; each grade's checks and the floorplan check passed, in 48 minutes
    * - ``make eco-bench``, ``make eco-bench-4state``, ``make eco-bench-long``
      - the working build, with the committed patches
      - 12 of 12, 12 of 12 and 2 of 2 runs passed
@@ -128,8 +131,7 @@ Runs outside the release target
      - every check failed on its bad inputs, as it must
 
 Not run on this release: the protocol models (``make model``, ``make
-model-wrap``), whose protocol the ECO does not touch, release 1.2's 800 MHz
-configuration as a whole (``make signoff-release-1.2``), ``make tree-paths``
+model-wrap``), whose protocol the ECO does not touch, ``make tree-paths``
 (the tree stage is run 27's) and ``make hold-breakdown`` (the ECO adds no
 hold cell). ``make checks-bad`` ran before the bench patch landed, which
 none of its cases reads.

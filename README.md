@@ -95,7 +95,10 @@ the crossings and of `rst_n` are one core period (`doc/constraints.rst`).
 
 Release 1.2's configurations, `signoff/collector.toml` and
 `signoff/collector_900.toml` with `design.json` and `design_900.json`, stay
-runnable (`make signoff-release-1.2`, or `ECO=none` on any target).
+runnable (`make signoff-release-1.2`, or `ECO=none` on any target); `make
+signoff-release-1.2` on the working build of `72a4be7` ended with `SIGNOFF
+PASS` for both (29 passed each, with the record check) and their checks
+passing.
 `GRADE=900` runs the project's checks, the hand-off views, their check and
 the reports for the 900 MHz grade (`GRADE=800` is the default), and `ECO`
 picks the change they judge (`alert_hold` by default).
