@@ -43,11 +43,11 @@ $(error GRADE is 800 or 900, not $(GRADE))
 endif
 GRADE_SDC := constraints/func$(GRADE_SUFFIX).sdc
 
-# Functional ECOs on release 1.2's routed database. ECO names the change that
-# the targets judge: its patched copy of the RTL and bench, its resynthesized
-# netlist, its own layout stage on release 1.2's database, and its sign-off
-# configurations. ECO=none judges release 1.2 itself.
-ECO ?= alert_hold
+# Functional ECOs on the released routed database. ECO names a change under
+# eco/ that the targets judge: its patched copy of the RTL and bench, its
+# resynthesized netlist, its own layout stage on the released database, and
+# its sign-off configurations. ECO=none, the default, judges the release.
+ECO ?= none
 ifeq ($(ECO),none)
 ECO_SUFFIX :=
 JUDGED_DESIGN_DIR := .
@@ -80,10 +80,8 @@ SIGNOFF_OUT := build/signoff/$(GRADE_NAME)
 include $(sort $(wildcard tools/*.mk)) eco/eco.mk
 -include tb/bench.mk model/model.mk
 
-# Check the lock, the design description and the bench of the judged change
-# for each grade at its own clock, and its mutants and coverage at the first
-# grade. Release 1.2's RTL and bench are frozen, and their mutants and
-# coverage are not run again.
+# Check the lock, the design description and the bench for each grade at its
+# own clock, and the mutants and coverage at the first grade
 .PHONY: ci ci-bench ci-early ci-bench-grade ci-early-grade
 CI_BENCH_CHECKS = lock,design,bench$(if $(filter $(firstword $(GRADES)),$(GRADE)),$(comma)mutants$(comma)coverage)
 comma := ,
@@ -98,22 +96,20 @@ ci-bench-grade: $(if $(filter none,$(ECO)),,$(ECO_DIR)/src/applied)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci$(GRADE_SUFFIX)$(ECO_SUFFIX)
 
 # Hold the placed design's constraints to the specification in every mode,
-# the one placement against each grade's configuration of release 1.2, whose
-# placement every ECO keeps
+# the one placement against each grade's configuration
 ci-early: $(PLACED_DEF)
-	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-early-grade GRADE=$$grade ECO=none || exit 1; done
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-early-grade GRADE=$$grade || exit 1; done
 
 ci-early-grade:
 	@echo "ci: early sign-off run of $(GRADE_NAME) on $(PLACED_DEF)"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(CI_DIR)/early$(GRADE_SUFFIX)
 
 # Run every landing check: the bench of each grade beside the layout, which
-# is built through routing and the ECO, then the proofs of the placed and
-# the ECO's netlists, the early runs and the floorplan check of the placed
-# and the final layout
+# is built through global placement, then the proof of the placed netlist,
+# the early runs and the floorplan check of the placement
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-bench $(FINAL_DEF)
-	$(MAKE) --no-print-directory -j 4 --output-sync=line equiv-placed eco-equiv ci-early floorplan-check
+	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-bench $(PLACED_DEF)
+	$(MAKE) --no-print-directory -j 4 --output-sync=line equiv-placed ci-early floorplan-check
 	@echo "ci: all checks passed"
 
 # Rebuild to GDS and run the whole sign-off of each grade, then each grade's
@@ -136,12 +132,7 @@ signoff: $(JUDGED_SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) checks-models
 	  test "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every grade's sign-off run and checks, and the floorplan check, passed for $(if $(filter none,$(ECO)),release 1.2,the $(ECO) ECO)"
-
-# Run release 1.2's own sign-off configurations on its layout
-.PHONY: signoff-release-1.2
-signoff-release-1.2:
-	$(MAKE) --no-print-directory signoff ECO=none
+	echo "signoff: every grade's sign-off run and checks, and the floorplan check, passed for $(if $(filter none,$(ECO)),the release,the $(ECO) ECO)"
 
 # Run each grade's sign-off after the one before, keeping its exit status
 signoff-run-900: signoff-run-800

@@ -50,6 +50,7 @@
       "+test=reset",
       "+test=apbreset",
       "+test=monitor",
+      "+test=alert_hold",
       "+test=errors",
       "+test=protocol"
     ]

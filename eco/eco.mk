@@ -3,7 +3,7 @@
 # Copy the released RTL, bench and monitor model, and apply the ECO's patches
 # to the copy. The checkout's rtl/ and tb/ stay as released. Each design
 # description of the copy names the copy's files from the project's root.
-ECO_NAMES := alert_hold
+ECO_NAMES := $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/*.patch))))
 ECO_COPY_INPUTS = $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.mk tb/pending tb/cells/* views/*.sv) design.json design_900.json \
   $(wildcard eco/$(1)/*.patch) eco/eco.mk
 

@@ -11,7 +11,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 1.2
+# Release
 [files]
 synth = "build/synth/collector.v"
 def = "build/flow/7_eco.def"

@@ -490,4 +490,78 @@ package collector_model_pkg;
     endfunction
   endclass
 
+  // mon_alert from release 1.3 on
+  // The unheld alert is mon_alert as release 1.2 drives it. A clear is an
+  // edge at which mon_alert must be 0 and after which no earlier alert
+  // counts: every edge of a core reset, and every edge from the second one
+  // after the enable register loads 0 until it is 1 again. mon_alert is the
+  // OR of the unheld alert over the last 17 edges after the last clear.
+  // ALERT_EITHER stands for an input that the testbench cannot know at that
+  // edge, and the result is ALERT_EITHER unless the known inputs decide it.
+  localparam int ALERT_HOLD_EDGES = 16;
+
+  typedef enum bit [1:0] {ALERT_LOW, ALERT_HIGH, ALERT_EITHER} alert_value;
+
+  function automatic alert_value alert_or(alert_value a, alert_value b);
+    if (a == ALERT_HIGH || b == ALERT_HIGH) return ALERT_HIGH;
+    if (a == ALERT_LOW && b == ALERT_LOW) return ALERT_LOW;
+    return ALERT_EITHER;
+  endfunction
+
+  function automatic alert_value alert_of(logic value);
+    if (value === 1'b1) return ALERT_HIGH;
+    if (value === 1'b0) return ALERT_LOW;
+    return ALERT_EITHER;
+  endfunction
+
+  function automatic string alert_text(alert_value value);
+    case (value)
+      ALERT_LOW: return "0";
+      ALERT_HIGH: return "1";
+      default: return "either";
+    endcase
+  endfunction
+
+  class alert_hold_model;
+    alert_value unheld [ALERT_HOLD_EDGES + 1];
+    alert_value clear [ALERT_HOLD_EDGES + 1];
+
+    // nothing is known before the first clear
+    function new();
+      foreach (unheld[age]) begin
+        unheld[age] = ALERT_EITHER;
+        clear[age] = ALERT_LOW;
+      end
+    endfunction
+
+    // take one clk edge and give mon_alert after it
+    function alert_value step(alert_value unheld_now, alert_value clear_now);
+      alert_value cleared = ALERT_LOW;
+      alert_value result = ALERT_LOW;
+      for (int age = ALERT_HOLD_EDGES; age > 0; age--) begin
+        unheld[age] = unheld[age - 1];
+        clear[age] = clear[age - 1];
+      end
+      unheld[0] = unheld_now;
+      clear[0] = clear_now;
+
+      // walk back from this edge, dropping what a clear at or after it removes
+      for (int age = 0; age <= ALERT_HOLD_EDGES; age++) begin
+        cleared = alert_or(cleared, clear[age]);
+        if (cleared == ALERT_LOW)
+          result = alert_or(result, unheld[age]);
+        else if (cleared == ALERT_EITHER && unheld[age] != ALERT_LOW)
+          result = alert_or(result, ALERT_EITHER);
+      end
+      return result;
+    endfunction
+
+    // edges since the unheld alert was last surely 1, for reports
+    function int edges_since_alert();
+      for (int age = 0; age <= ALERT_HOLD_EDGES; age++)
+        if (unheld[age] == ALERT_HIGH) return age;
+      return -1;
+    endfunction
+  endclass
+
 endpackage
