@@ -458,9 +458,10 @@ Monitor port
 
 ``mon_alert`` (out) is the monitor's alert, registered on ``clk`` and held
 so that a level that hovers at the threshold gives one rising edge and not
-one per crossing. The hold is the behaviour from release 1.3 on. Release 1.2
-lacks it: there ``mon_alert`` is the monitor's alert registered once, and it
-follows every crossing 2 ``clk`` cycles later.
+one per crossing. The hold is part of the RTL from release 2.0 on. Release
+1.3 has the same hold, added as a functional ECO on the layout of release 1.2,
+and release 1.2 lacks it: there ``mon_alert`` is the monitor's alert
+registered once, and it follows every crossing 2 ``clk`` cycles later.
 
 In the rules below, the unheld alert is the monitor's alert registered once,
 which is what release 1.2 shows at the port, and E is the ``clk`` edge at
@@ -576,9 +577,8 @@ Writes to ``CTRL`` and ``MON_THRESHOLD`` reach the monitor within 40
 ``pclk`` cycles. ``MON_CODE`` is refreshed from the core at least every 40
 ``pclk`` cycles while the monitor is enabled; a read returns the last complete
 transfer, never a mix of two codes. Bit 16 is ``mon_alert`` with its hold, so
-from release 1.3 on a read can show a code below the threshold with bit 16
-still at 1, and bit 16 stays 1 for as long as the hold keeps ``mon_alert``
-high.
+a read can show a code below the threshold with bit 16 still at 1, and bit 16
+stays 1 for as long as the hold keeps ``mon_alert`` high.
 
 ``STATUS`` and ``ERROR`` are read through synchronizers and lag the core by up
 to 4 ``pclk`` cycles. A write of 1 to an ``ERROR`` bit clears it in the core.
@@ -598,8 +598,8 @@ to stand for the measured supply.
 
 ``monitor_ctrl`` drives ``enable`` and ``threshold`` from registers loaded from
 ``CTRL`` and ``MON_THRESHOLD``, registers ``code`` and ``alert`` on every
-``clk`` edge, and drives ``mon_alert`` from the alert register, which from
-release 1.3 on includes the hold. A rise of ``level`` to the threshold is
+``clk`` edge, and drives ``mon_alert`` from the alert register, which
+includes the hold. A rise of ``level`` to the threshold is
 seen at ``mon_alert`` 2 ``clk`` cycles later. A fall below it is seen 18
 ``clk`` cycles later, after the 16 cycles of the hold (2 cycles in release
 1.2). Either is seen in ``MON_CODE`` within 40 ``pclk`` cycles of its change

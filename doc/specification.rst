@@ -91,7 +91,7 @@ Units
      - Four-phase transfers between the domains
    * - ``monitor_ctrl``
      - ``u_monitor_ctrl``
-     - Monitor inputs, code capture, alert register, and from release 1.3 on the alert hold
+     - Monitor inputs, code capture, alert register and alert hold count
    * - ``droop_monitor``
      - ``u_monitor``
      - The power team's monitor, a black box
@@ -198,28 +198,31 @@ the queue size of the requirements, and the bench prints it as
 Monitor alert
 -------------
 
-From release 1.3 on, ``monitor_ctrl`` holds the alert, so that a supply that
-hovers at the threshold gives the power manager one rising edge of
-``mon_alert`` and not one per crossing. A 5-bit count on the unit's gated
-clock is loaded with 16 at every edge at which the monitor's alert is 1,
-counts down to 0 otherwise, and is cleared by the core reset and at every
-edge that finds the enable register at 0. ``mon_alert`` is registered as the
-monitor's alert OR a count other than 0. It rises 2 ``clk`` cycles after the
-level reaches the threshold, as in release 1.2, and falls 18 cycles after the
-level drops below it, 16 cycles later than in release 1.2. A new crossing
-after 16 or fewer cycles below the threshold keeps it high, and a single
-one-cycle crossing holds it for 17 cycles. The hold counts ``clk`` cycles, so it lasts 16
-cycles in both speed grades (20 ns at 800 MHz, 17.8 ns at 900 MHz).
+``monitor_ctrl`` holds the alert, so that a supply that hovers at the
+threshold gives the power manager one rising edge of ``mon_alert`` and not one
+per crossing. A 5-bit count on the unit's gated clock is loaded with 16 at
+every edge at which the monitor's alert is 1, counts down to 0 otherwise, and
+is cleared by the core reset and at every edge that finds the enable register
+at 0. ``mon_alert`` is registered as the monitor's alert OR a count other than
+0. It rises 2 ``clk`` cycles after the level reaches the threshold and falls
+18 cycles after the level drops below it. A new crossing after 16 or fewer
+cycles below the threshold keeps it high, and a single one-cycle crossing
+holds it for 17 cycles. The hold counts ``clk`` cycles, so it lasts 16 cycles
+in both speed grades (20 ns at 800 MHz, 17.8 ns at 900 MHz).
 
 When the enable register loads 0 at edge E, the count is cleared at E+1 and
-``mon_alert`` is 0 at E+2, the edge at which release 1.2 drops a high alert
-at a disable. The unit's clock gate stays open for those two edges, so the
-count is 0 before the clock stops, and the next enable starts with no hold.
-Every ``COMMIT``, ``ERROR`` clear and monitor write loads the settings again,
-and a load with the enable at 1 leaves the count as it is. A core reset
-clears the count and ``mon_alert`` at the same edge. Release 1.2 lacks the
-hold and drives ``mon_alert`` from the alert registered once. The rules at
+``mon_alert`` is 0 at E+2. The unit's clock gate stays open for those two
+edges, so the count is 0 before the clock stops, and the next enable starts
+with no hold. Every ``COMMIT``, ``ERROR`` clear and monitor write loads the
+settings again, and a load with the enable at 1 leaves the count as it is. A
+core reset clears the count and ``mon_alert`` at the same edge. The rules at
 the port are given in the interface page.
+
+The hold is part of the RTL from release 2.0 on. Release 1.3 added it as a
+functional ECO on the routed layout of release 1.2, with the same rule at the
+port, and release 1.2 lacks it: there ``mon_alert`` is the monitor's alert
+registered once, and it falls 2 cycles after the level drops below the
+threshold.
 
 Clocks, resets and test
 -----------------------

@@ -250,8 +250,16 @@ APB side and wrappers
    module apb_regs (...);                    // pclk domain, register map of the interface
    module cdc_config (...);                  // four-phase transfer of config_transfer_t, pclk to clk
    module cdc_code (...);                    // four-phase transfer of the code and alert, clk to pclk
-   module monitor_ctrl (...);                // clk registers for enable, threshold, code and alert
+   module monitor_ctrl (...);                // clk registers for enable, threshold, code and alert, alert hold count
    module sram_256x128 (input clk, ce, we, input [7:0] addr, input [127:0] wdata, output [127:0] rdata);
    module clock_gate (input clk, enable, test_enable, output gclk);
    module sync_cell (input clk, d, output q);   // two flops
    module reset_sync (input clk, rst_in_n, test_mode, output rst_early, rst);
+
+``monitor_ctrl`` holds the alert with a 5-bit count on the unit's gated clock
+(*Collector specification*, section Monitor alert). The unit's gate
+enable is ``rst``, a settings load, the enable register or either of the two
+draining cycles after a disable, so the count always gets the edge that clears
+it after a disable. The count is part of the RTL from release 2.0 on. Release
+1.3 added the same five registers and 18 gates as a functional ECO on the
+layout of release 1.2, and release 1.2 has no count.
