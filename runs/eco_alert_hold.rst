@@ -1,6 +1,10 @@
 Alert hold ECO on run 27
 ========================
 
+The alert hold ECO's patches, layout stage and sign-off configurations are
+kept at commit ``d98b67c`` and left main in release 2.0, whose RTL holds
+the alert.
+
 The alert hold of release 1.3 is a functional ECO on release 1.2's routed
 database (run 27, ``build/flow/7_eco.odb``). ``make eco-layout`` runs
 ``flow/eco_alert_hold.tcl``, which reads that database and writes

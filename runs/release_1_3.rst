@@ -1,6 +1,10 @@
 Release 1.3
 ===========
 
+The alert hold ECO's patches, layout stage and sign-off configurations are
+kept at commit ``d98b67c`` and left main in release 2.0, whose RTL holds
+the alert.
+
 Release 1.3 is commit ``d98b67c``: release 1.2's layout (run 27) with the
 alert hold ECO (run 33), and the records of both ECO configurations'
 sign-off (``runs/signoff.csv``, ``eco_alert_hold.rst``).
