@@ -117,6 +117,24 @@ set place_setup_margin 80
 set port_buffer_master BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# Spare cells
+set spare_kinds {
+  sdfh SDFHx1_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx2_ASAP7_75t_R 2
+  ao21 AO21x1_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 1
+  xor2 XOR2x2_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 2
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+}
+set spare_clusters 44
+set spare_reach 40.0
+set spare_rounds 4
+set spare_clock_voters 16
+
 # Clock tree
 set clock_ports {clk pclk}
 set clock_wire_layer M5
