@@ -36,6 +36,38 @@ floorplan-check-final: $(FLOW_DIR)/2_floorplan.def $(FINAL_DEF)
 	  > $(LAYOUT_DIR)/logs/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(check_floorplan|[0-9]+ passed)' $(LAYOUT_DIR)/logs/floorplan_check.log; exit $$status
 
+# Show the floorplan check failing on copies of the placed design with its
+# spares broken. In the first the north quarter's clusters are removed, a tie
+# cell is gone, a spare sits in the monitor's keep-out and a spare flop is
+# renamed off the exemption. In the second a spare flop's clock is tied low,
+# which the early sign-off run lets pass. Each item named must fail.
+FLOORPLAN_BAD_SOURCE ?= $(FLOW_DIR)/3_place.def
+FLOORPLAN_BAD_DIR = $(CHECKS_ROOT)/floorplan_bad
+FLOORPLAN_BAD_CASES := spares_broken spare_clock_tied
+spares_broken_fails := spare_clusters spare_kinds spare_reach spare_keepout spare_isolation monitor_halo scan_chains
+spare_clock_tied_fails := spare_isolation
+
+.PHONY: floorplan-check-bad $(addprefix floorplan-check-bad-,$(FLOORPLAN_BAD_CASES))
+floorplan-check-bad: $(addprefix floorplan-check-bad-,$(FLOORPLAN_BAD_CASES))
+	@echo "bad input: the floorplan check failed on every case, as it must"
+
+$(addprefix floorplan-check-bad-,$(FLOORPLAN_BAD_CASES)): floorplan-check-bad-%:
+	@test -f $(FLOORPLAN_BAD_SOURCE) || { echo "bad input: FAIL, $(FLOORPLAN_BAD_SOURCE) is missing"; exit 1; }
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	@echo "bad input: case $* on a copy of $(FLOORPLAN_BAD_SOURCE)"
+	@BAD_SOURCE_DEF=$(FLOORPLAN_BAD_SOURCE) BAD_DEF=$(FLOORPLAN_BAD_DIR)/$*.def \
+	  openroad -exit -no_init -no_splash -threads 4 tests/cases/floorplan/$*.tcl > $(FLOORPLAN_BAD_DIR)/$*_edit.log 2>&1; \
+	  status=$$?; grep '^bad input' $(FLOORPLAN_BAD_DIR)/$*_edit.log; \
+	  test $$status -eq 0 -a -s $(FLOORPLAN_BAD_DIR)/$*.def || { tail -n 5 $(FLOORPLAN_BAD_DIR)/$*_edit.log; exit 1; }
+	@if FLOORPLAN_CHECK_DEF=$(FLOORPLAN_BAD_DIR)/$*.def openroad -exit -no_init -no_splash -threads 4 \
+	  scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_DIR)/$*.log 2>&1; then \
+	  echo "bad input: the floorplan check passed case $*, but it must fail"; exit 1; fi
+	@grep -E '^(check_floorplan: .* FAILED|[0-9]+ passed)' $(FLOORPLAN_BAD_DIR)/$*.log
+	@for item in $($*_fails); do \
+	  grep -q "^check_floorplan: $$item FAILED" $(FLOORPLAN_BAD_DIR)/$*.log || \
+	    { echo "bad input: $$item passed case $*, but it must fail"; exit 1; }; done
+	@echo "bad input: the floorplan check failed case $*, as it must"
+
 # Report the worst paths of the final layout, one mode and corner a session,
 # on the parasitics of the grade's sign-off run of that layout and at the
 # grade's clock. The open timer cannot read the router's database, so each

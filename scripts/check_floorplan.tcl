@@ -318,6 +318,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set stops [next_stops [[$what findITerm Q] getNet]]
       continue
     }
+    if {[string match spare_* [$what getName]]} {
+      lappend chain_faults "chain $chain passes the spare flop [$what getName]"
+    }
     set domain [clock_root [[$what findITerm CLK] getNet]]
     if {$previous ne "" && $domain ne $previous && !$latched} {
       lappend chain_faults "chain $chain changes from $previous to $domain at [$what getName] without a lockup latch"
@@ -331,9 +334,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $count
   incr stitched $count
 }
+# Count every scan flop but the spares, which stay off the chains by name
 set flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }
@@ -344,6 +348,125 @@ set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::
 set equal [expr {[llength $lengths] == $scan_chains && $spread >= 0 && $spread <= max(2, 0.01 * [tcl::mathfunc::max {*}$lengths])}]
 result scan_chains [expr {$equal && [llength $chain_faults] == 0}] \
   "lengths {$lengths}, [llength $chain_faults] faults[expr {[llength $chain_faults] ? ", such as [lindex $chain_faults 0]" : ""}]"
+
+# Group the spare cells by cluster, with each cluster's centre
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} {
+    dict lappend spare_cells $cluster $inst
+  }
+}
+set spare_centres {}
+set spare_count 0
+dict for {cluster insts} $spare_cells {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lappend spare_centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  incr spare_count [llength $insts]
+}
+result spare_clusters [expr {[dict size $spare_cells] == $spare_clusters}] \
+  "[dict size $spare_cells] clusters of $spare_count cells, $spare_clusters wanted"
+
+# Check that every cluster holds each kind of spare
+set faults {}
+dict for {cluster insts} $spare_cells {
+  set masters [lmap inst $insts { [$inst getMaster] getName }]
+  foreach {kind master_name count} $spare_kinds {
+    set found [llength [lsearch -all -exact $masters $master_name]]
+    if {$found < $count} {
+      lappend faults "cluster $cluster has $found of $count $master_name"
+    }
+  }
+}
+result spare_kinds [expr {[dict size $spare_cells] > 0 && [llength $faults] == 0}] \
+  "[llength $faults] faults[expr {[llength $faults] ? ", such as [lindex $faults 0]" : ""}]"
+
+# Check that every register lies within reach of a cluster, by wire
+set worst 0
+set worst_name ""
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest inf
+  foreach centre $spare_centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [$inst getName]
+  }
+}
+result spare_reach [expr {[llength $spare_centres] > 0 && $worst <= $spare_reach * $dbu}] \
+  [format "farthest register %s at %.1f um from a cluster, at most %.1f um" $worst_name [um $worst] $spare_reach]
+
+# Check that no spare lies in a macro's halo or the monitor's keep-out
+set faults {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst [expr {round(([$inst getName] eq $monitor_name ? $monitor_halo : $macro_halo) * $dbu)}]
+  }
+}
+dict for {cluster insts} $spare_cells {
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach {macro halo} $macros {
+      set other [$macro getBBox]
+      if {[$box xMin] < [$other xMax] + $halo && [$other xMin] - $halo < [$box xMax] &&
+          [$box yMin] < [$other yMax] + $halo && [$other yMin] - $halo < [$box yMax]} {
+        lappend faults "[$inst getName] within the halo of [$macro getName]"
+      }
+    }
+  }
+}
+result spare_keepout [expr {[llength $faults] == 0}] \
+  "[llength $faults] spares in a halo or keep-out[expr {[llength $faults] ? ", such as [lindex $faults 0]" : ""}]"
+
+# Check that each spare's inputs come from its own cluster's tie cells, or
+# a clock port for a flop's clock, and that its outputs drive only its own
+# cluster, so that no spare reaches a port or a live register
+set faults {}
+dict for {cluster insts} $spare_cells {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend faults "[$inst getName]/$pin is open"
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          if {[clock_root $net] eq ""} {
+            lappend faults "[$inst getName]/$pin is reached by no clock port"
+          }
+        } else {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || ![regexp "^spare_c${cluster}_tie" [[$driver getInst] getName]] ||
+              ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            lappend faults "[$inst getName]/$pin is not on a tie cell of cluster $cluster"
+          }
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+          lappend faults "[$inst getName]/$pin drives a port"
+        }
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && ![string match spare_c${cluster}_* [[$load getInst] getName]]} {
+            lappend faults "[$inst getName]/$pin drives [[$load getInst] getName]"
+          }
+        }
+      }
+    }
+  }
+}
+result spare_isolation [expr {[llength $faults] == 0}] \
+  "[llength $faults] faults[expr {[llength $faults] ? ", such as [lindex $faults 0]" : ""}]"
 
 # Check the signal layers in the settings
 # Signals must stay within M1 to M7; the router may start above M1
