@@ -10,15 +10,16 @@ VIEWS_SDC_MODES := $(foreach mode,$(VIEW_MODES),$(mode) $(VIEWS_DIR)/$(DESIGN_TO
 VIEWS_MONITOR_CORNERS := ss tt ff
 
 # Extract the views' parasitics from the final DEF in OpenROAD, with the
-# rules and the via resistance that sign-off's extraction uses, once for
-# every corner. The router's own extraction, which the layout stages use,
-# splits and values the wires differently.
+# platform's rules and via resistances, as sign-off extracts, once for every
+# corner. The router's own extraction, which the layout stages use, splits
+# and values the wires differently.
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+VIEWS_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-$(VIEW_SPEFS) &: $(FINAL_DEF) scripts/views_parasitics.tcl flow/settings.tcl
+$(VIEW_SPEFS) &: $(FINAL_DEF) scripts/views_parasitics.tcl flow/settings.tcl $(VIEWS_RC)
 	@mkdir -p $(VIEWS_DIR) $(VIEW_LOGS)
 	@echo "flow: extracting the views' parasitics from $(FINAL_DEF)"
-	@VIEWS_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEW_CORNERS)" \
+	@VIEWS_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEW_CORNERS)" VIEWS_RC=$(VIEWS_RC) \
 	  $(VIEWS_OPENROAD) -no_init scripts/views_parasitics.tcl > $(VIEW_LOGS)/8_parasitics$(GRADE_SUFFIX).log 2>&1 || \
 	  { grep "^views parasitics" $(VIEW_LOGS)/8_parasitics$(GRADE_SUFFIX).log; tail -n 10 $(VIEW_LOGS)/8_parasitics$(GRADE_SUFFIX).log; \
 	    rm -f $(VIEW_SPEFS); exit 1; }
@@ -138,9 +139,10 @@ define views_expect_failure
 	  else grep "^$(4).*\(FAIL\|cannot\|beyond\|drives loads\|WARNING\|ERROR\)" $(3); echo "bad input: $(1) failed, as it must"; fi
 endef
 
-.PHONY: views-check-bad views-lef-bad views-timing-bad views-explained-bad views-sdc-bad views-spef-bad views-monitor-bad
+.PHONY: views-check-bad views-lef-bad views-timing-bad views-explained-bad views-sdc-bad views-spef-bad views-monitor-bad \
+  views-parasitics-bad
 views-check-bad: views-lef-bad views-timing-bad views-explained-bad views-netlist-bad views-sdc-bad views-spef-bad \
-  views-monitor-bad
+  views-parasitics-bad views-monitor-bad
 	@echo "bad input: every views check failed on its bad input"
 
 views-lef-bad: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FINAL_DEF)
@@ -192,6 +194,18 @@ views-spef-bad: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef
 	$(call views_expect_failure,parasitics with a net left out,VIEWS_CORNER=SS VIEWS_NETLIST=$(VIEWS_NETLIST) \
 	  VIEWS_SPEF=$(VIEWS_BAD_DIR)/$(DESIGN_TOP)_SS.spef $(VIEWS_OPENROAD) scripts/views_spef.tcl,$(VIEWS_BAD_DIR)/spef.log,views spef:)
 	@rm -f $(VIEWS_BAD_DIR)/$(DESIGN_TOP)_SS.spef
+
+# Extract with via resistances that leave out a layer which signal wires cross
+VIEWS_EXTRACTION_BAD := $(VIEWS_BAD_DIR)/extraction
+
+views-parasitics-bad: $(FINAL_DEF)
+	@mkdir -p $(VIEWS_EXTRACTION_BAD)
+	@tclsh $(VIEWS_CASES)/rc_via_dropped.tcl $(VIEWS_RC) $(VIEWS_EXTRACTION_BAD)/setRC.tcl
+	$(call views_expect_failure,via resistances without V6,VIEWS_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_EXTRACTION_BAD) \
+	  VIEWS_CORNERS=SS VIEWS_RC=$(VIEWS_EXTRACTION_BAD)/setRC.tcl $(VIEWS_OPENROAD) -no_init scripts/views_parasitics.tcl,\
+	  $(VIEWS_EXTRACTION_BAD)/parasitics.log,views parasitics:)
+	@grep -q "^views parasitics: FAIL, signal wires cross V6," $(VIEWS_EXTRACTION_BAD)/parasitics.log || \
+	  { echo "bad input: the extraction failed for another cause than the missing V6"; exit 1; }
 
 # The monitor case needs no layout, so the bad-input run of the project checks takes it too
 views-monitor-bad:
