@@ -2,7 +2,7 @@
 
 VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
 VIEWS_PERIOD_PS := $(shell python3 -c 'print(round($(GRADE_PERIOD_NS) * 1000))')
-VIEWS_CHECKS := views-lef views-timing views-netlist views-sdc views-spef views-monitor
+VIEWS_CHECKS := views-lef views-timing views-netlist views-sdc views-spef views-extraction views-monitor
 VIEWS_TIMING_TOLERANCE_PS := 3
 VIEWS_OPENROAD := openroad -exit -no_splash -threads 4
 VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN_TOP).v
@@ -113,6 +113,34 @@ views-spef-corner:
 	$(call views_run,scripts/views_spef.tcl,$(VIEWS_CHECK_DIR)/spef_$(VIEWS_SPEF_CORNER).log,views spef:,\
 	  VIEWS_CORNER=$(VIEWS_SPEF_CORNER) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_SPEF_FILE))
 
+# Parasitics of every corner against those of a sign-off run on the same
+# layout, which names the run's folder (its --out). The nets must be the same
+# and the total capacitance and resistance within 0.1%. Both sides run one
+# extractor with one set of rules and agree to the digit, so a difference is
+# a setting: via resistances left at 0 lower the resistance by 37%, and the
+# router's extraction raises the capacitance by 7%.
+VIEWS_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+VIEWS_EXTRACTION_TOLERANCE_PCT := 0.1
+
+views-extraction: $(VIEW_SPEFS)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@test -r $(VIEWS_SIGNOFF_RUN)/layout/final.def || \
+	  { echo "views extraction: FAIL, cannot read $(VIEWS_SIGNOFF_RUN)/layout/final.def, the layout of a sign-off run"; exit 1; }
+	@cmp -s $(VIEWS_SIGNOFF_RUN)/layout/final.def $(FINAL_DEF) || \
+	  { echo "views extraction: FAIL, the sign-off run in $(VIEWS_SIGNOFF_RUN) measured another layout than $(FINAL_DEF)"; exit 1; }
+	@echo "views extraction: $(VIEWS_DIR) against $(VIEWS_SIGNOFF_RUN)/parasitics at $(VIEW_CORNERS)"
+	@runs=""; for corner in $(VIEW_CORNERS); do \
+	  tclsh scripts/views_extraction.tcl $$corner $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	    $(VIEWS_SIGNOFF_RUN)/parasitics/$$corner.spef $(VIEWS_EXTRACTION_TOLERANCE_PCT) \
+	    > $(VIEWS_CHECK_DIR)/extraction_$$corner.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	status=0; for run in $$runs; do wait $$run || status=1; done; \
+	for corner in $(VIEW_CORNERS); do \
+	  grep "^views extraction" $(VIEWS_CHECK_DIR)/extraction_$$corner.log; \
+	  grep -q "^views extraction: PASS at $$corner" $(VIEWS_CHECK_DIR)/extraction_$$corner.log || status=1; \
+	done; \
+	test $$status -eq 0 || { echo "views extraction: FAIL, see $(VIEWS_CHECK_DIR)/extraction_*.log"; exit 1; }
+
 # Monitor views of every corner against the power team's figures
 views-monitor:
 	@status=0; for corner in $(VIEWS_MONITOR_CORNERS); do \
@@ -140,9 +168,9 @@ define views_expect_failure
 endef
 
 .PHONY: views-check-bad views-lef-bad views-timing-bad views-explained-bad views-sdc-bad views-spef-bad views-monitor-bad \
-  views-parasitics-bad
+  views-parasitics-bad views-extraction-bad
 views-check-bad: views-lef-bad views-timing-bad views-explained-bad views-netlist-bad views-sdc-bad views-spef-bad \
-  views-parasitics-bad views-monitor-bad
+  views-parasitics-bad views-extraction-bad views-monitor-bad
 	@echo "bad input: every views check failed on its bad input"
 
 views-lef-bad: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_NETLIST) $(FINAL_DEF)
@@ -206,6 +234,40 @@ views-parasitics-bad: $(FINAL_DEF)
 	  $(VIEWS_EXTRACTION_BAD)/parasitics.log,views parasitics:)
 	@grep -q "^views parasitics: FAIL, signal wires cross V6," $(VIEWS_EXTRACTION_BAD)/parasitics.log || \
 	  { echo "bad input: the extraction failed for another cause than the missing V6"; exit 1; }
+
+# Compare edits of the SS parasitics with sign-off's, then the current ones
+# with a sign-off SPEF that is missing and with a run of another layout.
+# Each case must fail for its own cause.
+VIEWS_SIGNOFF_SPEF := $(VIEWS_SIGNOFF_RUN)/parasitics/SS.spef
+
+# $(1) name of the case, $(2) views' SPEF, $(3) sign-off's SPEF, $(4) log, $(5) words of the failure
+define views_extraction_expect
+	$(call views_expect_failure,$(1),tclsh scripts/views_extraction.tcl SS $(2) $(3) $(VIEWS_EXTRACTION_TOLERANCE_PCT),$(4),views extraction:)
+	@grep -q "^views extraction: FAIL.*$(5)" $(4) || { echo "bad input: the comparison failed for another cause than $(5)"; exit 1; }
+endef
+
+views-extraction-bad: $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef
+	@mkdir -p $(VIEWS_EXTRACTION_BAD)/other_run/layout
+	@test -r $(VIEWS_SIGNOFF_SPEF) || { echo "bad input: cannot read $(VIEWS_SIGNOFF_SPEF), which every case needs"; exit 1; }
+	@edits=""; for case in net_dropped resistance_lowered section_unknown; do \
+	  tclsh $(VIEWS_CASES)/spef_$$case.tcl $< $(VIEWS_EXTRACTION_BAD)/$$case.spef & edits="$$edits $$!"; \
+	done; \
+	status=0; for edit in $$edits; do wait $$edit || status=1; done; exit $$status
+	$(call views_extraction_expect,parasitics with a net left out,$(VIEWS_EXTRACTION_BAD)/net_dropped.spef,\
+	  $(VIEWS_SIGNOFF_SPEF),$(VIEWS_EXTRACTION_BAD)/net_dropped.log,nets against)
+	$(call views_extraction_expect,parasitics with every resistance 1% lower,$(VIEWS_EXTRACTION_BAD)/resistance_lowered.spef,\
+	  $(VIEWS_SIGNOFF_SPEF),$(VIEWS_EXTRACTION_BAD)/resistance_lowered.log,total resistance -1)
+	$(call views_extraction_expect,parasitics with a section that the check does not read,\
+	  $(VIEWS_EXTRACTION_BAD)/section_unknown.spef,$(VIEWS_SIGNOFF_SPEF),$(VIEWS_EXTRACTION_BAD)/section_unknown.log,not understood)
+	$(call views_extraction_expect,a sign-off run without its SPEF,$<,$(VIEWS_EXTRACTION_BAD)/other_run/parasitics/SS.spef,\
+	  $(VIEWS_EXTRACTION_BAD)/missing.log,cannot read)
+	@rm -f $(VIEWS_EXTRACTION_BAD)/*.spef
+	@ln -sf $(abspath $(PLACED_DEF)) $(VIEWS_EXTRACTION_BAD)/other_run/layout/final.def
+	$(call views_expect_failure,a sign-off run of another layout,\
+	  $(MAKE) --no-print-directory $(VIEWS_HOLD) views-extraction VIEWS_SIGNOFF_RUN=$(VIEWS_EXTRACTION_BAD)/other_run,\
+	  $(VIEWS_EXTRACTION_BAD)/other_layout.log,views extraction:)
+	@grep -q "^views extraction: FAIL, the sign-off run .* measured another layout" $(VIEWS_EXTRACTION_BAD)/other_layout.log || \
+	  { echo "bad input: the check failed for another cause than the other layout"; exit 1; }
 
 # The monitor case needs no layout, so the bad-input run of the project checks takes it too
 views-monitor-bad:
