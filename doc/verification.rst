@@ -6,7 +6,7 @@ The collector is verified by a self-checking testbench written from
 filter port and APB as that page allows, keeps a reference model of every CTU
 that must leave, and compares each filter beat with it. The build that
 sign-off runs looks only at the ports. The builds of ``make bench`` and
-``make bench-4state`` add three internal checks, described below.
+``make bench-4state`` add four internal checks, described below.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,9 @@ sign-off runs looks only at the ports. The builds of ``make bench`` and
 
 Every run checks the following at each clock edge: no handshake output is
 unknown, none changes between edges, no transfer completes during a reset,
-``flt_valid`` holds with stable data until it is taken, and every filter beat
-equals the model's, in release order. Beats that no CTU reads must be taken at
+``flt_valid`` holds with stable data until it is taken, every filter beat
+equals the model's, in release order, and ``mon_alert`` equals the alert hold
+model (below). Beats that no CTU reads must be taken at
 full rate. A run ends with ``BENCH PASS`` once every expected CTU has left and
 the registers read as expected. A watchdog fails a run that hangs.
 
@@ -32,20 +33,22 @@ Running the bench
 
 From the repository root::
 
-   make bench          # the eleven runs in Verilator
+   make bench          # the twelve runs in Verilator
    make bench-4state   # the same runs in the four-state simulator, from unknown state
    make bench-long     # the long runs sequence and wrap, about 2 minutes
 
 Each run prints one line with its figures and leaves its log in
-``build/bench/RUN.log``. Set ``BENCH_DIR`` to build elsewhere. To repeat one
-run, or to try another random seed, call the binary yourself::
+``build/bench/RUN.log``. Set ``BENCH_DIR`` to build elsewhere,
+``BENCH_PERIOD_NS=1.111`` for the 900 MHz grade's clock and ``POPPY_SEED`` for
+the four-state simulator's seed. To repeat one run, or to try another random
+seed, call the binary yourself::
 
    build/bench/verilator/collector_tb +test=errors +period_ns=1.25 +seed=7
 
 Internal checks
 ---------------
 
-Three properties of the design cannot be seen at any port, so the builds of
+Four properties of the design cannot be seen at any port, so the builds of
 ``make bench`` and ``make bench-4state`` check them on signals inside the
 design. ``tb/files.f`` defines ``BENCH_INTERNAL_CHECKS`` for these builds.
 Sign-off builds the bench from ``design.json`` without the define, because
@@ -69,6 +72,9 @@ not run`` instead of the counts below.
    * - *S* of each release
      - In ``wrap``, at each release that the tracker hands to the readout
      - The release's *S*, row or column differs from that of the CTU expected next in that place on the filter port, with *S* taken modulo 2^16
+   * - Edges at which a disable or a core reset ends the alert hold
+     - In every run, at each load of 0 into the enable register of ``u_monitor_ctrl`` (edge E) and at the first edge of that unit's reset
+     - ``mon_alert`` is not 0 at E+2 or at the reset's first edge. In ``alert_hold`` also when no disable found ``mon_alert`` high at E+1, no core reset found it high, or fewer than 4 settings loads came while it was held
 
 The interface gives no reset value for the core's copy of the monitor
 settings. The bench expects the reset values of the registers that they are
@@ -87,7 +93,7 @@ enable rather than the engine ports. Each enable is sampled just before the
 ``clk`` edge that it would let through. An idle stretch in which the block
 never becomes idle fails the run, so the check cannot pass unseen. None of
 the checks adds a cycle to any run, and the first two add about 0.5 s to the
-eleven runs of ``make bench``.
+twelve runs of ``make bench``.
 
 *S* never reaches a port. The third check reads it from the tracker's release
 register, so that ``wrap`` sees the design's own count pass from 65,535 to 0
@@ -100,13 +106,15 @@ its admission and no-supplier checks compare with.
 
 Every run of these builds prints what was checked, for example::
 
-   internal checks: monitor inputs at 4 core resets, unit gates in 200 idle cycles
+   internal checks: monitor inputs at 2 core resets, unit gates in 0 idle cycles
+   internal checks: mon_alert held at E+1 and 0 at E+2 after 2 disables, 0 at the first reset edge after 1 core resets that found it high, 4 settings loads while held
 
 Runs
 ----
 
-The first eleven runs are the ones that sign-off repeats (listed in
-``design.json``). Together they take about 5 s in Verilator.
+The first twelve runs are the ones that sign-off repeats (listed in
+``design.json``), the most that it accepts. Together they take 3 to 6 s in
+Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +148,11 @@ The first eleven runs are the ones that sign-off repeats (listed in
      - APB reset alone in mid-traffic, asserted during an access. Register reset values, error flags kept, the alert held
      - 8,583
    * - ``monitor``
-     - Alert at and around the threshold, thresholds 0 and 0xff, enable and disable, ``MON_CODE`` refresh
-     - 3,271
+     - Alert at and around the threshold, with the fall 18 cycles after the level drops, thresholds 0 and 0xff, enable and disable, ``MON_CODE`` refresh
+     - 3,335
+   * - ``alert_hold``
+     - Crossings of one cycle with gaps of 1, 15, 16 and 17 cycles, a chatter at the threshold that keeps the hold alive while the registers are read and written, disables and a core reset during it (see *Alert hold*)
+     - 4,943
    * - ``errors``
      - Unmapped addresses, ``pslverr`` cases, a missing supplier, format and order faults, one CTU sent by two engines, clearing of ``ERROR``
      - 25,471
@@ -155,20 +166,108 @@ The first eleven runs are the ones that sign-off repeats (listed in
      - 66,430 CTUs in 65,612 CTU rows after one reset, so that *S* and *G* both pass 65,535 and start again at 0, with copies, a CTU sent by two engines, HEADs two pictures ahead and a HEAD outside the picture on both sides of each wrap (see *Wrap of S and G*). Only in ``make bench-long``, 76 to 95 s
      - 2,894,479
 
+Alert hold
+----------
+
+Every run compares ``mon_alert`` at each ``clk`` edge with a model of the
+hold of *Collector interface*, section Monitor port (``alert_hold_model`` in
+``tb/collector_model_pkg.sv``). The model keeps the unheld alert and the
+clears of the last 17 edges and gives ``mon_alert`` after each edge. Each of
+its inputs is 0, 1 or unknown to the testbench, and the result is unknown
+only where an unknown input can decide it. The testbench derives the unheld
+alert from the level that it drives into the monitor model and from the
+settings that the core can hold at that edge. Every run prints how many
+edges were compared and how many were left open, for example (``alert_hold``
+at 800 MHz, internal checks)::
+
+   alert model: mon_alert compared at 4940 clk edges (3476 of them high), left open at 0
+
+A single hold lasts 16 ``clk`` cycles, less than 2 ``pclk`` cycles, while
+``MON_CODE`` returns a sample at least 3 ``pclk`` cycles old and the settings
+take up to 40 ``pclk`` cycles to reach the core. A read or write aimed into
+one hold therefore cannot tell a held alert from an unheld one, so the
+``alert_hold`` run keeps the hold alive while it reads and writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Covers
+   * - Crossings of 1 cycle alone, with gaps of 1, 15, 16 and 17 cycles, and a crossing of 40 cycles
+     - The rise at the unheld alert's edge and the exact fall, 17 edges after the last crossing. The gap of 17 gives exactly one low edge and the gap of 16 none. Each edge is checked against the model and against the edges that the step computes itself
+   * - Chatter of one-cycle crossings 2 to 15 edges apart, every fourth 15 apart, for more than 60 ``pclk`` cycles
+     - ``mon_alert`` never falls. Every ``MON_CODE`` read from 50 ``pclk`` cycles into the chatter shows bit 16 at 1 and the code of one of the two levels
+   * - ``COMMIT`` of a 4x2 picture, ``ERROR`` clear, ``MON_THRESHOLD`` write and a ``CTRL`` write of 1 during the chatter, each followed by 45 ``pclk`` cycles of reads
+     - A reload of the settings with the enable at 1 leaves the hold alone. The picture leaves the filter port and is checked as in every run
+   * - ``CTRL`` write of 0 during the chatter
+     - ``mon_alert`` is 0 within the settings' bound and stays 0 while the level keeps crossing
+   * - Enable again, then a core reset asserted at a random point of a cycle during the chatter
+     - ``mon_alert`` is 1 up to the reset's edge and 0 from it
+   * - ``CTRL`` write in the first ``pclk`` cycle after the reset, then ``MON_CODE`` reads until they complete without ``pslverr``
+     - The access completes normally, and ``mon_alert`` stays 0 in the reset and after it until the settings have surely arrived and 24 edges more
+   * - Chatter again, ended by a disable
+     - The first enable after a reset starts with no hold, and the second disable ends the hold
+
+The build with internal checks takes the enable register, the threshold
+register and the reset of ``u_monitor_ctrl`` from the design, so the model
+knows E and the reset's edge exactly, and the fourth internal check above
+checks both edges. Sign-off's build knows the settings only from the APB
+writes. There a setting counts as arrived 40 ``pclk`` cycles and 2 ``clk``
+edges after the write that sends it completes (322 edges at 800 MHz, 363 at
+900 MHz), and the core reset counts from the third edge after the ``rst_n``
+fall to the fourth edge after its rise. That build checks that ``mon_alert``
+is 0 from 2 edges after that bound of a disable write (324 edges at 800 MHz,
+365 at 900 MHz) and from the fourth edge of a core reset, but it cannot place
+E+2 or the reset's edge. A design that ends the hold one edge early at a
+disable passes it, and only the build with internal checks catches it.
+
+Each check of the hold was seen failing on a bad input when release 1.3
+added the hold as an ECO. Release 1.2's RTL fails ``alert_hold`` in both
+builds, and each bad copy of the hold or of the bench that the alert hold
+page of release 1.3 lists (commit ``d98b67c``) fails the build with internal
+checks.
+
+Hold counter mutants
+~~~~~~~~~~~~~~~~~~~~
+
+No mutant of sign-off's draw lies in the hold count, so single changes of it
+are made by hand, in the classes that sign-off draws from: each bit of the
+loaded 16 and of the decrement inverted, both conditions and both terms of
+the clear stuck at 0 and at 1, the output OR made an AND and its count term
+stuck at 0 and at 1, and each register bit stuck at 0, stuck at 1 and
+inverted. On commit ``145539b`` the 36 changes ran through all twelve runs in
+the four-state simulator, in both builds (``runs/alert_hold_rtl.rst``). Both
+builds catch 31, always in ``alert_hold`` and ``monitor``. Five survive both:
+
+* The decrement by 3, 5, 9 and 17 instead of 1. These are equivalent. From 16, an odd decrement reaches 0 first after 16 steps modulo 32, and only a count other than 0 is seen.
+* The core reset term of the clear stuck at 0. The core reset also clears the enable register at its first edge, so the enable term clears the count at the next edge, while the reset holds ``mon_alert`` at 0. Only a core reset of one edge would show it, which the interface's 6 cycles at least exclude, so no legal test can.
+
+A 37th change, which clears the count at E, one edge early, by a settings
+load with the enable at 0, fails ``alert_hold`` in the build with internal
+checks and passes every run of sign-off's build.
+
+What the hold's tests leave out:
+
+* The ``MON_CODE`` reads check bit 16 and the code's level, not the age of the sample.
+* The settings loads while the alert is held are counted from ``cfg_load``, not matched to the transfer that caused each.
+* The core reset during the chatter is asserted once, at one random point of a cycle.
+
 Mutants
 -------
 
-The mutant check was last run with the default seed in the whole sign-off
-run of commit ``1b5d294`` (``make signoff`` from a clean checkout, see the
-run records), on the frozen two-lane RTL and the bench with the wrap run.
-It gave the same results as the run of ``a9d3903`` before it. To run the check alone::
+The mutant check was last run with the default seed on commit ``145539b``,
+the first RTL with the alert hold, in both grades' configurations
+(``runs/alert_hold_rtl.rst``). Both drew the same 30 and 20 mutants and gave
+the same verdicts. To run the check alone::
 
    signoff run signoff/collector.toml --only mutants -j 4 --out build/mutants/run
 
-Mutant 32 (bit 4 of P's list 1 code stuck at 0 in the crossed comparison
-with Q's list 0 code, lane 1) is caught by the crossed-reference picture of
-``edges``. Without that picture it survives, because nearly all random
-summaries use reference codes below 8, so bit 4 of a code is seldom set.
+In the draws of ``a9d3903`` and ``1b5d294``, mutant 32 (bit 4 of P's list 1
+code stuck at 0 in the crossed comparison with Q's list 0 code, lane 1) was
+caught by the crossed-reference picture of ``edges``. Without that picture it
+survives, because nearly all random summaries use reference codes below 8, so
+bit 4 of a code is seldom set. The draw of ``145539b`` holds mutants 0 to 31
+and 90 to 110, so not that one.
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +280,11 @@ summaries use reference codes below 8, so bit 4 of a code is seldom set.
      - Result
      - Bar
    * - All modules
-     - 28 of 30
+     - 27 of 30
      - 1
-     - 2
-     - 2
-     - 93.3%
+     - 1
+     - 3
+     - 90.0%
      - 85%
    * - Control logic
      - 19 of 20
@@ -196,9 +295,11 @@ summaries use reference codes below 8, so bit 4 of a code is seldom set.
      - 70%
 
 The sign-off mutant check builds the bench without the internal checks, so
-mutants 10 and 107 survived it in the runs of ``a9d3903`` and ``1b5d294``. Each of the two was applied by hand
-to a copy of the RTL outside the repository, and the bench of ``make bench``
-was built against that copy:
+mutants 10 and 107 survive it, as they did in the runs of ``a9d3903`` and
+``1b5d294``. On ``145539b`` each of the two was applied by hand to a copy of
+the RTL outside the repository and run through the twelve runs in the
+four-state simulator, with and without the internal checks. Without them
+every run passes. With them:
 
 .. list-table::
    :header-rows: 1
@@ -210,16 +311,16 @@ was built against that copy:
      - First error
    * - 10
      - ``threshold <= 8'hdf`` in the reset branch of ``monitor_ctrl``
-     - All eleven
+     - All twelve
      - ``monitor threshold is df at the end of a core reset, not ff (reset value of MON_THRESHOLD)``
    * - 107
      - ``eng_valid`` replaced by ``1'b1`` in ``unit_enable`` of a copy of ``engine_ingress`` that only ``u_ingress2`` instantiates
      - ``workload`` and ``reset``
      - ``unit clock gate of u_ingress2 has enable 1 while the block is idle``
 
-Both were seen in Verilator and, for ``workload`` and ``reset``, in the
-four-state simulator. With mutant 107 the other nine runs pass, because they
-have no idle stretch. The unchanged RTL passes every run of both builds.
+In the earlier runs both were also seen in Verilator. With mutant 107 the
+other ten runs pass, because they have no idle stretch. The unchanged RTL
+passes every run of both builds.
 
 The survivors and the mutants set aside, and what they change at the ports:
 
@@ -240,8 +341,8 @@ The survivors and the mutants set aside, and what they change at the ports:
      - Engine 2's unit clock gate held open (``engine_ingress``)
      - Nothing. The internal check of the idle unit gates catches it, see below
    * - 1
-     - Queue 3's unit clock gate not opened by the core reset (``reorder_queue``), set aside by the check
-     - Nothing, see below
+     - Queue 3's unit clock gate not opened by the core reset (``reorder_queue``). The check's analysis does not end, so it counts as a survivor
+     - Nothing, proved by the project's own proof, see below
    * - 15
      - A clock gate's test enable held at 0, set aside by the check
      - Only in scan shift
@@ -249,9 +350,8 @@ The survivors and the mutants set aside, and what they change at the ports:
 Coverage
 --------
 
-The coverage check was last run in the whole sign-off run of commit
-``1b5d294``, on the frozen two-lane RTL and the bench of this page. CI runs it
-on every landing.
+The coverage check was last run on commit ``145539b`` in both grades'
+configurations, with the same result in each. CI runs it on every landing.
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +361,11 @@ on every landing.
      - Result
      - Bar
    * - Lines
-     - 1,103 of 1,105
+     - 1,110 of 1,112
      - 99.8%
      - 90%
    * - Branches
-     - 441 of 442
+     - 445 of 446
      - 99.8%
      - 90%
 
@@ -365,20 +465,22 @@ holds only its read-done flags and its read data registers. The flags keep the
 gate open until they clear, and the data registers are loaded only after a
 read, so a queue that is idle at the reset has nothing left to reset. Its
 macros see no clock edge during the reset, with chip enable low in either
-case. The check sets mutant 1 aside for this reason, and no test can show it.
+case, so no test can show mutant 1. Sign-off's check set it aside for this
+reason on release 1.2, but on the RTL with the alert hold its analysis of
+the whole design does not end within its time limit, and the mutant counts
+as a survivor.
 
-Alert hold ECO
---------------
+``scripts/queue_gate_proof.sh`` proves the same on the queue alone. It
+builds a miter of ``reorder_queue`` and a copy without the reset term, from
+one start state, with any inputs and read data that is free at every macro
+edge but equal in both copies once both have read. It then proves by
+k-induction that the outputs and the read-done flags stay equal, and that at
+every edge at which a macro works (its gate open and chip enable high) both
+copies have the same edges, write enable and address. The macro changes its
+contents and read data only at such edges, so the copies cannot diverge. A
+cover run reaches an edge that only the unmutated gate lets through and reads
+through both macros, and a copy without the read-done term of the enable must
+fail the proof, which it does at its second step. The script passes only
+when all three end as expected::
 
-The bench in ``tb/`` is release 1.2's and stays as it is. The alert hold of
-release 1.3 adds its bench changes as a patch (``eco/alert_hold/bench.patch``),
-which make applies to a copy with the patched RTL: a model of the hold that
-every run compares with ``mon_alert`` at each ``clk`` edge, the changes of
-the ``monitor`` run that the hold needs, and a twelfth run, ``alert_hold``,
-which keeps the hold alive while it reads and writes the registers. You run
-the copy's bench with ``make eco-bench``, ``make eco-bench-long`` and
-``make eco-bench-4state``, and sign-off runs it through the ECO's
-configurations. The ECO's page (``eco/alert_hold/change.rst``) gives the
-runs, the checks seen failing, the mutants of the hold counter and the
-results on the patched copy (lines 99.82%, branches 99.78%, mutants 27 of
-30 and 19 of 20 at 800 MHz).
+   scripts/queue_gate_proof.sh build/queue_gate_proof
