@@ -182,10 +182,15 @@ The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
 groups, which OpenSTA does not time, so ``make views-check`` prints the mean
 arrival for each clock and corner, and you add it to each budget at the top.
-The views' parasitics are extracted as sign-off extracts them, and on run
-33 the views' SPEF equals that of the record sign-off runs but for its
-date. On the views of run 33 the check's flat timing gives 430.7, 307.9 and
-237.5 ps for ``clk`` at SS, TT and FF in both grades, the same as ``make
+The views' parasitics are extracted as sign-off extracts them, with the
+via resistances of the platform's ``setRC.tcl``. ``make views-check``
+compares each corner's SPEF with that of the grade's sign-off run on the
+same DEF, and fails unless the nets are the same and the total capacitance
+and resistance lie within 0.1% (``runs/views_parasitics.rst``). On run 27
+the two agree to the digit at every corner (67,753 nets, 178.7348 pF and
+36,125.430 kohm). On the views of run 33 the check's flat timing gives
+430.7, 307.9 and 237.5 ps for ``clk`` at SS, TT and FF in both grades, the
+same as ``make
 clock-insertion`` with the record runs' parasitics. Release 1.2's views had
 taken their parasitics from the router's own extraction, which put ``clk``
 at SS 6.2 ps earlier (424.5 ps on run 27). The check's test top and the
