@@ -1,16 +1,15 @@
-# Hold buffer breakdown
+# Hold cell breakdown
 
-# Two uses, chosen by HOLD_STEP:
-#   endpoints  times a database before hold repair and lists, for every mode
-#              and corner, each endpoint whose hold slack is under the margin
-#   buffers    traces every hold buffer of a database to the endpoints that
-#              it delays, and counts the buffers by endpoint class and stage
 source flow/settings.tcl
 set stage_corners $route_corners
 set stage_modes $route_modes
 source flow/libraries.tcl
 
+# Read the database and its wires
 set step $::env(HOLD_STEP)
+if {$step ni {endpoints cells}} {
+  error "hold breakdown: unknown step $step"
+}
 set out $::env(HOLD_OUT)
 read_db $::env(HOLD_DB)
 set ::clock_tree_built 1
@@ -23,16 +22,19 @@ if {[info exists ::env(HOLD_SPEF)]} {
   set_extraction_rules_file $extraction_rules
   estimate_parasitics -placement
 }
+set started [clock seconds]
+set limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : $hold_margin}]
+set block [ord::get_db_block]
 
-# Name the class of an endpoint pin, given its path's start and the clocks
-# at its two ends
+# Name the class of an endpoint pin from its path's start and the clocks at
+# both ends. Stop on an endpoint of no known kind, so that no path is
+# classed by guess.
 proc endpoint_class {pin_name start start_clock end_clock} {
-  set block [ord::get_db_block]
   if {[string first / $pin_name] < 0} {
     return output_port
   }
   set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
   set pin [string range $pin_name [expr {$slash + 1}] end]
   if {$inst eq "NULL"} {
     error "hold breakdown: no instance for $pin_name"
@@ -59,12 +61,25 @@ proc endpoint_class {pin_name start start_clock end_clock} {
   if {[string match ICG* $master]} {
     return clock_gate
   }
-  return register
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return register
+  }
+  error "hold breakdown: cannot class the endpoint $pin_name ($master)"
 }
 
-# List the endpoints under the margin in every scene
+# Give the start, the clocks and the class of a path
+proc path_ends {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set clock [get_property $path startpoint_clock]
+  set start_clock [expr {$clock eq "" ? "" : [get_name $clock]}]
+  set clock [get_property $path endpoint_clock]
+  set end_clock [expr {$clock eq "" ? "" : [get_name $clock]}]
+  list $start $end $start_clock $end_clock [endpoint_class $end $start $start_clock $end_clock]
+}
+
+# List the endpoints under the margin in every mode and corner
 if {$step eq "endpoints"} {
-  set limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : $hold_margin}]
   set file [open $out w]
   puts $file "scene\tendpoint\tclass\tslack\tstart\tstart_clock\tend_clock"
   foreach {mode sdc} $stage_modes {
@@ -74,14 +89,8 @@ if {$step eq "endpoints"} {
       set count 0
       foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
                       -endpoint_path_count 1 -slack_max $limit] {
-        set end [get_full_name [get_property $path endpoint]]
-        set start [get_full_name [get_property $path startpoint]]
-        set start_clock [get_property $path startpoint_clock]
-        set end_clock [get_property $path endpoint_clock]
-        set start_clock [expr {$start_clock eq "" ? "" : [get_name $start_clock]}]
-        set end_clock [expr {$end_clock eq "" ? "" : [get_name $end_clock]}]
-        set slack [get_property $path slack]
-        puts $file "$scene\t$end\t[endpoint_class $end $start $start_clock $end_clock]\t[format %.1f $slack]\t$start\t$start_clock\t$end_clock"
+        lassign [path_ends $path] start end start_clock end_clock class
+        puts $file "$scene\t$end\t$class\t[format %.1f [get_property $path slack]]\t$start\t$start_clock\t$end_clock"
         incr count
       }
       puts "hold breakdown: $scene has $count endpoints under $limit ps"
@@ -91,118 +100,138 @@ if {$step eq "endpoints"} {
   exit 0
 }
 
-# Tell a timing endpoint (a register, latch, clock gate or macro pin) from
-# a pin of logic that a hold buffer delays on its way to several endpoints
-proc is_endpoint {pin_name} {
-  set slash [string last / $pin_name]
-  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set master [$inst getMaster]
-  expr {[$master isBlock] || [$inst findITerm CLK] ne "NULL"}
+# Take every buffer and delay cell of the layout, whatever its name and
+# whichever step placed it. The delay cells are buffers to the library.
+set cells {}
+set buffer_master {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $buffer_master $master]} {
+    dict set buffer_master $master [get_property [get_cells [$inst getName]] is_buffer]
+  }
+  if {[dict get $buffer_master $master]} {
+    dict set cells [$inst getName] $inst
+  }
 }
+puts "hold breakdown: [dict size $cells] buffers and delay cells"
 
-# Trace each hold buffer forward through the buffers behind it
-if {$step ne "buffers"} {
-  error "hold breakdown: unknown step $step"
-}
-set block [ord::get_db_block]
-proc is_hold {inst} {
-  string match hold* [$inst getName]
-}
-proc endpoints_of {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} continue
-      set next [$sink getInst]
-      if {[is_hold $next]} {
-        lappend found {*}[endpoints_of $next]
-      } else {
-        lappend found "[$next getName]/[[$sink getMTerm] getName]"
+# Name the stage that first holds each cell, from the cell lists of the
+# stages' DEF files, in flow order
+set stage_of {}
+set staged [info exists ::env(HOLD_STAGES)]
+if {$staged} {
+  foreach {stage list} $::env(HOLD_STAGES) {
+    set names [open $list]
+    foreach name [split [read $names] \n] {
+      if {$name ne "" && ![dict exists $stage_of $name]} {
+        dict set stage_of $name $stage
       }
     }
-    foreach bterm [$net getBTerms] {
-      lappend found [$bterm getName]
-    }
+    close $names
   }
-  return $found
 }
 
-# Name the stage of each buffer from the stage databases' lists
-set stage_of {}
-foreach {stage list} $::env(HOLD_STAGES) {
-  set names [open $list]
-  foreach name [split [read $names] \n] {
-    if {$name ne "" && ![dict exists $stage_of $name]} {
-      dict set stage_of $name $stage
+# Set the clock network and the nets held constant in every mode apart.
+# A cell that is constant in one mode alone is timed in the other.
+set clocked {}
+set varying {}
+foreach {mode sdc} $stage_modes {
+  set_mode $mode
+  dict for {name inst} $cells {
+    set input [get_pins $name/A]
+    if {[sta::is_clock $input]} {
+      dict set clocked $name 1
+    }
+    if {[sta::pin_sim_logic_value $input] ni {0 1}} {
+      dict set varying $name 1
     }
   }
-  close $names
 }
-
-# Find each endpoint's worst hold path over every mode and corner
-set buffers {}
-set endpoints {}
-foreach inst [$block getInsts] {
-  if {![is_hold $inst]} continue
-  set ends [lsort -unique [endpoints_of $inst]]
-  lappend buffers [list $inst $ends]
-  foreach end $ends {
-    dict set endpoints $end {}
+set apart {}
+dict for {name inst} $cells {
+  if {[dict exists $clocked $name]} {
+    dict set apart $name clock
+  } elseif {![dict exists $varying $name]} {
+    dict set apart $name constant
   }
 }
+puts "hold breakdown: [dict size $clocked] cells on the clock network, [expr {[dict size $apart] - [dict size $clocked]}] on constant nets"
+
+# Find each timed cell's worst hold path in every scene, and the delay of
+# all buffers and delay cells along that path. Taking them out together
+# would leave the path that much less slack.
+set worst {}
+set misses {}
 foreach {mode sdc} $stage_modes {
   set_mode $mode
   foreach corner $stage_corners {
     set scene ${mode}_$corner
-    foreach end [dict keys $endpoints] {
-      if {[string first / $end] < 0} {
-        set way [list -to [get_ports $end]]
-      } elseif {[is_endpoint $end]} {
-        set way [list -to [get_pins $end]]
-      } else {
-        set way [list -through [get_pins $end]]
+    dict for {name inst} $cells {
+      if {[dict exists $apart $name]} continue
+      set paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes $scene \
+                   -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} continue
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set delay 0.0
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        set arrival [get_property $point arrival]
+        set slash [string last / $pin_name]
+        set owner [string range $pin_name 0 [expr {$slash - 1}]]
+        if {$slash > 0 && [dict exists $cells $owner] && ![dict exists $apart $owner] &&
+            [lindex $previous 0] eq $owner && [string range $pin_name [expr {$slash + 1}] end] eq "Y"} {
+          set delay [expr {$delay + $arrival - [lindex $previous 1]}]
+        }
+        set previous [list $owner $arrival]
       }
-      foreach path [find_timing_paths -path_delay min {*}$way -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        set worst [dict get $endpoints $end]
-        if {[llength $worst] && [lindex $worst 0] <= $slack} continue
-        set clock [get_property $path startpoint_clock]
-        set start_clock [expr {$clock eq "" ? "" : [get_name $clock]}]
-        set clock [get_property $path endpoint_clock]
-        set end_clock [expr {$clock eq "" ? "" : [get_name $clock]}]
-        set start [get_full_name [get_property $path startpoint]]
-        set path_end [get_full_name [get_property $path endpoint]]
-        dict set endpoints $end [list $slack $scene [endpoint_class $path_end $start $start_clock $end_clock]]
+      set without [expr {$slack - $delay}]
+      if {$without < $limit} {
+        dict lappend misses $name $scene
       }
+      if {[dict exists $worst $name] && [lindex [dict get $worst $name] 0] <= $without} continue
+      dict set worst $name [list $without $slack $delay $scene {*}[path_ends $path]]
     }
+    puts "hold breakdown: traced the cells in $scene, [expr {[clock seconds] - $started}] s"
   }
 }
 
-# Class each buffer by the endpoints behind it
+# Write one line a cell. Every delay cell is a hold cell, since no other
+# step may use them, and so is every buffer whose path would fall under
+# the margin without the buffers and delay cells on it.
 set file [open $out w]
-puts $file "buffer\tmaster\tstage\tclass\tscene\tendpoints"
-foreach entry $buffers {
-  lassign $entry inst ends
-  set classes {}
-  set scenes {}
-  foreach end $ends {
-    set worst [dict get $endpoints $end]
-    if {![llength $worst]} {
-      lappend classes untimed
-      continue
-    }
-    lappend scenes [lindex $worst 1]
-    lappend classes [lindex $worst 2]
+puts $file "cell\tmaster\tarea\tstage\tby_name\tgroup\tclass\tscene\tslack\tpath_cells_delay\tslack_without\tmisses\tstart\tendpoint"
+set untimed {}
+set counted 0
+dict for {name inst} $cells {
+  set master [[$inst getMaster] getName]
+  set area [format %.4f [get_property [get_cells $name] area]]
+  set stage [expr {[dict exists $stage_of $name] ? [dict get $stage_of $name] : "-"}]
+  if {$staged && $stage eq "-"} {
+    error "hold breakdown: $name is in no stage's cell list"
   }
-  set classes [lsort -unique $classes]
-  set class [expr {[llength $classes] == 1 ? [lindex $classes 0] : [llength $classes] == 0 ? "none" : "mixed:[join $classes +]"}]
-  set scenes [lsort -unique $scenes]
-  set name [$inst getName]
-  set stage [expr {[dict exists $stage_of $name] ? [dict get $stage_of $name] : "eco"}]
-  puts $file "$name\t[[$inst getMaster] getName]\t$stage\t$class\t[join $scenes +]\t[join $ends { }]"
+  set by_name [regexp {^hold[0-9]+$} $name]
+  if {[dict exists $apart $name]} {
+    puts $file [join [list $name $master $area $stage $by_name [dict get $apart $name] - - - - - - - -] \t]
+    continue
+  }
+  if {![dict exists $worst $name]} {
+    lappend untimed $name
+    continue
+  }
+  lassign [dict get $worst $name] without slack delay scene start end start_clock end_clock class
+  set missed [expr {[dict exists $misses $name] ? [join [dict get $misses $name] +] : "-"}]
+  set group data
+  if {[string match HB* $master] || $missed ne "-"} {
+    set group hold
+    incr counted
+  }
+  puts $file [join [list $name $master $area $stage $by_name $group $class $scene [format %.1f $slack] \
+                      [format %.1f $delay] [format %.1f $without] $missed $start $end] \t]
 }
 close $file
-puts "hold breakdown: [llength $buffers] hold buffers traced to [dict size $endpoints] endpoints"
+if {[llength $untimed]} {
+  error "hold breakdown: [llength $untimed] buffers or delay cells lie on no timed path and no clock or constant net: [lrange $untimed 0 19]"
+}
+puts "hold breakdown: $counted hold cells, [expr {[clock seconds] - $started}] s"
