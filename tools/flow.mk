@@ -186,24 +186,56 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN_TOP)_%.sp
 
 include flow/views.mk flow/reports.mk
 
-# Hold buffers of the final layout by endpoint class, stage, mode and corner,
-# and the endpoints under the margin after the tree, before repair
+# Hold cells of the final layout by endpoint class, stage and name, and the
+# endpoints under the margin after the tree, before repair
 # One breakdown serves both grades. It reads the stages' databases under the
 # layout's constraints, and no hold check depends on the core period.
 HOLD_DIR := $(FLOW_DIR)/hold
+HOLD_PNR := laypnr -exit -no_splash -threads 4
+
+# Run one step of the breakdown: $(1) step, $(2) database, $(3) output file
+# without its extension. Further settings come before the call.
+define hold_step
+HOLD_STEP=$(1) HOLD_DB=$(2) HOLD_OUT=$(3).tsv $(HOLD_PNR) -log $(3).log scripts/hold_breakdown.tcl > /dev/null || \
+	  { tail -n 20 $(3).log; echo "hold breakdown: the $(1) step failed on $(2), see $(3).log"; exit 1; }
+	@grep '^hold breakdown' $(3).log
+endef
+
+# Print the tables, and fail where the summary fails: $(1) output folder
+define hold_tables
+@python3 scripts/hold_summary.py $(1)/endpoints.tsv $(1)/cells.tsv > $(1)/summary.txt || \
+	  { cat $(1)/summary.txt; exit 1; }
+	@cat $(1)/summary.txt
+endef
 
 .PHONY: hold-breakdown
 hold-breakdown: $(FLOW_DIR)/7_eco.odb
 	@mkdir -p $(HOLD_DIR)
-	@for stage in 4_cts 5_route; do \
-	  grep -oE ' hold[0-9]+ ' $(FLOW_DIR)/$$stage.def | tr -d ' ' | sort -u > $(HOLD_DIR)/$$stage.names; done
+	@for stage in 3_place 4_cts 5_route 7_eco; do \
+	  awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {print $$2}' \
+	    $(FLOW_DIR)/$$stage.def > $(HOLD_DIR)/$$stage.cells; \
+	  test -s $(HOLD_DIR)/$$stage.cells || { echo "hold breakdown: no cells in $(FLOW_DIR)/$$stage.def"; exit 1; }; done
 	@echo "hold breakdown: endpoints after the tree"
-	@HOLD_STEP=endpoints HOLD_OUT=$(HOLD_DIR)/endpoints.tsv HOLD_DB=$(FLOW_DIR)/4_cts_tree.odb \
-	  $(PNR) -log $(HOLD_DIR)/endpoints.log scripts/hold_breakdown.tcl > /dev/null || \
-	  { tail -n 20 $(HOLD_DIR)/endpoints.log; exit 1; }
-	@echo "hold breakdown: hold buffers of the final layout"
-	@HOLD_STEP=buffers HOLD_OUT=$(HOLD_DIR)/buffers.tsv HOLD_DB=$(FLOW_DIR)/7_eco.odb HOLD_SPEF=$(FLOW_DIR)/7_eco.spef \
-	  HOLD_STAGES="cts $(HOLD_DIR)/4_cts.names route $(HOLD_DIR)/5_route.names" \
-	  $(PNR) -log $(HOLD_DIR)/buffers.log scripts/hold_breakdown.tcl > /dev/null || \
-	  { tail -n 20 $(HOLD_DIR)/buffers.log; exit 1; }
-	@python3 scripts/hold_summary.py $(HOLD_DIR)/endpoints.tsv $(HOLD_DIR)/buffers.tsv | tee $(HOLD_DIR)/summary.txt
+	@$(call hold_step,endpoints,$(FLOW_DIR)/4_cts_tree.odb,$(HOLD_DIR)/endpoints)
+	@echo "hold breakdown: buffers and delay cells of the final layout"
+	@HOLD_SPEF=$(FLOW_DIR)/7_eco.spef HOLD_STAGES="place $(HOLD_DIR)/3_place.cells cts $(HOLD_DIR)/4_cts.cells \
+	  route $(HOLD_DIR)/5_route.cells eco $(HOLD_DIR)/7_eco.cells" \
+	  $(call hold_step,cells,$(FLOW_DIR)/7_eco.odb,$(HOLD_DIR)/cells)
+	$(call hold_tables,$(HOLD_DIR))
+
+# Judge a clock tree trial in a few minutes: the endpoints under the margin
+# of its tree before repair, and the hold cells of its repaired tree stage on
+# estimated wires. TRIAL_DIR holds the trial's 4_cts_tree.odb and 4_cts.odb.
+HOLD_TRIAL_DIR = $(TRIAL_DIR)/hold_trial
+
+.PHONY: hold-trial
+hold-trial:
+	@test -n "$(TRIAL_DIR)" || { echo "hold trial: give TRIAL_DIR, a folder with 4_cts_tree.odb and 4_cts.odb"; exit 1; }
+	@for database in 4_cts_tree 4_cts; do test -f $(TRIAL_DIR)/$$database.odb || \
+	  { echo "hold trial: $(TRIAL_DIR)/$$database.odb is missing"; exit 1; }; done
+	@mkdir -p $(HOLD_TRIAL_DIR)
+	@echo "hold trial: endpoints of $(TRIAL_DIR)/4_cts_tree.odb"
+	@$(call hold_step,endpoints,$(TRIAL_DIR)/4_cts_tree.odb,$(HOLD_TRIAL_DIR)/endpoints)
+	@echo "hold trial: buffers and delay cells of $(TRIAL_DIR)/4_cts.odb"
+	@$(call hold_step,cells,$(TRIAL_DIR)/4_cts.odb,$(HOLD_TRIAL_DIR)/cells)
+	$(call hold_tables,$(HOLD_TRIAL_DIR))
