@@ -283,6 +283,124 @@ later repairs keep them. Only the long net from the pin is buffered by the
 repair, which takes the nets of ports under case analysis when told to (see
 ``tools/``).
 
+Spare cells
+-----------
+
+The placed design holds 44 clusters of spare cells, so that a later logic
+change can be made by changing metal alone. Each cluster has the same 15
+cells, all RVT, in the smallest size that the flow's bar on ``*xp*`` and
+``*x1p*`` cells leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Instance names
+   * - Scan flip-flop
+     - ``SDFHx1``
+     - 2
+     - ``spare_cN_sdfh_0``, ``_1``
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - ``spare_cN_nand2_0``, ``spare_cN_nor2_0``, ...
+   * - Inverter, buffer
+     - ``INVx2``, ``BUFx2``
+     - 2 each
+     - ``spare_cN_inv_0``, ``spare_cN_buf_0``, ...
+   * - AND-OR
+     - ``AO21x1``, ``AO22x1``
+     - 1 each
+     - ``spare_cN_ao21``, ``spare_cN_ao22``
+   * - Exclusive OR
+     - ``XOR2x2``
+     - 1
+     - ``spare_cN_xor2``
+   * - Tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - ``spare_cN_tiehi``, ``spare_cN_tielo``
+
+The flip-flop is the register that synthesis uses everywhere, so a spare can
+stand in for any register of the design. ``XOR2x2`` is used because it is
+smaller than ``XOR2x1`` in this library. The kinds and counts, the number of
+clusters and the reach below are set in ``flow/settings.tcl``.
+
+The number of clusters comes from a budget of about 1% of the cells. The
+final layout has about 65,000 cells, which gives about 650 spares, or 44
+clusters of 15 (660 cells, 79.5 um2). That adds 0.12 point to the
+utilization of the core. This figure and the reach that the placement
+achieves below are those of the trial in ``runs/spare_cells.rst``.
+
+The reach is the farthest that any register may lie from the centre of its
+nearest cluster, measured by wire (the sum of the x and y distances), and it
+is 40 um. It follows from the area that the clusters must serve. The rows
+left between the macros' halos cover about 36,000 um2, and a cluster serves
+at most a square turned by 45 degrees, of area 2 *d*\ :sup:`2` for a reach
+*d*. So 44 clusters can never do better than 20 um, even on one open field.
+The logic lies in channels and strips 10 to 32 um wide, where a cluster
+serves a length of about 2 *d* minus the strip's width, and the placement
+reaches about 31 um. The limit of 40 um leaves room for the registers to
+move when the netlist changes. A wire of 40 um to a spare adds about 7 fF
+with the placement's wire values, the load of about 13 flip-flop data
+inputs, which a spare gate of size 1 or 2 drives.
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage adds the spares right after the scan chains are
+stitched and before the constraints are checked and the design repaired and
+legalized (``flow/spare_cells.tcl``). The script seeds the clusters on
+registers, each at the register farthest from the clusters before it. It
+then moves each cluster to the point that brings its farthest register
+nearest, puts it back on its register nearest to that point, and keeps the
+set with the shortest reach. Each cluster's cells are laid out in one row
+at its point, and detailed placement puts them on free sites. The rows are
+cut 3 um around every macro, so no spare can land in a macro's halo or the
+monitor's keep-out.
+
+Every logic input of a cluster is tied to the cluster's own ``TIELOx1``, on
+the net ``spare_cN_low``. The outputs stay open, without a net, and the
+``TIEHIx1`` output stays open too, as a logic one that a change can take.
+A flip-flop's D, SI and SE are tied low like the others. Its clock pin
+hangs on the gated clock of its region: of the 16 nearest registers that
+hang straight on a unit clock gate, not behind a bank gate, it takes the
+gate that most of them share. The clock tree stage then builds the tree to
+it like any other sink, and the spare runs whenever its unit works. A tied
+clock would leave the flip-flop without a clock, and a change that takes it
+would need a new clock branch.
+
+The spare gates, the tie cells and the tie nets are marked so that repair
+and optimization leave them alone. The spare flip-flops are not marked,
+because the tree builder stops on a sink that it may not touch, and no
+repair has reason to change a flip-flop without timing paths.
+
+No spare register can reach a port or a live register. Every spare's
+outputs are open, and its inputs are tied or, for a flip-flop's clock, on a
+clock of the tree, so no path leaves a spare and no value enters one.
+A spare flip-flop loads only 0 and drives nothing, so the netlist with
+spares is equal to the netlist without them.
+
+The spares stay off the scan chains. Stitching runs before they exist, and
+the tree stage's ordering of the chains and the floorplan check both pass
+by every instance named ``spare_*``. Note that the ordering must skip them
+by name, because two spare flip-flops of one cluster share a tie net on SI.
+
+Using a spare in a change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change takes the nearest cluster with the cells it needs. It
+removes the tie wires from the spare's inputs, which the router laid on M2
+and above, and routes the new nets to the spare's pins and from its outputs.
+A spare flip-flop keeps its clock, or has its clock pin moved to another
+clock net of the tree nearby. The base layers of every cell, from the wells
+to the contacts, and all of M1 stay as they are, because M1 holds the
+cells' pins and the rails and the router lays no wire on it. The change may
+use V1 to reach a pin, and M2 to M7 with the vias between them, which are
+the signal layers. M8 and M9 hold only the power grid and stay too.
+
 Routing
 -------
 
@@ -392,6 +510,8 @@ stages before it whose inputs changed.
      - ``views/``: the abstract, the netlist, the SDC of each mode, Liberty and SPEF at SS, TT and FF, and the GDS
    * - ``make floorplan-check``
      - the checks of this page on the placed design and the settings, and again on the ECO's final DEF (``ECO=none`` leaves that out)
+   * - ``make floorplan-check-bad``
+     - the same checks on copies of ``3_place.def`` with broken spares, each of which must fail (``build/checks/floorplan_bad/``)
    * - ``make flow-pictures``, ``make layout-picture``
      - a picture of each stage, and ``layout.png``, a small one of the final layout
    * - ``make floorplan-picture``
@@ -423,6 +543,14 @@ The floorplan check holds the placed design and the settings to these targets:
    * - SRAM orientation
      - R0 or MY, pin edge facing at least 5 um of core, back on its partner
    * - Scan chains
-     - 8 chains from ``scan_in`` to ``scan_out``, lengths within 1%, every scan flop on one, a latch at every change of clock
+     - 8 chains from ``scan_in`` to ``scan_out``, lengths within 1%, every scan flop but the spares on one, no spare on any, a latch at every change of clock
+   * - Spare clusters
+     - 44 clusters named ``spare_cN_*``, each with every kind and count of the settings
+   * - Spare reach
+     - every register within 40 um of a cluster's centre, by wire
+   * - Spare keep-out
+     - no spare within 3 um of a macro or the monitor
+   * - Spare isolation
+     - every spare input on a tie cell of its own cluster, or a flip-flop's clock on a clock from a port, and no output that reaches a port or a cell outside its cluster
    * - Signal layers
      - M1 to M7
