@@ -166,9 +166,11 @@ took 7,363 hold buffers.
 
 The SRAM inputs ask for 50 ps of hold. The scan inputs of the registers are
 checked for hold in both modes, because the flop library states no condition
-on ``SE`` for those checks. ``make hold-breakdown`` classes every hold buffer
-of the final layout by its endpoints, and the run record
-``runs/hold_buffers.rst`` gives the causes class by class.
+on ``SE`` for those checks. ``make hold-breakdown`` counts the hold cells of
+the final layout by cause, whatever their names, and classes them by their
+endpoints, and the run record ``runs/hold_buffers.rst`` gives the causes
+class by class. ``make hold-trial`` gives the same count for the tree stage
+of a trial in under a minute.
 
 .. list-table:: Hold cells by stage, run 27, counted by name in each stage's DEF, with the slack from the stage logs
    :header-rows: 1
@@ -186,15 +188,19 @@ of the final layout by its endpoints, and the run record
      - 107
      - 7.4 (extracted)
 
-The repair messages of the stage logs (RSZ-0032) add up to 1,790, 1,051 and
-107 hold buffers, 31 fewer than the DEFs hold, and the difference was not
-traced. Of the 64,944 standard cells of the final layout (fill, taps and the
-19 macros aside), 2,979 bear the hold repair's instance names, 908 the tree
-builder's (``clkbuf_``), and 6 form the ``pclk`` delay (counted by name in
-``7_eco.def`` of run 27). Run 21 had 3,550 hold cells, which ``make
-hold-breakdown`` classed (``runs/hold_buffers.rst``). Sign-off's hold slack
-on run 27, +7.2 ps at FF in both grades, is in the README's targets tables
-and ``runs/signoff.csv``.
+In run 27 hold repair's own messages in the stage logs add up to 1,790, 1,051
+and 107 cells, 2,948 in all, 31 fewer than the 2,979 cells that bear its
+instance names in the DEFs. The design repair of the tree stage placed 24
+of the 31 and that of the routing stage 7, where its own sizing and
+buffering had made hold worse, and its log gives no count of them
+(``runs/hold_buffers.rst``). Counted by cause, run 27 has 3,605 hold cells
+(262.1 um2), 626 of them under other names, most of them the input stage's
+port buffers. Of the 64,944 standard cells of the final layout (fill, taps
+and the 19 macros aside), 908 bear the tree builder's names (``clkbuf_``)
+and 6 form the ``pclk`` delay (counted by name in ``7_eco.def`` of run 27).
+Run 21 had 3,550 hold cells by name (``runs/hold_buffers.rst``). Sign-off's
+hold slack on run 27, +7.2 ps at FF in both grades, is in the README's
+targets tables and ``runs/signoff.csv``.
 
 Running it
 ----------

@@ -460,3 +460,260 @@ mode at FF. After the tree, before
 repair, 2,198 endpoint checks behind input ports and 1,000 on SRAM inputs
 were under the margin, over both modes and both corners.
 
+
+Run 27 counted by cause
+-----------------------
+
+The counts above go by instance name (``hold`` and a number). A buffer or
+delay cell that serves hold under another name is missed, and a cell that
+another step placed under that name is counted as hold repair's. ``make
+hold-breakdown`` now counts by cause, and keeps the count by name as one
+column.
+
+It takes every buffer and delay cell of the layout, whatever its name or the
+step that placed it. A cell whose input lies on the clock network in either
+mode, or is held at one value in both modes (the scan enable tree and
+tie-offs), is set apart. Every other cell is on a data path. In each mode at
+SS and FF the breakdown finds the worst hold path through the cell's output
+and takes the delay of every buffer and delay cell on that path out of its
+slack. The cell is a hold cell when it is a delay cell, which no step but
+hold repair may use, or when that reduced slack is under the hold margin
+(7 ps) in at least one mode and corner. Its class is that of the path with
+the least reduced slack, and its area is the library's. A cell on no timed
+path and on no clock or constant net, an endpoint of no known kind, or a line
+that the tables cannot read stops the breakdown with an error. It was seen to
+stop on a copy of run 27's tree stage with one buffer added that drives
+nothing, and on tables with an unknown class and with a slack of ``n/a``.
+
+The recount ran on run 27's final database (``7_eco.odb``, checksum
+``ee33986b88121781``, rebuilt from commit ``978be8e``) with its extracted
+parasitics, at commit ``c24f814``. The breakdown before this change, run on
+the same copy, gave exactly the figures of the section above (2,979 cells,
+1,331, 954, 432, 160, 100 and 2 by class).
+
+.. list-table:: Hold cells of run 27, by name and by cause
+   :header-rows: 1
+
+   * - Class
+     - By name
+     - Area (um2)
+     - By cause
+     - Area (um2)
+     - Not named hold
+   * - Input ports
+     - 1,331
+     - 103.6
+     - 1,899
+     - 152.0
+     - 568
+   * - SRAM inputs
+     - 954
+     - 62.9
+     - 999
+     - 66.8
+     - 45
+   * - Register to register
+     - 432
+     - 26.1
+     - 444
+     - 26.9
+     - 0
+   * - Scan links
+     - 160
+     - 9.7
+     - 173
+     - 10.8
+     - 13
+   * - Crossings, shift mode
+     - 100
+     - 6.3
+     - 88
+     - 5.6
+     - 0
+   * - Monitor inputs
+     - 2
+     - 0.1
+     - 2
+     - 0.1
+     - 0
+   * - Total
+     - 2,979
+     - 208.7
+     - 3,605
+     - 262.1
+     - 626
+
+Every cell named hold is a hold cell by cause too. Twelve of them move from
+the crossings to register to register: delay cells before nine code capture
+registers of ``u_cdc_code`` and three registers of the tracker and the
+output stage, which lie on a crossing path and on a register to register
+path at once. No mode needs them now, and the least reduced slack is the
+register path's in the functional mode.
+
+The 626 cells under other names were missing from the count by name:
+
+* 568 are the input stage's: 542 input buffers that placement puts on every
+  input port (534 before registers, 8 on ``scan_in``), and 26 port buffers
+  that ``flow/port_buffers.tcl`` places at the pins.
+* 48 are buffers of the timing repairs (``rebuffer``), 47 of them placed
+  during placement, on input, SRAM and scan paths.
+* 10 are design repair's buffers (``load_slew``) on SRAM and scan paths.
+
+Hold repair sized 298 of these into delay cells and kept their names: 8 in
+the tree stage, 278 on the global routes and 12 in the ECO stage. Those
+delay cells were counted nowhere before.
+
+357 of the delay cells (21.5 um2) are counted although no mode needs them
+now: with every buffer and delay cell of their worst path taken out, that
+path would still keep the margin at both corners. They are 116 on SRAM
+inputs, 118 register to register, 89 scan links, 32 crossings and the 2 at
+the monitor.
+
+Set apart are 914 cells of the clock network (160.6 um2) and 1,222 on
+constant nets (124.3 um2): the scan enable tree's 1,206 buffers, 8 buffers
+that the routing stage's design repair put on ``scan_en``, and 8 buffers of
+the synthesized netlist behind a tie cell. The other 3,986 buffers on data
+paths (376.7 um2) are no hold cells.
+
+The endpoints under the margin after the tree, before repair, are those of
+the earlier count:
+
+.. list-table:: Endpoints under the 7 ps margin after the tree of run 27, before repair
+   :header-rows: 1
+
+   * - Class
+     - func FF
+     - func SS
+     - shift FF
+     - shift SS
+   * - Input ports
+     - 550
+     - 549
+     - 550
+     - 549
+   * - SRAM inputs
+     - 500
+     - 0
+     - 500
+     - 0
+   * - Register to register
+     - 304
+     - 0
+     - 304
+     - 0
+   * - Scan links
+     - 29
+     - 8
+     - 29
+     - 8
+   * - Crossings
+     - 0
+     - 0
+     - 16
+     - 11
+
+The 31 cells that the repair messages miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair's own messages in run 27's stage logs add up to 1,790 cells in
+the tree stage, 1,051 on the global routes and 107 in the ECO stage, 2,948
+in all, while the DEFs hold 2,979 cells named hold. The 31 others were placed
+by the design repair (``repair_design``), which every stage from the tree on
+runs before setup and hold repair. In the ECO stage it added none. Where its
+own sizing and buffering make hold worse on a path, it mends that path with
+buffers under hold repair's names. Its log then has one line saying that a
+mode it had met misses now and is repaired, with no count, and the stage
+summary that make prints shows only hold repair's counts.
+
+To see which command placed them, synthesis, floorplan and placement of
+commit ``978be8e`` were rebuilt in a separate folder (the placement DEF has
+the same cells), and the tree stage was run again with each repair command
+wrapped to list the cells that it adds. Its DEF is byte for byte run 27's.
+The routing stage was run the same way on run 27's tree database, up to
+detailed routing.
+
+.. list-table:: Cells added by each repair command, run 27
+   :header-rows: 1
+
+   * - Stage
+     - Command
+     - Named hold
+     - Other names
+     - In hold repair's messages
+   * - Tree
+     - design repair
+     - 24
+     - 88
+     - no
+   * - Tree
+     - setup repair
+     - 23
+     - 0
+     - yes
+   * - Tree
+     - hold repair
+     - 1,767
+     - 0
+     - yes
+   * - Routing
+     - design repair
+     - 7
+     - 8
+     - no
+   * - Routing
+     - setup repair
+     - 16
+     - 48
+     - yes
+   * - Routing
+     - hold repair
+     - 1,035
+     - 0
+     - yes
+
+The tree stage's 24 (``hold12848`` to ``hold12871``) are 20 cells in pairs
+on write data inputs of the queue SRAMs, 2 between ``u_tracker.error_flags[0]``
+and its APB synchronizer and 1 between ``presetn`` and the APB reset
+synchronizer (both in shift mode), and 1 on the scan link into
+``u_readout.top_q[22][47]``. The design repair had sized
+``u_readout.feed_select[9]`` from ``SDFHx1`` to ``SDFHx4``, which took 7 ps
+off its clock to output and left that link under the margin, and the two
+inverters on the ``presetn`` path from ``INVx2`` to ``INVx5``. The write data
+paths were already under 0 (``u_queue1.u_ram1`` ``wd_in[15]`` at -0.7 ps at
+FF) and lost about 2 ps more to the changed loads.
+
+The routing stage's 7 (``hold14988`` to ``hold14994``) sit on three write
+data inputs of queue 1 (``wd_in[126]`` and ``wd_in[123]`` of ``u_ram1``,
+``wd_in[123]`` of ``u_ram0``). The design repair mended 207 slew violations on
+the global routes by sizing, and sized the delay cells ``hold13492`` and
+``hold13510`` (``HB1xp67``) down to buffers. That took 50 to 56 ps off each
+path (the output of ``hold13492`` at 344.5 ps before and 288.6 ps after, at
+FF), and the repair put two or three buffers behind each. Slack at those
+inputs went from about +42 to about +32 ps at FF.
+
+The flow is unchanged. A count taken from the repair messages misses the
+design repair's cells, so the breakdown counts from the database.
+
+A quick report for clock tree trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-trial TRIAL_DIR=folder`` reads the trial's ``4_cts_tree.odb`` and
+``4_cts.odb`` and prints the endpoints under the margin before repair, by
+class at SS and FF in each mode, and the hold cells of the repaired tree stage
+by class, counted by cause with their area and beside the count by name. It
+times the tree stage on estimated wires, as the stage does, and writes its
+tables to ``hold_trial`` in that folder. On run 27's tree stage it took
+38 s with 4 threads and gave 2,439 hold cells (199.2 um2), 1,814 of them by
+name.
+
+What the count leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Only the worst hold path through a cell in each mode and corner is judged,
+  so a buffer that a second path needs more may be missed. Delay cells are
+  counted in any case.
+* A buffer placed for slew or setup counts as a hold cell when hold needs the
+  path's delay, because the count charges the whole path's buffers and delay
+  cells together.
+* Pairs of inverters are not counted.
+* The release 2.0 layout has not been recounted yet.
