@@ -83,9 +83,10 @@ module queue_gate_miter (
   end
 
   // Compare the edges at which each macro works, and its pins there
+  // RAM_GATE names the gate instance that clocks both macros.
   always_comb begin
-    works_orig = {2{orig.u_clock_gate.u_cell.enable}} & orig.ram_ce;
-    works_mut = {2{mut.u_clock_gate.u_cell.enable}} & mut.ram_ce;
+    works_orig = {2{orig.`RAM_GATE.u_cell.enable}} & orig.ram_ce;
+    works_mut = {2{mut.`RAM_GATE.u_cell.enable}} & mut.ram_ce;
   end
 
   always_ff @(posedge clk) begin
@@ -102,7 +103,7 @@ module queue_gate_miter (
 
   // Reach the edges that the mutant removes, and reads through both macros
   always_ff @(posedge clk) begin
-    cover (!first && rst && orig.u_clock_gate.u_cell.enable && !mut.u_clock_gate.u_cell.enable);
+    cover (!first && rst && orig.`RAM_GATE.u_cell.enable && !mut.`RAM_GATE.u_cell.enable);
     cover (!first && works_orig == 2'b11 && orig.ram_we == 2'b00);
     cover (!first && orig.read_done == 2'b11 && data0_orig != data1_orig);
   end

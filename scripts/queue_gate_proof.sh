@@ -7,9 +7,9 @@ out=${1:-$root/build/queue_gate_proof}
 budget_s=${QUEUE_GATE_BUDGET_S:-600}
 
 # Make the two changed copies of the queue
-# The mutant drops the reset term of the unit clock gate's enable. The bad
-# copy drops the read-done term instead, which loses read data, so its proof
-# must fail.
+# The mutant drops the reset term of the unit enable, which the unit clock
+# gate and the macros' gate share. The bad copy drops the read-done term
+# instead, which loses read data, so its proof must fail.
 rm -rf "$out" && mkdir -p "$out"
 sed -e 's/^module reorder_queue (/module reorder_queue_mutant (/' \
     -e "s/assign unit_enable = rst | /assign unit_enable = 1'b0 | /" \
@@ -23,6 +23,29 @@ for copy in mutant bad; do
     exit 1
   fi
 done
+
+# Find the gate that clocks the macros
+# The miter compares the macros' working edges behind this gate, so it is
+# read from the RTL. Both macros must hang on one clock_gate instance.
+ram_gate=$(awk '
+  /^[ \t]*clock_gate[ \t]/ { gate = $2 }
+  /\.gclk\(/ { net = $0; sub(/.*\.gclk\(/, "", net); sub(/\).*/, "", net); driver[net] = gate }
+  /^[ \t]*sram_256x128[ \t]/ { ram = $2; macros++ }
+  ram != "" && /\.clk\(/ { net = $0; sub(/.*\.clk\(/, "", net); sub(/\).*/, "", net); clock[ram] = net; ram = "" }
+  END {
+    for (ram in clock) {
+      if (!(clock[ram] in driver)) { print "macro " ram " is clocked by " clock[ram] ", which no clock_gate drives"; exit 1 }
+      if (found != "" && driver[clock[ram]] != found) { print "the macros hang on " found " and " driver[clock[ram]]; exit 1 }
+      found = driver[clock[ram]]
+    }
+    if (macros != 2 || found == "") { print macros + 0 " macros found, not 2"; exit 1 }
+    print found
+  }' "$root/rtl/reorder_queue.sv")
+if [ $? -ne 0 ]; then
+  echo "queue gate proof: FAIL, $ram_gate in rtl/reorder_queue.sv"
+  exit 1
+fi
+echo "queue gate proof: the macros are clocked by $ram_gate"
 
 # Write the tasks
 cat > "$out/queue_gate.sby" <<SBY
@@ -43,9 +66,9 @@ smtbmc yices
 
 [script]
 plugin -i slang
-prove: read_slang --top queue_gate_miter clock_gate.sv ICGx2_ASAP7_75t_R.sv sram_256x128.sv reorder_queue.sv reorder_queue_mutant.sv queue_gate_miter.sv
-cover: read_slang --top queue_gate_miter clock_gate.sv ICGx2_ASAP7_75t_R.sv sram_256x128.sv reorder_queue.sv reorder_queue_mutant.sv queue_gate_miter.sv
-bad: read_slang --top queue_gate_miter clock_gate.sv ICGx2_ASAP7_75t_R.sv sram_256x128.sv reorder_queue.sv reorder_queue_bad.sv queue_gate_miter.sv
+prove: read_slang -D RAM_GATE=$ram_gate --top queue_gate_miter clock_gate.sv ICGx2_ASAP7_75t_R.sv sram_256x128.sv reorder_queue.sv reorder_queue_mutant.sv queue_gate_miter.sv
+cover: read_slang -D RAM_GATE=$ram_gate --top queue_gate_miter clock_gate.sv ICGx2_ASAP7_75t_R.sv sram_256x128.sv reorder_queue.sv reorder_queue_mutant.sv queue_gate_miter.sv
+bad: read_slang -D RAM_GATE=$ram_gate --top queue_gate_miter clock_gate.sv ICGx2_ASAP7_75t_R.sv sram_256x128.sv reorder_queue.sv reorder_queue_bad.sv queue_gate_miter.sv
 prep -top queue_gate_miter
 
 [files]
