@@ -138,6 +138,63 @@ rests on the macro's function as the kit's model gives it (an edge with chip
 enable low writes nothing, and its read data is never loaded), not on a model
 of its 256 words.
 
+Rerun with the macros on a clone of the queue gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The re-spin hangs each queue's two macros on ``u_ram_gate``, a clone of
+``u_clock_gate`` with the same ``unit_enable``, and keeps the read-done flags
+and read data registers on ``u_clock_gate``. The miter of ``145539b`` took the
+macros' working edges from ``u_clock_gate``. Because both gates share one
+enable it still held, but it no longer named the gate that the macros sit
+behind. Since commit ``fd6a61f`` the script reads that gate from
+``rtl/reorder_queue.sv`` (the ``clock_gate`` instance that drives the clock
+pins of both macros) and the miter takes the working edges and the cover of
+the removed edges from it. The mutant still removes the reset term from the
+shared enable, so it changes both gates.
+
+The rerun read the working tree on top of ``294b78d``, in which the clone was
+not yet committed (``rtl/reorder_queue.sv`` with blob ``1ab6552``). The
+script's folder was outside the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Expected
+     - Result with ``u_ram_gate``
+   * - ``prove``, the mutant
+     - pass
+     - pass, base case and induction, 3 s
+   * - ``cover``
+     - all reached
+     - all three reached at step 3
+   * - ``bad``, a copy without the read-done term of the enable
+     - fail
+     - fails the read-done equality at step 1
+
+::
+
+   queue gate proof: the macros are clocked by u_ram_gate
+   queue gate proof: prove ended PASS as expected
+   queue gate proof: cover ended PASS as expected
+   queue gate proof: bad ended FAIL as expected
+   queue gate proof: PASS, the mutant changes no output of reorder_queue and no working edge of its macros
+
+The search for the gate was seen failing on two broken copies of the RTL, and
+passing on the committed one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of ``rtl/reorder_queue.sv``
+     - Result
+   * - ``u_ram1`` moved back to ``gclk``
+     - ``FAIL, the macros hang on u_ram_gate and u_clock_gate``
+   * - ``u_ram0`` on ``clk``
+     - ``FAIL, macro u_ram0 is clocked by clk, which no clock_gate drives``
+   * - ``294b78d`` as committed, both macros on ``gclk``
+     - ``the macros are clocked by u_clock_gate``, then the same three verdicts as above
+
 Bench runs
 ----------
 
@@ -270,3 +327,4 @@ Not run
 * Mutant 18 with ``sequence`` on ``145539b``.
 * Sign-off's mutant check with another seed.
 * A proof of mutant 1 on the whole design. The proof covers the queue with free inputs, which includes every input that the rest of the design can give it.
+* Sign-off's bench, mutant and coverage checks on the RTL with ``u_ram_gate`` and the clone of the ingress gate. Only the queue gate proof was run again on it.
