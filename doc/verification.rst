@@ -223,9 +223,10 @@ disable passes it, and only the build with internal checks catches it.
 
 Each check of the hold was seen failing on a bad input when release 1.3
 added the hold as an ECO. Release 1.2's RTL fails ``alert_hold`` in both
-builds, and each bad copy of the hold or of the bench that the alert hold
-page of release 1.3 lists (commit ``d98b67c``) fails the build with internal
-checks.
+builds, and each bad copy of the hold or of the bench that the ECO's own page
+lists fails the build with internal checks. That page and the ECO's patches
+stay at release 1.3's commit ``d98b67c``, and ``runs/eco_alert_hold.rst``
+records the ECO's runs.
 
 Hold counter mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -484,3 +485,12 @@ fail the proof, which it does at its second step. The script passes only
 when all three end as expected::
 
    scripts/queue_gate_proof.sh build/queue_gate_proof
+
+The macros hang on ``u_ram_gate``, a clone of the unit gate ``u_clock_gate``
+with the same enable, and the read-done flags and read data registers stay on
+the unit gate. The script reads the gate that drives both macros' clock pins
+from ``rtl/reorder_queue.sv`` and prints it, and it fails when the macros hang
+on two gates or on a net that no gate drives. The mutant removes the reset
+term from the shared enable. The proof last ran on the uncommitted working
+tree above ``294b78d`` that adds the clone, and passed with the same three
+verdicts as on ``145539b`` (``runs/alert_hold_rtl.rst``).
