@@ -178,12 +178,16 @@ fails, and ends with ``views check: N of 6 checks passed``.
 
 Each speed grade has views of its own, written from the final layout of
 the judged change with the grade's functional constraints, and ``GRADE`` and
-``ECO`` pick them as for the other checks. The views of the alert hold ECO
-at 800 MHz go to ``build/alert_hold/flow/views`` and their logs and figures
-to ``build/checks_alert_hold/views``. Those of the 900 MHz grade go to
-``build/alert_hold/flow/views_900`` and ``build/checks_900_alert_hold/views``.
-With ``ECO=none`` the views of release 1.2 go to ``build/flow/views`` and
-``views_900``. The views' parasitics are extracted in OpenROAD from the
+``ECO`` pick them as for the other checks. The views of the release at
+800 MHz go to ``build/flow/views`` and their logs and figures to
+``build/checks/views``. Those of the 900 MHz grade go to
+``build/flow/views_900`` and ``build/checks_900/views``. A change named with
+``ECO=NAME`` writes its views beside its own layout, in
+``build/NAME/flow/views`` and ``views_900``, and its logs to
+``build/checks_NAME/views`` and ``build/checks_900_NAME/views``. Release
+1.3's views were written that way from the alert hold ECO's layout (run 33,
+``runs/views_eco.rst``), whose stage stays at commit ``d98b67c``. The views'
+parasitics are extracted in OpenROAD from the
 final DEF with the same rules and via resistances as sign-off's extraction
 (``scripts/views_parasitics.tcl``). Both grades must pass::
 
