@@ -187,8 +187,8 @@ via resistances of the platform's ``setRC.tcl``. ``make views-check``
 compares each corner's SPEF with that of the grade's sign-off run on the
 same DEF, and fails unless the nets are the same and the total capacitance
 and resistance lie within 0.1% (``runs/views_parasitics.rst``). On run 27
-the two agree to the digit at every corner (67,753 nets, 178.7348 pF and
-36,125.430 kohm). On the views of run 33 the check's flat timing gives
+and on the layout rebuilt with the alert hold in the RTL, the two agree to
+the digit at every corner. On the views of run 33 the check's flat timing gives
 430.7, 307.9 and 237.5 ps for ``clk`` at SS, TT and FF in both grades, the
 same as ``make
 clock-insertion`` with the record runs' parasitics. Release 1.2's views had

@@ -121,11 +121,54 @@ own cause::
    views extraction: FAIL, cannot read .../views_bad/extraction/other_run/parasitics/SS.spef
    views extraction: FAIL, the sign-off run in .../views_bad/extraction/other_run measured another layout than .../7_eco.def
 
+Rebuilt layout
+--------------
+
+The layout was then rebuilt into the build folder from the RTL with the
+alert hold folded in (``7_eco.def`` of 19:39, whose checksum begins
+``bc94a16f``, beside commit ``294b78d`` and the layout scripts then in the
+working tree). The runs below read a copy of that DEF.
+``signoff run signoff/collector.toml --only parasitics -j 4`` passed in
+503 s, with ``0 of 67033 loaded nets have no or partial parasitics`` at each
+corner and ``wire_capacitance_SS_pf`` at 174.0927 pF. Its exported
+``layout/final.def`` equalled the copy, and ``make views-extraction``
+passed in 48 s on the views' SPEF, which the new script extracted in 60 s::
+
+   views extraction: views        67033       174.0927        35949.759
+   views extraction: sign-off     67033       174.0927        35949.759
+   views extraction: total capacitance +0.0000% against sign-off's, tolerance 0.1%
+   views extraction: total resistance +0.0000% against sign-off's, tolerance 0.1%
+   views extraction: PASS at SS
+
+TT and FF gave the same lines, and each corner's file is sign-off's but for
+its date. The signal wires again cross V1 to V6 alone. ``make
+views-parasitics-bad views-extraction-bad`` passed on this layout too, in
+2 minutes 18 s, with the same failures (67,032 nets against 67,033 for the
+net left out).
+
+.. list-table:: Parasitics of the two layouts, views and sign-off alike, every corner
+   :header-rows: 1
+
+   * - Layout
+     - Nets
+     - Capacitance (pF)
+     - Resistance (kohm)
+   * - Run 27
+     - 67,753
+     - 178.7348
+     - 36,125.430
+   * - Rebuilt layout with the alert hold
+     - 67,033
+     - 174.0927
+     - 35,949.759
+
 Not checked
 -----------
 
-* The other five views checks and the rest of ``make views-check-bad`` were
-  not run with these changes. They do not read the extraction script.
+* The other six views checks and the rest of ``make views-check-bad`` were
+  not run with these changes, on either layout. They do not read the
+  extraction script, but the timing and port figures of the integration
+  notes were not taken again on the rebuilt layout.
 * The 900 MHz grade was not run. Its views are extracted from the same DEF
   by the same script, and the check reads that grade's own sign-off run.
 * Sign-off's extraction gives V9 a resistance of its own (6.3 ohm in its
