@@ -449,13 +449,20 @@ again. The rows are then filled again. The stage writes ``7_eco.odb``,
 current netlist it resized 3 drivers for slew, added 297 hold buffers and
 routed 708 nets again.
 
+A functional change to a frozen release runs as a stage of its own,
+``flow/eco_NAME.tcl``, which reads ``7_eco.odb`` and writes its layout to
+``build/NAME/flow/``. You select it with ``ECO=NAME``, and every target
+then judges that layout. Main holds no such change. Release 1.3's alert hold
+was one, and its stage, patches and sign-off configurations stay at commit
+``d98b67c`` (``runs/eco_alert_hold.rst``).
+
 Views for the next level
 ------------------------
 
 ``make block-views`` writes the views of the block into
-``build/alert_hold/flow/views/`` (``views_900/`` with ``GRADE=900``) from
-the final database of the alert hold ECO, and into ``build/flow/views/``
-from ``7_eco.odb`` with ``ECO=none``. Each timing model is written
+``build/flow/views/`` (``views_900/`` with ``GRADE=900``) from
+``7_eco.odb``, and with ``ECO=NAME`` into ``build/NAME/flow/views/`` from
+that change's final database. Each timing model is written
 in a session of its own with one corner's libraries, from the SDC without its
 driving cells, because a driver on the clock port would be counted into every
 arc of the model. The abstract closes every used layer over the whole block,
@@ -503,13 +510,13 @@ stages before it whose inputs changed.
    * - ``make final``
      - ``6_final.odb``, ``.def`` and ``.gds``: fill and supply connections
    * - ``make eco`` or ``make layout``
-     - ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``: the last repairs, the layout of release 1.2
-   * - ``make eco-layout``
-     - ``build/alert_hold/flow/alert_hold.odb``, ``.def``, ``.v`` and ``.gds``: the alert hold ECO on ``7_eco.odb``, the layout of release 1.3 that is signed off
+     - ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``: the last repairs, the final layout that sign-off reads
+   * - ``make eco-layout ECO=NAME``
+     - ``build/NAME/flow/NAME.odb``, ``.def``, ``.v`` and ``.gds``: a functional change on ``7_eco.odb`` (none on main)
    * - ``make block-views``
      - ``views/``: the abstract, the netlist, the SDC of each mode, Liberty and SPEF at SS, TT and FF, and the GDS
    * - ``make floorplan-check``
-     - the checks of this page on the placed design and the settings, and again on the ECO's final DEF (``ECO=none`` leaves that out)
+     - the checks of this page on the placed design and the settings, and with ``ECO=NAME`` again on that change's final DEF
    * - ``make floorplan-check-bad``
      - the same checks on copies of ``3_place.def`` with broken spares, each of which must fail (``build/checks/floorplan_bad/``)
    * - ``make flow-pictures``, ``make layout-picture``
