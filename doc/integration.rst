@@ -8,32 +8,30 @@ pipeline.
 
 The block comes in two speed grades of one layout, 800 MHz and 900 MHz,
 which differ only in the core clock's period and the bounds that follow it
-(see the constraints page). From release 1.3 on, the layout is run 33, the
-alert hold ECO on run 27, which is the layout of release 1.2
-(``build/alert_hold/flow/alert_hold.def``, ``runs/eco_alert_hold.rst``).
-The ECO adds 23 cells beside the monitor control, moves none, and changes
-only the behaviour of ``mon_alert`` (see the monitor section).
+(see the constraints page). Release 2.0 holds the alert in its RTL, and its
+layout is built from that RTL. Until that layout is measured, every figure on
+this page is one of run 33, the layout of release 1.3. Run 33 is release
+1.3's alert hold ECO on run 27, the layout of release 1.2. It adds 23 cells
+beside the monitor control, moves none, and changes only the behaviour of
+``mon_alert`` (see the monitor section). The ECO's stage and patches stay at
+commit ``d98b67c``, and ``runs/eco_alert_hold.rst`` records its runs.
 
-The views, their checks and the port timing on this page come from ``make
-block-views views-check port-timing`` for each grade on run 33, which the
-ECO stage of commit ``5ddf4c1`` wrote (``runs/views_eco.rst``). The clock
-insertion, power and drop figures come from ``make integration-figures``
-for each grade on run 33 and the record sign-off run of that grade on it
-(``build/signoff/collector_alert_hold`` and ``collector_900_alert_hold``),
+The views, their checks and the port timing of run 33 come from ``make
+block-views views-check port-timing`` for each grade, run with the ECO's
+stage of commit ``5ddf4c1`` (``runs/views_eco.rst``). The clock insertion,
+power and drop figures of run 33 come from ``make integration-figures`` for
+each grade on that layout and the record sign-off run of that grade on it,
 in the same build. Figures that differ between the grades are given for
 each.
 
 ``make integration-figures`` measures the clock, power and drop figures
-again on the final layout and the sign-off run of one speed grade and one
-change, and writes them to a folder of that grade and change. ``GRADE``
-picks the grade (``800``, the default, or ``900``) and ``ECO`` the change
-(``alert_hold``, the default, or ``none`` for release 1.2). The 800 MHz
-grade of the ECO reads ``build/signoff/collector_alert_hold`` and writes
-``build/integration_alert_hold``, and ``GRADE=900`` reads
-``build/signoff/collector_900_alert_hold`` and writes
-``build/integration_900_alert_hold``. With ``ECO=none`` the names lose
-``_alert_hold``. ``make port-timing`` takes ``GRADE`` and ``ECO`` in the
-same way. You can name another layout, sign-off run and idle-power result
+again on the final layout and the sign-off run of one speed grade, and
+writes them to a folder of that grade. ``GRADE`` picks the grade (``800``,
+the default, or ``900``). The 800 MHz grade reads ``build/signoff/collector``
+and writes ``build/integration``, and ``GRADE=900`` reads
+``build/signoff/collector_900`` and writes ``build/integration_900``. A
+functional change named with ``ECO=NAME`` adds ``_NAME`` to each folder.
+``make port-timing`` takes ``GRADE`` and ``ECO`` in the same way. You can name another layout, sign-off run and idle-power result
 with ``FINAL_DEF``, ``SIGNOFF_OUT`` and ``IDLE_POWER_RESULTS``, and each
 target fails unless the sign-off run measured that layout. The SRAM view is
 typical-only and the monitor's views are written from the power team's
@@ -43,27 +41,26 @@ estimates.
 Views
 -----
 
-``make block-views`` writes every view into ``build/alert_hold/flow/views``
-from the ECO's final layout, with the constraints of the 800 MHz grade, and
-``make block-views GRADE=900`` into ``build/alert_hold/flow/views_900`` with
-those of the 900 MHz grade. With ``ECO=none`` the views of release 1.2 go to
-``build/flow/views`` and ``views_900`` from run 27. The two grades' sets
-differ only in the functional constraints and the timing models. The
-parasitics are extracted from the final DEF with the extraction that
-sign-off uses, and each Liberty view is written in a session with one corner
+``make block-views`` writes every view into ``build/flow/views`` from the
+final layout, with the constraints of the 800 MHz grade, and ``make
+block-views GRADE=900`` into ``build/flow/views_900`` with those of the
+900 MHz grade. With ``ECO=NAME`` they go to ``build/NAME/flow/`` instead. The
+two grades' sets differ only in the functional constraints and the timing
+models. The parasitics are extracted from the final DEF with the extraction
+that sign-off uses, and each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs
 hold the block's own delays only. ``make views-check`` then checks each view
 as you will use it (see the checks page), and ``runs/block_views.rst`` and
 ``runs/views_eco.rst`` have the figures of the runs. All six checks passed
-on the ECO's views for each grade, and the netlist was proved equal to the
-RTL with the ECO's change.
+on run 33's views for each grade, and the netlist was proved equal to
+release 1.3's RTL, which carried the hold as a patch.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Check on the ECO's views, each grade
+     - Check on run 33's views, each grade
    * - Layout
      - ``collector.gds``
      - none, a copy of the final GDS
@@ -153,7 +150,7 @@ uncertainty. The clock-to-output arcs are nominal and take your derate. The
 models are written in the functional mode. The scan shift mode has its
 constraints but no model.
 
-Timed so, the models of the ECO's views agree with flat timing of the block
+Timed so, the models of run 33's views agree with flat timing of the block
 within 1.93 ps at every corner, in both grades, on every figure but those of
 the two reset ports below. On run 21 they had differed by up to 5.5 ps, because long
 wires stood between the clock and some input pins and their first cells,
@@ -208,8 +205,8 @@ writes the worst setup and hold slack of each port group to the grade's
 folder. The Liberty views agree with these figures within the 1.93 ps of
 the views check, the resets aside (see the timing models section). Hold does
 not depend on the grade, and every setup slack of a ``clk`` port is 139 ps
-smaller at 900 MHz. Against run 27 the ECO moves only ``mon_alert`` by more
-than 0.1 ps.
+smaller at 900 MHz. Against run 27, the alert hold's cells of run 33 move
+only ``mon_alert`` by more than 0.1 ps.
 
 .. list-table:: Port timing of run 33, 800 MHz grade, functional mode, from ``make port-timing``
    :header-rows: 1
@@ -308,8 +305,9 @@ matches the sign-off run's own figure within 0.1 ps at every corner. Clock
 gates are not counted as sinks, and the SRAM and monitor clock pins are
 listed on their own rows. Each session takes about 3 minutes and 2 GB, and
 ``make -j2`` runs two of them at once. Both grades' record runs give the
-same table. The ECO moves no cell of the tree. Its five new registers join the ``clk`` registers (20,558 against
-20,553 on run 27), and no figure moves by more than 0.1 ps from run 27's.
+same table. Run 33 keeps every cell of run 27's tree. The alert hold's five
+registers join the ``clk`` registers (20,558 against 20,553 on run 27), and
+no figure moves by more than 0.1 ps from run 27's.
 
 .. list-table:: Insertion delay of run 33 from the clock port, min, mean and max (ps), both grades
    :header-rows: 1
@@ -345,9 +343,9 @@ The insertion delay is that of the layout, so it is the same in both grades.
 that its mean arrival at SS lies close to that of ``clk``. In scan shift both
 clocks come from one tester clock, and the delay keeps the ``pclk`` registers
 from launching far ahead of the ``clk`` registers that they feed. In
-functional use the two clocks are unrelated. The SRAMs hang on the register
-tree; their mean arrival lies 9 to 12 ps after that of the registers, and
-the latest SRAM 5 ps (SS) after the latest register. The SRAM view is typical-only, so its clock pin load is the same
+functional use the two clocks are unrelated. On run 33 the SRAMs hang on
+the register tree. Their mean arrival lies 9 to 12 ps after that of the
+registers, and the latest SRAM 5 ps (SS) after the latest register. The SRAM view is typical-only, so its clock pin load is the same
 at every corner. All three corners use one extraction, because the ASAP7
 platform has one set of extraction rules. The clock ports load the core's
 tree with 1.3 to 1.5 fF on ``clk`` and 0.7 fF on ``pclk``: each clock's
@@ -505,7 +503,7 @@ exact rules, and the table below compares the two releases. E is the
 
    * - Event
      - Release 1.2
-     - Release 1.3
+     - From release 1.3
    * - The level reaches the threshold
      - ``mon_alert`` rises 2 ``clk`` cycles later
      - The same
