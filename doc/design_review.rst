@@ -4,10 +4,10 @@ Design review
 The plan of the collector was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. A
 second round worked four more cases through the plan later, a third round
-the plan of the 900 MHz grade, and a fourth the plan of the alert hold ECO
-of release 1.3, cycle by cycle through the change. Each finding below has its failing
-case, the change that the plan and the interface took, and the test or run
-that covers it. Bench runs are named by their plusargs (``test=NAME``); the
+the plan of the 900 MHz grade, a fourth the plan of the alert hold ECO of
+release 1.3, cycle by cycle through the change, and a fifth the plan of the
+release 2.0 re-spin. Each finding below has its failing case, the change
+that the plan and the interface took, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``); the
 protocol models are described in the protocol models page.
 
 First round
@@ -165,7 +165,7 @@ Alert hold ECO
      - high
      - A single hold lasts 16 ``clk`` cycles, under 2 ``pclk`` cycles, while a ``MON_CODE`` read returns a sample 3 or more ``pclk`` cycles old and new monitor settings reach the core within 40 ``pclk`` cycles. A read or a write aimed into one hold sees the same as in release 1.2, so tests built that way pass on the released RTL.
      - The tests keep the hold alive: a chatter of one-cycle alerts at most 15 cycles apart for more than 60 ``pclk`` cycles, with reads, a COMMIT, an ERROR clear and a threshold write inside it, and single crossings with gaps of 1, 15, 16 and 17 cycles checked at the exact fall cycle.
-     - ``test=alert_hold`` of the patched bench, which fails on release 1.2's RTL (the ECO page).
+     - ``test=alert_hold``, part of the bench in ``tb/`` since release 2.0. Its failure on release 1.2's RTL is recorded in the ECO's own page at release 1.3's commit ``d98b67c``.
    * - A2
      - high
      - The disable rule was tied to the cycle after the alert's fall, which does not exist while the hold keeps ``mon_alert`` high, and "an enable" could be read as any reload of the monitor settings, so that each COMMIT would end the hold and give the power manager the rising edge that the change removes.
@@ -174,6 +174,56 @@ Alert hold ECO
    * - A3
      - medium
      - CI ran the released configurations' bench and the floorplan check read only the placed design, so a fault of the ECO's bench, netlist or layout would land unseen.
-     - CI applies the ECO, runs the bench of both ECO configurations (mutants and coverage at 800 MHz), proves the ECO's netlist, and holds the ECO's final DEF to the keep-outs, pins and chains.
-     - ``.ci/run`` (``make ci``), ``make floorplan-check`` on the ECO's DEF, ``make eco-equiv``.
+     - While the ECO stood, CI applied it, ran the bench of both ECO configurations (mutants and coverage at 800 MHz), proved the ECO's netlist, and held the ECO's final DEF to the keep-outs, pins and chains. Since release 2.0 the hold is in ``rtl/`` and ``tb/``, so CI's bench, mutants, coverage and proof of the placed netlist judge it like any other logic.
+     - At ``d98b67c``: ``.ci/run``, ``make floorplan-check`` on the ECO's DEF and ``make eco-equiv`` (``runs/eco_alert_hold.rst``). On main: ``.ci/run`` (``make ci``).
 
+
+Release 2.0 re-spin
+-------------------
+
+The plan of release 2.0 folds the alert hold into the RTL and changes the
+clock structure to cut the hold cells. It was reviewed before its work, from
+the requirements, the plan, the released RTL, bench, flow, clocking and hold
+records and the sign-off command's help, by working cases through the plan
+at mode changes and against the budgets. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The plan put the registers that drive an SRAM on that SRAM's gated clock. Each engine's ``beat_data`` registers feed three stores at once (the queue, the line store through the write arbiter, and the left store), each behind its own gate. On the line store's gate, which opens for reset, a line write request, a line read or read done, a record beat raises only the queue write. The gate stays shut, the beat is not loaded, and the queue writes a stale entry.
+     - No register moves onto another store's gate. Each reorder queue's two macros are clocked by ``u_ram_gate``, a clone of the queue's unit gate with the same enable, which the layout hangs on an early branch of the tree (``flow/clock_early.tcl``). No write registers are added.
+     - The bench on the changed RTL (``test=workload``, ``test=latency``, ``test=ownership``). The equivalence proofs. The hold breakdown before and after (``make hold-breakdown``, and ``make hold-trial`` on a tree trial).
+   * - P2
+     - high
+     - Clocking the port registers ahead of their unit gate breaks equivalence. ``port_data`` and ``port_type`` load with no enable of their own, so with the gate shut (no valid beat, nothing pending) a change on ``eng_data`` is loaded by the netlist and held by the RTL. About 528 register points differ, and the equivalence and RTL checks fail. Only ``make signoff`` would show it, because CI's proof ends at global placement.
+     - The port and beat registers are clocked by ``u_data_gate``, a clone of the ingress unit gate with the same enable, on an early branch. The port registers keep their enable. The early branch is bounded by sign-off's port skew (62.5 ps at 800 MHz, 55.6 ps at 900 MHz), while clearing the input hold by the branch alone would need about 47 to 53 ps at SS.
+     - The equivalence proofs in CI and in sign-off. Sign-off's clocks check (port skew). The hold breakdown.
+   * - P3
+     - high
+     - Spare flip-flops as first planned fail the checks. A tied clock pin leaves a register without a clock. ``dont_touch`` on a flip-flop that sits on the tree stops the tree builder. The floorplan check fails any scan flip-flop that is on no chain. Listing the spares' failures as a fault of the sign-off command contradicts a release that needs ``SIGNOFF PASS``.
+     - Each spare flip-flop hangs on a leaf of its region's gated clock with D, SI and SE tied. ``dont_touch`` is set only on spare gates and tie cells. The floorplan check exempts ``spare_*`` by name and still fails any other scan flip-flop off a chain. The spares are designed to pass every check, and the release needs ``SIGNOFF PASS`` with them (floorplan page, section Spare cells).
+     - The early sign-off runs and the floorplan check of ``runs/spare_cells.rst``. ``make floorplan-check-bad``, which shows each spare item failing on broken copies. The early run was seen to pass a copy with one spare clock tied, so only the floorplan check (``spare_isolation``) catches that. The release's sign-off run (constrained, structure, equivalence, clocks).
+   * - P4
+     - medium
+     - The lock now holds release 1.3's bench, which no release commit has in ``tb/``, so signing off release 1.2 or 1.3 again at its own commit fails the lock check. The plan also asked every surviving mutant for a better test, which the locked bench cannot take.
+     - Release 1.3's release run was made before the lock moved. ``make`` at an earlier release's commit rebuilds its database and GDS, and signing it off again needs the locked bench and limits of its time. The mutant bars are held on the locked bench, and a survivor that needs a new test is listed with the test that would show it.
+     - ``runs/release_1_3.rst`` (lock check passed at ``d98b67c``). The README's note on earlier releases. The verification page, section Mutants, with each survivor and the test or proof that shows it.
+   * - P5
+     - medium
+     - The hold cells were counted by instance name (``hold*``), so a delay cell placed under another name by the input stage or a flow script would empty the input class while the paths carry the same delay. Run 27's count also differed from its repair messages by 31 cells, which were not traced.
+     - Every delay cell, and every buffer that the breakdown traces to a hold endpoint, is counted with its area, whatever its name or source. Run 27 is recounted that way first, and the 31 cells are traced.
+     - ``runs/hold_buffers.rst``, sections Run 27 counted by cause and the 31 cells that the repair messages miss. ``make hold-breakdown`` on run 27 and on the release 2.0 layout, and ``make hold-trial``.
+
+Also noted without a change: ungating about 530 port flip-flops would add
+roughly 0.2 to 0.3 mW at idle against about 1.5 mW of room under the 15%
+limit. The 900 MHz input paths keep their setup with an early port branch.
+About 650 spare cells add about 0.15 point of utilization. The alert hold
+brings the bench to twelve runs.
