@@ -9,8 +9,9 @@ pipeline.
 The block comes in two speed grades of one layout, 800 MHz and 900 MHz,
 which differ only in the core clock's period and the bounds that follow it
 (see the constraints page). Release 2.0 holds the alert in its RTL, and its
-layout is built from that RTL. Until that layout is measured, every figure on
-this page is one of run 33, the layout of release 1.3. Run 33 is release
+layout is built from that RTL. Until that layout is measured in full, the
+figures on this page are those of run 33, the layout of release 1.3, unless
+they name the rebuilt layout. Run 33 is release
 1.3's alert hold ECO on run 27, the layout of release 1.2. It adds 23 cells
 beside the monitor control, moves none, and changes only the behaviour of
 ``mon_alert`` (see the monitor section). The ECO's stage and patches stay at
