@@ -58,6 +58,7 @@ module engine_ingress
   logic port_valid;
   logic [3:0] port_type;
   logic [127:0] port_data;
+  logic data_gclk;
 
   logic [3:0] beat_type [3];
   logic [127:0] beat_data [3];
@@ -121,17 +122,30 @@ module engine_ingress
     .gclk(gclk)
   );
 
+  // Clock the port and beat registers from a clone of the unit gate
+  // The clone has the unit's enable, and the layout hangs it on an early
+  // branch of the tree, so that the inputs meet hold at their first
+  // registers without delay cells. The beat registers follow the port
+  // registers onto it, so that the path between them keeps its hold; the
+  // macros that they write are clocked earlier still.
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gclk(data_gclk)
+  );
+
   // Register the port
   assign eng_ready = ready_q;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge data_gclk) begin
     if (rst)
       port_valid <= 1'b0;
     else
       port_valid <= eng_valid & eng_ready;
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge data_gclk) begin
     port_type <= eng_type;
     port_data <= eng_data;
   end
@@ -154,7 +168,7 @@ module engine_ingress
   // The write stage and the skid share three entries, and the head entry
   // drives the write. The grant only moves the pointers, so it never reaches
   // the enables of the wide data registers.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge data_gclk) begin
     if (port_valid) begin
       beat_type[write_ptr] <= port_type;
       beat_data[write_ptr] <= port_data;

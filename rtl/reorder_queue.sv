@@ -17,6 +17,7 @@ module reorder_queue (
 );
 
   logic gclk;
+  logic ram_gclk;
   logic unit_enable;
 
   logic [1:0] write_sel;
@@ -37,6 +38,17 @@ module reorder_queue (
     .gclk(gclk)
   );
 
+  // Clock the macros from a clone of the unit gate
+  // The clone has the unit's enable, and the layout hangs it on an early
+  // branch of the tree, so that the write data meets the macros' hold
+  // without delay cells.
+  clock_gate u_ram_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gclk(ram_gclk)
+  );
+
   // Steer the write by entry parity, reads first
   assign read_sel = {qr_en1, qr_en0};
   assign write_sel = {qw_req & qw_index[0], qw_req & ~qw_index[0]};
@@ -48,7 +60,7 @@ module reorder_queue (
   assign ram_addr[1] = qr_en1 ? qr_addr1 : qw_index[8:1];
 
   sram_256x128 u_ram0 (
-    .clk(gclk),
+    .clk(ram_gclk),
     .ce(ram_ce[0]),
     .we(ram_we[0]),
     .addr(ram_addr[0]),
@@ -57,7 +69,7 @@ module reorder_queue (
   );
 
   sram_256x128 u_ram1 (
-    .clk(gclk),
+    .clk(ram_gclk),
     .ce(ram_ce[1]),
     .we(ram_we[1]),
     .addr(ram_addr[1]),
