@@ -19,6 +19,9 @@ unset_dont_touch [get_nets -of_objects [get_ports $scan_en_port]]
 # Stitch the scan chains and check the constraints again, now that the scan
 # outputs are driven
 source flow/scan_stitch.tcl
+
+# Place the spare cell clusters, once the chains are stitched
+source flow/spare_cells.tcl
 check_constraints place
 
 # Report timing before repair
@@ -33,6 +36,25 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
 # Put the inputs that global placement had buffered behind port buffers too,
 # and keep the nets from the pins to the port buffers
 source flow/port_buffers.tcl
+
+# Make the port buffer of each data input a delay cell. The specification
+# lets these inputs change at the mean clock arrival, and the derates count
+# on the whole clock path of their first registers, so each needs some 40 ps
+# at FF. One delay cell at the pin gives that, where hold repair behind the
+# port buffer took two or three cells an input.
+set delay_master [[ord::get_db] findMaster $input_delay_master]
+set delayed 0
+foreach pattern $input_delay_ports {
+  foreach port [get_ports $pattern] {
+    set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    $buffer swapMaster $delay_master
+    set_dont_touch [get_cells [$buffer getName]]
+    incr delayed
+  }
+}
+puts "place: $delayed input port buffers made $input_delay_master"
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 

@@ -33,6 +33,11 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 estimate_parasitics -placement
 
+# Hang the clone gates on early branches, then take the port budgets again
+source flow/clock_early.tcl
+source flow/constraints.tcl
+estimate_parasitics -placement
+
 # Order the chains by the tree
 source flow/scan_reorder.tcl
 estimate_parasitics -placement

@@ -38,6 +38,73 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Take out the hold cells that the extracted layout does not need. The
+# earlier stages repair hold on estimates, to a margin, and each stage on
+# the misses that it sees, so some cells keep more slack than their own
+# delay. A cell goes where the worst hold slack through it, less its
+# largest delay at any corner, stays above the margin. Cells go one at a
+# time, so that each sees the slack that the ones before left.
+set recovered {}
+set recovered_nets {}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} continue
+  if {![string match HB* $master] && !([string match hold* [$inst getName]] && [string match BUF* $master])} continue
+  lappend candidates [list [get_property [get_pins [$inst getName]/Y] slack_min] $inst]
+}
+proc cell_delay {name scene} {
+  tee -quiet -variable arcs [list report_dcalc -from [get_pins $name/A] -to [get_pins $name/Y] -scene $scene -digits 2]
+  set delay 0.0
+  foreach {all value} [regexp -all -inline {Delay = ([-0-9.]+)} $arcs] {
+    set delay [expr {max($delay, $value)}]
+  }
+  return $delay
+}
+
+proc hold_slack_through {pin scene} {
+  tee -quiet -variable text [list report_checks -path_delay min -through $pin -scene $scene -format end]
+  set worst ""
+  foreach {all slack verdict} [regexp -all -inline {\s([-0-9.]+) \((VIOLATED|MET)\)} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+foreach entry [lsort -real -decreasing -index 0 $candidates] {
+  set inst [lindex $entry 1]
+  set name [$inst getName]
+  set output [get_pins $name/Y]
+  set slack [get_property $output slack_min]
+  set fast [cell_delay $name func_FF]
+  set slow [cell_delay $name func_SS]
+  if {$fast <= 0 || $slack - $fast < $hold_margin} continue
+
+  # Judge each mode and corner where the slack leaves less than the slow
+  # delay, with that corner's own delay
+  if {$slack - $slow < $hold_margin} {
+    set spare 1
+    foreach {mode file} $stage_modes {
+      foreach corner $stage_corners {
+        set through [hold_slack_through $output ${mode}_$corner]
+        set delay [expr {$corner eq "SS" ? $slow : $fast}]
+        if {$through ne "" && $through - $delay < $hold_margin} {
+          set spare 0
+        }
+      }
+    }
+    if {!$spare} continue
+  }
+  set input_net [[[$inst findITerm A] getNet] getName]
+  set output_net [[[$inst getFirstOutput] getNet] getName]
+  remove_buffers $name
+  lappend recovered $name
+  lappend recovered_nets $input_net $output_net
+}
+puts "eco: [llength $recovered] hold cells taken out of [llength $candidates]"
+
 # Repair slew, load, setup and hold within the routes that stand
 remove_fillers
 global_route -start_incremental
@@ -78,6 +145,12 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach name $recovered_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {

@@ -131,16 +131,18 @@ proc nearest_index {members position} {
   return $best
 }
 
-# A lockup latch keeps its function when a repair swaps its threshold flavour
+# A lockup latch keeps its function when a repair swaps its threshold
+# flavour or its drive
 proc is_lockup {inst} {
   global lockup_master
-  string match [regsub {_[A-Z]+$} $lockup_master _*] [[$inst getMaster] getName]
+  string match [regsub {x[0-9].*$} $lockup_master x*] [[$inst getMaster] getName]
 }
 
 # Map each chain element to the next, from the scan inputs of flops and
 # lockup latches and the A pins of the scan_out gates
 set next {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     set pin [$inst findITerm SI]

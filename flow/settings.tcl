@@ -115,6 +115,8 @@ set clock_layers M4-M7
 set place_density 0.60
 set place_setup_margin 80
 set port_buffer_master BUFx4_ASAP7_75t_R
+set input_delay_master HB4xp67_ASAP7_75t_R
+set input_delay_ports {eng*_data* eng*_type* apb_paddr* apb_pwdata*}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # Spare cells
@@ -143,15 +145,29 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_limit 12
 
+# Early branches: each gate, the mean offset of its loads from clk's mean
+# arrival at SS, and the largest offset of any one (0 for none), in ps
+set early_gates {
+  u_ingress*.u_data_gate.u_cell -48 53
+  u_queue*.u_ram_gate.u_cell -60 0
+}
+set early_buffer BUFx8_ASAP7_75t_R
+set early_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set early_buffer_ps 35
+set early_wire_ps_per_um 0.25
+set early_tries 6
+set early_direct_um 30
+
 # Repair hold to the largest move of hold slack between the tree stage and
 # the extracted layout, the 1st percentile of each endpoint class with
 # estimates from the extraction rules (SRAM inputs, 7.0 ps)
 set hold_margin 7
 set hold_buffer_percent 40
 
-# Let hold repair alone use the delay cells, which the bar on *xp* cells
-# above would keep out
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Let hold repair alone use the two longest delay cells, which the bar on
+# *xp* cells above would keep out, so that a path that needs some 30 to 60 ps
+# takes one cell rather than two or three short ones
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing. Signals may use M1 to M7, but the router starts at M2, because M1
 # holds the cells' pins and a router wire on M1 beside a pin's contact breaks
