@@ -3,13 +3,13 @@
 # In scan shift the tester drives clk and pclk in phase, and pclk's small
 # tree reaches its registers well before clk's, so every path from pclk to
 # clk misses hold by the gap. Delay pclk at its root with a chain of buffers
-# until its mean arrival at the slow corner reaches clk's, since the paths
-# with the least logic run from pclk to clk. In functional use the clocks
+# until its mean arrival at the slow corner passes clk's by the margin,
+# since the paths with the least logic run from pclk to clk. In functional use the clocks
 # are unrelated and the delay costs nothing.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set balance_master [$db findMaster $clock_balance_buffer]
-set target [mean_clock_arrival clk func_SS]
+set target [expr {[mean_clock_arrival clk func_SS] + $clock_balance_margin}]
 set arrival [mean_clock_arrival pclk func_SS]
 set port_net [[$block findBTerm pclk] getNet]
 set added 0

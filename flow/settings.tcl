@@ -145,6 +145,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_limit 12
 
+# Delay pclk past clk's mean by this much at SS (ps). With pclk at the mean,
+# the handshakes' payload missed hold in shift mode by up to 15 ps at FF, and
+# the repair gave those paths some 230 cells.
+set clock_balance_margin 30
+
 # Early branches: each gate, the mean offset of its loads from clk's mean
 # arrival at SS, and the largest offset of any one (0 for none), in ps
 set early_gates {
