@@ -140,6 +140,68 @@ from its leaf to the net above, to clock it one buffer earlier, clocked it
 later instead, because those nets are trunks that end far from the SRAMs
 (``runs/hold_buffers.rst``).
 
+Early branches
+--------------
+
+From release 2.0 on, two kinds of registers and macros hang on clones of
+their unit gate, each with the unit's own enable, so the function is
+unchanged: each engine's port and beat registers on ``u_data_gate``, and
+each reorder queue's two macros on ``u_ram_gate``. Once the tree is built,
+``flow/clock_early.tcl`` moves each clone onto a net of ``clk``'s top tree,
+either directly where one passes within 30 um or through a buffer of its
+own at that net's sink nearest the gate, so that the trunk keeps its load
+and the tree builder's balance holds for every other branch. The buffers of
+a clone's own subtree become BUFx12, for a sharp edge at its registers.
+
+.. list-table:: Targets of the early branches (offsets from ``clk``'s mean arrival at SS)
+   :header-rows: 1
+
+   * - Gate
+     - Loads
+     - Target
+     - Bound
+   * - ``u_ingress*.u_data_gate``
+     - port registers (aimed) and beat registers
+     - earliest at FF
+     - every port register within 53 ps of the mean at SS and FF
+   * - ``u_queue*.u_ram_gate``
+     - two macros
+     - -60 ps
+     - none
+
+Sign-off holds every register on a port path to within 5% of the period of
+the mean arrival at every corner, 55.6 ps at 900 MHz, and the bound of 53
+ps keeps 2.6 ps of that for the move from the tree's estimates to the
+extracted layout. A branch that runs through a long wire gains about twice
+as much at SS as at FF, because the wire's delay does not scale with the
+corner, so the data gates take the choice that brings their port registers
+earliest at FF within the bound. They come 20 to 26 ps ahead of the mean at
+FF, where the inputs need some 45 ps, so each data input also gets an HB4
+delay cell as its port buffer (``flow/3_place.tcl``). The macros' 60 ps
+are the most that the queues' read data keeps its hold with, since the
+macros' view has one delay for every corner. Moving them 120 ps early (a
+trial of ``runs/respin_hold.rst``) cleared their write data and broke the
+read data registers' hold at SS.
+
+What the branches move:
+
+* The beat registers follow the port registers, so the path between them
+  keeps its hold, and the macros that they write are earlier still.
+* Setup from the port registers inward gains the branch's lead, and the
+  inputs' own setup loses it. The clone gates' enables lose it too, and
+  placement, which times ideal clocks, does not see that: the tree stage's
+  setup before repair misses -55.6 ps on some clock gate enables and a few
+  SRAM write-data bits, and the stage's repair closes it.
+* Idle power changes only by the clone gates and their buffers, because
+  each clone gates its registers exactly as the unit gate did.
+
+A trunk of four BUFx16f repeaters from the pin to the first branch point
+was also tried, and put the mean arrival 48 ps later at SS. The root stays
+a single BUFx12 at the pin, as in release 1.2. ``flow/clock_balance.tcl``
+delays ``pclk`` 30 ps past ``clk``'s mean at SS, because the handshakes'
+payload missed hold in shift mode by up to 15 ps at FF with ``pclk`` at the
+mean.
+
 Timing after the tree
 ---------------------
 
