@@ -168,13 +168,46 @@ fails the check. A chain ends on whatever flop lies last in place, and most
 flops have no reset, so the stitching gates each ``scan_out`` with
 ``scan_en``: with ``scan_en`` low, ``scan_out`` is 0.
 
+Floorplan check
+---------------
+
+``make floorplan-check`` holds the placed design and the layout settings to
+the floorplan and scan targets, and ``make signoff`` and CI run it too. Each
+item prints ``check_floorplan: ITEM passed`` or ``FAILED`` with its figure,
+and the floorplan page gives the target of each. Five items judge the spare
+cells, which are named ``spare_cN_*`` by cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - What passes
+   * - ``spare_clusters``
+     - The number of clusters is that of the settings
+   * - ``spare_kinds``
+     - Every cluster holds each kind of spare in the count of the settings
+   * - ``spare_reach``
+     - Every register lies within the settings' reach of a cluster's centre, by wire
+   * - ``spare_keepout``
+     - No spare lies in a macro's halo or the monitor's keep-out
+   * - ``spare_isolation``
+     - Every spare input is on a tie cell of its own cluster, a spare flip-flop's clock comes from a clock port, and no spare output reaches a port or a cell outside its cluster
+
+The other items are ``utilization``, ``aspect``, ``monitor_centre``,
+``monitor_halo``, ``monitor_obstruction``, ``pin_sides``,
+``macro_orientation``, ``scan_chains`` (which exempts the spare flip-flops
+by name and fails any other scan flip-flop off a chain) and
+``routing_layers``. ``make floorplan-check-bad`` shows the spare items
+failing (see Bad inputs).
+
 Hand-off views
 --------------
 
 ``make views-check`` checks each view that ``make block-views`` writes, as
 the integrator of the decoder core will use it. It builds the views first if
-the layout has changed, runs six checks one after the other, goes on when one
-fails, and ends with ``views check: N of 6 checks passed``.
+the layout has changed, runs seven checks one after the other, goes on when one
+fails, and ends with ``views check: N of 7 checks passed``.
 
 Each speed grade has views of its own, written from the final layout of
 the judged change with the grade's functional constraints, and ``GRADE`` and
@@ -184,9 +217,7 @@ the judged change with the grade's functional constraints, and ``GRADE`` and
 ``build/flow/views_900`` and ``build/checks_900/views``. A change named with
 ``ECO=NAME`` writes its views beside its own layout, in
 ``build/NAME/flow/views`` and ``views_900``, and its logs to
-``build/checks_NAME/views`` and ``build/checks_900_NAME/views``. Release
-1.3's views were written that way from the alert hold ECO's layout (run 33,
-``runs/views_eco.rst``), whose stage stays at commit ``d98b67c``. The views'
+``build/checks_NAME/views`` and ``build/checks_900_NAME/views``. The views'
 parasitics are extracted in OpenROAD from the
 final DEF with the same rules and via resistances as sign-off's extraction
 (``scripts/views_parasitics.tcl``). Both grades must pass::
@@ -216,6 +247,9 @@ final DEF with the same rules and via resistances as sign-off's extraction
    * - ``views-spef``
      - Each corner's SPEF reads onto the netlist without a warning, and every driver without parasitics drives nothing
      - OpenROAD
+   * - ``views-extraction``
+     - Each corner's SPEF has the nets of the grade's sign-off run on the same final DEF (``VIEWS_SIGNOFF_RUN``, by default the grade's sign-off folder), and its total capacitance and resistance lie within 0.1% of that run's ``parasitics/CORNER.spef``. A line of a form that the extractor does not write, a missing file or a run of another layout fails
+     - Tcl
    * - ``views-monitor``
      - The monitor's views hold the power team's figures in every corner (below)
      - OpenROAD
@@ -325,9 +359,34 @@ grade's folders, and each must pass for both grades.
    * - ``views-spef-bad``
      - the SS SPEF without its first net
      - A driver with loads has no parasitics
+   * - ``views-parasitics-bad``
+     - a copy of ``setRC.tcl`` without the V6 via resistance
+     - Signal wires cross V6, which has no resistance
+   * - ``views-extraction-bad``
+     - the SS SPEF with a net left out, with every resistance 1% lower, and with a section that the check does not read, a sign-off run without its SPEF, and a sign-off run of another layout
+     - Each case fails for its own cause
    * - ``views-monitor-bad``
      - the monitor's SS Liberty with 250 ps from clock to output
      - The clock to output is not 240 ps
+
+``make floorplan-check-bad`` edits copies of the placed design
+(``FLOORPLAN_BAD_SOURCE``, by default ``build/flow/3_place.def``) with the
+scripts in ``tests/cases/floorplan`` and runs the floorplan check on each.
+It succeeds only when every item named below fails on its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Edit
+     - Items that must fail
+   * - ``spares_broken``
+     - the north quarter's spare clusters removed, a tie cell removed, a spare moved into the monitor's keep-out and a spare flip-flop renamed off the ``spare_*`` exemption
+     - ``spare_clusters``, ``spare_kinds``, ``spare_reach``, ``spare_keepout``, ``spare_isolation``, ``monitor_halo``, ``scan_chains``
+   * - ``spare_clock_tied``
+     - a spare flip-flop's clock tied low, which the early sign-off run lets pass
+     - ``spare_isolation``
 
 ``tests/cases/scan_small.v`` is a small stitched netlist of eight chains with
 an inverter, a lockup latch and a clock gate on them and a gate with
