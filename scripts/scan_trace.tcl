@@ -164,18 +164,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   append args " +length_$chain=$flops +invert_$chain=$invert"
 }
 
-# Check that every flop is a scan flop on a chain
+# Check that every flop is a scan flop on a chain. The spare flops stay off
+# the chains by design, and are exempt by name alone.
 set off_chain {}
 set plain {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDF} $master] && ![dict exists $on_chain [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $on_chain [$inst getName]]} {
+    incr spares
+  } elseif {[regexp {^SDF} $master] && ![dict exists $on_chain [$inst getName]]} {
     lappend off_chain [$inst getName]
   } elseif {[regexp {^DFF} $master]} {
     lappend plain [$inst getName]
   }
 }
-puts "scan trace: [dict size $on_chain] scan flops on the chains, [llength $off_chain] off them, [llength $plain] flops without scan"
+puts "scan trace: [dict size $on_chain] scan flops on the chains, [llength $off_chain] off them, $spares spare cells off them, [llength $plain] flops without scan"
 if {[llength $off_chain]} {
   fail "[llength $off_chain] scan flops lie on no chain, for example [lrange $off_chain 0 2]"
 }
