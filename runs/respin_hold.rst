@@ -79,7 +79,8 @@ worst slack at SS before repair.
 Full runs
 ---------
 
-Every full run has the spare cells. The count is the final layout's, by
+Every full run has the spare cells. Run 39, rebuilt in the build folder
+with the same DEF, is the layout of release 2.0. The count is the final layout's, by
 cause, on extracted wires.
 
 .. list-table::
@@ -95,47 +96,59 @@ cause, on extracted wires.
      - +3.3
      - 3,605 (2,979)
      - 262.1
-   * - D
+   * - 34
      - T5, line store and left store clones early too, and a trunk of four BUFx16f from the pin
      - -70.3
      - 2,787 (2,189)
      - 199.4
-   * - E
+   * - 35
      - no trunk (it put clk's mean 48 ps later), line and left store gates back on their tree, ECO stage takes out hold cells that keep their own delay as slack
      - -25.7
      - 2,748 (2,172)
      - 198.4
-   * - F
+   * - 36
      - hold repair with HB3 and HB4 only; the ECO stage judges each mode and corner
-     - not kept
+     - -25.7
      - 2,365 (2,078)
      - 205.4
-   * - H
+   * - 37
      - each data input's port buffer an HB4 delay cell
+     - -62.8
+     - not counted: the removal read the first slack group of each report, not the worst, took out 818 cells and repair put 923 back
+     -
+   * - 38
+     - the removal's slack read over every group
      - -84.7
      - 1,654 (1,404)
      - 149.5
-   * - I
+   * - 39
      - ``pclk`` delayed 30 ps past ``clk``'s mean in the balance
      - -84.7
      - 1,516 (1,561)
      - 136.8
-   * - J
-     - run I without the ECO stage's removal
+   * - 40
+     - run 39 without the ECO stage's removal
      - -84.7
      - 1,637 (1,520)
      - 147.9
+   * - 41
+     - run 39 with ``pclk`` 45 ps past the mean
+     - -84.7
+     - 1,573 (1,203)
+     - 141.1
 
-Run I's classes: input ports 1,249 (608 of them the ports' delay cells),
+Run 39's classes: input ports 1,249 (608 of them the ports' delay cells),
 SRAM inputs 135, register to register 8, scan links 64, crossings 59,
 monitor 1. The ECO stage's removal takes 736 cells out and its repair puts
 975 back, so it churns the layout (1,933 nets routed again), but the count
-by cause falls by 121 against run J.
+by cause falls by 121 against run 40. From run to run the count moves by some 60 cells with
+small changes of the flow (runs 39 to 41), because each repair acts on the
+misses that the one before left.
 
 What failed or was not done
 ---------------------------
 
-* A trunk of repeaters from the pin to the first branch point (run D) put
+* A trunk of repeaters from the pin to the first branch point (run 34) put
   ``clk``'s mean arrival at SS 48 ps later (473.8 to 521.6 ps) and was
   taken out.
 * Moving the config crossing's sink gate late (T3, T4) cleared the tracker's
@@ -143,7 +156,7 @@ What failed or was not done
   missed hold in shift mode.
 * Placement's setup repair does not see the early branches, so the
   tree-stage setup before repair misses the 900 MHz grade's bar of -55.6 ps
-  in runs D, H and I, on the clock gates' enables and a few SRAM write-data
+  in runs 34 and 37 to 41, on the clock gates' enables and a few SRAM write-data
   bits. The stage's repair closes it.
 * The input ports still take about one more cell each behind their delay
   cell, because the early branch can move a port register at most 55.6 ps

@@ -353,6 +353,86 @@ of the RTL freeze.
      - 0
      - 38,605 (56%)
      - ``eco_alert_hold.rst``
+   * - 34
+     - 52,669
+     - ECO stage, early branches, spare cells, a clock trunk of four repeaters
+     - not kept
+     - 0
+     - 2,787 hold cells by cause
+     - 0
+     - 0
+     - not kept
+     - ``respin_hold.rst``
+   * - 35
+     - 52,669
+     - ECO stage, no trunk, hold cells taken out in the ECO stage
+     - +58.0
+     - 0
+     - +8.9, 2,748 hold cells
+     - 0
+     - 0
+     - 38,667 (56%)
+     - ``respin_hold.rst``
+   * - 36
+     - 52,669
+     - ECO stage, hold repair with HB3 and HB4
+     - +27.6
+     - 0
+     - +8.7, 2,365 hold cells
+     - 0
+     - 0
+     - 38,690 (56%)
+     - ``respin_hold.rst``
+   * - 37
+     - 52,669
+     - ECO stage, data inputs behind HB4 delay cells, removal reading the first slack group
+     - +26.5
+     - 0
+     - +7.6, not counted
+     - 0
+     - 0
+     - 38,597 (56%)
+     - ``respin_hold.rst``
+   * - 38
+     - 52,669
+     - ECO stage, removal fixed
+     - +52.4
+     - 0
+     - +7.5, 1,654 hold cells
+     - 0
+     - 0
+     - not kept
+     - ``respin_hold.rst``
+   * - 39
+     - 52,669
+     - ECO stage, pclk 30 ps past clk's mean
+     - +33.9
+     - 0
+     - +7.5, 1,516 hold cells
+     - 0
+     - 0
+     - 38,676 (56%)
+     - ``respin_hold.rst``
+   * - 40
+     - 52,669
+     - ECO stage, run 39 without the removal
+     - +34.0
+     - 0
+     - +7.5, 1,637 hold cells
+     - 0
+     - 0
+     - 38,674 (56%)
+     - ``respin_hold.rst``
+   * - 41
+     - 52,669
+     - ECO stage, pclk 45 ps past clk's mean
+     - +29.5
+     - 0
+     - +7.5, 1,573 hold cells
+     - 0
+     - 0
+     - 38,643 (56%)
+     - ``respin_hold.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
@@ -386,3 +466,9 @@ flow's slacks on its extraction. Their netlist is run 27's with the cells
 that the row names added; overflow is that of the incremental global route.
 Run 33 is the layout that went to sign-off for both grades of release 1.3.
 
+Runs 34 to 41 are the re-spin of release 2.0, from the RTL with the alert
+hold and the clone gates, each through ``make eco`` in a folder of its own.
+Their slacks and hold are the ECO stage's on its extraction, and their hold
+cells are counted by cause on the final layout (``make hold-breakdown``'s
+count). Run 39 was then rebuilt in the build folder, which gave the same
+DEF, and is the layout of release 2.0 for both grades.

@@ -7,19 +7,19 @@ collector,bench_cycles,11236
 collector,bench_idle_end_ns,14044
 collector,bench_idle_start_ns,11044
 collector,bench_release_latency_cycles,7
-collector,cell_area_um2,12889.1
+collector,cell_area_um2,12964.1
 collector,core_area_um2,68523.5
 collector,die_area_um2,70278.5
 collector,excepted_endpoints,526
 collector,exceptions,11
-collector,hold_slack_ns,0.007233
+collector,hold_slack_ns,0.007267
 collector,max_delays_ns,11.25
 collector,period_ns,1.25
-collector,power_mw,74.4354
-collector,setup_slack_ns,0.219231
-collector,synth_cells,52629
-collector,timed_endpoints,96046
-collector,wire_length_um,1.08278e+06
+collector,power_mw,75.0527
+collector,setup_slack_ns,0.179819
+collector,synth_cells,52678
+collector,timed_endpoints,96082
+collector,wire_length_um,1.07343e+06
 collector_900,bench_busy_end_ns,9320
 collector_900,bench_busy_start_ns,1838
 collector_900,bench_ctu_interval_4096_cycles,92.7
@@ -28,19 +28,19 @@ collector_900,bench_cycles,11292
 collector_900,bench_idle_end_ns,12545
 collector_900,bench_idle_start_ns,9878
 collector_900,bench_release_latency_cycles,7
-collector_900,cell_area_um2,12889.1
+collector_900,cell_area_um2,12964.1
 collector_900,core_area_um2,68523.5
 collector_900,die_area_um2,70278.5
 collector_900,excepted_endpoints,526
 collector_900,exceptions,11
-collector_900,hold_slack_ns,0.007233
+collector_900,hold_slack_ns,0.007267
 collector_900,max_delays_ns,11.111
 collector_900,period_ns,1.111
-collector_900,power_mw,79.2381
-collector_900,setup_slack_ns,0.080231
-collector_900,synth_cells,52629
-collector_900,timed_endpoints,96046
-collector_900,wire_length_um,1.08278e+06
+collector_900,power_mw,79.9345
+collector_900,setup_slack_ns,0.040819
+collector_900,synth_cells,52678
+collector_900,timed_endpoints,96082
+collector_900,wire_length_um,1.07343e+06
 collector_900_alert_hold,bench_busy_end_ns,9320
 collector_900_alert_hold,bench_busy_start_ns,1838
 collector_900_alert_hold,bench_ctu_interval_4096_cycles,92.7

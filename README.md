@@ -8,77 +8,69 @@ summaries are in, derives the H.266 deblocking boundary strengths across the
 CTU's left and top edges, and sends the record, the strengths and the tile,
 subpicture and slice edge flags to the filter pipeline. It is built flat in
 ASAP7, with the power team's droop and temperature monitor in place, in two
-speed grades of one layout: 800 MHz and 900 MHz. Release 1.3 adds the hold of
-the monitor alert as an ECO on release 1.2's routed layout.
+speed grades of one layout: 800 MHz and 900 MHz. From release 2.0 on, the
+hold of the monitor alert is part of the RTL.
 
 <img src="doc/layout.png" alt="Routed layout" width="260">
 
-The picture shows the routed layout of release 1.3 (`make layout-picture`): engine ports on
-the west edge, the filter port on the east edge, APB, clocks and scan on the
-south edge, three rows of three SRAM pairs, and the monitor in the west
-channel of the middle row.
+The picture shows the routed layout of release 2.0 (`make layout-picture`,
+run 39): engine ports on the west edge, the filter port on the east edge,
+APB, clocks and scan on the south edge, three rows of three SRAM pairs, and
+the monitor in the west channel of the middle row.
 
-## Release 1.3
+## Release 2.0
 
-Release 1.3 is commit `d98b67c`: the alert hold ECO on release 1.2's routed
-database. From release 1.3 on, `mon_alert` stays high until the monitor's
-alert has been low for 16 `clk` cycles, so that a supply hovering at the
-threshold gives the power manager one rising edge (the interface page,
-Monitor port). Both speed grades are signed off on the layout of run 33,
-which is run 27 with 23 cells added and nothing moved. On a fresh clone of
-`d98b67c` itself, beside the locked limits, with an empty build folder and
-an empty `HOME`, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=12`
-rebuilt release 1.2 to GDS, applied the ECO and ended with `SIGNOFF PASS` at
-the release bars for `collector_alert_hold` and `collector_900_alert_hold`
-(30 passed each, the lock, frozen, goals and record checks among them);
-each grade's own checks, the floorplan check of the placed design and of
-the ECO's DEF, and the ECO's proofs passed, in 51 minutes. Its netlists and
-DEFs are byte for byte those of the record runs' build. The record is
-`runs/release_1_3.rst`.
+Release 2.0 is the re-spin of the block at the same outline, pins, macro
+placement and locked limits. It takes release 1.3's alert hold into the RTL
+(`mon_alert` stays high until the monitor's alert has been low for 16 `clk`
+cycles; the interface page, Monitor port), recovers hold cells at their
+cause, and places spare cells for metal-only ECOs. Both grades are signed
+off on the layout of run 39 (`runs/runs.rst`, `runs/respin_hold.rst`).
 
-Release 1.2 is commit `958845b` (both grades on run 27), release 1.1 is
-commit `9e4307c` (the 800 MHz grade alone, run 24) and release 1.0 is commit
-`76c1dfc` (run 21); their records are `runs/release_1_2.rst`,
-`runs/release_1_1.rst` and `runs/release_1.rst`. Release 1.2 lacks the
-alert hold.
+* **Alert hold in the RTL.** `rtl/monitor_ctrl.sv` holds the counter exactly
+  as release 1.3's patch gave it, and `tb/` is release 1.3's bench, which
+  the lock holds. The alert hold ECO's patches, stage and configurations
+  stay at commit `d98b67c` (`runs/eco_alert_hold.rst`).
+* **Hold cells at their cause.** Each engine's port and beat registers and
+  each reorder queue's macros hang on clones of their unit gate with the
+  unit's own enable, which the tree stage moves onto early branches of the
+  tree (`flow/clock_early.tcl`, the clocking page). Each data input's port
+  buffer is an HB4 delay cell, and `pclk` is delayed 30 ps past `clk`'s mean
+  for the crossings in scan shift. The ECO stage takes out hold cells that
+  keep their own delay as slack.
+* **Spare cells.** 44 clusters of 15 cells (660 cells, 1.0% of the placed
+  cells), every register within 40 um of a cluster, by the rule of the
+  floorplan page (Spare cells), which also says how a metal-only ECO reaches
+  them. The floorplan check holds the rule.
 
-## The alert hold ECO
+The record runs of both grades (`make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=12` on the build folder of commit `d055d9d`, whose layout
+inputs are those of this release) ended with `SIGNOFF PASS` for
+`collector` and `collector_900` (28 passed each; the frozen, antenna,
+rebuilt, levels, faults and record checks had nothing to judge). The
+floorplan check passed, and both grades' own checks passed, those of the
+800 MHz grade on a second run after the scan trace learned to exempt the
+spare cells by name (commit `ae11c81`; the first run failed on the 88 spare
+flops off the chains). The release run on a clean clone of this commit is
+recorded in `runs/release_2_0.rst`.
 
-Release 1.2's RTL, bench, constraints and layout scripts stay as they are,
-and `make eco` still rebuilds release 1.2's routed database byte for byte
-(the same checksum of `build/flow/7_eco.odb` in every rebuild here). The
-ECO stands in `eco/alert_hold/`: an RTL patch, a bench and model patch, and
-the ECO's page (`eco/alert_hold/change.rst`) with the rule, the tests and
-the layout change. Make applies the patches to a copy in
-`build/alert_hold/src` and never edits `rtl/` or `tb/`.
+## Earlier releases
 
-| Step | Target | Product |
-|---|---|---|
-| Patched copy of the RTL and bench, and its design descriptions | `make eco-copy-alert_hold` | `build/alert_hold/src`, `build/alert_hold/design.json`, `design_900.json` |
-| Bench runs on the copy | `make eco-bench`, `eco-bench-long`, `eco-bench-4state` | logs in `build/alert_hold/bench` |
-| Synthesis of the patched RTL | `make eco-synth` | `build/alert_hold/synth/collector.v` |
-| ECO stage on release 1.2's routed database (`flow/eco_alert_hold.tcl`) | `make eco-layout` | `build/alert_hold/flow/alert_hold.{odb,def,v,gds}` |
-| Proofs of the resynthesized and the ECO's netlist against the patched RTL | `make eco-equiv` | `build/alert_hold/equiv` |
+Release 1.3 is commit `d98b67c` (the alert hold ECO on run 27, signed off
+on run 33), release 1.2 is commit `958845b` (both grades on run 27),
+release 1.1 is commit `9e4307c` and release 1.0 is commit `76c1dfc`; their
+records are `runs/release_1_3.rst`, `runs/release_1_2.rst`,
+`runs/release_1_1.rst` and `runs/release_1.rst`.
 
-The stage finds its objects by query, adds the hold counter's five scan
-registers and 18 gates in free sites beside `u_monitor_ctrl`, outside the
-monitor's 3 um keep-out, legalizes only them, stitches the registers into
-the nearest link of scan chain 2 on the unit's gated clock, and routes the
-changed nets incrementally. The ECO's own targets stand as goals in its
-sign-off configurations, on the figures of the frozen check against release
-1.2's routed DEF (ports, pins, pin order, outline, placement and clock tree
-frozen; the five new registers are the tree's only new sinks):
-
-| ECO target | Goal | Measured (record runs) |
-|---|---|---|
-| Cells moved | 0 | 0 |
-| Cells resized | 0 | 0 |
-| Cells removed | 0 | 0 |
-| Cells added | at most 23 (5 registers, 18 gates) | 23 |
-| Nets rerouted | recorded | 44 (30 changed, 14 neighbours that the router rewired) |
-
-The runs of the stage, their failures and causes, and the figures before
-and after are in `runs/eco_alert_hold.rst`.
+To rebuild release 1.2 or 1.3, check out its commit into a clean clone with
+an empty `build/` and run `make eco`, which builds release 1.2's database,
+DEF and GDS (`build/flow/7_eco.*`); at `d98b67c`, `make eco-layout` then
+applies the alert hold ECO (`build/alert_hold/flow/alert_hold.*`). The
+rebuilt databases are those of the releases, byte for byte, as the flow is
+deterministic at its pinned thread count. Signing either of them off again
+needs the locked bench and limits of its time: the locked bench is now
+release 1.3's, which neither release commit has in `tb/`, so the lock check
+fails at those commits against today's lock.
 
 ## Speed grades
 
@@ -90,208 +82,175 @@ the crossings and of `rst_n` are one core period (`doc/constraints.rst`).
 
 | Grade | `clk` | Sign-off configuration | Design description | Functional constraints |
 |---|---|---|---|---|
-| 800 MHz | 1.25 ns | `signoff/collector_alert_hold.toml` | `build/alert_hold/design.json` | `constraints/func.sdc` |
-| 900 MHz | 1.111 ns | `signoff/collector_900_alert_hold.toml` | `build/alert_hold/design_900.json` | `constraints/func_900.sdc` |
+| 800 MHz | 1.25 ns | `signoff/collector.toml` | `design.json` | `constraints/func.sdc` |
+| 900 MHz | 1.111 ns | `signoff/collector_900.toml` | `design_900.json` | `constraints/func_900.sdc` |
 
-Release 1.2's configurations, `signoff/collector.toml` and
-`signoff/collector_900.toml` with `design.json` and `design_900.json`, stay
-runnable (`make signoff-release-1.2`, or `ECO=none` on any target); `make
-signoff-release-1.2` on the working build of `72a4be7` ended with `SIGNOFF
-PASS` for both (29 passed each, with the record check) and their checks
-passing.
 `GRADE=900` runs the project's checks, the hand-off views, their check and
-the reports for the 900 MHz grade (`GRADE=800` is the default), and `ECO`
-picks the change they judge (`alert_hold` by default).
+the reports for the 900 MHz grade (`GRADE=800` is the default). `ECO=NAME`
+judges a functional ECO under `eco/NAME` on the released database (the
+machinery of release 1.3, `eco/eco.mk`); main has none.
 
 ## Status
 
-Both grades are **signed off** with the alert hold, on the layout of run 33
-(`runs/runs.rst`, `runs/eco_alert_hold.rst`). On the build folder of commit
-`8756d7f`, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` rebuilt
-nothing of release 1.2, applied the ECO, and ended with `SIGNOFF PASS` for
-`collector_alert_hold` and for `collector_900_alert_hold` (29 passed each, 5
-with nothing to judge), then each grade's own checks, the floorplan check on
-the placed design and on the ECO's DEF (9 of 9 each) and the ECO's proofs
-passed, in 44 minutes. The runs wrote their figures to `runs/signoff.csv`.
-`signoff/pending` is empty.
+Both grades are **signed off** on the layout of run 39, by the record runs
+named under *Release 2.0*, which wrote their figures to `runs/signoff.csv`.
+The figures below come from those runs and the project's checks on the same
+build.
 
-What is signed off, for each grade: the patched RTL, the patched bench at
-the grade's clock, its mutants and coverage, the resynthesized netlist, the
-ECO's layout to GDS, the frozen check against release 1.2's routed DEF and
-the ECO's goals, timing in both modes at SS, TT and FF, clocks, electrical
-limits, DRC on the sampled windows, LVS, IR drop, power and the
-specification's goals, all as sign-off judges them, and the project's own
-checks (SLVT share, drop at the monitor, idle power, scan shift, reset from
-an unknown state, floorplan, the ECO's equivalence proofs). What stays open
-or limited, each with its figure and cause, is listed under *Open items*
-below.
-
-The RTL of release 1.2 is frozen at `2cef32a` (`LANES` = 2), with the
-outline that commit `ea819dc` pins in the floorplan: core 206.334 x 332.100
-um, die 209.574 x 335.340 um (70,278.5 um2 against the goal of 70,279 um2).
-Release 1.3 is that RTL with `eco/alert_hold/rtl.patch`.
+What is signed off, for each grade: the RTL, the bench at the grade's
+clock, its mutants and coverage, the synthesized netlist, the layout to GDS,
+timing in both modes at SS, TT and FF, clocks, electrical limits, DRC on the
+sampled windows, LVS, IR drop, power and the specification's goals, all as
+sign-off judges them, and the project's own checks (SLVT share, drop at the
+monitor, idle power, scan shift, reset from an unknown state, floorplan with
+the spare-cell rule). What stays open or limited, each with its figure and
+cause, is listed under *Open items* below. `signoff/pending` holds one row,
+the hold-cell target.
 
 ## Targets, 800 MHz grade
 
-Figures come from the record run of `collector_alert_hold` on run 33 (build
-folder of commit `8756d7f`; 52,393 standard cells in the resynthesized
-netlist as sign-off counts them, 64,967 placed cells without fill and taps),
-and the project's checks on the same build.
-
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +219.1 ps (func, SS); +332.5 ps at TT, +393.3 ps at FF |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +6.9 ps (FF), +13.4 ps (TT), +22.1 ps (SS) |
-| Scan shift mode, 100 MHz | met | setup +4.38 ns, hold +6.9 ps |
-| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 21.1 ps at SS (at most 62.5) |
-| Monitor arcs, every mode | met | met in func and shift at every corner |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +179.8 ps (func, SS); +320.0 ps at TT, +379.3 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.3 ps (FF), +12.2 ps (TT), +23.0 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.22 ns, hold +7.3 ps |
+| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 44.3 ps at SS (at most 62.5) |
 | Starting utilization | 54% | 54.13% (aspect 1.600), `make floorplan-check` |
 | Die area | goal at most 70,279 um2 | 70,278.5 um2 |
-| SLVT share | at most 25% of cells | 4.41%, `make slvt-share` |
+| SLVT share | at most 25% of cells | 3.93%, `make slvt-share` |
 | Static IR drop, each rail | at most 3% | 0.55% (VDD), 0.57% (VSS) (estimate: typical-only SRAM view) |
 | Drop at the monitor's supply pins | at most 1.5% | 0.55% (VDD), 0.57% (VSS), `make monitor-drop` |
-| Idle standard-cell power | at most 15% of full load | 5.38% at SS (0.858 mW idle, 15.96 mW busy), `make idle-power` |
-| Power on the workload at SS | recorded | 74.44 mW |
+| Idle standard-cell power | at most 15% of full load | 5.85% at SS (0.968 mW idle, 16.56 mW busy), `make idle-power` |
+| Power on the workload at SS | recorded | 75.05 mW |
 | CTU interval, 1920x1080 workload | at most 64 cycles | 56.6 cycles, bench `test=workload` |
 | Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
 | CTU interval, 4096 wide, four 8-CTU tile columns | recorded | 92.7 cycles (limit of the queue size, see below), bench `test=wide` |
-| Cells | planned 48,000, ceiling 96,000 | 52,393 after synthesis |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 276 ps against 320 ps at SS) |
+| Cells | planned 48,000, ceiling 96,000 | 52,678 after synthesis, 64,826 placed |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 285 ps against 320 ps at SS) |
 | DRC, LVS | no class beyond a stock block's | 0 markers beyond stock (143 of 714 windows), LVS clean |
 | Coverage | 90% of lines and branches | 99.8%, 99.8% |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%) |
-| Scan shift through every chain | 8 chains shift a pattern | pass, 2,642 to 2,647 flops a chain, `make scan-shift` |
+| Scan shift through every chain | 8 chains shift a pattern | pass, 2,642 to 2,643 flops a chain, `make scan-shift` |
 | No control output unknown after reset | none | pass, `make xreset` |
+| Hold cells (release 2.0) | at most 1,500 | 1,516 (open, see *Hold cells*) |
 
 ## Targets, 900 MHz grade
 
-Figures come from the record run of `collector_900_alert_hold` on the same
-layout and build, and the project's checks with `GRADE=900`.
-
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 900 MHz (1.111 ns) | worst setup slack +80.1 ps (func, SS); +193.5 ps at TT, +254.3 ps at FF |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +6.9 ps (FF), +13.4 ps (TT), +22.1 ps (SS) |
-| Scan shift mode, 100 MHz | met | setup +4.38 ns, hold +6.9 ps |
-| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 21.1 ps at SS (at most 55.6) |
-| Monitor arcs, every mode | met | met in func and shift at every corner |
-| Placed and tree-stage setup at SS, before routing | within 5% of the period (-56 ps) | placement -17.6 ps before repair, tree stage +3.3 ps before repair (run 27, which the ECO keeps; `runs/grade_900.rst`) |
-| Starting utilization | 54% | 54.13% (aspect 1.600), `make floorplan-check` |
-| Die area | goal at most 70,279 um2 | 70,278.5 um2 |
-| SLVT share | at most 25% of cells | 4.41%, `make slvt-share GRADE=900` |
-| Static IR drop, each rail | at most 3% | 0.56% (VDD), 0.58% (VSS) (estimate: typical-only SRAM view) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 900 MHz (1.111 ns) | worst setup slack +40.8 ps (func, SS); +181.0 ps at TT, +240.3 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.3 ps (FF), +12.2 ps (TT), +23.0 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.22 ns, hold +7.3 ps |
+| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 44.3 ps at SS (at most 55.6) |
+| Placed and tree-stage setup at SS, before routing | within 5% of the period (-55.6 ps) | placement +109.8 ps after its repair; tree stage -84.7 ps before its repair (open, see below) |
+| SLVT share | at most 25% of cells | 3.93% |
+| Static IR drop, each rail | at most 3% | 0.56% (VDD), 0.58% (VSS) (estimate) |
 | Drop at the monitor's supply pins | at most 1.5% | 0.56% (VDD), 0.58% (VSS), `make monitor-drop GRADE=900` |
-| Idle standard-cell power | at most 15% of full load | 4.96% at SS (0.888 mW idle, 17.92 mW busy), `make idle-power GRADE=900` |
-| Power on the workload at SS | recorded | 79.24 mW |
-| CTU interval, 1920x1080 workload | at most 64 cycles | 56.6 cycles, bench `test=workload` at 1.111 ns |
-| Release latency | at most 8 cycles | 7 cycles, bench `test=latency` at 1.111 ns |
-| CTU interval, 4096 wide, four 8-CTU tile columns | recorded | 92.7 cycles, bench `test=wide` at 1.111 ns |
-| Cells | planned 48,000, ceiling 96,000 | 52,393 after synthesis |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 276 ps against 320 ps at SS) |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock (143 of 714 windows), LVS clean |
-| Coverage | 90% of lines and branches | 99.8%, 99.8% |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%) |
-| Scan shift through every chain | 8 chains shift a pattern | pass, 2,642 to 2,647 flops a chain, `make scan-shift GRADE=900` |
-| No control output unknown after reset | none | pass, 0 outputs unknown in 288 samples, `make xreset GRADE=900` |
+| Idle standard-cell power | at most 15% of full load | 5.47% at SS (1.018 mW idle, 18.62 mW busy), `make idle-power GRADE=900` |
+| Power on the workload at SS | recorded | 79.93 mW |
+| CTU interval, release latency, 4096 wide | at most 64 cycles, 8 cycles, recorded | 56.6, 7 and 92.7 cycles at 1.111 ns |
+| Cells, slew, DRC, LVS, coverage, mutants, scan shift, reset | as for 800 MHz | as for 800 MHz; `make xreset GRADE=900` 0 outputs unknown in 288 samples |
 
-Short excerpt of the 900 MHz record run:
+## Hold cells
 
-    PASS  frozen       7 of 7 items passed, 279 s
-    PASS  electrical   13 of 13 items passed, 419 s
-    PASS  slack        36 of 36 items passed, 422 s
-    PASS  ir           2 of 2 items passed, 877 s
-    PASS  routing      5 of 5 items passed, 1095 s
-    PASS  clocks       16 of 16 items passed, 1147 s
-    PASS  goals        7 of 7 items passed, 0 s
-    SIGNOFF PASS collector_900_alert_hold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+Hold cells are counted by cause (`make hold-breakdown`): every delay cell,
+and every buffer that a hold endpoint needs, whatever its name or the step
+that placed it, the input stage's port buffers included. Run 27 is the
+layout of releases 1.2 and 1.3, run 39 that of release 2.0; both counts are
+on the extracted final layout.
 
-The checks with nothing to judge say why: the kit has no antenna rules, no
-view is listed to rebuild, no macro is a hardened block, no fault is listed,
-and `--record` writes `runs/signoff.csv` rather than
-comparing with it. Of the power that sign-off reads on the workload at SS,
-the SRAMs and the monitor account for most: their views' own power plus the
-stated 1.8 mW a SRAM and 0.4 mW for the monitor, which sign-off adds on top,
-so the power and drop figures are conservative against the specification's
-macro figures (32.8 mW stated in all).
+| Class | Run 27 | Area (um2) | Run 39 | Area (um2) | Cause of what remains |
+|---|---|---|---|---|---|
+| Input ports | 1,899 | 152.0 | 1,249 | 114.0 | 608 are the data inputs' delay cells at their pins; the port skew lets an early branch lead the mean by at most 55.6 ps at SS, which gains some 20 ps at FF, where an input needs about 45 |
+| SRAM inputs | 999 | 66.8 | 135 | 11.5 | the queue macros lead by 60 ps at SS; more breaks their read data's hold |
+| Register to register | 444 | 26.9 | 8 | 0.6 | |
+| Scan links | 173 | 10.8 | 64 | 5.3 | chain neighbours on different leaves |
+| Crossings, scan shift | 88 | 5.6 | 59 | 5.3 | `pclk` 30 ps past `clk`'s mean |
+| Monitor | 2 | 0.1 | 1 | 0.1 | |
+| Total | 3,605 | 262.1 | 1,516 | 136.8 | target at most 1,500: missed by 16 |
+
+By hold repair's instance names, the counts of earlier pages, run 27 had
+2,979 and run 39 has 1,561. The 31 cells by which run 27's repair messages
+(2,948) fell short of its DEFs were the design repair's, which uses hold
+repair's names and logs no count (`runs/hold_buffers.rst`).
+
+## Before and after
+
+Release 1.3 is run 33 (run 27 with the ECO's 23 cells), from its record
+runs; its clock figures are sign-off's clocks check on run 27, run again on
+this machine. Release 2.0 is run 39, from its record runs.
+
+| Figure | 1.3, 800 MHz | 2.0, 800 MHz | 1.3, 900 MHz | 2.0, 900 MHz |
+|---|---|---|---|---|
+| Standard-cell area (sign-off, um2) | 12,892.9 | 12,964.1 | 12,892.9 | 12,964.1 |
+| Cells and utilization (flow's own report, um2) | 38,601, 56% | 38,676, 56% | same | same |
+| Busy standard-cell power (mW) | 15.96 | 16.56 | 17.92 | 18.62 |
+| Idle standard-cell power (mW, share) | 0.858, 5.38% | 0.968, 5.85% | 0.888, 4.96% | 1.018, 5.47% |
+| Power on the workload at SS (mW) | 74.44 | 75.05 | 79.24 | 79.93 |
+| Mean `clk` arrival at SS (ps) | 430.7 | 501.7 | 430.7 | 501.7 |
+| Clock latency, skew (sign-off, ps) | 458.9, 48.6 | 547.2, 75.5 | 458.9, 48.6 | 547.2, 75.5 |
+| Clock power (sign-off, mW) | 6.51 | 7.26 | not run | 8.15 |
+| Hold cells by cause | 3,605 | 1,516 | 3,605 | 1,516 |
+
+The early branches, their buffers, the clone gates and the spare flops made
+the tree later and wider: the root was not shortened (see *Open items*).
 
 ## Open items
 
-Nothing stands in `signoff/pending`. What is still limited or unchecked:
-
+* **Hold-cell target.** 1,516 hold cells against at most 1,500 (run 39, in
+  `signoff/pending`). Three attempts are recorded in `runs/respin_hold.rst`:
+  early branches for the port and beat registers and the queue macros,
+  delay cells at the data inputs with the longest delay cells for repair,
+  and the removal of unneeded cells in the ECO stage (with `pclk` delayed
+  for the crossings). What limits it is the input class: the port skew
+  bounds the early branch, and most inputs need a second cell behind their
+  delay cell. A trunk of repeaters from the pin made the tree 48 ps later
+  and was dropped, so the root stays a single BUFx12 at the pin.
+* **Tree-stage setup at 900 MHz.** Before the tree stage's repair, setup at
+  SS is -84.7 ps on run 39, against the bar of 5% of the period (-55.6 ps),
+  on the enables of some clock gates and a few SRAM write-data bits. The
+  placement's repair works on ideal clocks and does not see the early
+  branches; the tree stage's repair closes it (setup +40.8 ps at
+  sign-off). Placement itself was +109.8 ps after repair.
+* **Clock latency.** The mean `clk` arrival at SS rose from 430.7 ps (run
+  27, sign-off) to 501.7 ps with the early branches and their
+  buffers; see *Before and after*.
 * **4096-wide rate.** A 4096-wide picture in four 8-CTU tile columns leaves a
   CTU every 92.7 cycles, not 64, in both grades. Each engine's queue holds
   the specified 5 CTUs, and the engine must refill it on the same
   single-port macros while its 8 CTUs of a row are read. This is a limit of
   the specified queue size, recorded by sign-off as
   `bench_ctu_interval_4096_cycles`.
-* **Mutant survivors.** Four mutants survive sign-off's mutant check within
-  its bars, in both ECO configurations: the reset value of the core's
-  monitor threshold (10), engine 2's unit clock gate held open (107), bit 14
-  of the sequence number (18), as in release 1.2, and the reset term of
-  queue 3's unit clock gate enable stuck at 0 (1). The bench's internal
-  checks catch 10 and 107, and `make bench-long` catches 18, but sign-off's
-  bench build leaves the internal checks out (its bench may not reach inside
-  the design) and `bench-long` is too long for its list. Mutant 1 changes
-  only a SRAM's idle pins: on release 1.2 sign-off's analysis proved that in
-  3.6 s and set it aside, and on the patched RTL the same analysis did not
-  end within its time limit, so it counts as a survivor; no test was written
-  for it. See the verification page and the ECO's page.
+* **Mutant survivors.** Four mutants survive sign-off's mutant check within its bars in both grades: the reset value of the monitor threshold (10), engine 2's unit clock gate held open (107), bit 14 of the sequence number (18), and the reset term of queue 3's unit clock gate enable stuck at 0 (1). The bench's internal checks catch
+  10 and 107, and `make bench-long` catches 18, but sign-off's bench build
+  leaves the internal checks out and `bench-long` is too long for its list.
+  Mutant 1 (the reset term of queue 3's gate enable) now has a proof that
+  ends (`scripts/queue_gate_proof.sh`, on the RTL with the macros on
+  `u_ram_gate`): no output changes, so no test can show it. A test that
+  would show 10 or 107 at the ports needs the internal checks in sign-off's
+  bench build. See `runs/alert_hold_rtl.rst`.
 * **Alert hold, what the bench cannot see.** Sign-off's bench build checks
-  the alert hold at the port only, and knows a disable's edge only to
-  within the settings' 40 `pclk` cycles, so a design that ends the hold one
-  edge early at a disable passes it; the bench build with internal checks
-  (`make eco-bench`) checks E+2 exactly, and sign-off does not run it. Of 35
-  hand-made mutants of the hold counter, three survive both builds: a
-  decrement by 3 and by 17, which are equivalent, and the reset term of the
-  hold's clear stuck at 0, which no legal reset can show, because the reset
-  also clears the enable register and holds `mon_alert` at 0 for its 6 or
-  more cycles (`eco/alert_hold/change.rst`).
-* **DRC sample.** The deck runs on a sample of the die's windows, 143 of
-  714 a run. On run 33 the default draw found no marker beyond stock in
-  both grades' record runs. Two more draws (`--seed 2` and `--seed 3`) ran
-  on run 27 of release 1.2 and found none either; they were not repeated on
-  run 33. The other windows have not been judged.
-* **Hold cells left.** Of run 27's 2,979 hold cells (`make
-  hold-breakdown`), 1,331 sit behind input ports, whose specified minimum
-  delay is 0 at the mean clock arrival, and 954 on SRAM inputs, which ask
-  for 50 ps of hold. Both causes are stated in `runs/hold_buffers.rst`, and
-  neither class is fixed at its cause.
-* **Views.** The views' parasitics now come from the same extraction as
-  sign-off's (OpenROAD's extractor with the platform's rules and sign-off's
-  via resistances, `scripts/views_parasitics.tcl`), and the views check's
-  flat mean `clk` arrival at SS equals sign-off's (430.7 ps on run 27, where
-  it was 6.2 ps below). An explanation entry of the views check that
-  explains no difference now fails the check, and the unused `apb_psel`
-  entry is gone (`runs/views_eco.rst`). The layout stages still time on the
-  router's own extraction, which they must keep for release 1.2 to rebuild
-  as it is. The via resistances of the views' extraction are typed into its
-  script, and no check compares the views' SPEF with sign-off's; that was
-  done by hand on run 27, run 33 and the record runs (equal but for the
-  date). On the same parasitics the router's timer gives 0.6 to 0.7 ps less
-  setup than sign-off. A probe that proved the ECO's views' netlist against
-  release 1.2's RTL ended undecided after 14 minutes, so it does not show
-  that the views' proof would catch a wrong ECO; one inverted output does
-  fail it (`make equiv-views-bad`).
-* **Clock page counts.** The clocking page gives run 27's tree figures; its
-  hold cells counted from the repair messages (2,948) are 31 fewer than in
-  the stage DEFs (2,979), and the difference was not traced.
-* **Not tried for 900 MHz.** The layout met the 900 MHz grade without the
-  RTL candidates and the implementation steps that `runs/worst_paths.rst`
-  lists for that clock, so none of them was tried (`runs/grade_900.rst`).
+  the alert hold at the port only, so a design that ends the hold one edge
+  early at a disable passes it; the internal-check build (`make bench`)
+  checks E+2 exactly. Of 36 hand-made mutants of the hold counter, five
+  survive both builds: decrements by 3, 5, 9 and 17, which are equivalent,
+  and the reset term of the hold's clear, which no legal reset can show.
+* **DRC sample.** The deck judges a sample of windows, 143 of the die's 714 a run. The default draw found no marker beyond stock on run 39 in both record runs; the draws of seeds 2 and 3 on run 39 are in `runs/release_2_0.rst`. The other windows have not been judged.
+* **Views.** The hand-off views, their check (seven items, the views' parasitics now compared with sign-off's) and the port timing are rebuilt from run 39 for each grade (`runs/views_release_2_0.rst`, the integration notes). The via resistances of the views' extraction come from the platform's `setRC.tcl` (`runs/views_parasitics.rst`).
+* **Spare cells.** No change has yet been made through a spare, so the
+  metal-only path of the floorplan page is described, not exercised.
+  Sign-off's early run passes a spare flop with a tied clock, so only the
+  floorplan check's isolation item catches one.
 * **Estimates.** The SRAM view is typical-only and the monitor's views are
   written from the power team's figures, so the power, drop and SRAM timing
   figures are estimates.
 * **Protocol limits.** An engine that repeats a HEAD after its picture has
   left, or starts picture N+2 in the cases that the interface forbids, is
   taken as delivering a later picture's CTU. `no_supplier` needs all four
-  engines to have delivered.
+  engines to have delivered. The protocol models were not rerun on the
+  release 2.0 RTL.
 
-CI (`.ci/run`) passed on a clean checkout of `0b8fa68` (release 1.3 and its
-records) with an empty `HOME` in 10 minutes 22 seconds. On a clean checkout
-of `72a4be7` it failed after 5 minutes: its two grades' bench runs wrote the
-patched copy's checksum file at once. With the copy made once before them
-(`2cb0401`), CI passed on a clean checkout of `2cb0401` with an empty `HOME`
-in 10 minutes 35 seconds, beside a sign-off run of release 1.2.
+CI (`.ci/run`) runs `make ci`; its time on a clean checkout of this release is in `runs/release_2_0.rst`. Earlier, it passed on a clean checkout of `2cb0401` in 10 minutes 35 seconds.
 
 ## Building and testing
 
@@ -299,18 +258,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It applies the alert hold ECO to a copy of the RTL and bench, runs the
-sign-off command's lock, design and bench checks of both ECO configurations
-(mutants and coverage at 800 MHz only: release 1.2's RTL is frozen, and its
-mutants and coverage are not run again), beside synthesis and the layout
-flow through routing and the ECO stage; then the equivalence proofs of the
-placed netlist against the released RTL and of the ECO's netlists against
-the patched RTL, the sign-off command's early check of release 1.2's
-placement against each grade's configuration, and the floorplan check of
-the placed design and of the ECO's final DEF.
+It runs the sign-off command's lock, design and bench checks of both grades
+(mutants and coverage at 800 MHz), beside synthesis and the layout flow
+through global placement; then the equivalence proof of the placed netlist
+against the RTL, the sign-off command's early check of the placement against
+each grade's configuration, and the floorplan check of the placement with
+the spare-cell rule.
 
 Other targets (add `GRADE=900` for the 900 MHz grade where the target
-judges one grade, and `ECO=none` to judge release 1.2):
+judges one grade):
 
 | Target | What it does |
 |---|---|
@@ -320,21 +276,19 @@ judges one grade, and `ECO=none` to judge release 1.2):
 | `make model` | the Murphi models of the release and ownership protocol (needs the Debian package `rumur`; about 3 minutes) |
 | `make model-wrap` | the same models with the sequence numbers compared modulo a small range, so that they wrap |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
-| `make floorplan`, `place`, `cts`, `route`, `final`, `eco` | the layout stages of release 1.2, each from the database of the one before |
+| `make floorplan`, `place`, `cts`, `route`, `final`, `eco` | the layout stages, each from the database of the one before |
 | `make block-views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
 | `make views-check` | the checks of the hand-off views against the layout, flat timing, the RTL and the specification |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make hold-breakdown` | the hold cells of the final layout by endpoint class, stage, mode and corner, and the endpoints under the margin after the tree |
+| `make hold-breakdown` | the hold cells of the final layout by cause, class, stage and name, and the endpoints under the margin after the tree |
+| `make hold-trial TRIAL_DIR=...` | the same for a clock tree trial's stage databases, on estimated wires |
 | `make worst-paths`, `make power-split` | the worst paths of the final layout on a sign-off run's parasitics, and that run's power split into standard cells and macros |
-| `make checks-bad`, `make reports-bad`, `make views-check-bad` | each own check and report shown failing on a bad input |
+| `make checks-bad`, `make reports-bad`, `make views-check-bad`, `make floorplan-check-bad` | each own check and report shown failing on a bad input |
 | `make floorplan-picture` | `build/flow/floorplan.png`, the placed design with the macros' halos and names, as in `doc/floorplan.png` |
 | `make integration-figures` | clock insertion delay, block power and static drop of the final layout and its sign-off run, for `doc/integration.rst` |
 | `make port-timing` | the worst setup and hold slack of each port group of the views' flat netlist at SS, TT and FF, under the views check's port budgets, for `doc/integration.rst` |
 | `make tree-paths` | the setup paths after the tree, before repair, to judge a layout against the bar for placed timing |
-| `make eco-copy-alert_hold`, `make eco-bench`, `eco-bench-long`, `eco-bench-4state` | the patched copy of the alert hold ECO, and the bench runs on it |
-| `make eco-synth`, `make eco-layout`, `make eco-equiv` | synthesis of the patched RTL, the ECO stage on release 1.2's routed database, and the proofs of both netlists against the patched RTL |
-| `make signoff` | release 1.2's layout to GDS, the ECO stage, the whole sign-off run of each ECO configuration in turn, each grade's `make checks`, then the floorplan check and the ECO's proofs; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make signoff-release-1.2` | the same for release 1.2's own configurations on run 27 |
+| `make signoff` | the layout to GDS, the whole sign-off run of each grade in turn, each grade's `make checks`, then the floorplan check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
 
 The project needs the machine's sign-off command `signoff`, which judges the
 design and is the only sign-off: only `SIGNOFF PASS` is signed off. It also
@@ -358,5 +312,4 @@ which should be a link to a folder outside the checkout.
 | `doc/floorplan.rst`, `doc/clocking.rst` | outline, macros, pins, grid, scan chains and the clock tree |
 | `doc/checks.rst` | the project's own checks |
 | `doc/integration.rst` | notes for the decoder core integrator |
-| `eco/alert_hold/change.rst` | the alert hold ECO: rule, patches, tests and layout change |
-| `runs/` | the run table and the records of the runs that decided something |
+| `runs/` | the run table and the records of the runs that decided something; `runs/respin_hold.rst` and `runs/spare_cells.rst` for release 2.0 |
