@@ -51,8 +51,13 @@ rebuilt, levels, faults and record checks had nothing to judge). The
 floorplan check passed, and both grades' own checks passed, those of the
 800 MHz grade on a second run after the scan trace learned to exempt the
 spare cells by name (commit `ae11c81`; the first run failed on the 88 spare
-flops off the chains). The release run on a clean clone of this commit is
-recorded in `runs/release_2_0.rst`.
+flops off the chains). Release 2.0 is commit `97f05fd`. On a fresh clone of that
+commit, beside the locked limits, with an empty build folder and an empty
+`HOME`, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10` rebuilt the
+layout to the same DEF and ended with `SIGNOFF PASS` at the release bars
+for `collector` and `collector_900` (29 passed each, the record check
+among them), and each grade's own checks and the floorplan check
+with the spare-cell rule passed, in 71 minutes (`runs/release_2_0.rst`).
 
 ## Earlier releases
 
@@ -235,7 +240,7 @@ the tree later and wider: the root was not shortened (see *Open items*).
   checks E+2 exactly. Of 36 hand-made mutants of the hold counter, five
   survive both builds: decrements by 3, 5, 9 and 17, which are equivalent,
   and the reset term of the hold's clear, which no legal reset can show.
-* **DRC sample.** The deck judges a sample of windows, 143 of the die's 714 a run. The default draw found no marker beyond stock on run 39 in both record runs; the draws of seeds 2 and 3 on run 39 are in `runs/release_2_0.rst`. The other windows have not been judged.
+* **DRC sample.** The deck judges a sample of windows, 143 of the die's 714 a run. The default draw found no marker beyond stock on run 39 in both record runs; the draws of seeds 2 and 3 on run 39 found none either (3 times 143 windows). The other windows have not been judged.
 * **Views.** The hand-off views, their check (seven items, the views' parasitics now compared with sign-off's) and the port timing are rebuilt from run 39 for each grade (`runs/views_release_2_0.rst`, the integration notes). The via resistances of the views' extraction come from the platform's `setRC.tcl` (`runs/views_parasitics.rst`).
 * **Spare cells.** No change has yet been made through a spare, so the
   metal-only path of the floorplan page is described, not exercised.
@@ -250,7 +255,8 @@ the tree later and wider: the root was not shortened (see *Open items*).
   engines to have delivered. The protocol models were not rerun on the
   release 2.0 RTL.
 
-CI (`.ci/run`) runs `make ci`; its time on a clean checkout of this release is in `runs/release_2_0.rst`. Earlier, it passed on a clean checkout of `2cb0401` in 10 minutes 35 seconds.
+CI (`.ci/run`, which runs `make ci`) passed on a clean checkout of `97f05fd`
+with an empty `HOME` in 14 minutes 10 seconds, beside the release run.
 
 ## Building and testing
 
