@@ -177,12 +177,13 @@ one core period, and the bound must shrink with it. From ``clk`` to ``pclk``
 the receiver has 10,000 ps, and the core period is simply the tighter of the
 two.
 
-``rst_n`` enters the core's reset synchronizer without a clock. Its bound
-keeps the assertion's arrival within one core period, as in the 800 MHz
-grade. A bound of 1,250 ps at 900 MHz would let a reset that falls just
-after an edge arrive after the next edge at 1,111 ps, a cycle late, and an
-ingress could still accept a beat in that cycle. The bound is therefore the grade's own period.
-``presetn`` keeps its bound of one
+``rst_n`` is asynchronous. With ``test_mode`` at 0 it drives only the first
+flip-flop of the core's two-flop reset synchronizer, and the handshake
+registers clear from the synchronized reset, so a reset that arrives a cycle
+later only reaches the synchronizer a cycle later. Its bound is the usual
+limit on an asynchronous input into a synchronizer: it keeps the path from
+the pin to the first flip-flop within one period of the clock that samples
+it, which is the grade's own period. ``presetn`` has the same bound of one
 ``pclk`` period in both grades.
 
 No clock groups and no full false paths are used, so every path between the

@@ -167,7 +167,7 @@ is asked for. The reset ports differ by more, for a known cause.
      - What you must do
    * - ``rst_n``, ``presetn``
      - The model's arc is a setup check against the clock at the block's pin, and it counts the block's clock insertion. The block bounds the same path by one period from the pin with the clock latency ignored, which is tighter by about that insertion.
-     - Time the resets against their clock from the register that drives them, rather than with a bound that ignores clock latency.
+     - Treat ``rst_n`` and ``presetn`` as asynchronous inputs, each held low for at least 6 cycles of its clock as the interface page requires.
 
 On run 24 the ``apb_psel`` model had asked for 12.9 ps more setup time than
 flat timing at SS. On run 27 the two agree within 0.1 ps. The cause is a gate
