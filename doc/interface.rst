@@ -44,11 +44,13 @@ reset pulse shorter than the minimum above may be missed. The handshake
 outputs of a domain (``eng*_ready`` and ``flt_valid`` in the core domain,
 ``apb_pready`` in the APB domain) are cleared in the first cycle that the
 synchronized reset is seen, and the rest of that domain's logic is reset one
-cycle later. A transfer that completes on the edge at which the outputs clear
-is still taken by the logic behind the port. After the synchronized reset is
-released, ``eng*_ready`` rises no earlier than the third ``clk`` edge after
-``rst_n`` rises, and an access in the first cycle that ready or ``pready``
-allows is accepted normally.
+cycle later. ``eng*_ready`` and ``flt_valid`` are 0 from the third ``clk``
+edge after ``rst_n`` falls, and ``apb_pready`` from the third ``pclk`` edge
+after ``presetn`` falls. A transfer that completes on the edge at which the
+outputs clear is still taken by the logic behind the port. After the
+synchronized reset is released, ``eng*_ready`` rises no earlier than the
+third ``clk`` edge after ``rst_n`` rises, and an access in the first cycle
+that ready or ``pready`` allows is accepted normally.
 
 Core reset alone (``rst_n`` low, ``presetn`` high):
 
@@ -64,6 +66,7 @@ APB reset alone (``presetn`` low, ``rst_n`` high):
 * The APB registers return to their reset values. The core keeps its configuration sets, its monitor settings and its stored CTUs, and traffic on the engine and filter ports continues.
 * The error flags of the ``ERROR`` register are held in the core domain and are not cleared by an APB reset.
 * Every transfer to the core carries ``CTRL`` and ``MON_THRESHOLD``. After an APB reset alone, the next ``COMMIT``, ``ERROR`` clear or monitor write therefore sends their reset values and disables the monitor. Software must write ``CTRL`` and ``MON_THRESHOLD`` again after an APB reset, before any other write.
+* A ``COMMIT`` accepted just before an APB reset may be lost. After an APB reset, software must read ``STATUS.set_valid`` and commit each set that is not valid.
 
 Engine ports
 ------------
@@ -90,8 +93,9 @@ There are four engine ports, ``eng0_`` to ``eng3_``. Each has:
      - Beat payload.
 
 ``engN_ready`` may be high while ``valid`` is low, and the engine must not
-make ``valid`` wait for ``ready``. While ``valid`` is high and ``ready`` is
-low, ``type`` and ``data`` must stay stable.
+make ``valid`` wait for ``ready``. Once ``valid`` is 1 it stays 1 until the
+beat is taken, except across a core reset. While ``valid`` is high and
+``ready`` is low, ``type`` and ``data`` must stay stable.
 
 Beats of a CTU
 ~~~~~~~~~~~~~~
@@ -227,8 +231,10 @@ a picture whose first CTU has number *B* and whose width is *W* CTUs has
 the same way.
 
 The parity bit of a HEAD tells only two pictures apart, so the collector also
-uses the engine's last admitted CTU to place it. With the release pointer in
-picture N, a HEAD belongs to:
+uses the engine's last admitted CTU to place it. A HEAD is placed when
+admission decides it, from the pointer and the engine's last CTU in the first
+cycle of that decision. With the release pointer in picture N, a HEAD
+belongs to:
 
 * picture N+1 when its parity differs from the pointer's;
 * picture N+2 when its parity is the pointer's and the engine's last CTU lies in picture N+1, or lies in the last row of picture N and the HEAD is not after it;
@@ -299,8 +305,9 @@ of its upper neighbour has arrived (row > 0). The decision takes one cycle.
 
 When the CTU at the pointer has not been admitted and every engine is past
 it, no engine can supply it. ``ERROR.no_supplier`` is set and the block stops
-releasing until a core reset. Engines keep delivering until their queues are
-full. An engine is past the pointer when:
+releasing until a core reset. The flag is set once, so after a clear it reads
+0 while the block stays stopped. Engines keep delivering until their queues
+are full. An engine is past the pointer when:
 
 * it has admitted a CTU with a higher *S* in the same or the next picture, or
 * its HEAD waits for the window, or
@@ -450,8 +457,13 @@ Timing
 With the filter port ready and no contention, a released CTU's first beat is
 taken on the filter port at most 8 cycles after the last of its needed beats
 (its own beat 98, beat 162 of its left neighbour, beat 130 of its upper
-neighbour) is taken on an engine port. While released CTUs wait and the filter
-port is ready, a CTU leaves every 64 cycles or less.
+neighbour) is taken on an engine port. No contention means that the filter
+port has taken every beat of the earlier CTUs and that no store read or
+other engine's write delays the write of the last needed beat.
+
+While the filter port is ready, the first beats of consecutive CTUs leave at
+most 64 cycles apart when all needed beats of the later CTU were taken before
+the earlier CTU's first beat.
 
 Monitor port
 ------------
@@ -488,7 +500,8 @@ state. Addresses are byte addresses of 32-bit registers, and bits 1:0 are
 ignored. An address not in the table completes with ``pslverr`` high, reads
 0 and writes nothing. A write to a read-only register and a read of
 ``COMMIT`` complete without ``pslverr`` and have no effect, except where the
-core-reset rule above gives ``pslverr``.
+core-reset rule above gives ``pslverr``. Bits outside the listed fields read
+0 and are ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +515,7 @@ core-reset rule above gives ``pslverr``.
      - ``ID``
      - RO
      - ``0x46504301``
-     -
+     - 31:0 block identifier
    * - ``0x004``
      - ``CTRL``
      - RW
@@ -567,22 +580,30 @@ core-reset rule above gives ``pslverr``.
 The configuration registers from ``PIC_SIZE`` to ``SUBPIC_ROWS`` are a
 staging copy. A write to ``COMMIT`` sends all of them to the core as one set,
 sets ``commit_busy`` until the core has taken it, and then ``set_valid`` of
-that parity. A write to ``COMMIT`` completes with ``pslverr`` high and does
-nothing when ``commit_busy`` is 1, when the set of that parity is still valid,
-or during a core reset. Writes to the staging registers during
-``commit_busy`` complete with ``pslverr`` high and are ignored, so the set
-that arrives is exactly the one that was staged at the ``COMMIT`` write.
+that parity. Outside a core or APB reset, ``commit_busy`` clears only once
+``set_valid`` of that parity reads 1. A write to ``COMMIT`` completes with
+``pslverr`` high and does nothing when ``commit_busy`` is 1, when the set of
+that parity is still valid, or during a core reset. Writes to the staging
+registers during ``commit_busy`` complete with ``pslverr`` high and are
+ignored, so the set that arrives is exactly the one that was staged at the
+``COMMIT`` write.
 
 Writes to ``CTRL`` and ``MON_THRESHOLD`` reach the monitor within 40
 ``pclk`` cycles. ``MON_CODE`` is refreshed from the core at least every 40
-``pclk`` cycles while the monitor is enabled; a read returns the last complete
-transfer, never a mix of two codes. Bit 16 is ``mon_alert`` with its hold, so
+``pclk`` cycles while the monitor is enabled, and a read returns the last
+complete transfer, never a mix of two codes. Bits 9:0 and bit 16 of one read
+come from the same ``clk`` edge. While the monitor is disabled, bits 9:0
+read 0 within 40 ``pclk`` cycles. Bit 16 is ``mon_alert`` with its hold, so
 a read can show a code below the threshold with bit 16 still at 1, and bit 16
 stays 1 for as long as the hold keeps ``mon_alert`` high.
 
 ``STATUS`` and ``ERROR`` are read through synchronizers and lag the core by up
-to 4 ``pclk`` cycles. A write of 1 to an ``ERROR`` bit clears it in the core.
-A flag that the core sets in the same cycle as the clear stays set.
+to 4 ``pclk`` cycles. A write of 1 to an ``ERROR`` bit clears it in the core
+within 40 ``pclk`` cycles. A flag that the core sets in the same cycle as the
+clear stays set. An ``ERROR`` write with bits 8:0 all 0 sends nothing to the
+core. Any other ``ERROR`` write is an ``ERROR`` clear, which sends ``CTRL``
+and ``MON_THRESHOLD`` with it, also when the flags that it names are
+already 0.
 
 Monitor model
 -------------
