@@ -327,10 +327,11 @@ module dependency_tracker
   // An engine that has reached the last row of the current picture has
   // finished it, so a HEAD of the same parity that is not after its last CTU
   // belongs to the picture after next. It waits for the pointer to leave the
-  // current picture. If the pointer has left it since the pick, the HEAD is
-  // simply picked again.
+  // current picture. If the pointer has changed picture since the pick, the
+  // HEAD is simply picked again. The picture base tells any change apart from
+  // none, where the parity is the same again after two.
   assign decide_wait = check_valid && check_finished && not_after_last;
-  assign wait_engines = (decide_wait && check_parity == ptr_parity) ? check_engine : '0;
+  assign wait_engines = (decide_wait && check_base == picture_base) ? check_engine : '0;
 
   logic [15:0] grant_seq;
   logic grant_last_row;
