@@ -46,7 +46,6 @@ module ctu_readout #(
   typedef enum logic [2:0] {
     WAIT_TOP,
     FEED_TOP,
-    WAIT_LEFT,
     FEED_LEFT,
     DRAIN,
     DONE
@@ -61,6 +60,7 @@ module ctu_readout #(
 
   // tag of each read, with one-hot data sources
   typedef struct packed {
+    logic generation;
     logic [1:0][3:0] record_source;
     logic record;
     logic [5:0] record_index;
@@ -172,6 +172,27 @@ module ctu_readout #(
   assign becomes_process = accept & (~process_valid | retire);
   assign record_start = accept & ~process_valid;
   assign next_process = becomes_process | (retire & read_ahead);
+
+  // Tell the two CTUs in flight apart by a generation bit, which every
+  // accepted release toggles
+  logic read_generation;
+  logic issue_generation;
+  logic process_generation;
+
+  assign issue_generation = accept ? ~read_generation : read_generation;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      read_generation <= 1'b0;
+      process_generation <= 1'b0;
+    end else begin
+      read_generation <= issue_generation;
+      if (becomes_process)
+        process_generation <= issue_generation;
+      else if (retire & read_ahead)
+        process_generation <= read_generation;
+    end
+  end
 
   // Select the contexts that read in this cycle. A release issues its first
   // reads in the cycle it is accepted, which keeps the HEAD beat 3 cycles
@@ -466,6 +487,7 @@ module ctu_readout #(
   read_tag_t issue_tag;
 
   always_comb begin
+    issue_tag.generation = issue_generation;
     issue_tag.record_source[0] = 4'(record_go0) << issue_record_engine;
     issue_tag.record_source[1] = 4'(record_go1) << issue_record_engine;
     issue_tag.record = record_go;
@@ -554,48 +576,63 @@ module ctu_readout #(
     end
   end
 
-  // Note when each edge has landed
-  logic [1:0] top_q_landed;
-  logic [1:0] left_q_landed;
-  logic top_p_landed;
-  logic left_p_landed;
-  logic top_ready;
-  logic left_ready;
-  logic start_top;
-  logic start_left;
+  // Count the landed operands of each generation. Every source lands in
+  // order, so a count tells which segments have landed.
+  logic [1:0][5:0] summaries_landed0;
+  logic [1:0][5:0] summaries_landed1;
+  logic [1:0][3:0] line_landed;
+  logic [1:0][4:0] left_landed;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      top_q_landed <= '0;
-      left_q_landed <= '0;
-      top_p_landed <= 1'b0;
-      left_p_landed <= 1'b0;
+      summaries_landed0 <= '0;
+      summaries_landed1 <= '0;
+      line_landed <= '0;
+      left_landed <= '0;
     end else begin
-      if (start_top) begin
-        top_q_landed <= '0;
-        top_p_landed <= 1'b0;
+      for (int g = 0; g < 2; g++) begin
+        if (accept & (issue_generation == 1'(g))) begin
+          summaries_landed0[g] <= '0;
+          summaries_landed1[g] <= '0;
+          line_landed[g] <= '0;
+          left_landed[g] <= '0;
+        end else if (tag_b.generation == 1'(g)) begin
+          summaries_landed0[g] <= summaries_landed0[g] + 6'(tag_b.summary0);
+          summaries_landed1[g] <= summaries_landed1[g] + 6'(tag_b.summary1);
+          line_landed[g] <= line_landed[g] + 4'(tag_b.line);
+          left_landed[g] <= left_landed[g] + 5'(tag_b.left);
+        end
       end
-      if (start_left) begin
-        left_q_landed <= '0;
-        left_p_landed <= 1'b0;
-      end
-      if (tag_b.summary0 & (tag_b.summary_index0 == 5'(MACRO_SUMMARIES / 2 - 1)))
-        top_q_landed[0] <= 1'b1;
-      if (tag_b.summary1 & (tag_b.summary_index1 == 5'(MACRO_SUMMARIES / 2 - 1)))
-        top_q_landed[1] <= 1'b1;
-      if (tag_b.summary0 & (tag_b.summary_index0 == 5'(MACRO_SUMMARIES - 1)))
-        left_q_landed[0] <= 1'b1;
-      if (tag_b.summary1 & (tag_b.summary_index1 == 5'(MACRO_SUMMARIES - 1)))
-        left_q_landed[1] <= 1'b1;
-      if (tag_b.line & (tag_b.line_step == 3'd7))
-        top_p_landed <= 1'b1;
-      if (tag_b.left & (tag_b.left_step == 4'd15))
-        left_p_landed <= 1'b1;
     end
   end
 
-  assign top_ready = (&top_q_landed) & (top_p_landed | ~process_has_top);
-  assign left_ready = (&left_q_landed) & (left_p_landed | ~process_has_left);
+  // Mark the batches whose operands have all landed for the CTU in the lanes
+  logic [5:0] process_landed0;
+  logic [5:0] process_landed1;
+  logic [3:0] process_line_landed;
+  logic [4:0] process_left_landed;
+  logic [SELECT_BITS-1:0] batch_ready;
+
+  assign process_landed0 = summaries_landed0[process_generation];
+  assign process_landed1 = summaries_landed1[process_generation];
+  assign process_line_landed = line_landed[process_generation];
+  assign process_left_landed = left_landed[process_generation];
+
+  for (genvar c = 0; c < BATCHES; c++) begin : g_ready
+    localparam int FIRST = c * LANES;
+    localparam int LAST = (FIRST + LANES - 1 < EDGE_SEGMENTS) ? FIRST + LANES - 1 : EDGE_SEGMENTS - 1;
+    localparam int LAST_ODD = (LAST % 2 == 1) ? LAST : LAST - 1;
+    localparam int LAST_EVEN = (LAST % 2 == 0) ? LAST : LAST - 1;
+    localparam int TOP_NEED0 = (LAST_ODD >= FIRST) ? LAST_ODD / 2 + 1 : 0;
+    localparam int TOP_NEED1 = (LAST_EVEN >= FIRST) ? LAST_EVEN / 2 + 1 : 0;
+    localparam int LEFT_NEED0 = (LAST_ODD >= FIRST) ? MACRO_SUMMARIES / 2 + LAST_ODD / 2 + 1 : 0;
+    localparam int LEFT_NEED1 = (LAST_EVEN >= FIRST) ? MACRO_SUMMARIES / 2 + LAST_EVEN / 2 + 1 : 0;
+
+    assign batch_ready[c] = (process_landed0 >= 6'(TOP_NEED0)) & (process_landed1 >= 6'(TOP_NEED1))
+                            & (~process_has_top | (process_line_landed >= 4'(LAST / 4 + 1)));
+    assign batch_ready[BATCHES + c] = (process_landed0 >= 6'(LEFT_NEED0)) & (process_landed1 >= 6'(LEFT_NEED1))
+                                      & (~process_has_left | (process_left_landed >= 5'(LAST / 2 + 1)));
+  end
 
   // Keep the neighbours' slice of 4x4 row 0 and column 0
   logic top_first_landing;
@@ -671,33 +708,37 @@ module ctu_readout #(
 
   // Step the lanes through the top edge, then the left edge. The batch is
   // held one-hot, top batches first, because its bits select every operand.
+  // A batch is fed once its operands have landed, so the lanes follow the
+  // reads of a CTU that the readout took while idle.
   logic [SELECT_BITS-1:0] feed_select;
-  logic [SELECT_BITS-1:0] next_feed_select;
+  logic [SELECT_BITS-1:0] feed_pending;
+  logic [SELECT_BITS-1:0] feed_candidate;
+  logic [SELECT_BITS-1:0] next_feed_pending;
   logic [SELECT_BITS-1:0] result_select [2];
+  logic start_top;
+  logic feed_go;
   logic feeding_top;
-  logic last_batch;
   logic feed_filtered;
 
+  assign start_top = process_valid & (lane_phase == WAIT_TOP) & flags_valid;
+  assign feed_candidate = start_top ? SELECT_BITS'(1) : feed_pending;
+  assign feed_go = (feed_candidate & batch_ready) != '0;
   assign feeding_top = |feed_select[BATCHES-1:0];
-  assign last_batch = feed_select[BATCHES-1] | feed_select[SELECT_BITS-1];
-  assign start_top = process_valid & (lane_phase == WAIT_TOP) & flags_valid & top_ready;
-  assign start_left = ((lane_phase == WAIT_LEFT) | ((lane_phase == FEED_TOP) & last_batch)) & left_ready;
   assign feed_filtered = feeding_top ? edge_flags.top_filtered : edge_flags.left_filtered;
 
   always_comb begin
-    if (start_top)
-      next_feed_select = SELECT_BITS'(1);
-    else if (start_left)
-      next_feed_select = SELECT_BITS'(1) << BATCHES;
-    else if (last_batch)
-      next_feed_select = '0;
+    if (!feed_go)
+      next_feed_pending = feed_candidate;
+    else if (feed_candidate[SELECT_BITS-1])
+      next_feed_pending = '0;
     else
-      next_feed_select = feed_select << 1;
+      next_feed_pending = feed_candidate << 1;
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       lane_phase <= WAIT_TOP;
+      feed_pending <= '0;
       feed_select <= '0;
       result_select[0] <= '0;
       result_select[1] <= '0;
@@ -707,13 +748,10 @@ module ctu_readout #(
           if (start_top)
             lane_phase <= FEED_TOP;
         FEED_TOP:
-          if (last_batch)
-            lane_phase <= start_left ? FEED_LEFT : WAIT_LEFT;
-        WAIT_LEFT:
-          if (start_left)
+          if (feed_go & feed_candidate[BATCHES-1])
             lane_phase <= FEED_LEFT;
         FEED_LEFT:
-          if (last_batch)
+          if (feed_go & feed_candidate[SELECT_BITS-1])
             lane_phase <= DRAIN;
         DRAIN:
           if (result_select[1][SELECT_BITS-1])
@@ -724,7 +762,8 @@ module ctu_readout #(
         default:
           lane_phase <= WAIT_TOP;
       endcase
-      feed_select <= next_feed_select;
+      feed_pending <= next_feed_pending;
+      feed_select <= feed_go ? feed_candidate : '0;
       result_select[0] <= feed_select;
       result_select[1] <= result_select[0];
     end
