@@ -72,8 +72,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Bound the asynchronous resets
-# Reset assertion reaches the synchronizers and the handshake outputs without a
-# clock, so one period of its own domain bounds it and hold is not checked.
+# With test_mode at 0 each reset pin drives only the first flop of its
+# two-flop synchronizer. Like any asynchronous input into a synchronizer, it is
+# bounded by one period of its own domain, and hold is not checked.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -61,6 +61,8 @@ set_output_delay {*}$core -max [expr {500 - $core_arrival}] [get_ports scan_out*
 set_output_delay {*}$core -min [expr {-$core_arrival}] [get_ports scan_out*]
 
 # Bound the asynchronous resets as the block does
+# Each reset pin drives only the first flop of its two-flop synchronizer,
+# an asynchronous input bounded by one period of its own domain.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
