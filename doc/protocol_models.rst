@@ -483,7 +483,7 @@ same ones.
 * A HEAD is placed in a picture before it is checked, from the pointer's picture and the engine's last admitted CTU at that moment. The comparison with the engine's last *S* counts only while that CTU lies in the pointer's picture or the next one.
 * One admission decision is taken per cycle, grant or drop, for the lowest engine whose HEAD is not held. A HEAD held for its queue, its window, its configuration set or the picture after next is not decided.
 * A HEAD outside its picture is not held at the window.
-* The models evaluate the holds at the window and for the picture after next in every state. The tracker registers them when it picks the HEAD and keeps them until the next release or until the pointer leaves the picture. The two agree because neither condition can change before that event.
+* The models evaluate the holds at the window and for the picture after next in every state. The tracker registers them from its snapshot at the pick, the hold at the window only if no release came since the pick and the hold for the picture after next only if the pointer is still in the picture that the pick saw. It keeps them until the next release or until the pointer leaves that picture. The two agree because neither condition can change before that event.
 * ``adm_grant`` and ``adm_drop`` are registered, so ``adm_req`` is still high in the cycle that shows them. The tracker ignores that engine's request in that cycle (variant 6).
 * An arrival is reported in the cycle that the write of beat 98, 130 or 162 is granted, and the scoreboard bit is set at the end of that cycle (variant 5).
 * A CTU is read out once its store reads are issued. ``read_out`` follows in the next cycle and the counter one edge later.
