@@ -218,6 +218,9 @@ package collector_model_pkg;
     longint latency = -1;
     bit uncontended;
     string last_needed;
+    longint needed_taken = -1;
+    longint interval = -1;
+    expected_ctu previous;
 
     function string name();
       return $sformatf("CTU (%0d,%0d) of picture %0d", row, col, pic.index);

@@ -167,6 +167,9 @@ module collector_tb;
   bit quiet;
   longint out_last_edge;
   longint flt_beats;
+  expected_ctu out_previous;
+  longint flt_not_ready;
+  longint previous_not_ready;
   logic sampled_alert;
 
   // APB master
@@ -661,6 +664,7 @@ module collector_tb;
     expect_pos.delete();
     duplicates.delete();
     out_current = null;
+    out_previous = null;
     flt_pending = 0;
     note("core reset has reached the logic: engines and expected CTUs cleared");
   endfunction
@@ -850,12 +854,17 @@ module collector_tb;
     ctu_data own = pic.at(item.row, item.col);
     longint need = own.taken_record;
     string which = "own beat 98";
-    if (own.taken_record < 0)
+    bit missing = 0;
+    if (own.taken_record < 0) begin
       fail($sformatf("%s left before its beat 98 was taken", item.name()));
+      missing = 1;
+    end
     if (item.col > 0) begin
       ctu_data left = pic.at(item.row, item.col - 1);
-      if (left.taken_right < 0)
+      if (left.taken_right < 0) begin
         fail($sformatf("%s left before beat 162 of its left neighbour was taken", item.name()));
+        missing = 1;
+      end
       if (left.taken_right > need) begin
         need = left.taken_right;
         which = "left beat 162";
@@ -863,8 +872,10 @@ module collector_tb;
     end
     if (item.row > 0) begin
       ctu_data upper = pic.at(item.row - 1, item.col);
-      if (upper.taken_bottom < 0)
+      if (upper.taken_bottom < 0) begin
         fail($sformatf("%s left before beat 130 of its upper neighbour was taken", item.name()));
+        missing = 1;
+      end
       if (upper.taken_bottom > need) begin
         need = upper.taken_bottom;
         which = "upper beat 130";
@@ -873,6 +884,22 @@ module collector_tb;
     item.latency = taken_at - need;
     item.last_needed = which;
     item.uncontended = out_last_edge < need;
+    if (!missing) item.needed_taken = need;
+  endfunction
+
+  // A CTU's needed beats are those of the release latency: its own beat 98,
+  // beat 162 of its left neighbour (column > 0) and beat 130 of its upper
+  // neighbour (row > 0). Its first beat counts as an interval when all of
+  // them were taken on an engine port before the first beat of the CTU
+  // before it, with flt_ready high since that beat and no core reset between.
+  function automatic void measure_interval(expected_ctu item, longint taken_at);
+    if (out_previous != null && item.needed_taken >= 0 && item.needed_taken < out_previous.first_taken &&
+        flt_not_ready == previous_not_ready) begin
+      item.interval = taken_at - out_previous.first_taken;
+      item.previous = out_previous;
+    end
+    out_previous = item;
+    previous_not_ready = flt_not_ready;
   endfunction
 
   // keep unknown bits, so that a strength of x is reported and not read as 0
@@ -950,6 +977,7 @@ module collector_tb;
       out_current.first_ns = $realtime;
       if (trace_heads) note($sformatf("%s: first beat taken", out_current.name()));
       check_release(out_current, taken_at);
+      measure_interval(out_current, taken_at);
     end
     want = out_current.beat[out_index];
     if (flt_data !== want) begin
@@ -1133,6 +1161,7 @@ module collector_tb;
 
     // filter port
     valid = flt_valid;
+    if (checks_on && flt_ready !== 1'b1) flt_not_ready++;
     if (checks_on && $isunknown(valid))
       fail_once("flt_valid unknown", "flt_valid is unknown");
     if (checks_on && quiet_in_reset && valid !== 1'b0)
@@ -1519,6 +1548,43 @@ module collector_tb;
       return real'(last.first_taken - first.first_taken) / real'((last.row - 1) * pic.width + last.col);
     endfunction
 
+    // largest interval in the given pictures, each one above 64 cycles failing the run when bounded
+    function longint check_intervals(string what, picture pics[$], bit bounded);
+      longint largest = -1;
+      expected_ctu worst;
+      int count = 0;
+      int above = 0;
+      foreach (out_done[i]) begin
+        expected_ctu item = out_done[i];
+        bit chosen = 0;
+        foreach (pics[p])
+          if (item.pic == pics[p]) chosen = 1;
+        if (!chosen || item.interval < 0) continue;
+        count++;
+        if (item.interval > largest) begin
+          largest = item.interval;
+          worst = item;
+        end
+        if (item.interval <= 64) continue;
+        above++;
+        if (!bounded) continue;
+        if (above <= 5)
+          fail($sformatf("%s: %s left %0d cycles after %s, above 64, although its needed beats were all taken by clk edge %0d, before that CTU's first beat at edge %0d",
+                         what, item.name(), item.interval, item.previous.name(), item.needed_taken,
+                         item.previous.first_taken));
+        else
+          fail_once({what, ": intervals above 64 cycles after the fifth"}, {what, ": more intervals above 64 cycles"});
+      end
+      if (count == 0) begin
+        note($sformatf("%s: no CTU had its needed beats before the first beat of the CTU ahead of it", what));
+        if (bounded) fail($sformatf("%s: no interval to measure, the check saw no CTU waiting", what));
+        return 0;
+      end
+      note($sformatf("%s: %0d intervals with the later CTU waiting, %0d above 64 cycles, largest %0d cycles (%s after %s)",
+                     what, count, above, largest, worst.name(), worst.previous.name()));
+      return largest;
+    endfunction
+
     function real random_point(real period);
       return period * (0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0);
     endfunction
@@ -1663,6 +1729,7 @@ module collector_tb;
     // one 1920x1080 picture at full rate, then an idle stretch for power
     task test_workload();
       picture pic;
+      picture pictures [$];
       real interval;
       expected_ctu first;
       expected_ctu last;
@@ -1679,8 +1746,10 @@ module collector_tb;
       wait_output("workload");
       wait_software();
 
+      pictures.push_back(pic);
+      $display("FIGURE ctu_interval_cycles %0d", check_intervals("workload", pictures, 1));
       interval = mean_interval(pic);
-      $display("FIGURE ctu_interval_cycles %0.1f", interval);
+      $display("FIGURE ctu_interval_mean_cycles %0.1f", interval);
       if (interval > 64.0)
         fail($sformatf("mean interval between CTUs is %0.1f cycles, above 64", interval));
       expect_reg(REG_STATUS, 32'h10, "STATUS after the picture");
@@ -1788,11 +1857,69 @@ module collector_tb;
         if (out_done[i].uncontended && out_done[i].latency > 8)
           fail($sformatf("%s: %0d cycles from %s to its first beat", out_done[i].name(),
                          out_done[i].latency, out_done[i].last_needed));
+      idle_gap();
+    endtask
+
+    // A CTU taken by an idle readout, with a delivered CTU waiting behind it.
+    // In 2x2 pictures engine 1 sends (1,0) in full, and engine 2 sends (0,1)
+    // at full rate once the filter port has been idle for 80 cycles. Beat 98
+    // of (0,1) releases it, and (1,0) right behind it.
+    task idle_gap();
+      picture pic;
+      picture pictures [$];
+      expected_ctu waiting;
+      longint start;
+      note("idle gap: 2x2 pictures, (1,0) delivered and waiting when (0,1) comes to an idle readout");
+      set_rates(0, 0, 1, 1);
+      flt_mode = 0;
+      for (int i = 0; i < 2; i++) begin
+        pic = builder.make(256, 256, 1, 1);
+        add_picture(pic);
+        pictures.push_back(pic);
+        plan_block(pic, 0, 0, 0, 0, 0);
+        plan_block(pic, 1, 1, 1, 0, 0);
+        plan_block(pic, 2, 0, 1, 1, 1);
+        eng_hold[2] = 1;
+        start_software();
+
+        // hold (0,1) until (1,0) is in and the filter port has been idle for 80 cycles
+        start = edge_count;
+        while (pic.ctus_out == 0 || out_current != null || pic.at(1, 0).taken_right < 0 ||
+               edge_count - out_last_edge < 80) begin
+          wait_clk(1);
+          if (edge_count - start > 5000) begin
+            fail($sformatf("idle gap: (0,0) of the %s not out or (1,0) not taken in full after 5000 cycles", pic.name()));
+            dump_state();
+            finish_run();
+          end
+        end
+        eng_hold[2] = 0;
+        wait_output("idle gap");
+        wait_software();
+
+        // (1,0) must have waited behind (0,1)
+        waiting = null;
+        foreach (out_done[k])
+          if (out_done[k].pic == pic && out_done[k].row == 1 && out_done[k].col == 0) waiting = out_done[k];
+        if (waiting == null || waiting.interval < 0 || waiting.previous.row != 0 || waiting.previous.col != 1)
+          fail($sformatf("bench: idle gap: (1,0) of the %s did not wait behind (0,1)", pic.name()));
+        else
+          note($sformatf("idle gap: (0,1) of the %s left %0d cycles after its beat 98, (1,0) %0d cycles after (0,1)",
+                         pic.name(), waiting.previous.latency, waiting.interval));
+      end
+      $display("FIGURE idle_gap_cycles %0d", check_intervals("idle gap", pictures, 1));
+      expect_reg(REG_ERROR, 32'h000, "ERROR after the idle gap pictures");
+    endtask
+
+    task test_idle_gap();
+      watchdog_ns = 100000;
+      idle_gap();
     endtask
 
     // 4096-wide picture in four 8-CTU tile columns
     task test_wide();
       picture pic;
+      picture pictures [$];
       real interval;
       watchdog_ns = 200000;
       set_rates(0, 0, 1, 1);
@@ -1805,6 +1932,8 @@ module collector_tb;
       wait_software();
       interval = mean_interval(pic);
       $display("FIGURE ctu_interval_4096_cycles %0.1f", interval);
+      pictures.push_back(pic);
+      $display("FIGURE ctu_interval_4096_max_cycles %0d", check_intervals("wide", pictures, 0));
       expect_reg(REG_STATUS, 32'h10, "STATUS after the picture");
       expect_reg(REG_ERROR, 32'h000, "ERROR after the picture");
     endtask
@@ -3136,6 +3265,9 @@ module collector_tb;
     flt_run = 0;
     flt_pending = 0;
     out_current = null;
+    out_previous = null;
+    flt_not_ready = 0;
+    previous_not_ready = 0;
     out_last_edge = -1000;
     flt_beats = 0;
     eng_beats = 0;
@@ -3203,6 +3335,7 @@ module collector_tb;
       "workload": run.test_workload();
       "latency": run.test_latency();
       "wide": run.test_wide();
+      "idle_gap": run.test_idle_gap();
       "backpressure": run.test_backpressure();
       "ownership": run.test_ownership();
       "edges": run.test_edges();
