@@ -1,7 +1,7 @@
 # Testbench runs in Verilator
 
 BENCH_DIR := build/bench
-BENCH_RUNS := workload latency wide backpressure ownership edges reset apbreset monitor alert_hold errors protocol idle_gap
+BENCH_RUNS := workload latency wide backpressure ownership edges reset apbreset monitor alert_hold errors protocol early_head idle_gap
 BENCH_LONG_RUNS := sequence wrap
 BENCH_PERIOD_NS := 1.25
 BENCH_SOURCES := $(filter-out +%,$(subst $${FLOW_HOME},$(FLOW_HOME),$(shell cat tb/files.f)))

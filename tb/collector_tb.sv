@@ -3173,6 +3173,78 @@ module collector_tb;
       restart_core("M2 with a late repeat");
     endtask
 
+    // Engine 0 sends the HEAD of (0,0) of picture 2 one edge after beat 162 of
+    // its (0,5) of picture 0. That beat releases (0,6), the last CTU of picture
+    // 0, and the one-CTU picture 1 is released a cycle later, so the pointer
+    // passes two pictures while the HEAD is being admitted. With all_engines,
+    // engines 1 to 3 deliver picture 2 too once picture 1 has left, so that
+    // every engine is past the pointer while the HEAD is kept out.
+    task early_head(bit all_engines);
+      picture first;
+      picture middle;
+      picture third;
+      delivery head;
+      delivery ending;
+      longint start;
+      longint committed_edge = -1;
+      bit [31:0] value;
+      string what = all_engines ? "early HEAD with all engines" : "early HEAD";
+      note($sformatf("%s: 7x1, 1x1 and 7x1 pictures, engine 0's HEAD of picture 2 right behind its last beat of picture 0",
+                     what));
+      set_rates(0, 0, 1, 1);
+      first = builder.make(896, 128, bits('{0, 6}), 1);
+      add_picture(first);
+      plan_picture(first);
+      middle = builder.make(128, 128, 1, 1);
+      add_picture(middle);
+      plan_block(middle, 2, 0, 0, 0, 0);
+      third = builder.make(896, 128, all_engines ? bits('{0, 4, 5, 6}) : bits('{0, 6}), 1);
+      add_picture(third);
+      plan_picture(third);
+
+      // hold the other engines' CTUs of picture 2 until picture 1 has left
+      for (int e = 1; e < ENGINES; e++)
+        foreach (eng_plan[e][i])
+          if (eng_plan[e][i].pic == third) eng_plan[e][i].wait_out = middle.at(0, 0);
+      head = eng_plan[0][find_delivery(0, third, 0, 0)];
+      ending = eng_plan[0][find_delivery(0, first, 0, 5)];
+      start_software();
+
+      // picture 2 must leave within 3000 cycles of its commit
+      start = edge_count;
+      while (expect_pic.size() > 0 || out_current != null) begin
+        wait_clk(16);
+        if (committed_edge < 0 && third.committed) committed_edge = edge_count;
+        if ((committed_edge >= 0 && edge_count - committed_edge > 3000) || edge_count - start > 30000) break;
+      end
+      if (head.ctu.taken_head != ending.ctu.taken_right + 1)
+        fail($sformatf("bench: %s: HEAD of (0,0) of picture 2 taken at clk edge %0d, not one edge after beat 162 of (0,5) of picture 0 at edge %0d",
+                       what, head.ctu.taken_head, ending.ctu.taken_right));
+      if (expect_pic.size() > 0 || out_current != null) begin
+        fail($sformatf("%s: %0d of %0d CTUs of picture 2 not out %0d cycles after its set was committed (edge %0d). The HEAD of (0,0) was taken at clk edge %0d, one after beat 162 of (0,5) of picture 0, and engine 0 has taken %0d beats of that CTU, with eng0_ready %b and no beat taken since edge %0d",
+                       what, third.count() - third.ctus_out, third.count(), edge_count - committed_edge, committed_edge,
+                       head.ctu.taken_head, eng_plan[0].size() > 0 && eng_plan[0][0] == head ? eng_index[0] : 163,
+                       eng_ready[0], eng_last_take[0]));
+        dump_state();
+      end else begin
+        wait_software();
+        note($sformatf("%s: HEAD of (0,0) of picture 2 taken at clk edge %0d, one after beat 162 of (0,5) of picture 0, and its first beat out at edge %0d",
+                       what, head.ctu.taken_head, third.at(0, 0).first_out));
+      end
+      read_reg(REG_ERROR, value);
+      if (value != 0)
+        fail($sformatf("%s: ERROR reads %h%s, no flag expected", what, value, value[8] ? " (no_supplier set)" : ""));
+      restart_core(what);
+    endtask
+
+    task test_early_head();
+      watchdog_ns = 100000;
+      flt_mode = 0;
+      heads_before_commit = 1;
+      early_head(0);
+      early_head(1);
+    endtask
+
     task test_protocol();
       picture pic;
       watchdog_ns = 200000;
@@ -3184,6 +3256,8 @@ module collector_tb;
       protocol_gap();
       protocol_window();
       protocol_late_repeat();
+      early_head(0);
+      early_head(1);
 
       // traffic again after the last stop
       note("full picture after the stops");
@@ -3336,6 +3410,7 @@ module collector_tb;
       "latency": run.test_latency();
       "wide": run.test_wide();
       "idle_gap": run.test_idle_gap();
+      "early_head": run.test_early_head();
       "backpressure": run.test_backpressure();
       "ownership": run.test_ownership();
       "edges": run.test_edges();
