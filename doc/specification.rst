@@ -191,9 +191,12 @@ columns of at most 4 CTUs, one engine each.
 A 4096-wide picture in four 8-CTU tile columns cannot reach 64 cycles. Each
 engine's 8 CTUs of a row are released back to back, and its queue holds 5, so
 the engine must refill the queue while its CTUs are read, on the same
-single-port macros. The estimate is 67 to 92 cycles a CTU. This is a limit of
-the queue size of the requirements, and the bench prints it as
-``ctu_interval_4096_cycles``.
+single-port macros, where reads go first. This is a limit of the queue size of
+the requirements. The bench's ``wide`` run measures it on a 4096x384 picture
+(32x3 CTUs, engines at full rate, filter port always ready) as the mean
+interval from the first beat of CTU (1,0) to that of CTU (2,31), 63
+intervals, and prints it as ``ctu_interval_4096_cycles``: 93.6 cycles for
+every ``LANES`` from 2 to 8, because the queue reads set it.
 
 Monitor alert
 -------------
@@ -268,7 +271,7 @@ functional constraints:
    * - ``LANES``
      - Cells
      - Standard-cell area (um2)
-     - ``ctu_interval_cycles``
+     - Mean CTU interval of the workload (cycles)
    * - 2
      - 52,052
      - 10,032

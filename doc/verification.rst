@@ -33,7 +33,7 @@ Running the bench
 
 From the repository root::
 
-   make bench          # the twelve runs in Verilator
+   make bench          # the fourteen runs in Verilator
    make bench-4state   # the same runs in the four-state simulator, from unknown state
    make bench-long     # the long runs sequence and wrap, about 2 minutes
 
@@ -93,7 +93,7 @@ enable rather than the engine ports. Each enable is sampled just before the
 ``clk`` edge that it would let through. An idle stretch in which the block
 never becomes idle fails the run, so the check cannot pass unseen. None of
 the checks adds a cycle to any run, and the first two add about 0.5 s to the
-twelve runs of ``make bench``.
+runs of ``make bench``.
 
 *S* never reaches a port. The third check reads it from the tracker's release
 register, so that ``wrap`` sees the design's own count pass from 65,535 to 0
@@ -113,8 +113,10 @@ Runs
 ----
 
 The first twelve runs are the ones that sign-off repeats (listed in
-``design.json``), the most that it accepts. Together they take 3 to 6 s in
-Verilator.
+``design.json``), the most that it accepts. ``early_head`` and ``idle_gap``
+are also the last steps of ``protocol`` and ``latency``, so that sign-off
+runs them, and ``make bench`` runs them alone as well. The fourteen take
+about 3 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -124,29 +126,29 @@ Verilator.
      - What it covers
      - Cycles
    * - ``workload``
-     - A 1920x1080 picture in four tile columns, engines at full rate and the filter port ready. Fails above 64 cycles per CTU (56.6 measured) and ends with an idle stretch for power
-     - 11,247
+     - A 1920x1080 picture in four tile columns, engines at full rate and the filter port ready. Fails when any interval between the first beats of two consecutive CTUs is above 64 cycles where all needed beats of the later CTU were taken before the first beat of the earlier one and the filter port was ready (largest 59, mean 57.4). Ends with an idle stretch for power
+     - 11,359
    * - ``latency``
-     - Each CTU of a 768x384 picture released alone after a pause. Fails when the first beat leaves more than 8 cycles after the last needed beat (7 measured)
-     - 5,487
+     - Each CTU of a 768x384 picture released alone after a pause. Fails when the first beat leaves more than 8 cycles after the last needed beat (7 measured). Ends with ``idle_gap``
+     - 6,871
    * - ``wide``
-     - A 4096x384 picture in four 8-CTU tile columns. Prints the interval per CTU (92.7)
-     - 9,935
+     - A 4096x384 picture in four 8-CTU tile columns. Prints the mean interval from the first beat of CTU (1,0) to that of (2,31) (93.6) and the largest interval where the later CTU waited (59)
+     - 9,983
    * - ``backpressure``
      - Random and long stalls on the filter port, engines with random gaps, two pictures
-     - 22,751
+     - 23,503
    * - ``ownership``
      - Store entry reuse: two 16-CTU tile columns with one engine ahead, a 2x2 tile grid split at row 8, partial CTUs, a 4096-wide picture followed by another, a one-CTU-wide picture
      - 50,959
    * - ``edges``
      - Every combination of picture, tile, subpicture and slice boundary with the three across flags and ``deblock_off``. Then a one-slice picture whose inner CTUs carry inter pairs with one or two vectors each, where a crossed pair of reference codes (P list 1 with Q list 0, or P list 0 with Q list 1) differs in one bit. Every bit, with the bit on either side, is placed on two neighbouring segments, so that adjacent lanes both compare it. Fails if any strength rule or edge case is left unreached
-     - 12,703
+     - 12,751
    * - ``reset``
      - Core reset alone in mid-traffic, with a queue holding CTUs while idle, and with the block idle. APB during the reset and a ``COMMIT`` in the first cycle after it
-     - 10,831
+     - 10,751
    * - ``apbreset``
      - APB reset alone in mid-traffic, asserted during an access. Register reset values, error flags kept, the alert held
-     - 8,583
+     - 8,575
    * - ``monitor``
      - Alert at and around the threshold, with the fall 18 cycles after the level drops, thresholds 0 and 0xff, enable and disable, ``MON_CODE`` refresh
      - 3,335
@@ -155,16 +157,22 @@ Verilator.
      - 4,943
    * - ``errors``
      - Unmapped addresses, ``pslverr`` cases, a missing supplier, format and order faults, one CTU sent by two engines, clearing of ``ERROR``
-     - 25,471
+     - 24,351
    * - ``protocol``
-     - The counterexamples of the protocol models: engines two pictures ahead, repeats, a HEAD outside the picture, an engine that skips a picture, unsupplied CTUs behind the window
-     - 30,055
+     - The counterexamples of the protocol models: engines two pictures ahead, repeats, a HEAD outside the picture, an engine that skips a picture, unsupplied CTUs behind the window. Ends with ``early_head``
+     - 35,327
+   * - ``early_head``
+     - Engine 0 sends a HEAD of picture N+2 one edge after the beat that releases the last CTU of picture N, and picture N+1 (one CTU) is released in the next cycle, so the pointer passes two pictures during the HEAD's admission decision. Then the same with all four engines past the pointer. Fails when picture N+2 has not left 3,000 cycles after its set is committed, or when an ``ERROR`` flag is set
+     - 5,503
+   * - ``idle_gap``
+     - 2x2 pictures where (1,0) waits, fully delivered, behind (0,1), which arrives after the filter port has been idle for 80 cycles. Fails when (1,0)'s first beat leaves more than 64 cycles after (0,1)'s (59 measured)
+     - 1,815
    * - ``sequence``
      - 16,500 CTUs after one reset, so that *S* passes 16,384. Then each engine sends a CTU of the next engine after a later one of its own, and engines that skip a picture send HEADs two pictures ahead while the pointer is held in the first. Only in ``make bench-long``
-     - 939,455
+     - 957,759
    * - ``wrap``
-     - 66,430 CTUs in 65,612 CTU rows after one reset, so that *S* and *G* both pass 65,535 and start again at 0, with copies, a CTU sent by two engines, HEADs two pictures ahead and a HEAD outside the picture on both sides of each wrap (see *Wrap of S and G*). Only in ``make bench-long``, 76 to 95 s
-     - 2,894,479
+     - 66,430 CTUs in 65,612 CTU rows after one reset, so that *S* and *G* both pass 65,535 and start again at 0, with copies, a CTU sent by two engines, HEADs two pictures ahead and a HEAD outside the picture on both sides of each wrap (see *Wrap of S and G*). Only in ``make bench-long``, about 100 s
+     - 3,323,551
 
 Alert hold
 ----------
