@@ -433,6 +433,26 @@ of the RTL freeze.
      - 0
      - 38,643 (56%)
      - ``respin_hold.rst``
+   * - 42
+     - 52,986
+     - ECO stage, RTL of release 2.1
+     - +73.2
+     - 0
+     - +7.2, 1,860 hold cells
+     - 0
+     - 0
+     - 38,657 (56%)
+     - ``release_2_1.rst``
+   * - 43
+     - 52,986
+     - ECO stage, run 42 with 16 tries for each early branch
+     - +74.6
+     - 0
+     - +8.2, 1,990 hold cells
+     - 0
+     - 0
+     - 38,612 (56%)
+     - ``release_2_1.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
@@ -472,3 +492,9 @@ Their slacks and hold are the ECO stage's on its extraction, and their hold
 cells are counted by cause on the final layout (``make hold-breakdown``'s
 count). Run 39 was then rebuilt in the build folder, which gave the same
 DEF, and is the layout of release 2.0 for both grades.
+
+Runs 42 and 43 are release 2.1, from the RTL with the tracker's and the
+readout's mends and release 2.0's flow, each through ``make eco``: run 42 in
+the build folder, run 43 in a folder of its own with one setting changed.
+Run 42 is the layout of release 2.1 for both grades. Run 39 was also rebuilt
+on this machine from commit ``97f05fd`` and gave its DEF byte for byte.
