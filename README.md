@@ -13,69 +13,61 @@ hold of the monitor alert is part of the RTL.
 
 <img src="doc/layout.png" alt="Routed layout" width="260">
 
-The picture shows the routed layout of release 2.0 (`make layout-picture`,
-run 39): engine ports on the west edge, the filter port on the east edge,
+The picture shows the routed layout of release 2.1 (`make layout-picture`,
+run 42): engine ports on the west edge, the filter port on the east edge,
 APB, clocks and scan on the south edge, three rows of three SRAM pairs, and
 the monitor in the west channel of the middle row.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the re-spin of the block at the same outline, pins, macro
-placement and locked limits. It takes release 1.3's alert hold into the RTL
-(`mon_alert` stays high until the monitor's alert has been low for 16 `clk`
-cycles; the interface page, Monitor port), recovers hold cells at their
-cause, and places spare cells for metal-only ECOs. Both grades are signed
-off on the layout of run 39 (`runs/runs.rst`, `runs/respin_hold.rst`).
+Release 2.1 mends two RTL defects of release 2.0 at the same outline, pins,
+macro placement, flow and locked limits, and is signed off in both grades on
+the layout of run 42 (`runs/release_2_1.rst`).
 
-* **Alert hold in the RTL.** `rtl/monitor_ctrl.sv` holds the counter exactly
-  as release 1.3's patch gave it, and `tb/` is release 1.3's bench, which
-  the lock holds. The alert hold ECO's patches, stage and configurations
-  stay at commit `d98b67c` (`runs/eco_alert_hold.rst`).
-* **Hold cells at their cause.** Each engine's port and beat registers and
-  each reorder queue's macros hang on clones of their unit gate with the
-  unit's own enable, which the tree stage moves onto early branches of the
-  tree (`flow/clock_early.tcl`, the clocking page). Each data input's port
-  buffer is an HB4 delay cell, and `pclk` is delayed 30 ps past `clk`'s mean
-  for the crossings in scan shift. The ECO stage takes out hold cells that
-  keep their own delay as slack.
-* **Spare cells.** 44 clusters of 15 cells (660 cells, 1.0% of the placed
-  cells), every register within 40 um of a cluster, by the rule of the
-  floorplan page (Spare cells), which also says how a metal-only ECO reaches
-  them. The floorplan check holds the rule.
+* **Early HEAD of picture N+2.** The tracker set an engine waiting when the
+  HEAD's parity still matched the pointer's, so a HEAD picked while the
+  pointer passed two pictures hung the block. It now tells any picture
+  change since the pick by the picture base (`rtl/dependency_tracker.sv`).
+  The bench's `early_head` run shows the case.
+* **Interval behind a CTU taken by an idle readout.** The lanes waited for a
+  whole edge of operands, so a released CTU that waited behind a CTU taken
+  by an idle readout left up to 74 cycles after it. The readout now feeds
+  each lane batch once its operands have landed (`rtl/ctu_readout.sv`), and
+  that interval is 59 cycles for every `LANES` from 2 to 8 (bench
+  `idle_gap`).
+* **Every interval bounded.** The bench fails a run when the first beats of
+  two consecutive CTUs leave more than 64 cycles apart where all needed
+  beats of the later CTU were taken before the earlier CTU's first beat, and
+  the workload reports its largest such interval as `ctu_interval_cycles`
+  (the interface page, Filter port, Timing).
+* **Reset bound.** The constraints give the true reason for the bound on
+  `rst_n` and `presetn`: each drives only the first flop of its two-flop
+  synchronizer, an asynchronous input into a synchronizer.
 
 The record runs of both grades (`make signoff SIGNOFF_ARGS=--record
-SIGNOFF_CORES=12` on the build folder of commit `d055d9d`, whose layout
-inputs are those of this release) ended with `SIGNOFF PASS` for
-`collector` and `collector_900` (28 passed each; the frozen, antenna,
-rebuilt, levels, faults and record checks had nothing to judge). The
-floorplan check passed, and both grades' own checks passed, those of the
-800 MHz grade on a second run after the scan trace learned to exempt the
-spare cells by name (commit `ae11c81`; the first run failed on the 88 spare
-flops off the chains). Release 2.0 is commit `97f05fd`. On a fresh clone of that
-commit, beside the locked limits, with an empty build folder and an empty
-`HOME`, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10` rebuilt the
-layout to the same DEF and ended with `SIGNOFF PASS` at the release bars
-for `collector` and `collector_900` (29 passed each, the record check
-among them), and each grade's own checks and the floorplan check
-with the spare-cell rule passed, in 71 minutes (`runs/release_2_0.rst`).
+SIGNOFF_CORES=12` on the build folder of commit `08d88fa`, whose design,
+bench and layout inputs are those of this release) ended with `SIGNOFF PASS`
+for `collector` and `collector_900` (28 passed each; the frozen, antenna,
+rebuilt, levels, faults and record checks had nothing to judge), and both
+grades' own checks and the floorplan check passed.
 
 ## Earlier releases
 
-Release 1.3 is commit `d98b67c` (the alert hold ECO on run 27, signed off
-on run 33), release 1.2 is commit `958845b` (both grades on run 27),
-release 1.1 is commit `9e4307c` and release 1.0 is commit `76c1dfc`; their
-records are `runs/release_1_3.rst`, `runs/release_1_2.rst`,
-`runs/release_1_1.rst` and `runs/release_1.rst`.
+Release 2.0 is commit `97f05fd` (run 39), release 1.3 is commit `d98b67c`
+(the alert hold ECO on run 27, signed off on run 33), release 1.2 is commit
+`958845b` (both grades on run 27), release 1.1 is commit `9e4307c` and
+release 1.0 is commit `76c1dfc`; their records are `runs/release_2_0.rst`,
+`runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst` and
+`runs/release_1.rst`.
 
-To rebuild release 1.2 or 1.3, check out its commit into a clean clone with
-an empty `build/` and run `make eco`, which builds release 1.2's database,
-DEF and GDS (`build/flow/7_eco.*`); at `d98b67c`, `make eco-layout` then
-applies the alert hold ECO (`build/alert_hold/flow/alert_hold.*`). The
-rebuilt databases are those of the releases, byte for byte, as the flow is
-deterministic at its pinned thread count. Signing either of them off again
-needs the locked bench and limits of its time: the locked bench is now
-release 1.3's, which neither release commit has in `tb/`, so the lock check
-fails at those commits against today's lock.
+To rebuild an earlier release, check out its commit into a clean clone with
+an empty `build/` and run `make eco`, which builds its database, DEF and GDS
+(`build/flow/7_eco.*`); at `d98b67c`, `make eco-layout` then applies the
+alert hold ECO (`build/alert_hold/flow/alert_hold.*`), whose patches, stage
+and configurations stay at that commit. The rebuilt databases are those of
+the releases, byte for byte, as the flow is deterministic at its pinned
+thread count (run 39 was rebuilt so for this release). Signing an earlier
+release off again needs the bench and limits of its time.
 
 ## Speed grades
 
@@ -97,8 +89,8 @@ machinery of release 1.3, `eco/eco.mk`); main has none.
 
 ## Status
 
-Both grades are **signed off** on the layout of run 39, by the record runs
-named under *Release 2.0*, which wrote their figures to `runs/signoff.csv`.
+Both grades are **signed off** on the layout of run 42, by the record runs
+named under *Release 2.1*, which wrote their figures to `runs/signoff.csv`.
 The figures below come from those runs and the project's checks on the same
 build.
 
@@ -116,163 +108,145 @@ the hold-cell target.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +179.8 ps (func, SS); +320.0 ps at TT, +379.3 ps at FF |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.3 ps (FF), +12.2 ps (TT), +23.0 ps (SS) |
-| Scan shift mode, 100 MHz | met | setup +4.22 ns, hold +7.3 ps |
-| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 44.3 ps at SS (at most 62.5) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +186.4 ps (func, SS); +335.1 ps at TT, +396.0 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.1 ps (FF), +13.0 ps (TT), +24.4 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.31 ns, hold +7.1 ps |
+| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 44.5 ps at SS (at most 62.5) |
 | Starting utilization | 54% | 54.13% (aspect 1.600), `make floorplan-check` |
 | Die area | goal at most 70,279 um2 | 70,278.5 um2 |
-| SLVT share | at most 25% of cells | 3.93%, `make slvt-share` |
+| SLVT share | at most 25% of cells | 6.36%, `make slvt-share` |
 | Static IR drop, each rail | at most 3% | 0.55% (VDD), 0.57% (VSS) (estimate: typical-only SRAM view) |
-| Drop at the monitor's supply pins | at most 1.5% | 0.55% (VDD), 0.57% (VSS), `make monitor-drop` |
-| Idle standard-cell power | at most 15% of full load | 5.85% at SS (0.968 mW idle, 16.56 mW busy), `make idle-power` |
-| Power on the workload at SS | recorded | 75.05 mW |
-| CTU interval, 1920x1080 workload | at most 64 cycles | 56.6 cycles, bench `test=workload` |
+| Drop at the monitor's supply pins | at most 1.5% | 0.550% (VDD), 0.575% (VSS), `make monitor-drop` |
+| Idle standard-cell power | at most 15% of full load | 6.36% at SS (1.048 mW idle, 16.48 mW busy), `make idle-power` |
+| Power on the workload at SS | recorded | 74.25 mW |
+| CTU interval, 1920x1080 workload | at most 64 cycles | largest 59 cycles where the later CTU waited, mean 57.4, bench `test=workload` |
+| CTU interval behind a CTU taken by an idle readout | at most 64 cycles | 59 cycles for every `LANES` from 2 to 8, bench `test=idle_gap` |
 | Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
-| CTU interval, 4096 wide, four 8-CTU tile columns | recorded | 92.7 cycles (limit of the queue size, see below), bench `test=wide` |
-| Cells | planned 48,000, ceiling 96,000 | 52,678 after synthesis, 64,826 placed |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 285 ps against 320 ps at SS) |
+| CTU interval, 4096 wide, four 8-CTU tile columns | recorded | mean 93.6 cycles for every `LANES` from 2 to 8 (see *Open items*), bench `test=wide` |
+| Cells | planned 48,000, ceiling 96,000 | 52,995 after synthesis, 64,898 placed |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 276.5 ps against 320 ps at SS) |
 | DRC, LVS | no class beyond a stock block's | 0 markers beyond stock (143 of 714 windows), LVS clean |
-| Coverage | 90% of lines and branches | 99.8%, 99.8% |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%) |
-| Scan shift through every chain | 8 chains shift a pattern | pass, 2,642 to 2,643 flops a chain, `make scan-shift` |
+| Coverage | 90% of lines and branches | 99.4%, 99.5% |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93%), 19 of 20 (95%) |
+| Scan shift through every chain | 8 chains shift a pattern | pass, 2,651 to 2,652 flops a chain, `make scan-shift` |
 | No control output unknown after reset | none | pass, `make xreset` |
-| Hold cells (release 2.0) | at most 1,500 | 1,516 (open, see *Hold cells*) |
+| Hold cells | at most 1,500 | 1,860 (open, see *Hold cells*) |
 
 ## Targets, 900 MHz grade
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 900 MHz (1.111 ns) | worst setup slack +40.8 ps (func, SS); +181.0 ps at TT, +240.3 ps at FF |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.3 ps (FF), +12.2 ps (TT), +23.0 ps (SS) |
-| Scan shift mode, 100 MHz | met | setup +4.22 ns, hold +7.3 ps |
-| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 44.3 ps at SS (at most 55.6) |
-| Placed and tree-stage setup at SS, before routing | within 5% of the period (-55.6 ps) | placement +109.8 ps after its repair; tree stage -84.7 ps before its repair (open, see below) |
-| SLVT share | at most 25% of cells | 3.93% |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 900 MHz (1.111 ns) | worst setup slack +47.4 ps (func, SS); +196.1 ps at TT, +257.0 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.1 ps (FF), +13.0 ps (TT), +24.4 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.31 ns, hold +7.1 ps |
+| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 44.5 ps at SS (at most 55.6) |
+| Placed and tree-stage setup at SS, before routing | within 5% of the period (-55.6 ps) | placement +113.7 ps after its repair; tree stage -47.3 ps before its repair (the flow's figures) |
+| SLVT share | at most 25% of cells | 6.36% |
 | Static IR drop, each rail | at most 3% | 0.56% (VDD), 0.58% (VSS) (estimate) |
-| Drop at the monitor's supply pins | at most 1.5% | 0.56% (VDD), 0.58% (VSS), `make monitor-drop GRADE=900` |
-| Idle standard-cell power | at most 15% of full load | 5.47% at SS (1.018 mW idle, 18.62 mW busy), `make idle-power GRADE=900` |
-| Power on the workload at SS | recorded | 79.93 mW |
-| CTU interval, release latency, 4096 wide | at most 64 cycles, 8 cycles, recorded | 56.6, 7 and 92.7 cycles at 1.111 ns |
-| Cells, slew, DRC, LVS, coverage, mutants, scan shift, reset | as for 800 MHz | as for 800 MHz; `make xreset GRADE=900` 0 outputs unknown in 288 samples |
+| Drop at the monitor's supply pins | at most 1.5% | 0.560% (VDD), 0.582% (VSS), `make monitor-drop GRADE=900` |
+| Idle standard-cell power | at most 15% of full load | 5.91% at SS (1.088 mW idle, 18.40 mW busy), `make idle-power GRADE=900` |
+| Power on the workload at SS | recorded | 79.01 mW |
+| CTU intervals, release latency, 4096 wide | at most 64 cycles, 8 cycles, recorded | 59 (largest, mean 57.4), 59 (`idle_gap`), 7 and 93.6 cycles at 1.111 ns |
+| Coverage | 90% of lines and branches | 99.8%, 99.8% |
+| Cells, slew, DRC, LVS, mutants, scan shift, reset | as for 800 MHz | as for 800 MHz |
 
 ## Hold cells
 
 Hold cells are counted by cause (`make hold-breakdown`): every delay cell,
 and every buffer that a hold endpoint needs, whatever its name or the step
-that placed it, the input stage's port buffers included. Run 27 is the
-layout of releases 1.2 and 1.3, run 39 that of release 2.0; both counts are
-on the extracted final layout.
+that placed it, the input stage's port buffers included. Run 39 is the
+layout of release 2.0, run 42 that of release 2.1; both counts are on the
+extracted final layout.
 
-| Class | Run 27 | Area (um2) | Run 39 | Area (um2) | Cause of what remains |
+| Class | Run 39 | Area (um2) | Run 42 | Area (um2) | Cause of what remains |
 |---|---|---|---|---|---|
-| Input ports | 1,899 | 152.0 | 1,249 | 114.0 | 608 are the data inputs' delay cells at their pins; the port skew lets an early branch lead the mean by at most 55.6 ps at SS, which gains some 20 ps at FF, where an input needs about 45 |
-| SRAM inputs | 999 | 66.8 | 135 | 11.5 | the queue macros lead by 60 ps at SS; more breaks their read data's hold |
-| Register to register | 444 | 26.9 | 8 | 0.6 | |
-| Scan links | 173 | 10.8 | 64 | 5.3 | chain neighbours on different leaves |
-| Crossings, scan shift | 88 | 5.6 | 59 | 5.3 | `pclk` 30 ps past `clk`'s mean |
-| Monitor | 2 | 0.1 | 1 | 0.1 | |
-| Total | 3,605 | 262.1 | 1,516 | 136.8 | target at most 1,500: missed by 16 |
+| Input ports | 1,249 | 114.0 | 1,297 | 118.6 | the port skew lets an early branch lead the mean by at most 55.6 ps at SS, which gains some 20 ps at FF, where an input needs about 45 |
+| SRAM inputs | 135 | 11.5 | 286 | 24.7 | each queue's macros lead its engine's beat registers by only 2 to 16 ps at FF on run 42's tree |
+| Register to register | 8 | 0.6 | 128 | 10.0 | 119 on the tracker's configuration registers, within 5 to 7 ps of the margin after the tree |
+| Scan links | 64 | 5.3 | 81 | 6.5 | chain neighbours on different leaves |
+| Crossings, scan shift | 59 | 5.3 | 68 | 6.0 | `pclk` 30 ps past `clk`'s mean |
+| Monitor | 1 | 0.1 | 0 | 0 | |
+| Total | 1,516 | 136.8 | 1,860 | 165.8 | target at most 1,500: missed by 360 |
 
-By hold repair's instance names, the counts of earlier pages, run 27 had
-2,979 and run 39 has 1,561. The 31 cells by which run 27's repair messages
-(2,948) fell short of its DEFs were the design repair's, which uses hold
-repair's names and logs no count (`runs/hold_buffers.rst`).
+By hold repair's instance names run 39 had 1,561 and run 42 has 2,074.
 
 ## Before and after
 
-Release 1.3 is run 33 (run 27 with the ECO's 23 cells), from its record
-runs; its clock figures are sign-off's clocks check on run 27, run again on
-this machine. Release 2.0 is run 39, from its record runs.
+Release 2.0 is run 39 and release 2.1 is run 42, each from its record runs.
 
-| Figure | 1.3, 800 MHz | 2.0, 800 MHz | 1.3, 900 MHz | 2.0, 900 MHz |
+| Figure | 2.0, 800 MHz | 2.1, 800 MHz | 2.0, 900 MHz | 2.1, 900 MHz |
 |---|---|---|---|---|
-| Standard-cell area (sign-off, um2) | 12,892.9 | 12,964.1 | 12,892.9 | 12,964.1 |
-| Cells and utilization (flow's own report, um2) | 38,601, 56% | 38,676, 56% | same | same |
-| Busy standard-cell power (mW) | 15.96 | 16.56 | 17.92 | 18.62 |
-| Idle standard-cell power (mW, share) | 0.858, 5.38% | 0.968, 5.85% | 0.888, 4.96% | 1.018, 5.47% |
-| Power on the workload at SS (mW) | 74.44 | 75.05 | 79.24 | 79.93 |
-| Mean `clk` arrival at SS (ps) | 430.7 | 501.7 | 430.7 | 501.7 |
-| Clock latency, skew (sign-off, ps) | 458.9, 48.6 | 547.2, 75.5 | 458.9, 48.6 | 547.2, 75.5 |
-| Clock power (sign-off, mW) | 6.51 | 7.26 | not run | 8.15 |
-| Hold cells by cause | 3,605 | 1,516 | 3,605 | 1,516 |
-
-The early branches, their buffers, the clone gates and the spare flops made
-the tree later and wider: the root was not shortened (see *Open items*).
+| Setup at SS (ps) | +179.8 | +186.4 | +40.8 | +47.4 |
+| Standard-cell area (sign-off, um2) | 12,964.1 | 12,944.5 | same | same |
+| Busy standard-cell power (mW) | 16.56 | 16.48 | 18.62 | 18.40 |
+| Idle standard-cell power (mW, share) | 0.968, 5.85% | 1.048, 6.36% | 1.018, 5.47% | 1.088, 5.91% |
+| Power on the workload at SS (mW) | 75.05 | 74.25 | 79.93 | 79.01 |
+| Mean `clk` arrival at SS (ps) | 501.7 | 498.0 | same | same |
+| Clock latency, skew (sign-off, ps) | 547.2, 75.5 | 549.9, 87.5 | same | same |
+| Clock power (sign-off, mW) | 7.26 | 6.70 | 8.15 | 7.52 |
+| Hold cells by cause | 1,516 | 1,860 | same | same |
+| Largest workload interval where the later CTU waited (cycles) | 64 | 59 | 64 | 59 |
+| 4096-wide mean interval (cycles) | 92.7 | 93.6 | 92.7 | 93.6 |
 
 ## Open items
 
-* **Hold-cell target.** 1,516 hold cells against at most 1,500 (run 39, in
-  `signoff/pending`). Three attempts are recorded in `runs/respin_hold.rst`:
-  early branches for the port and beat registers and the queue macros,
-  delay cells at the data inputs with the longest delay cells for repair,
-  and the removal of unneeded cells in the ECO stage (with `pclk` delayed
-  for the crossings). What limits it is the input class: the port skew
-  bounds the early branch, and most inputs need a second cell behind their
-  delay cell. A trunk of repeaters from the pin made the tree 48 ps later
-  and was dropped, so the root stays a single BUFx12 at the pin.
-* **Tree-stage setup at 900 MHz.** Before the tree stage's repair, setup at
-  SS is -84.7 ps on run 39, against the bar of 5% of the period (-55.6 ps),
-  on the enables of some clock gates and a few SRAM write-data bits. The
-  placement's repair works on ideal clocks and does not see the early
-  branches; the tree stage's repair closes it (setup +40.8 ps at
-  sign-off). Placement itself was +109.8 ps after repair.
-* **Clock latency.** The mean `clk` arrival at SS rose from 430.7 ps (run
-  27, sign-off) to 501.7 ps with the early branches and their
-  buffers; see *Before and after*.
+* **Hold-cell target.** 1,860 hold cells against at most 1,500 (run 42, in
+  `signoff/pending`); release 2.0's run 39 had 1,516. The new netlist gave
+  another top tree, where the early branches of queues 0 and 3 reached only
+  -44.5 and -48.2 ps of their -60 at SS, and the beat registers' branches
+  came nearer their own target, so the SRAM inputs need more cells. A trial
+  with 16 tries an early branch instead of 6 gave 1,990 and was not kept.
+  Earlier attempts are in `runs/respin_hold.rst`.
 * **4096-wide rate.** A 4096-wide picture in four 8-CTU tile columns leaves a
-  CTU every 92.7 cycles, not 64, in both grades. Each engine's queue holds
-  the specified 5 CTUs, and the engine must refill it on the same
-  single-port macros while its 8 CTUs of a row are read. This is a limit of
-  the specified queue size, recorded by sign-off as
-  `bench_ctu_interval_4096_cycles`.
-* **Mutant survivors.** Four mutants survive sign-off's mutant check within its bars in both grades: the reset value of the monitor threshold (10), engine 2's unit clock gate held open (107), bit 14 of the sequence number (18), and the reset term of queue 3's unit clock gate enable stuck at 0 (1). The bench's internal checks catch
-  10 and 107, and `make bench-long` catches 18, but sign-off's bench build
-  leaves the internal checks out and `bench-long` is too long for its list.
-  Mutant 1 (the reset term of queue 3's gate enable) now has a proof that
-  ends (`scripts/queue_gate_proof.sh`, on the RTL with the macros on
-  `u_ram_gate`): no output changes, so no test can show it. A test that
-  would show 10 or 107 at the ports needs the internal checks in sign-off's
-  bench build. See `runs/alert_hold_rtl.rst`.
+  CTU every 93.6 cycles, not 64, for every `LANES` from 2 to 8 (92.7 at
+  `LANES` 2 in release 2.0, 93.3 to 93.6 at 3 to 8). It is the mean from
+  the first beat of CTU (1,0) to that of (2,31) of a 4096x384 picture, 63
+  intervals. Each engine's queue holds the specified 5 CTUs, and the engine
+  must refill it on the same single-port macros, where reads go first, while
+  its 8 CTUs of a row are read. The readout's mend fills both macros for
+  the whole burst, so the engine's writes wait longer, and the figure rose
+  0.9 cycles above release 2.0's at `LANES` 2. Keeping it at 92.7 needs the
+  writes to take a share of the macros during a burst, a change of the
+  queue's arbitration that was not made.
+* **Views check.** `make views-check` passes 6 of its 7 checks on run 42 at
+  800 MHz. The views-timing check fails on `apb_psel` hold: the model asks
+  up to 15.8 ps more than flat timing at SS (tolerance 3 ps), on the safe
+  side. The integration notes and their views record are being brought to
+  run 42 (see `doc/integration.rst` for the run that its figures name).
+* **Coverage at 800 MHz.** The readout's branch for a release accepted in
+  the cycle that the CTU in the lanes retires (`rtl/ctu_readout.sv`, the
+  `accept & retire` branch of the record reads) is reached at 900 MHz but
+  not at 800 MHz, where sign-off reports four lines and one branch not
+  covered.
+* **Mutant survivors.** Three mutants survive sign-off's mutant check within
+  its bars in both grades: the reset value of the monitor threshold (10),
+  bit 14 of the sequence number (18) and engine 2's unit clock gate held
+  open (106); mutant 1, the reset term of queue 3's unit clock gate enable,
+  is set aside, and a proof shows that it changes no output
+  (`scripts/queue_gate_proof.sh`). The bench's internal checks catch 10 and
+  the held-open gate, and `make bench-long` catches 18, but sign-off's bench
+  build leaves the internal checks out and `bench-long` is too long for its
+  list (`runs/alert_hold_rtl.rst`).
 * **Alert hold, what the bench cannot see.** Sign-off's bench build checks
   the alert hold at the port only, so a design that ends the hold one edge
   early at a disable passes it; the internal-check build (`make bench`)
-  checks E+2 exactly. Of 36 hand-made mutants of the hold counter, five
-  survive both builds: decrements by 3, 5, 9 and 17, which are equivalent,
-  and the reset term of the hold's clear, which no legal reset can show.
-* **DRC sample.** The deck judges a sample of windows, 143 of the die's 714 a run. The default draw found no marker beyond stock on run 39 in both record runs; the draws of seeds 2 and 3 on run 39 found none either (3 times 143 windows). The other windows have not been judged.
-* **Views.** The hand-off views of both grades were rebuilt from run 39
-  (`runs/views_release_2_0.rst`). `make views-check` passes 6 of its 7
-  checks in each grade; the views' parasitics equal sign-off's in nets,
-  capacitance and resistance at every corner. The views-timing check fails
-  on one figure: the model asks for `flt_ready` falling to be held 4.73 ps
-  longer at SS than flat timing does (tolerance 3 ps), so the model is
-  pessimistic; the two timers differ at one AO32 gate's conditional arcs, a
-  cause not yet confirmed. The integration notes still give run 33's
-  figures; run 39's (insertion delay 501.7 ps mean at SS for `clk`, 71 ps
-  later than run 33, power, drop, port timing) are in the views record. The
-  900 MHz power and drop figures of the integration notes were not rerun,
-  and `make views-check-bad` was not rerun.
-* **Spare cells.** 44 clusters of 15 cells (660 cells, 1.0% of the placed
-  cells), every register within 40 um of a cluster, by the rule of the
-  floorplan page (Spare cells), which also says how a metal-only ECO reaches
-  them. The floorplan check holds the rule.
-
-The record runs of both grades (`make signoff SIGNOFF_ARGS=--record
-SIGNOFF_CORES=12` on the build folder of commit `d055d9d`, whose layout
-inputs are those of this release) ended with `SIGNOFF PASS` for
-`collector` and `collector_900` (28 passed each; the frozen, antenna,
-rebuilt, levels, faults and record checks had nothing to judge). The
-floorplan check passed, and both grades' own checks passed, those of the
-800 MHz grade on a second run after the scan trace learned to exempt the
-spare cells by name (commit `ae11c81`; the first run failed on the 88 spare
-flops off the chains). Release 2.0 is commit `97f05fd`. On a fresh clone of that
-commit, beside the locked limits, with an empty build folder and an empty
-`HOME`, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10` rebuilt the
-layout to the same DEF and ended with `SIGNOFF PASS` at the release bars
-for `collector` and `collector_900` (29 passed each, the record check
-among them), and each grade's own checks and the floorplan check
-with the spare-cell rule passed, in 71 minutes (`runs/release_2_0.rst`).
+  checks E+2 exactly.
+* **Interface sentences not written.** The sentence that an engine port's
+  `ready` is 1 unless two beats have been taken behind a waiting beat is not
+  true of the RTL, which counts a `ready` that is high as one more beat, so
+  it was left out of the interface page; the page says which `ERROR` writes
+  reach the core as the RTL does them.
+* **Not rerun on release 2.1.** The protocol models (`make model`), which do
+  not read the RTL; the DRC draws of seeds 2 and 3 (the default draw of 143
+  of 714 windows passed in both record runs); `make checks-bad` and
+  `make reports-bad`.
+* **Spare cells.** No change has yet been made through a spare, so the
+  metal-only path of the floorplan page is described, not exercised.
+  Sign-off's early run passes a spare flop with a tied clock, so only the
+  floorplan check's isolation item catches one.
+* **Estimates.** The SRAM view is typical-only and the monitor views come
+  from the power team's figures, so the power, drop and SRAM timing figures
+  are estimates.
 
 ## Building and testing
 
