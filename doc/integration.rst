@@ -8,22 +8,17 @@ pipeline.
 
 The block comes in two speed grades of one layout, 800 MHz and 900 MHz,
 which differ only in the core clock's period and the bounds that follow it
-(see the constraints page). Release 2.0 holds the alert in its RTL, and its
-layout is built from that RTL. Until that layout is measured in full, the
-figures on this page are those of run 33, the layout of release 1.3, unless
-they name the rebuilt layout. Run 33 is release
-1.3's alert hold ECO on run 27, the layout of release 1.2. It adds 23 cells
-beside the monitor control, moves none, and changes only the behaviour of
-``mon_alert`` (see the monitor section). The ECO's stage and patches stay at
-commit ``d98b67c``, and ``runs/eco_alert_hold.rst`` records its runs.
+(see the constraints page). The figures on this page are those of run 42,
+the layout of release 2.1, on which both grades passed sign-off. Run 42 is
+built by ``make eco`` with release 2.0's flow from the RTL of commit
+``a5e68de``.
 
-The views, their checks and the port timing of run 33 come from ``make
-block-views views-check port-timing`` for each grade, run with the ECO's
-stage of commit ``5ddf4c1`` (``runs/views_eco.rst``). The clock insertion,
-power and drop figures of run 33 come from ``make integration-figures`` for
-each grade on that layout and the record sign-off run of that grade on it,
-in the same build. Figures that differ between the grades are given for
-each.
+The views, their checks and the port timing of run 42 come from ``make
+views-check`` and ``make port-timing`` for each grade, on the views that
+``make block-views`` wrote from that layout. The clock insertion, power and
+drop figures come from ``make integration-figures`` for each grade, on the
+same layout and the record sign-off run of that grade on it, in the same
+build. Figures that differ between the grades are given for each.
 
 ``make integration-figures`` measures the clock, power and drop figures
 again on the final layout and the sign-off run of one speed grade, and
@@ -32,12 +27,12 @@ the default, or ``900``). The 800 MHz grade reads ``build/signoff/collector``
 and writes ``build/integration``, and ``GRADE=900`` reads
 ``build/signoff/collector_900`` and writes ``build/integration_900``. A
 functional change named with ``ECO=NAME`` adds ``_NAME`` to each folder.
-``make port-timing`` takes ``GRADE`` and ``ECO`` in the same way. You can name another layout, sign-off run and idle-power result
-with ``FINAL_DEF``, ``SIGNOFF_OUT`` and ``IDLE_POWER_RESULTS``, and each
-target fails unless the sign-off run measured that layout. The SRAM view is
-typical-only and the monitor's views are written from the power team's
-figures, so the timing of the macros, the power and the drop are
-estimates.
+``make port-timing`` takes ``GRADE`` and ``ECO`` in the same way. You can
+name another layout, sign-off run and idle-power result with ``FINAL_DEF``,
+``SIGNOFF_OUT`` and ``IDLE_POWER_RESULTS``, and each target fails unless the
+sign-off run measured that layout. The SRAM view is typical-only and the
+monitor's views are written from the power team's figures, so the timing of
+the macros, the power and the drop are estimates.
 
 Views
 -----
@@ -51,17 +46,17 @@ models. The parasitics are extracted from the final DEF with the extraction
 that sign-off uses, and each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs
 hold the block's own delays only. ``make views-check`` then checks each view
-as you will use it (see the checks page), and ``runs/block_views.rst`` and
-``runs/views_eco.rst`` have the figures of the runs. All six checks passed
-on run 33's views for each grade, and the netlist was proved equal to
-release 1.3's RTL, which carried the hold as a patch.
+as you will use it (see the checks page). On run 42's views, six of its
+seven checks passed in each grade. The timing check failed on the hold
+requirement of ``apb_psel``, where the model is pessimistic (see the timing
+models section). The netlist was proved equal to release 2.1's RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Check on run 33's views, each grade
+     - Check on run 42's views, each grade
    * - Layout
      - ``collector.gds``
      - none, a copy of the final GDS
@@ -70,13 +65,13 @@ release 1.3's RTL, which carried the hold as a patch.
      - passed, size, pins, obstruction and the router's pin access
    * - Timing, SS, TT and FF
      - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
-     - passed, within 1.93 ps of flat timing at every corner, the two reset ports aside
+     - failed on ``apb_psel`` hold, 15.82 ps more than flat timing at SS on the safe side, and every other figure within 1.53 ps of flat timing at every corner, the two reset ports aside
    * - Netlist
      - ``collector.v``
      - passed, proved equal to the RTL
    * - Parasitics, per corner
      - ``collector_SS.spef``, ``collector_TT.spef``, ``collector_FF.spef``
-     - passed, read onto the netlist with no loaded net left out
+     - passed, read onto the netlist with no loaded net left out, and equal to the sign-off run's extraction
    * - Constraints, functional and scan shift mode
      - ``collector_func.sdc``, ``collector_shift.sdc``
      - passed, read at every corner with no warning
@@ -151,13 +146,11 @@ uncertainty. The clock-to-output arcs are nominal and take your derate. The
 models are written in the functional mode. The scan shift mode has its
 constraints but no model.
 
-Timed so, the models of run 33's views agree with flat timing of the block
-within 1.93 ps at every corner, in both grades, on every figure but those of
-the two reset ports below. On run 21 they had differed by up to 5.5 ps, because long
-wires stood between the clock and some input pins and their first cells,
-which a model, holding each pin as one lumped load, cannot show. The layout
-keeps those nets short (``runs/block_views.rst``), and no extra port margin
-is asked for. The reset ports differ by more, for a known cause.
+Timed so, the models of run 42's views agree with flat timing of the block
+within 1.53 ps at every corner, in both grades, on every figure but the three
+ports below. A model holds each pin as one lumped load, so it cannot show a
+long wire between a pin and its first cell. The layout keeps those nets
+short, and no extra port margin is asked for.
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +161,18 @@ is asked for. The reset ports differ by more, for a known cause.
    * - ``rst_n``, ``presetn``
      - The model's arc is a setup check against the clock at the block's pin, and it counts the block's clock insertion. The block bounds the same path by one period from the pin with the clock latency ignored, which is tighter by about that insertion.
      - Treat ``rst_n`` and ``presetn`` as asynchronous inputs, each held low for at least 6 cycles of its clock as the interface page requires.
+   * - ``apb_psel``
+     - The model asks for the input to be held longer than flat timing does, by 15.82, 11.64 and 9.12 ps after a rising edge and by 5.89, 4.73 and 4.00 ps after a falling edge at SS, TT and FF. The model is pessimistic.
+     - Nothing, where your hold on ``apb_psel`` meets the model. Where it misses by less than these figures, time the port with the views' flat netlist and SPEF.
 
-On run 24 the ``apb_psel`` model had asked for 12.9 ps more setup time than
-flat timing at SS. On run 27 the two agree within 0.1 ps. The cause is a gate
-on that path with both inputs on one net: the router's timer, which writes
-the models, adds delay there that grows with the input slew (about 3 ps at
-10 ps of falling slew, 10.5 ps at 100 ps and 18.7 ps at 200 ps), where the
-open timer adds none. With the inputs on separate nets the two timers agree.
+The hold path of ``apb_psel`` runs from its port buffer through two
+inverters and a buffer to an ``AO32x1_ASAP7_75t_R`` (``_078999_``), which
+takes that net on both A1 and B1, and on to ``u_apb.pending``. Flat timing
+gives the net a slew of 90 ps rising and 74 ps falling at that gate at SS.
+A gate with two inputs on one net is where the router's timer, which writes
+the models, has been seen to differ from the open timer, by an amount that
+grows with the input slew. That this gate causes the difference here was
+not confirmed.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
@@ -184,15 +182,12 @@ The views' parasitics are extracted as sign-off extracts them, with the
 via resistances of the platform's ``setRC.tcl``. ``make views-check``
 compares each corner's SPEF with that of the grade's sign-off run on the
 same DEF, and fails unless the nets are the same and the total capacitance
-and resistance lie within 0.1% (``runs/views_parasitics.rst``). On run 27
-and on the layout rebuilt with the alert hold in the RTL, the two agree to
-the digit at every corner. On the views of run 33 the check's flat timing gives
-430.7, 307.9 and 237.5 ps for ``clk`` at SS, TT and FF in both grades, the
-same as ``make
-clock-insertion`` with the record runs' parasitics. Release 1.2's views had
-taken their parasitics from the router's own extraction, which put ``clk``
-at SS 6.2 ps earlier (424.5 ps on run 27). The check's test top and the
-port timing tables use these arrivals.
+and resistance lie within 0.1%. On run 42 the two agree to the digit at
+every corner in both grades (67,081 nets, 173.877 pF and 35,769 kohm). The
+check's flat timing gives 498.0, 358.5 and 278.3 ps for ``clk`` at SS, TT
+and FF in both grades, the same as ``make clock-insertion`` with the record
+runs' parasitics. The check's test top and the port timing tables use these
+arrivals.
 
 Port timing
 -----------
@@ -203,13 +198,12 @@ clock at the block's registers (see the clock section below). ``make
 port-timing`` times the views' flat netlist and SPEF, one corner a session,
 under the budgets, drivers and loads of the views check's test top, and
 writes the worst setup and hold slack of each port group to the grade's
-folder. The Liberty views agree with these figures within the 1.93 ps of
-the views check, the resets aside (see the timing models section). Hold does
-not depend on the grade, and every setup slack of a ``clk`` port is 139 ps
-smaller at 900 MHz. Against run 27, the alert hold's cells of run 33 move
-only ``mon_alert`` by more than 0.1 ps.
+folder. The Liberty views agree with these figures within the 1.53 ps of
+the views check, except for the resets and the hold of ``apb_psel`` (see the
+timing models section). Hold does not depend on the grade, and every setup
+slack of a ``clk`` port is 139.0 ps smaller at 900 MHz.
 
-.. list-table:: Port timing of run 33, 800 MHz grade, functional mode, from ``make port-timing``
+.. list-table:: Port timing of run 42, 800 MHz grade, functional mode, from ``make port-timing``
    :header-rows: 1
 
    * - Ports
@@ -218,38 +212,38 @@ only ``mon_alert`` by more than 0.1 ps.
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +285.6, +402.1, +461.9
-     - +70.1, +54.7, +38.0
+     - +222.9, +360.8, +437.8
+     - +88.6, +51.9, +28.9
    * - ``eng*_ready`` out
      - ``clk``
-     - +293.9, +424.5, +488.9
-     - +179.2, +115.8, +78.6
+     - +320.1, +438.5, +505.6
+     - +206.4, +138.3, +97.6
    * - ``flt_ready`` in
      - ``clk``
-     - +250.3, +354.6, +409.7
-     - +105.6, +82.5, +69.2
+     - +270.0, +365.2, +416.8
+     - +90.6, +70.6, +60.0
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +237.8, +374.2, +452.2
-     - +128.6, +87.0, +62.0
+     - +258.0, +380.1, +448.9
+     - +99.0, +72.0, +54.7
    * - ``mon_alert`` out
      - ``clk``
-     - +360.3, +404.6, +429.8
-     - +82.6, +59.2, +45.8
+     - +269.8, +349.8, +397.6
+     - +153.4, +104.4, +73.7
    * - ``apb_*`` in
      - ``pclk``
-     - +5,101.3, +5,216.7, +5,279.4
-     - +77.7, +52.5, +35.9
+     - +4,985.4, +5,140.8, +5,221.4
+     - +95.2, +59.3, +38.4
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +5,063.5, +5,197.4, +5,272.3
-     - +166.2, +109.7, +76.6
+     - +5,029.6, +5,172.5, +5,253.6
+     - +176.7, +118.0, +83.1
    * - ``scan_in`` in
      - ``clk``
-     - +426.9, +522.4, +577.1
-     - +100.6, +66.9, +45.1
+     - +409.7, +508.4, +563.2
+     - +106.6, +63.9, +39.1
 
-.. list-table:: Port timing of run 33, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
+.. list-table:: Port timing of run 42, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
    :header-rows: 1
 
    * - Ports
@@ -258,36 +252,36 @@ only ``mon_alert`` by more than 0.1 ps.
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +146.6, +263.1, +322.9
-     - +70.1, +54.7, +38.0
+     - +83.9, +221.8, +298.8
+     - +88.6, +51.9, +28.9
    * - ``eng*_ready`` out
      - ``clk``
-     - +154.9, +285.5, +349.9
-     - +179.2, +115.8, +78.6
+     - +181.1, +299.5, +366.6
+     - +206.4, +138.3, +97.6
    * - ``flt_ready`` in
      - ``clk``
-     - +111.3, +215.6, +270.7
-     - +105.6, +82.5, +69.2
+     - +131.0, +226.2, +277.8
+     - +90.6, +70.6, +60.0
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +98.8, +235.2, +313.2
-     - +128.6, +87.0, +62.0
+     - +119.0, +241.1, +309.9
+     - +99.0, +72.0, +54.7
    * - ``mon_alert`` out
      - ``clk``
-     - +221.3, +265.6, +290.8
-     - +82.6, +59.2, +45.8
+     - +130.8, +210.8, +258.6
+     - +153.4, +104.4, +73.7
    * - ``apb_*`` in
      - ``pclk``
-     - +5,101.3, +5,216.7, +5,279.4
-     - +77.7, +52.5, +35.9
+     - +4,985.4, +5,140.8, +5,221.4
+     - +95.2, +59.3, +38.4
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +5,063.5, +5,197.4, +5,272.3
-     - +166.2, +109.7, +76.6
+     - +5,029.6, +5,172.5, +5,253.6
+     - +176.7, +118.0, +83.1
    * - ``scan_in`` in
      - ``clk``
-     - +287.9, +383.4, +438.1
-     - +100.6, +66.9, +45.1
+     - +270.7, +369.4, +424.2
+     - +106.6, +63.9, +39.1
 
 In the functional mode
 ``test_mode`` and ``scan_en`` are held low and ``scan_out`` is 0, so they are
@@ -306,11 +300,9 @@ matches the sign-off run's own figure within 0.1 ps at every corner. Clock
 gates are not counted as sinks, and the SRAM and monitor clock pins are
 listed on their own rows. Each session takes about 3 minutes and 2 GB, and
 ``make -j2`` runs two of them at once. Both grades' record runs give the
-same table. Run 33 keeps every cell of run 27's tree. The alert hold's five
-registers join the ``clk`` registers (20,558 against 20,553 on run 27), and
-no figure moves by more than 0.1 ps from run 27's.
+same table.
 
-.. list-table:: Insertion delay of run 33 from the clock port, min, mean and max (ps), both grades
+.. list-table:: Insertion delay of run 42 from the clock port, min, mean and max (ps), both grades
    :header-rows: 1
 
    * - Clock pins
@@ -319,41 +311,44 @@ no figure moves by more than 0.1 ps from run 27's.
      - TT
      - FF
    * - ``clk`` registers
-     - 20,558
-     - 412.1, 430.7, 452.5
-     - 291.6, 307.9, 329.6
-     - 219.8, 237.5, 259.2
+     - 20,712
+     - 442.7, 498.0, 530.2
+     - 316.9, 358.5, 384.9
+     - 244.1, 278.3, 300.4
    * - ``clk`` SRAMs
      - 18
-     - 420.5, 442.6, 457.6
-     - 299.0, 318.0, 333.2
-     - 229.3, 246.3, 261.3
+     - 440.8, 482.2, 519.7
+     - 316.4, 347.5, 375.2
+     - 244.8, 269.5, 291.3
    * - ``clk`` monitor
      - 1
-     - 432.6
-     - 305.1
-     - 231.4
+     - 501.2
+     - 354.8
+     - 269.2
    * - ``pclk`` registers
-     - 584
-     - 455.8, 458.9, 467.1
-     - 317.0, 322.7, 328.7
-     - 236.8, 244.2, 248.5
+     - 590
+     - 546.0, 549.8, 552.6
+     - 379.0, 384.0, 388.9
+     - 283.5, 290.3, 296.6
 
 The insertion delay is that of the layout, so it is the same in both grades.
-``pclk`` passes a chain of six buffers at its root before its own tree, so
-that its mean arrival at SS lies close to that of ``clk``. In scan shift both
-clocks come from one tester clock, and the delay keeps the ``pclk`` registers
-from launching far ahead of the ``clk`` registers that they feed. In
-functional use the two clocks are unrelated. On run 33 the SRAMs hang on
-the register tree. Their mean arrival lies 9 to 12 ps after that of the
-registers, and the latest SRAM 5 ps (SS) after the latest register. The SRAM view is typical-only, so its clock pin load is the same
-at every corner. All three corners use one extraction, because the ASAP7
-platform has one set of extraction rules. The clock ports load the core's
-tree with 1.3 to 1.5 fF on ``clk`` and 0.7 fF on ``pclk``: each clock's
-first buffer stands in the row next to its pin, so the pin carries that
-buffer's input and a wire of about 2 um. On run 21 the ``clk`` pin carried
-11.8 fF, nearly all of it the 97 um wire to a root buffer placed inside the
-block.
+``pclk`` passes a chain of buffers at its root before its own tree. The tree
+stage adds buffers until the mean arrival of ``pclk`` at SS lies at least 30
+ps after that of ``clk``, as it estimates them from placement. On run 42
+that took eight buffers, and on the routed layout ``pclk`` arrives 51.8 ps
+after ``clk``. In scan shift both clocks come from one tester clock, and the
+delay keeps the ``pclk`` registers from launching ahead of the ``clk``
+registers that they feed. In functional use the two clocks are unrelated.
+
+The eight reorder queue SRAMs hang on early branches of the tree (see the
+clocking page) and arrive 40 to 57 ps before the registers' mean at SS
+(440.8 to 457.6 ps). The ten line-store and left-store SRAMs hang on the
+register tree and arrive 2 to 22 ps after that mean (499.8 to 519.7 ps).
+The SRAM view is typical-only, so its clock pin load is the same at every
+corner. All three corners use one extraction, because the ASAP7 platform has
+one set of extraction rules. The clock ports load the core's tree with 1.28
+to 1.49 fF on ``clk`` and 0.65 to 0.72 fF on ``pclk``, from SS to FF,
+because each clock's first buffer stands in the row next to its pin.
 
 The budgets assume that the core's registers on the other side of each port
 are clocked at the mean arrival of the block's registers. The core's clock
@@ -369,19 +364,18 @@ arcs, so a core timed with them sees the same result.
 Power
 -----
 
-``make block-power`` takes the full-load power from the grade's sign-off
-run and the idle power from the results of the grade's ``make idle-power``
-(see the checks page). Both are at SS with the extracted wires, and the
-testbench runs at the grade's clock. Full load is the busy window of the
-testbench's workload run, 8,419 ns long at 800 MHz and 7,482 ns at 900 MHz.
-Idle is a window after it, with the engine ports quiet and both clocks
-running. On run 33 the idle-power check puts the idle standard-cell power
-at 5.38% of full load at 800 MHz (0.858 of 15.96 mW) and at 4.96% at
-900 MHz (0.888 of 17.92 mW), each against its own busy window. Run 27 had
-5.34% at 800 MHz (0.858 of 16.06 mW) and the same at 900 MHz. Every figure
-of the table below is the same on run 27.
+``make block-power`` takes the full-load power from the grade's sign-off run
+and the idle power from the results of the grade's ``make idle-power`` (see
+the checks page). Both are at SS with the extracted wires, and the testbench
+runs at the grade's clock. Full load is the busy window of the testbench's
+workload run, 8,542 ns long at 800 MHz and 7,593 ns at 900 MHz. Idle is a
+window after it, with the engine ports quiet and both clocks running. On run
+42 the idle-power check of each grade's sign-off puts the idle standard-cell
+power at 6.36% of full load at 800 MHz (1.048 of 16.48 mW) and at 5.91% at
+900 MHz (1.088 of 18.40 mW), each against its own busy window. The limit of
+the specification is 15%.
 
-.. list-table:: Block power of run 33 at SS (mW)
+.. list-table:: Block power of run 42 at SS (mW)
    :header-rows: 1
 
    * - Share
@@ -390,14 +384,14 @@ of the table below is the same on run 27.
      - Full load, 900 MHz
      - Idle, 900 MHz
    * - Standard cells
-     - 16.13
-     - 0.858
-     - 18.08
-     - 0.888
+     - 16.63
+     - 1.048
+     - 18.64
+     - 1.088
    * - 18 SRAMs and the monitor, from their Liberty views
-     - 25.50
+     - 24.81
      - 2.722
-     - 28.35
+     - 27.58
      - 2.722
    * - Stated power of the SRAMs and the monitor, which sign-off adds
      - 32.80
@@ -405,18 +399,19 @@ of the table below is the same on run 27.
      - 32.80
      -
    * - Block
-     - 74.44
-     - 3.580
-     - 79.24
-     - 3.610
+     - 74.25
+     - 3.770
+     - 79.01
+     - 3.810
 
 Sign-off adds the stated power to each macro on top of the power that its
 Liberty view gives, so the full-load figure counts the macros twice and is an
-upper bound. Without the stated power the block draws 41.64 mW at full load
-at 800 MHz and 46.44 mW at 900 MHz.
+upper bound. Without the stated power the block draws 41.45 mW at full load
+at 800 MHz and 46.21 mW at 900 MHz.
 At idle the unit clock gates stop the SRAM clocks, so the macros draw only
 the leakage of their views, and the stated power is not added. The monitor's
-view gives its stated power as leakage, which is drawn at idle too.
+view gives its stated power as leakage, which is drawn at idle too. Of the
+idle standard-cell power, 0.718 mW is leakage in both grades.
 
 Static drop
 -----------
@@ -428,7 +423,7 @@ rail, at SS with the full-load power of the table above and the block fed
 over its M9 supply pins. It takes the worst node of each rail and the
 monitor's node.
 
-.. list-table:: Static drop of run 33 at SS, the same as on run 27
+.. list-table:: Static drop of run 42 at SS
    :header-rows: 1
 
    * - Where
@@ -439,33 +434,33 @@ monitor's node.
      - Left for the core, 900 MHz (mV)
    * - ``VDD``, worst node
      - 18.90
-     - 3.45, 0.55
-     - 15.45
-     - 3.50, 0.56
-     - 15.40
+     - 3.47, 0.55
+     - 15.43
+     - 3.53, 0.56
+     - 15.37
    * - ``VDD`` at the monitor
      - 9.45
-     - 3.45, 0.55
-     - 6.00
-     - 3.50, 0.56
-     - 5.95
+     - 3.47, 0.55
+     - 5.98
+     - 3.53, 0.56
+     - 5.92
    * - ``VSS``, worst node
      - 18.90
-     - 3.59, 0.57
-     - 15.31
-     - 3.64, 0.58
-     - 15.26
+     - 3.62, 0.57
+     - 15.28
+     - 3.67, 0.58
+     - 15.23
    * - ``VSS`` at the monitor
      - 9.45
-     - 3.59, 0.57
-     - 5.86
-     - 3.64, 0.58
-     - 5.81
+     - 3.62, 0.57
+     - 5.83
+     - 3.67, 0.58
+     - 5.78
 
 The monitor is the worst node of both rails, so the monitor's limit binds.
-The core's grid must keep its own drop at the block's M9 pins within 5.95 mV
-on ``VDD`` and 5.81 mV on ``VSS`` for the 900 MHz grade, and within 6.00
-and 5.86 mV for the 800 MHz grade. Note that the monitor draws its current at
+The core's grid must keep its own drop at the block's M9 pins within 5.92 mV
+on ``VDD`` and 5.78 mV on ``VSS`` for the 900 MHz grade, and within 5.98
+and 5.83 mV for the 800 MHz grade. Note that the monitor draws its current at
 one node, and that the sign-off power counts it twice (see the power
 section), so its drop is pessimistic.
 
