@@ -11,9 +11,10 @@ while {[gets $in line] >= 0} {
 
   # Invert eng0_ready at the buffer that drives the port
   set text [join $statement \n]
+  # The buffer may be of any threshold flavour, and the inverter keeps it
   if {$changed eq "" && [regexp {\.Y\(eng0_ready\)} $text] &&
-      [regexp {^(\s*)BUFx\w+_ASAP7_75t_R(\s+)(\S+)} $text -> lead gap name]} {
-    regsub {^(\s*)BUFx\w+_ASAP7_75t_R} $text {\1INVx2_ASAP7_75t_R} text
+      [regexp {^(\s*)BUFx\w+_ASAP7_75t_(R|L|SL)(\s+)(\S+)} $text -> lead flavour gap name]} {
+    regsub {^(\s*)BUFx\w+_ASAP7_75t_(R|L|SL)} $text {\1INVx2_ASAP7_75t_\2} text
     set changed $name
   }
   puts $out $text
