@@ -261,3 +261,39 @@ share 6.36%, drop at the monitor 0.550% and 0.575% at 800 MHz, idle power
 6.36% (1.048 of 16.48 mW) and 5.91% (1.088 of 18.40 mW), scan shift through
 8 chains of 2,651 or 2,652 flops with no mismatch, and no control output
 unknown after reset.
+
+Release run
+-----------
+
+Release 2.1 is commit ``878289d``. On a fresh clone of it beside the locked
+limits, with an empty build folder and an empty ``HOME``, ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CORES=10`` rebuilt synthesis and the layout
+to GDS, and the DEF equals run 42's byte for byte (checksum of
+``7_eco.def`` beginning ``a41b9c36``). Both configurations ended with
+``SIGNOFF PASS`` at the release bars, with the record check comparing every
+figure against ``runs/signoff.csv`` and the pending list holding the
+hold-cell row. Each grade's own checks and the floorplan check passed, in
+76 minutes::
+
+   SIGNOFF PASS collector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS collector_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: every grade's sign-off run and checks, and the floorplan check, passed for the release
+
+CI
+--
+
+``.ci/run`` passed on a clean checkout of ``878289d`` with an empty
+``HOME`` in 15 minutes, beside the release run.
+
+Other runs
+----------
+
+``make bench-4state`` passed all 14 runs on ``f53bbc8``, whose RTL and bench
+are the release's. ``make views-check`` passed 6 of 7 checks in each grade
+(``runs/views_release_2_1.rst``). ``make views-check-bad`` first stopped at
+its netlist case, because the bad-input maker looked only for an RVT buffer
+at ``eng0_ready``; with that fixed (commit after ``878289d``, a test input
+only), every views check failed on its bad input. Not run on release 2.1:
+``make model`` and ``make model-wrap`` (the protocol models do not read the
+RTL), ``make checks-bad``, ``make reports-bad``, and the DRC draws of seeds 2
+and 3.
