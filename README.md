@@ -49,7 +49,16 @@ SIGNOFF_CORES=12` on the build folder of commit `08d88fa`, whose design,
 bench and layout inputs are those of this release) ended with `SIGNOFF PASS`
 for `collector` and `collector_900` (28 passed each; the frozen, antenna,
 rebuilt, levels, faults and record checks had nothing to judge), and both
-grades' own checks and the floorplan check passed.
+grades' own checks and the floorplan check passed. Release 2.1 is commit
+`878289d`. On a fresh clone of that commit, beside the locked limits, with an
+empty build folder and an empty `HOME`, `make signoff SIGNOFF_ARGS=--release
+SIGNOFF_CORES=10` rebuilt the layout to the same DEF and ended with
+`SIGNOFF PASS` at the release bars for `collector` and `collector_900` (29
+passed each, the record check among them), and each grade's own checks and
+the floorplan check passed, in 76 minutes. CI (`.ci/run`) passed on a clean
+checkout of the same commit with an empty `HOME` in 15 minutes. The figures
+in this README come from those runs; the commits after `878289d` change
+records, documents and one bad-input maker of the views check only.
 
 ## Earlier releases
 
@@ -208,11 +217,14 @@ Release 2.0 is run 39 and release 2.1 is run 42, each from its record runs.
   0.9 cycles above release 2.0's at `LANES` 2. Keeping it at 92.7 needs the
   writes to take a share of the macros during a burst, a change of the
   queue's arbitration that was not made.
-* **Views check.** `make views-check` passes 6 of its 7 checks on run 42 at
-  800 MHz. The views-timing check fails on `apb_psel` hold: the model asks
-  up to 15.8 ps more than flat timing at SS (tolerance 3 ps), on the safe
-  side. The integration notes and their views record are being brought to
-  run 42 (see `doc/integration.rst` for the run that its figures name).
+* **Views check.** The hand-off views of both grades were rebuilt from run
+  42, and the integration notes give run 42's figures
+  (`runs/views_release_2_1.rst`). `make views-check` passes 6 of its 7
+  checks in each grade; the views' parasitics equal sign-off's. The
+  views-timing check fails on `apb_psel` hold: the model asks up to 15.8 ps
+  more than flat timing at SS (9.1 ps at FF; tolerance 3 ps), on the safe
+  side. The path runs through an AO32 gate with two inputs on one net, where
+  the two timers have differed before; the cause is not confirmed.
 * **Coverage at 800 MHz.** The readout's branch for a release accepted in
   the cycle that the CTU in the lanes retires (`rtl/ctu_readout.sv`, the
   `accept & retire` branch of the record reads) is reached at 900 MHz but
@@ -238,8 +250,9 @@ Release 2.0 is run 39 and release 2.1 is run 42, each from its record runs.
   reach the core as the RTL does them.
 * **Not rerun on release 2.1.** The protocol models (`make model`), which do
   not read the RTL; the DRC draws of seeds 2 and 3 (the default draw of 143
-  of 714 windows passed in both record runs); `make checks-bad` and
-  `make reports-bad`.
+  of 714 windows passed in the record and release runs); `make checks-bad`
+  and `make reports-bad`. `make bench-4state`, `make bench-long` and
+  `make views-check-bad` were rerun and passed.
 * **Spare cells.** No change has yet been made through a spare, so the
   metal-only path of the floorplan page is described, not exercised.
   Sign-off's early run passes a spare flop with a tied clock, so only the
