@@ -321,4 +321,4 @@ which should be a link to a folder outside the checkout.
 | `doc/floorplan.rst`, `doc/clocking.rst` | outline, macros, pins, grid, scan chains and the clock tree |
 | `doc/checks.rst` | the project's own checks |
 | `doc/integration.rst` | notes for the decoder core integrator |
-| `runs/` | the run table and the records of the runs that decided something; `runs/respin_hold.rst` and `runs/spare_cells.rst` for release 2.0 |
+| `runs/` | the run table and the records of the runs that decided something; `runs/release_2_1.rst` and `runs/views_release_2_1.rst` for release 2.1 |
