@@ -76,6 +76,7 @@ module collector
   logic [3:0][8:0] qw_index;
   logic [3:0][127:0] qw_data;
   logic [3:0] qw_grant;
+  logic [3:0] qw_odd;
   logic [3:0] q_free;
   logic [3:0] qr_en0;
   logic [3:0] qr_en1;
@@ -83,6 +84,11 @@ module collector
   logic [3:0][7:0] qr_addr1;
   logic [3:0][127:0] qr_data0;
   logic [3:0][127:0] qr_data1;
+
+  // macro of each queue write, for the readout
+  for (genvar e = 0; e < 4; e++) begin : g_qw_odd
+    assign qw_odd[e] = qw_index[e][0];
+  end
 
   // line store
   logic [3:0] lw_req;
@@ -471,6 +477,8 @@ module collector
     .q_free(q_free),
     .qr_en0(qr_en0),
     .qr_en1(qr_en1),
+    .qw_req(qw_req),
+    .qw_odd(qw_odd),
     .qr_addr0(qr_addr0),
     .qr_addr1(qr_addr1),
     .qr_data0(qr_data0),

@@ -13,6 +13,8 @@ module ctu_readout #(
   output logic [3:0] q_free,
   output logic [3:0] qr_en0,
   output logic [3:0] qr_en1,
+  input  logic [3:0] qw_req,    // each engine's queue write, to macro 1 when qw_odd
+  input  logic [3:0] qw_odd,
   output logic [3:0][7:0] qr_addr0,
   output logic [3:0][7:0] qr_addr1,
   input  logic [3:0][127:0] qr_data0,
@@ -278,6 +280,8 @@ module ctu_readout #(
   logic record_go0;
   logic record_go1;
   logic same_engine;
+  logic write_wait0;
+  logic write_wait1;
   logic summary_go0;
   logic summary_go1;
   logic line_go;
@@ -297,8 +301,13 @@ module ctu_readout #(
   assign record_go0 = record_go & ~record_macro;
   assign record_go1 = record_go & record_macro;
   assign same_engine = issue_record_engine == issue_engine;
-  assign summary_go0 = issue_queue_open & ~issue_summary_count0[5] & (~issue_summary_count0[4] | left_allowed) & ~(record_go0 & same_engine);
-  assign summary_go1 = issue_queue_open & ~issue_summary_count1[5] & (~issue_summary_count1[4] | left_allowed) & ~(record_go1 & same_engine);
+  // The summaries of a CTU that reads ahead are not needed before the CTU in
+  // the lanes retires, so they leave a macro to a queue write of the same
+  // engine in that cycle. The queue still serves every issued read first.
+  assign write_wait0 = issue_ahead & qw_req[issue_engine] & ~qw_odd[issue_engine];
+  assign write_wait1 = issue_ahead & qw_req[issue_engine] & qw_odd[issue_engine];
+  assign summary_go0 = issue_queue_open & ~issue_summary_count0[5] & (~issue_summary_count0[4] | left_allowed) & ~(record_go0 & same_engine) & ~write_wait0;
+  assign summary_go1 = issue_queue_open & ~issue_summary_count1[5] & (~issue_summary_count1[4] | left_allowed) & ~(record_go1 & same_engine) & ~write_wait1;
   assign line_go = issue_stores_open & issue_has_top & ~issue_line_step[3];
   assign left_go = issue_stores_open & issue_has_left & ~issue_left_step[4] & left_allowed;
 

@@ -1932,6 +1932,9 @@ module collector_tb;
       wait_software();
       interval = mean_interval(pic);
       $display("FIGURE ctu_interval_4096_cycles %0.1f", interval);
+      // the specification's Rates bound this mean at 92.7 cycles for every LANES
+      if (interval > 92.7)
+        fail($sformatf("bench: wide: mean interval from CTU (1,0) to (2,31) is %0.1f cycles, above 92.7", interval));
       pictures.push_back(pic);
       $display("FIGURE ctu_interval_4096_max_cycles %0d", check_intervals("wide", pictures, 0));
       expect_reg(REG_STATUS, 32'h10, "STATUS after the picture");
