@@ -93,9 +93,13 @@ There are four engine ports, ``eng0_`` to ``eng3_``. Each has:
      - Beat payload.
 
 ``engN_ready`` may be high while ``valid`` is low, and the engine must not
-make ``valid`` wait for ``ready``. Once ``valid`` is 1 it stays 1 until the
-beat is taken, except across a core reset. While ``valid`` is high and
-``ready`` is low, ``type`` and ``data`` must stay stable.
+make ``valid`` wait for ``ready``. Outside a reset, ``ready`` is 1 while the
+port holds at most one beat that it has not yet stored or dropped, such as a
+waiting beat, and 0 while it holds three. With two it may be 0, also while
+``valid`` is 0, because a cycle with ``ready`` at 1 counts as a taken beat.
+Once ``valid`` is 1 it stays 1 until the beat is taken, except across a core
+reset. While ``valid`` is high and ``ready`` is low, ``type`` and ``data``
+must stay stable.
 
 Beats of a CTU
 ~~~~~~~~~~~~~~
