@@ -191,12 +191,15 @@ columns of at most 4 CTUs, one engine each.
 A 4096-wide picture in four 8-CTU tile columns cannot reach 64 cycles. Each
 engine's 8 CTUs of a row are released back to back, and its queue holds 5, so
 the engine must refill the queue while its CTUs are read, on the same
-single-port macros, where reads go first. This is a limit of the queue size of
+single-port macros, where reads go first. The summary reads of a CTU that
+reads ahead skip a cycle on the macro that the same engine's queue write
+wants, so the refill overlaps the reads. This is a limit of the queue size of
 the requirements. The bench's ``wide`` run measures it on a 4096x384 picture
 (32x3 CTUs, engines at full rate, filter port always ready) as the mean
 interval from the first beat of CTU (1,0) to that of CTU (2,31), 63
-intervals, and prints it as ``ctu_interval_4096_cycles``: 93.6 cycles for
-every ``LANES`` from 2 to 8, because the queue reads set it.
+intervals, and prints it as ``ctu_interval_4096_cycles``: 91.4 cycles for
+every ``LANES`` from 2 to 8, because the queue reads and writes set it. The
+run fails above 92.7 cycles.
 
 Monitor alert
 -------------

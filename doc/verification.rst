@@ -126,13 +126,13 @@ about 3 s in Verilator.
      - What it covers
      - Cycles
    * - ``workload``
-     - A 1920x1080 picture in four tile columns, engines at full rate and the filter port ready. Fails when any interval between the first beats of two consecutive CTUs is above 64 cycles where all needed beats of the later CTU were taken before the first beat of the earlier one and the filter port was ready (largest 59, mean 57.4). Ends with an idle stretch for power
+     - A 1920x1080 picture in four tile columns, engines at full rate and the filter port ready. Fails when any interval between the first beats of two consecutive CTUs is above 64 cycles where all needed beats of the later CTU were taken before the first beat of the earlier one and the filter port was ready (largest 59, mean 56.9). Ends with an idle stretch for power
      - 11,359
    * - ``latency``
      - Each CTU of a 768x384 picture released alone after a pause. Fails when the first beat leaves more than 8 cycles after the last needed beat (7 measured). Ends with ``idle_gap``
      - 6,871
    * - ``wide``
-     - A 4096x384 picture in four 8-CTU tile columns. Prints the mean interval from the first beat of CTU (1,0) to that of (2,31) (93.6) and the largest interval where the later CTU waited (59)
+     - A 4096x384 picture in four 8-CTU tile columns. Prints the mean interval from the first beat of CTU (1,0) to that of (2,31) (91.4; fails above 92.7) and the largest interval where the later CTU waited (59)
      - 9,983
    * - ``backpressure``
      - Random and long stalls on the filter port, engines with random gaps, two pictures
