@@ -8,12 +8,12 @@ pipeline.
 
 The block comes in two speed grades of one layout, 800 MHz and 900 MHz,
 which differ only in the core clock's period and the bounds that follow it
-(see the constraints page). The figures on this page are those of run 42,
-the layout of release 2.1, on which both grades passed sign-off. Run 42 is
-built by ``make eco`` with release 2.0's flow from the RTL of commit
-``a5e68de``.
+(see the constraints page). The figures on this page are those of run 44,
+the layout of release 2.2, on which both grades passed sign-off. Run 44 is
+built by ``make eco`` with release 2.1's flow from the RTL of commit
+``1c32240``.
 
-The views, their checks and the port timing of run 42 come from ``make
+The views, their checks and the port timing of run 44 come from ``make
 views-check`` and ``make port-timing`` for each grade, on the views that
 ``make block-views`` wrote from that layout. The clock insertion, power and
 drop figures come from ``make integration-figures`` for each grade, on the
@@ -46,17 +46,16 @@ models. The parasitics are extracted from the final DEF with the extraction
 that sign-off uses, and each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs
 hold the block's own delays only. ``make views-check`` then checks each view
-as you will use it (see the checks page). On run 42's views, six of its
-seven checks passed in each grade. The timing check failed on the hold
-requirement of ``apb_psel``, where the model is pessimistic (see the timing
-models section). The netlist was proved equal to release 2.1's RTL.
+as you will use it (see the checks page). On run 44's views, all seven
+checks passed in each grade. The netlist was proved equal to release 2.2's
+RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Check on run 42's views, each grade
+     - Check on run 44's views, each grade
    * - Layout
      - ``collector.gds``
      - none, a copy of the final GDS
@@ -65,7 +64,7 @@ models section). The netlist was proved equal to release 2.1's RTL.
      - passed, size, pins, obstruction and the router's pin access
    * - Timing, SS, TT and FF
      - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
-     - failed on ``apb_psel`` hold, 15.82 ps more than flat timing at SS on the safe side, and every other figure within 1.53 ps of flat timing at every corner, the two reset ports aside
+     - passed, every figure within 1.71 ps of flat timing at every corner, the two reset ports aside
    * - Netlist
      - ``collector.v``
      - passed, proved equal to the RTL
@@ -146,10 +145,10 @@ uncertainty. The clock-to-output arcs are nominal and take your derate. The
 models are written in the functional mode. The scan shift mode has its
 constraints but no model.
 
-Timed so, the models of run 42's views agree with flat timing of the block
-within 1.53 ps at every corner, in both grades, on every figure but the three
-ports below. A model holds each pin as one lumped load, so it cannot show a
-long wire between a pin and its first cell. The layout keeps those nets
+Timed so, the models of run 44's views agree with flat timing of the block
+within 1.71 ps at every corner, in both grades, on every figure but the two
+reset ports below. A model holds each pin as one lumped load, so it cannot
+show a long wire between a pin and its first cell. The layout keeps those nets
 short, and no extra port margin is asked for.
 
 .. list-table::
@@ -161,18 +160,6 @@ short, and no extra port margin is asked for.
    * - ``rst_n``, ``presetn``
      - The model's arc is a setup check against the clock at the block's pin, and it counts the block's clock insertion. The block bounds the same path by one period from the pin with the clock latency ignored, which is tighter by about that insertion.
      - Treat ``rst_n`` and ``presetn`` as asynchronous inputs, each held low for at least 6 cycles of its clock as the interface page requires.
-   * - ``apb_psel``
-     - The model asks for the input to be held longer than flat timing does, by 15.82, 11.64 and 9.12 ps after a rising edge and by 5.89, 4.73 and 4.00 ps after a falling edge at SS, TT and FF. The model is pessimistic.
-     - Nothing, where your hold on ``apb_psel`` meets the model. Where it misses by less than these figures, time the port with the views' flat netlist and SPEF.
-
-The hold path of ``apb_psel`` runs from its port buffer through two
-inverters and a buffer to an ``AO32x1_ASAP7_75t_R`` (``_078999_``), which
-takes that net on both A1 and B1, and on to ``u_apb.pending``. Flat timing
-gives the net a slew of 90 ps rising and 74 ps falling at that gate at SS.
-A gate with two inputs on one net is where the router's timer, which writes
-the models, has been seen to differ from the open timer, by an amount that
-grows with the input slew. That this gate causes the difference here was
-not confirmed.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
@@ -182,9 +169,9 @@ The views' parasitics are extracted as sign-off extracts them, with the
 via resistances of the platform's ``setRC.tcl``. ``make views-check``
 compares each corner's SPEF with that of the grade's sign-off run on the
 same DEF, and fails unless the nets are the same and the total capacitance
-and resistance lie within 0.1%. On run 42 the two agree to the digit at
-every corner in both grades (67,081 nets, 173.877 pF and 35,769 kohm). The
-check's flat timing gives 498.0, 358.5 and 278.3 ps for ``clk`` at SS, TT
+and resistance lie within 0.1%. On run 44 the two agree to the digit at
+every corner in both grades (66,826 nets, 171.961 pF and 35,654 kohm). The
+check's flat timing gives 483.3, 345.9 and 266.8 ps for ``clk`` at SS, TT
 and FF in both grades, the same as ``make clock-insertion`` with the record
 runs' parasitics. The check's test top and the port timing tables use these
 arrivals.
@@ -198,12 +185,12 @@ clock at the block's registers (see the clock section below). ``make
 port-timing`` times the views' flat netlist and SPEF, one corner a session,
 under the budgets, drivers and loads of the views check's test top, and
 writes the worst setup and hold slack of each port group to the grade's
-folder. The Liberty views agree with these figures within the 1.53 ps of
-the views check, except for the resets and the hold of ``apb_psel`` (see the
-timing models section). Hold does not depend on the grade, and every setup
-slack of a ``clk`` port is 139.0 ps smaller at 900 MHz.
+folder. The Liberty views agree with these figures within the 1.71 ps of
+the views check, except for the resets (see the timing models section).
+Hold does not depend on the grade, and every setup slack of a ``clk`` port
+is 139.0 ps smaller at 900 MHz.
 
-.. list-table:: Port timing of run 42, 800 MHz grade, functional mode, from ``make port-timing``
+.. list-table:: Port timing of run 44, 800 MHz grade, functional mode, from ``make port-timing``
    :header-rows: 1
 
    * - Ports
@@ -212,38 +199,38 @@ slack of a ``clk`` port is 139.0 ps smaller at 900 MHz.
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +222.9, +360.8, +437.8
-     - +88.6, +51.9, +28.9
+     - +232.3, +371.4, +439.0
+     - +86.9, +56.7, +36.9
    * - ``eng*_ready`` out
      - ``clk``
-     - +320.1, +438.5, +505.6
-     - +206.4, +138.3, +97.6
+     - +244.2, +390.4, +476.6
+     - +234.9, +153.4, +106.6
    * - ``flt_ready`` in
      - ``clk``
-     - +270.0, +365.2, +416.8
-     - +90.6, +70.6, +60.0
+     - +219.4, +338.2, +402.9
+     - +100.5, +75.3, +62.2
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +258.0, +380.1, +448.9
-     - +99.0, +72.0, +54.7
+     - +236.8, +377.9, +453.7
+     - +127.1, +83.9, +57.3
    * - ``mon_alert`` out
      - ``clk``
-     - +269.8, +349.8, +397.6
-     - +153.4, +104.4, +73.7
+     - +222.5, +315.9, +369.3
+     - +200.8, +139.3, +101.1
    * - ``apb_*`` in
      - ``pclk``
-     - +4,985.4, +5,140.8, +5,221.4
-     - +95.2, +59.3, +38.4
+     - +5,103.1, +5,221.0, +5,286.7
+     - +88.2, +54.9, +35.8
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +5,029.6, +5,172.5, +5,253.6
-     - +176.7, +118.0, +83.1
+     - +4,981.1, +5,148.6, +5,242.4
+     - +195.1, +128.5, +88.1
    * - ``scan_in`` in
      - ``clk``
-     - +409.7, +508.4, +563.2
-     - +106.6, +63.9, +39.1
+     - +421.2, +518.3, +571.8
+     - +94.9, +63.4, +39.7
 
-.. list-table:: Port timing of run 42, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
+.. list-table:: Port timing of run 44, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
    :header-rows: 1
 
    * - Ports
@@ -252,36 +239,36 @@ slack of a ``clk`` port is 139.0 ps smaller at 900 MHz.
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +83.9, +221.8, +298.8
-     - +88.6, +51.9, +28.9
+     - +93.3, +232.4, +300.0
+     - +86.9, +56.7, +36.9
    * - ``eng*_ready`` out
      - ``clk``
-     - +181.1, +299.5, +366.6
-     - +206.4, +138.3, +97.6
+     - +105.2, +251.4, +337.6
+     - +234.9, +153.4, +106.6
    * - ``flt_ready`` in
      - ``clk``
-     - +131.0, +226.2, +277.8
-     - +90.6, +70.6, +60.0
+     - +80.4, +199.2, +263.9
+     - +100.5, +75.3, +62.2
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +119.0, +241.1, +309.9
-     - +99.0, +72.0, +54.7
+     - +97.8, +238.9, +314.7
+     - +127.1, +83.9, +57.3
    * - ``mon_alert`` out
      - ``clk``
-     - +130.8, +210.8, +258.6
-     - +153.4, +104.4, +73.7
+     - +83.5, +176.9, +230.3
+     - +200.8, +139.3, +101.1
    * - ``apb_*`` in
      - ``pclk``
-     - +4,985.4, +5,140.8, +5,221.4
-     - +95.2, +59.3, +38.4
+     - +5,103.1, +5,221.0, +5,286.7
+     - +88.2, +54.9, +35.8
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +5,029.6, +5,172.5, +5,253.6
-     - +176.7, +118.0, +83.1
+     - +4,981.1, +5,148.6, +5,242.4
+     - +195.1, +128.5, +88.1
    * - ``scan_in`` in
      - ``clk``
-     - +270.7, +369.4, +424.2
-     - +106.6, +63.9, +39.1
+     - +282.2, +379.3, +432.8
+     - +94.9, +63.4, +39.7
 
 In the functional mode
 ``test_mode`` and ``scan_en`` are held low and ``scan_out`` is 0, so they are
@@ -298,11 +285,11 @@ for on-chip variation cancels out, so it is the delay without derate. The
 mean over the registers is the figure that the port budgets refer to, and it
 matches the sign-off run's own figure within 0.1 ps at every corner. Clock
 gates are not counted as sinks, and the SRAM and monitor clock pins are
-listed on their own rows. Each session takes about 3 minutes and 2 GB, and
+listed on their own rows. Each session takes about a minute, and
 ``make -j2`` runs two of them at once. Both grades' record runs give the
 same table.
 
-.. list-table:: Insertion delay of run 42 from the clock port, min, mean and max (ps), both grades
+.. list-table:: Insertion delay of run 44 from the clock port, min, mean and max (ps), both grades
    :header-rows: 1
 
    * - Clock pins
@@ -311,43 +298,44 @@ same table.
      - TT
      - FF
    * - ``clk`` registers
-     - 20,712
-     - 442.7, 498.0, 530.2
-     - 316.9, 358.5, 384.9
-     - 244.1, 278.3, 300.4
+     - 20,710
+     - 433.6, 483.3, 505.9
+     - 310.9, 345.9, 364.9
+     - 241.1, 266.8, 285.6
    * - ``clk`` SRAMs
      - 18
-     - 440.8, 482.2, 519.7
-     - 316.4, 347.5, 375.2
-     - 244.8, 269.5, 291.3
+     - 423.7, 462.7, 499.1
+     - 306.1, 333.6, 360.3
+     - 238.0, 259.0, 280.1
    * - ``clk`` monitor
      - 1
-     - 501.2
-     - 354.8
-     - 269.2
+     - 498.4
+     - 352.9
+     - 268.6
    * - ``pclk`` registers
-     - 590
-     - 546.0, 549.8, 552.6
-     - 379.0, 384.0, 388.9
-     - 283.5, 290.3, 296.6
+     - 592
+     - 532.2, 534.7, 544.1
+     - 379.2, 382.1, 389.1
+     - 290.2, 294.0, 298.9
 
 The insertion delay is that of the layout, so it is the same in both grades.
 ``pclk`` passes a chain of buffers at its root before its own tree. The tree
 stage adds buffers until the mean arrival of ``pclk`` at SS lies at least 30
-ps after that of ``clk``, as it estimates them from placement. On run 42
-that took eight buffers, and on the routed layout ``pclk`` arrives 51.8 ps
+ps after that of ``clk``, as it estimates them from placement. On run 44
+that took eight buffers, and on the routed layout ``pclk`` arrives 51.4 ps
 after ``clk``. In scan shift both clocks come from one tester clock, and the
 delay keeps the ``pclk`` registers from launching ahead of the ``clk``
 registers that they feed. In functional use the two clocks are unrelated.
 
 The eight reorder queue SRAMs hang on early branches of the tree (see the
-clocking page) and arrive 40 to 57 ps before the registers' mean at SS
-(440.8 to 457.6 ps). The ten line-store and left-store SRAMs hang on the
-register tree and arrive 2 to 22 ps after that mean (499.8 to 519.7 ps).
+clocking page) and arrive 52 to 60 ps before the registers' mean at SS
+(423.7 to 431.1 ps). The ten line-store and left-store SRAMs hang on the
+register tree and arrive between 3 ps before and 16 ps after that mean
+(480.2 to 499.1 ps).
 The SRAM view is typical-only, so its clock pin load is the same at every
 corner. All three corners use one extraction, because the ASAP7 platform has
 one set of extraction rules. The clock ports load the core's tree with 1.28
-to 1.49 fF on ``clk`` and 0.65 to 0.72 fF on ``pclk``, from SS to FF,
+to 1.50 fF on ``clk`` and 0.65 to 0.72 fF on ``pclk``, from SS to FF,
 because each clock's first buffer stands in the row next to its pin.
 
 The budgets assume that the core's registers on the other side of each port
@@ -368,14 +356,14 @@ Power
 and the idle power from the results of the grade's ``make idle-power`` (see
 the checks page). Both are at SS with the extracted wires, and the testbench
 runs at the grade's clock. Full load is the busy window of the testbench's
-workload run, 8,542 ns long at 800 MHz and 7,593 ns at 900 MHz. Idle is a
+workload run, 8,471 ns long at 800 MHz and 7,529 ns at 900 MHz. Idle is a
 window after it, with the engine ports quiet and both clocks running. On run
-42 the idle-power check of each grade's sign-off puts the idle standard-cell
-power at 6.36% of full load at 800 MHz (1.048 of 16.48 mW) and at 5.91% at
-900 MHz (1.088 of 18.40 mW), each against its own busy window. The limit of
+44 the idle-power check of each grade's sign-off puts the idle standard-cell
+power at 5.36% of full load at 800 MHz (0.888 of 16.58 mW) and at 4.97% at
+900 MHz (0.928 of 18.66 mW), each against its own busy window. The limit of
 the specification is 15%.
 
-.. list-table:: Block power of run 42 at SS (mW)
+.. list-table:: Block power of run 44 at SS (mW)
    :header-rows: 1
 
    * - Share
@@ -384,14 +372,14 @@ the specification is 15%.
      - Full load, 900 MHz
      - Idle, 900 MHz
    * - Standard cells
-     - 16.63
-     - 1.048
-     - 18.64
-     - 1.088
+     - 16.73
+     - 0.888
+     - 18.76
+     - 0.928
    * - 18 SRAMs and the monitor, from their Liberty views
-     - 24.81
+     - 24.57
      - 2.722
-     - 27.58
+     - 27.31
      - 2.722
    * - Stated power of the SRAMs and the monitor, which sign-off adds
      - 32.80
@@ -399,19 +387,19 @@ the specification is 15%.
      - 32.80
      -
    * - Block
-     - 74.25
-     - 3.770
-     - 79.01
-     - 3.810
+     - 74.10
+     - 3.610
+     - 78.87
+     - 3.650
 
 Sign-off adds the stated power to each macro on top of the power that its
 Liberty view gives, so the full-load figure counts the macros twice and is an
-upper bound. Without the stated power the block draws 41.45 mW at full load
-at 800 MHz and 46.21 mW at 900 MHz.
+upper bound. Without the stated power the block draws 41.30 mW at full load
+at 800 MHz and 46.07 mW at 900 MHz.
 At idle the unit clock gates stop the SRAM clocks, so the macros draw only
 the leakage of their views, and the stated power is not added. The monitor's
 view gives its stated power as leakage, which is drawn at idle too. Of the
-idle standard-cell power, 0.718 mW is leakage in both grades.
+idle standard-cell power, 0.518 mW is leakage in both grades.
 
 Static drop
 -----------
@@ -423,7 +411,7 @@ rail, at SS with the full-load power of the table above and the block fed
 over its M9 supply pins. It takes the worst node of each rail and the
 monitor's node.
 
-.. list-table:: Static drop of run 42 at SS
+.. list-table:: Static drop of run 44 at SS
    :header-rows: 1
 
    * - Where
@@ -434,33 +422,33 @@ monitor's node.
      - Left for the core, 900 MHz (mV)
    * - ``VDD``, worst node
      - 18.90
-     - 3.47, 0.55
-     - 15.43
-     - 3.53, 0.56
-     - 15.37
+     - 3.45, 0.55
+     - 15.45
+     - 3.50, 0.56
+     - 15.40
    * - ``VDD`` at the monitor
      - 9.45
-     - 3.47, 0.55
-     - 5.98
-     - 3.53, 0.56
-     - 5.92
+     - 3.45, 0.55
+     - 6.00
+     - 3.50, 0.56
+     - 5.95
    * - ``VSS``, worst node
      - 18.90
-     - 3.62, 0.57
-     - 15.28
-     - 3.67, 0.58
-     - 15.23
+     - 3.60, 0.57
+     - 15.30
+     - 3.64, 0.58
+     - 15.26
    * - ``VSS`` at the monitor
      - 9.45
-     - 3.62, 0.57
-     - 5.83
-     - 3.67, 0.58
-     - 5.78
+     - 3.60, 0.57
+     - 5.85
+     - 3.64, 0.58
+     - 5.81
 
 The monitor is the worst node of both rails, so the monitor's limit binds.
-The core's grid must keep its own drop at the block's M9 pins within 5.92 mV
-on ``VDD`` and 5.78 mV on ``VSS`` for the 900 MHz grade, and within 5.98
-and 5.83 mV for the 800 MHz grade. Note that the monitor draws its current at
+The core's grid must keep its own drop at the block's M9 pins within 5.95 mV
+on ``VDD`` and 5.81 mV on ``VSS`` for the 900 MHz grade, and within 6.00
+and 5.85 mV for the 800 MHz grade. Note that the monitor draws its current at
 one node, and that the sign-off power counts it twice (see the power
 section), so its drop is pessimistic.
 
