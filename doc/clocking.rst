@@ -14,8 +14,9 @@ Clock gates
 -----------
 
 Every gate is an ASAP7 ICG cell whose test enable is ``scan_en``, so a scan
-shift clocks every register. Run 27 has 3,089 of them, counted in its
-``7_eco.def``.
+shift clocks every register. Run 27 had 3,089 of them, counted in its
+``7_eco.def``. The table below is run 27's, and the gates of run 44 were
+not counted.
 
 .. list-table:: Clock gates of run 27
    :header-rows: 1
@@ -39,8 +40,8 @@ shift clocks every register. Run 27 has 3,089 of them, counted in its
 
 The tree builder keeps each unit gate whole (an option of the router, see
 ``tools/``) and balances the branches behind the gates against each other,
-so a unit gate is reached well before the last register of ``clk`` (328.6 ps
-in run 27, by the tree builder's log). Reports that count gate clock pins as
+so a unit gate is reached well before the last register of ``clk`` (301.0 ps
+in run 44, by the tree builder's log). Reports that count gate clock pins as
 sinks show that time as skew.
 
 Tree
@@ -55,13 +56,12 @@ to 36 ps (global routes) later at FF than extraction does, and ``pclk``'s by
 less, so hold repair on them mended misses that the extracted layout never
 has (``runs/hold_buffers.rst``).
 
-The table below gives run 27 of the run table, the released layout of both
-speed grades, from the tree builder's summary in ``build/flow/logs/4_cts.log``.
-The tree was built at the 900 MHz grade's period, and the same tree serves
-both grades. The builder reports 32.2 ps of skew for ``clk`` against the
-limit of 30 ps and lets it pass, because it counts part of the limit as
-kept back for legalizing and routing. The insertion delay of that layout
-with extracted wires, at every corner, is in the integration notes.
+The table below gives run 44 of the run table, the layout of release 2.2
+for both speed grades, from the tree builder's summary in
+``build/flow/logs/4_cts.log``. The tree was built at the 900 MHz grade's
+period, and the same tree serves both grades. The builder reports 28.0 ps
+of skew for ``clk``, within the limit of 30 ps. The insertion delay of that
+layout with extracted wires, at every corner, is in the integration notes.
 
 .. list-table:: Trees at the slow corner, on estimates from the extraction rules
    :header-rows: 1
@@ -75,36 +75,36 @@ with extracted wires, at every corner, is in the integration notes.
      - Largest slew at a register (ps)
      - Wire (um)
    * - ``clk``
-     - 20,573
-     - 852
-     - path depth 8 to 10
-     - 432.5 to 464.7
-     - 32.2
-     - 51.0
-     - 44,149
+     - 20,730
+     - 939
+     - path depth 9 to 10
+     - 497.7 to 525.7
+     - 28.0
+     - 50.4
+     - 43,331
    * - ``pclk``
-     - 585
-     - 56, and 6 at the root
-     - path depth 5 to 6
-     - 268.4 to 277.5, then 454.2 mean
-     - 9.1
-     - 38.0
-     - 1,350
+     - 593
+     - 45, and 8 at the root
+     - path depth 5
+     - 282.6 to 287.6, then 528.0 mean
+     - 5.0
+     - 36.0
+     - 1,265
 
 Once the tree is built, ``flow/clock_root.tcl`` moves each clock port's
 single buffer, ``clk``'s root buffer and the first buffer of ``pclk``'s
 delay chain, into the row next to its pin. The tree builder had put
 ``clk``'s root 97 um inside the block (run 21), and that wire made the
 block's timing models differ from its flat timing by up to 5.5 ps
-(``runs/block_views.rst``). Run 27's log::
+(``runs/block_views.rst``). Run 44's log::
 
-   clock root: clkbuf_0_clk (BUFx12_ASAP7_75t_R) on clk moved from (100.55, 5.40) to (104.36, 1.62), 1.58 um from the pin
-   clock root: pclk_delay_5 (BUFx4_ASAP7_75t_R) on pclk moved from (72.47, 64.53) to (103.60, 1.62), 1.58 um from the pin
+   clock root: clkbuf_0_clk (BUFx12_ASAP7_75t_R) on clk moved from (73.82, 75.60) to (104.36, 1.62), 1.58 um from the pin
+   clock root: pclk_delay_7 (BUFx4_ASAP7_75t_R) on pclk moved from (114.86, 10.53) to (103.60, 1.62), 1.58 um from the pin
 
 With the root at the die's edge the tree starts farther from the registers.
 ``clk``'s latency at SS was 426 to 454 ps in run 21, with the root inside
 the block, and 464 to 490 ps in run 24, the first run with the root at the
-edge. Run 27 has 432.5 to 464.7 ps.
+edge. Run 44 has 497.7 to 525.7 ps.
 
 Bus clock delay
 ---------------
@@ -115,10 +115,10 @@ path from a ``pclk`` register to a ``clk`` register (the handshakes' payload)
 then misses hold by that gap, and in run 15 these took 1,609 hold buffers.
 ``flow/clock_balance.tcl`` puts a chain of ``BUFx4`` between the ``pclk`` pin
 and the root of its tree until the mean arrival at the registers at SS
-reaches ``clk``'s. In run 27 that took 6 buffers, and ``pclk`` arrives at
-454.2 ps against 427.2 ps for ``clk``, as the tree stage estimates them. The
-paths with the least logic run from ``pclk`` to ``clk``, so the chain errs
-late. In
+lies 30 ps past ``clk``'s. In run 44 that took 8 buffers, and the tree
+stage estimates the mean arrival of ``pclk`` at 528.0 ps against a target of
+511.2 ps (``clk``'s mean of 481.2 ps and the 30 ps). The paths with the
+least logic run from ``pclk`` to ``clk``, so the chain errs late. In
 functional use the two clocks are unrelated and the delay costs nothing, and
 the APB port budgets follow ``pclk``'s mean arrival as they did before.
 
@@ -220,7 +220,8 @@ slack between the tree stage and the extracted layout that one endpoint in a
 hundred exceeds, measured per class of endpoint (SRAM inputs, 7.0 ps). Hold
 repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
 the general bar on ``*xp*`` cells keeps out of every other step. The ECO
-stage repairs what is left to a margin of 5 ps.
+stage first takes out the hold cells that the extracted layout does not
+need, one at a time, and then repairs what is left to a margin of 5 ps.
 
 The tree stage also orders each scan chain by the tree (see the floorplan
 page), so that neighbours in a chain share a leaf. In run 15 the scan links
@@ -234,35 +235,35 @@ endpoints, and the run record ``runs/hold_buffers.rst`` gives the causes
 class by class. ``make hold-trial`` gives the same count for the tree stage
 of a trial in under a minute.
 
-.. list-table:: Hold cells by stage, run 27, counted by name in each stage's DEF, with the slack from the stage logs
+.. list-table:: Hold cells of run 44 by the stage that placed them, counted by cause by ``make hold-breakdown``, with the slack from the stage logs
    :header-rows: 1
 
    * - Stage
-     - Hold cells inserted
+     - Hold cells in the final layout
      - Worst hold slack after the stage (ps)
+   * - Placement
+     - 609
+     - not reported
    * - Clock tree
-     - 1,814
-     - 8.2 (estimate)
-   * - Routing, on global routes
-     - 1,058
-     - 7.4 (extracted)
+     - 381
+     - 7.5 (estimate)
+   * - Routing
+     - 384
+     - 8.3 (extracted)
    * - ECO
-     - 107
-     - 7.4 (extracted)
+     - 608
+     - 8.4 (extracted)
 
-In run 27 hold repair's own messages in the stage logs add up to 1,790, 1,051
-and 107 cells, 2,948 in all, 31 fewer than the 2,979 cells that bear its
-instance names in the DEFs. The design repair of the tree stage placed 24
-of the 31 and that of the routing stage 7, where its own sizing and
-buffering had made hold worse, and its log gives no count of them
-(``runs/hold_buffers.rst``). Counted by cause, run 27 has 3,605 hold cells
-(262.1 um2), 626 of them under other names, most of them the input stage's
-port buffers. Of the 64,944 standard cells of the final layout (fill, taps
-and the 19 macros aside), 908 bear the tree builder's names (``clkbuf_``)
-and 6 form the ``pclk`` delay (counted by name in ``7_eco.def`` of run 27).
-Run 21 had 3,550 hold cells by name (``runs/hold_buffers.rst``). Sign-off's
-hold slack on run 27, +7.2 ps at FF in both grades, is in the README's
-targets tables and ``runs/signoff.csv``.
+The breakdown counts the cells that remain in the final layout, so a cell
+that the ECO stage took out counts in no row. On run 44 that stage took out
+829 of 1,610 candidates and then inserted 769, by its log. Counted by cause,
+run 44 has 1,982 hold cells (178.1 um2), 644 of them under other names than
+the repair's, most of them the input stage's port buffers (579 named
+``input``), which is why the placement has a row of its own. The final
+layout also has 999 buffers and delay cells on the clock network, by the
+same breakdown. Run 21 had 3,550 hold cells by name
+(``runs/hold_buffers.rst``). Sign-off's hold slack on run 44 is +8.3 ps at
+FF in both grades.
 
 Running it
 ----------
