@@ -453,6 +453,16 @@ of the RTL freeze.
      - 0
      - 38,612 (56%)
      - ``release_2_1.rst``
+   * - 44
+     - 53,156
+     - ECO stage, RTL of release 2.2
+     - +29.2
+     - 0
+     - +8.4, 1,982 hold cells
+     - 0
+     - 0
+     - 38,609 (56%)
+     - ``release_2_2.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
@@ -498,3 +508,7 @@ readout's mends and release 2.0's flow, each through ``make eco``: run 42 in
 the build folder, run 43 in a folder of its own with one setting changed.
 Run 42 is the layout of release 2.1 for both grades. Run 39 was also rebuilt
 on this machine from commit ``97f05fd`` and gave its DEF byte for byte.
+
+Run 44 is release 2.2, from the RTL with the readout's write yield and
+release 2.1's flow, through ``make eco`` in the build folder, in 12 minutes
+at the pinned thread count.

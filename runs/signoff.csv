@@ -1,52 +1,52 @@
 name,figure,value
-collector,bench_busy_end_ns,10551
-collector,bench_busy_start_ns,2009
-collector,bench_ctu_interval_4096_cycles,93.6
+collector,bench_busy_end_ns,10510
+collector,bench_busy_start_ns,2039
+collector,bench_ctu_interval_4096_cycles,91.4
 collector,bench_ctu_interval_4096_max_cycles,59
 collector,bench_ctu_interval_cycles,59
-collector,bench_ctu_interval_mean_cycles,57.4
-collector,bench_cycles,11348
-collector,bench_idle_end_ns,14184
+collector,bench_ctu_interval_mean_cycles,56.9
+collector,bench_cycles,11316
+collector,bench_idle_end_ns,14144
 collector,bench_idle_gap_cycles,59
-collector,bench_idle_start_ns,11184
+collector,bench_idle_start_ns,11144
 collector,bench_release_latency_cycles,7
-collector,cell_area_um2,12944.5
+collector,cell_area_um2,12897.4
 collector,core_area_um2,68523.5
 collector,die_area_um2,70278.5
 collector,excepted_endpoints,526
 collector,exceptions,11
-collector,hold_slack_ns,0.007119
+collector,hold_slack_ns,0.008282
 collector,max_delays_ns,11.25
 collector,period_ns,1.25
-collector,power_mw,74.2489
-collector,setup_slack_ns,0.186376
-collector,synth_cells,52995
+collector,power_mw,74.1039
+collector,setup_slack_ns,0.180098
+collector,synth_cells,53165
 collector,timed_endpoints,96370
-collector,wire_length_um,1.06663e+06
-collector_900,bench_busy_end_ns,9429
-collector_900,bench_busy_start_ns,1836
-collector_900,bench_ctu_interval_4096_cycles,93.6
+collector,wire_length_um,1.05517e+06
+collector_900,bench_busy_end_ns,9392
+collector_900,bench_busy_start_ns,1863
+collector_900,bench_ctu_interval_4096_cycles,91.4
 collector_900,bench_ctu_interval_4096_max_cycles,59
 collector_900,bench_ctu_interval_cycles,59
-collector_900,bench_ctu_interval_mean_cycles,57.4
-collector_900,bench_cycles,11400
-collector_900,bench_idle_end_ns,12665
+collector_900,bench_ctu_interval_mean_cycles,56.9
+collector_900,bench_cycles,11373
+collector_900,bench_idle_end_ns,12635
 collector_900,bench_idle_gap_cycles,59
-collector_900,bench_idle_start_ns,9998
+collector_900,bench_idle_start_ns,9968
 collector_900,bench_release_latency_cycles,7
-collector_900,cell_area_um2,12944.5
+collector_900,cell_area_um2,12897.4
 collector_900,core_area_um2,68523.5
 collector_900,die_area_um2,70278.5
 collector_900,excepted_endpoints,526
 collector_900,exceptions,11
-collector_900,hold_slack_ns,0.007119
+collector_900,hold_slack_ns,0.008282
 collector_900,max_delays_ns,11.111
 collector_900,period_ns,1.111
-collector_900,power_mw,79.0146
-collector_900,setup_slack_ns,0.047376
-collector_900,synth_cells,52995
+collector_900,power_mw,78.8736
+collector_900,setup_slack_ns,0.041098
+collector_900,synth_cells,53165
 collector_900,timed_endpoints,96370
-collector_900,wire_length_um,1.06663e+06
+collector_900,wire_length_um,1.05517e+06
 collector_900_alert_hold,bench_busy_end_ns,9320
 collector_900_alert_hold,bench_busy_start_ns,1838
 collector_900_alert_hold,bench_ctu_interval_4096_cycles,92.7
