@@ -264,10 +264,12 @@ What the hold's tests leave out:
 Mutants
 -------
 
-The mutant check was last run with the default seed on commit ``145539b``,
-the first RTL with the alert hold, in both grades' configurations
-(``runs/alert_hold_rtl.rst``). Both drew the same 30 and 20 mutants and gave
-the same verdicts. To run the check alone::
+The mutant check was last run with the default seed in the record runs of
+both grades on the build of commit ``012e07b`` (release 2.2): 28 of 30 and
+19 of 20 caught. The survivors are 10, 18 and 106 (engine 2's unit clock
+gate held open, numbered 107 in the draw below), and mutant 1 is set aside. Its draws are described in full for commit ``145539b``,
+the first RTL with the alert hold (``runs/alert_hold_rtl.rst``), where both
+grades drew the same 30 and 20 mutants and gave the same verdicts. To run the check alone::
 
    signoff run signoff/collector.toml --only mutants -j 4 --out build/mutants/run
 
@@ -359,8 +361,9 @@ The survivors and the mutants set aside, and what they change at the ports:
 Coverage
 --------
 
-The coverage check was last run on commit ``145539b`` in both grades'
-configurations, with the same result in each. CI runs it on every landing.
+The coverage check was last run in the record runs of both grades on the
+build of commit ``012e07b`` (release 2.2), with the same result in each. CI
+runs it on every landing.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +373,11 @@ configurations, with the same result in each. CI runs it on every landing.
      - Result
      - Bar
    * - Lines
-     - 1,110 of 1,112
+     - 1,113 of 1,115
      - 99.8%
      - 90%
    * - Branches
-     - 445 of 446
+     - 437 of 438
      - 99.8%
      - 90%
 

@@ -510,5 +510,5 @@ Run 42 is the layout of release 2.1 for both grades. Run 39 was also rebuilt
 on this machine from commit ``97f05fd`` and gave its DEF byte for byte.
 
 Run 44 is release 2.2, from the RTL with the readout's write yield and
-release 2.1's flow, through ``make eco`` in the build folder, in 12 minutes
+release 2.1's flow, through ``make eco`` in the build folder, in about 13 minutes
 at the pinned thread count.
