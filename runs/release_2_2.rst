@@ -183,6 +183,32 @@ in each grade (``runs/views_release_2_2.rst``); ``apb_psel``'s hold model now
 agrees with flat timing within 0.09 ps, and the cause of the change was not
 traced.
 
-Not rerun on release 2.2: the protocol models, the DRC draws of seeds 2
-and 3, ``make checks-bad``, ``make reports-bad`` and
-``make views-check-bad``.
+On the build folder of release 2.2, ``make model`` passed in 118 s (the
+``messages`` model 5,186,435 states, ``cycles`` 161,618, ``cycles_deep``
+328,204), and ``make checks-bad``, ``make reports-bad`` and
+``make views-check-bad`` (455 s) showed every check failing on its bad
+inputs. The DRC draws of seeds 2 and 3 were not rerun.
+
+Release run
+-----------
+
+Release 2.2 is commit ``03caff7``. On a fresh clone of it beside the locked
+limits, with an empty build folder and an empty ``HOME``, ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CORES=10`` rebuilt synthesis and the layout
+to GDS, and the DEF equals run 44's byte for byte (checksum of
+``7_eco.def`` beginning ``17e3e61e``). Both configurations ended with
+``SIGNOFF PASS`` at the release bars, with the record check comparing every
+figure against ``runs/signoff.csv`` and the pending list holding the
+hold-cell row. Each grade's own checks and the floorplan check passed, in
+84 minutes::
+
+   SIGNOFF PASS collector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS collector_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: every grade's sign-off run and checks, and the floorplan check, passed for the release
+
+CI
+--
+
+``.ci/run`` passed on a clean checkout of ``03caff7`` with an empty
+``HOME`` in 828 s, beside the release run.
+
