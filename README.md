@@ -122,7 +122,7 @@ the hold-cell target.
 | CTU interval, 1920x1080 workload | at most 64 cycles | largest 59 cycles where the later CTU waited, mean 56.9, bench `test=workload` |
 | CTU interval behind a CTU taken by an idle readout | at most 64 cycles | 59 cycles for every `LANES` from 2 to 8, bench `test=idle_gap` |
 | Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
-| CTU interval, 4096 wide, four 8-CTU tile columns | recorded; the bench fails above 92.7 cycles | mean 91.4 cycles for every `LANES` from 2 to 8, bench `test=wide` |
+| CTU interval, 4096 wide, four 8-CTU tile columns | at most 64 cycles | **missed**: mean 91.4 cycles for every `LANES` from 2 to 8, bench `test=wide`, which fails above 92.7 cycles (see *Open items*) |
 | Cells | planned 48,000, ceiling 96,000 | 53,165 after synthesis, 64,638 placed |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 276.5 ps against 320 ps at SS) |
 | DRC, LVS | no class beyond a stock block's | 0 markers beyond stock (143 of 714 windows), LVS clean |
@@ -146,7 +146,8 @@ the hold-cell target.
 | Drop at the monitor's supply pins | at most 1.5% | 0.556% (VDD), 0.578% (VSS), `make monitor-drop GRADE=900` |
 | Idle standard-cell power | at most 15% of full load | 4.97% at SS (0.928 mW idle, 18.66 mW busy), `make idle-power GRADE=900` |
 | Power on the workload at SS | recorded | 78.87 mW |
-| CTU intervals, release latency, 4096 wide | at most 64 cycles, 8 cycles, recorded | 59 (largest, mean 56.9), 59 (`idle_gap`), 7 and 91.4 cycles at 1.111 ns |
+| CTU intervals, release latency | at most 64 cycles, 8 cycles | 59 (largest, mean 56.9), 59 (`idle_gap`), 7 cycles at 1.111 ns |
+| CTU interval, 4096 wide, four 8-CTU tile columns | at most 64 cycles | **missed**: mean 91.4 cycles at 1.111 ns, bench `test=wide`, which fails above 92.7 cycles (see *Open items*) |
 | Coverage | 90% of lines and branches | 99.8%, 99.8% |
 | Cells, slew, DRC, LVS, mutants, scan shift, reset | as for 800 MHz | as for 800 MHz |
 
@@ -191,6 +192,12 @@ Release 2.1 is run 42 and release 2.2 is run 44, each from its record runs.
 
 ## Open items
 
+* **4096-wide CTU interval.** A 4096-wide picture in four 8-CTU tile columns
+  leaves one CTU every 91.4 cycles on the mean (bench `test=wide`, every
+  `LANES` from 2 to 8), against at most 64. Each engine refills its queue of
+  5 CTUs on the same single-port macros that its CTUs are read from, so the
+  queue size of the requirements limits the rate, as the specification's
+  *Rates* section explains. The bench fails above 92.7 cycles.
 * **Hold-cell target.** 1,982 hold cells against at most 1,500 (run 44, in
   `signoff/pending`); run 42 had 1,860 and run 39 1,516. The input ports
   keep about 1,290 in every layout, bounded by the port skew. In run 44 the
