@@ -83,11 +83,21 @@ while {[llength $tree_nets]} {
 }
 puts "place: scan enable tree of $kept nets kept"
 
+# Move the early clock gates to their loads and give their clock pins the
+# lead that the tree will give them
+source flow/early_gates_place.tcl
+estimate_parasitics -placement
+puts "place: early gates at their loads"
+report_worst_slack -max -digits 1
+
 # Keep the synthesized logic and pin order, so that the placed netlist stays
 # quick to prove equal to the RTL. Repair to a margin above zero, because the
 # tree clocks bank clock gates and some launching registers up to 85 ps apart,
 # which the ideal clock of this stage does not show.
 repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
+
+# Take the early gates' uncertainty off again
+unset_clock_uncertainty -setup $early_gate_pins
 
 # Legalize and check
 detailed_placement

@@ -103,7 +103,11 @@ while {[llength $pending]} {
 # arrival and a wire estimate are tried. A gate held to the port skew takes
 # the choice that brings its registers earliest at FF, where hold binds,
 # within the skew at both corners, because a branch with long wires gains
-# less at FF than at SS. Any other gate takes the one nearest its target.
+# less at FF than at SS. A gate of macros that take write data takes the one
+# that brings them early_write_lead ahead of the registers that drive that
+# data at FF, where the macros' hold binds; the branches of those registers
+# differ from engine to engine, so no one target at SS serves them all. Any
+# other gate takes the one nearest its target.
 set units [$block getDbUnitsPerMicron]
 set early_master [[ord::get_db] findMaster $early_buffer]
 foreach {pattern target limit} $early_gates {
@@ -132,6 +136,25 @@ foreach {pattern target limit} $early_gates {
     set mean [mean_clock_arrival clk func_SS]
     set mean_fast [mean_clock_arrival clk func_FF]
     set before [lindex [sinks_offset $sinks $mean] 0]
+
+    # Find the registers that drive the write data of the gate's macros
+    set write_pins {}
+    foreach sink $sinks {
+      set write_pins [concat $write_pins [get_pins -quiet [get_full_name [get_cells -of_objects $sink]]/$early_write_pins]]
+    }
+    set write_aim ""
+    if {[llength $write_pins]} {
+      set writer_clocks {}
+      foreach writer [get_fanin -to $write_pins -flat -only_cells -startpoints_only] {
+        set writer_clock [get_pins -quiet [get_full_name $writer]/CLK]
+        if {![llength $writer_clock]} {
+          error "early branches: [get_full_name $writer] drives the write data of $name and has no clock pin"
+        }
+        lappend writer_clocks $writer_clock
+      }
+      set writer_fast [lindex [sinks_offset $writer_clocks $mean_fast func_FF] 0]
+      set write_aim [expr {$writer_fast - $early_write_lead}]
+    }
     set wanted [expr {[clock_arrival_at [get_pins $name/CLK]] - ($before - $target)}]
 
     # Rank the choices, each net at its sink nearest the gate
@@ -196,6 +219,9 @@ foreach {pattern target limit} $early_gates {
           if {$earliest < -$limit || $latest > $limit || $fast_earliest < -$limit || $fast_latest > $limit} {
             set score [expr {$score + 1000}]
           }
+        } elseif {$write_aim ne ""} {
+          lassign [sinks_offset $sinks $mean_fast func_FF] fast
+          set score [expr {abs($fast - $write_aim)}]
         } else {
           set score [expr {abs($offset - $target)}]
         }
@@ -227,8 +253,9 @@ foreach {pattern target limit} $early_gates {
     if {$limit > 0 && ($earliest < -$limit || $latest > $limit || $fast_earliest < -$limit || $fast_latest > $limit)} {
       error [format "early branches: %s reaches its loads %.1f to %.1f ps from the mean at SS, outside %.1f" $name $earliest $latest $limit]
     }
-    puts [format "early branches: %s from %s to %s on %s, %d loads %.1f ps from the mean at SS (%.1f to %.1f) and %.1f at FF, was %.1f, target %.1f" \
+    puts [format "early branches: %s from %s to %s on %s, %d loads %.1f ps from the mean at SS (%.1f to %.1f) and %.1f at FF, was %.1f, target %s" \
       $name [$start_net getName] [expr {$way eq "direct" ? "a direct tap" : "a $size"}] [$net getName] [llength $sinks] \
-      $offset $earliest $latest $fast $before $target]
+      $offset $earliest $latest $fast $before \
+      [expr {$write_aim eq "" ? [format %.1f $target] : [format "%.1f at FF, %.1f ahead of the write data's registers" $write_aim $early_write_lead]}]]
   }
 }

@@ -43,7 +43,8 @@ proc tree_path {iterm} {
 }
 
 # Find the driver of a scan input through the buffers and inverter pairs
-# that repairs put on it
+# that repairs put on it. Repair may also take a clock inverter (CKINV) as a
+# plain one, as placement's repair did on run 48.
 proc scan_driver {iterm} {
   set net [$iterm getNet]
   set inverted 0
@@ -55,11 +56,11 @@ proc scan_driver {iterm} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
       if {$inverted} break
       return [list inst $inst $net]
     }
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       set inverted [expr {!$inverted}]
     }
     set net [[lindex [lsearch -all -inline -not -exact [lmap pin [$inst getITerms] {
@@ -267,7 +268,7 @@ while {[llength $freed]} {
   set driver [$net getFirstOutput]
   if {$loads || $driver eq "NULL"} continue
   set inst [$driver getInst]
-  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       lappend freed [[$iterm getNet] getName]
@@ -278,3 +279,47 @@ while {[llength $freed]} {
   incr removed
 }
 puts "scan reorder: $moved scan inputs moved, $shared of $links links share a leaf, $removed idle buffers and inverters removed"
+
+# Give each long link its own buffer at the flop that drives it. A link
+# between two leaves can run far, and its scan input then loads the flop's
+# functional net with the whole wire: on run 45's tree a link of 140 um from
+# the alert register put 40 fF on that register's output and cost the alert
+# port 80 ps. A link whose net drives nothing else keeps its wire.
+set link_master [[ord::get_db] findMaster $scan_link_buffer_master]
+set link_span [expr {round($scan_link_span * [$block getDbUnitsPerMicron])}]
+set link_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    set pin [$inst findITerm SI]
+  } elseif {[is_lockup $inst]} {
+    set pin [$inst findITerm D]
+  } else {
+    continue
+  }
+  set net [$pin getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $pin} {
+      incr others
+    }
+  }
+  if {!$others} continue
+  lassign [reorder_centre $inst] x y
+  lassign [reorder_centre [$driver getInst]] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $link_span} continue
+  set buffer [odb::dbInst_create $block $link_master scan_link_$link_buffers]
+  set link_net [odb::dbNet_create $block scan_link_net_$link_buffers]
+  $pin disconnect
+  $pin connect $link_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $link_net
+  $buffer setLocation [expr {$driver_x - [[$buffer getBBox] getDX] / 2}] $driver_y
+  $buffer setPlacementStatus PLACED
+  incr link_buffers
+}
+puts "scan reorder: $link_buffers links over $scan_link_span um buffered at their driver"

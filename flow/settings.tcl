@@ -108,6 +108,10 @@ set scan_out_buffer_master BUFx2_ASAP7_75t_R
 set scan_en_fanout 24
 set scan_en_span 60.0
 set sync_first_stage u_first
+# A scan link longer than this (um, centre to centre) gets a buffer at its
+# driver once the chains follow the tree (flow/scan_reorder.tcl)
+set scan_link_span 40.0
+set scan_link_buffer_master BUFx2_ASAP7_75t_R
 
 # Placement and routing
 set signal_layers M1-M7
@@ -151,12 +155,33 @@ set clock_balance_limit 12
 set clock_balance_margin 30
 
 # Early branches: each gate, the mean offset of its loads from clk's mean
-# arrival at SS, and the largest offset of any one (0 for none), in ps
+# arrival at SS, and the largest offset of any one (0 for none), in ps.
+# Placement reads the offsets too, as the early clock of those loads.
 set early_gates {
   u_ingress*.u_data_gate.u_cell -48 53
-  u_queue*.u_ram_gate.u_cell -60 0
+  u_queue*.u_ram_gate.u_cell -90 0
 }
+
+# A gate whose macros take write data on these pins aims them this far (ps)
+# ahead of the registers that drive the data, at FF. On run 46, with every
+# queue's macros 60 ps early at SS, three queues led the beat registers of
+# their engine by 13 to 17 ps at FF and queue 2 trailed them by 3 ps, and
+# 165 of queue 2's write-data pins missed hold by up to 20 ps before repair.
+# The macros' target at SS above then only ranks the choices tried.
+set early_write_pins wd_in*
+set early_write_lead 25
 set early_buffer BUFx8_ASAP7_75t_R
+
+# Early clock gates at placement: each gate and the lead in ps of its clock
+# pin, once the tree is built, on the launch reference of the input budgets
+# at SS, derates included. Run 44 had 226 to 244 ps at the data gates and
+# 201 to 209 at the ram gates. Placement gives these pins the setup
+# uncertainty of the specification plus the lead (flow/early_gates_place.tcl).
+set setup_uncertainty 40
+set early_gate_leads {
+  u_ingress*.u_data_gate.u_cell 240
+  u_queue*.u_ram_gate.u_cell 205
+}
 set early_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set early_buffer_ps 35
 set early_wire_ps_per_um 0.25
