@@ -34,7 +34,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/constraints.tcl $(wildc
 KEY_2_floorplan := $(FLOW_COMMON) $(NETLIST) flow/2_floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 KEY_3_place := $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb flow/3_place.tcl flow/scan_stitch.tcl \
-  flow/port_buffers.tcl flow/pin_place.tcl flow/spare_cells.tcl
+  flow/port_buffers.tcl flow/pin_place.tcl flow/spare_cells.tcl flow/early_gates_place.tcl
 KEY_4_cts := $(FLOW_COMMON) $(FLOW_DIR)/3_place.odb flow/4_cts.tcl flow/scan_reorder.tcl flow/clock_balance.tcl \
   flow/clock_root.tcl flow/clock_early.tcl flow/pin_place.tcl
 KEY_5_route := $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb flow/5_route.tcl
