@@ -8,12 +8,15 @@ pipeline.
 
 The block comes in two speed grades of one layout, 800 MHz and 900 MHz,
 which differ only in the core clock's period and the bounds that follow it
-(see the constraints page). The figures on this page are those of run 44,
-the layout of release 2.2, on which both grades passed sign-off. Run 44 is
-built by ``make eco`` with release 2.1's flow from the RTL of commit
-``1c32240``.
+(see the constraints page). The figures on this page are those of run 48,
+the layout of release 2.3. Run 48 is built by ``make eco`` from commit
+``fea7c7e``, with the RTL of release 2.2 (commit ``1c32240``) and a flow
+that times the early clock gates at placement, buffers scan links longer
+than 40 um at their driver, and aims each queue's macros 25 ps ahead of
+their write-data registers at FF. The sign-off of run 48 is recorded with
+release 2.3.
 
-The views, their checks and the port timing of run 44 come from ``make
+The views, their checks and the port timing of run 48 come from ``make
 views-check`` and ``make port-timing`` for each grade, on the views that
 ``make block-views`` wrote from that layout. The clock insertion, power and
 drop figures come from ``make integration-figures`` for each grade, on the
@@ -46,16 +49,17 @@ models. The parasitics are extracted from the final DEF with the extraction
 that sign-off uses, and each Liberty view is written in a session with one corner
 loaded, from constraints without the port drivers, so that a view's arcs
 hold the block's own delays only. ``make views-check`` then checks each view
-as you will use it (see the checks page). On run 44's views, all seven
-checks passed in each grade. The netlist was proved equal to release 2.2's
-RTL.
+as you will use it (see the checks page). On run 48's views, six of the
+seven checks passed in each grade. The timing check failed at SS and TT on
+the setup requirement of ``apb_psel`` (see the timing models section). The
+netlist was proved equal to the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Check on run 44's views, each grade
+     - Check on run 48's views, each grade
    * - Layout
      - ``collector.gds``
      - none, a copy of the final GDS
@@ -64,7 +68,7 @@ RTL.
      - passed, size, pins, obstruction and the router's pin access
    * - Timing, SS, TT and FF
      - ``collector_SS.lib``, ``collector_TT.lib``, ``collector_FF.lib``
-     - passed, every figure within 1.71 ps of flat timing at every corner, the two reset ports aside
+     - failed at SS and TT, where the model's setup requirement of ``apb_psel`` lies up to 11.07 ps above flat timing; every other figure within 1.53 ps of flat timing at every corner, the two reset ports aside
    * - Netlist
      - ``collector.v``
      - passed, proved equal to the RTL
@@ -145,11 +149,12 @@ uncertainty. The clock-to-output arcs are nominal and take your derate. The
 models are written in the functional mode. The scan shift mode has its
 constraints but no model.
 
-Timed so, the models of run 44's views agree with flat timing of the block
-within 1.71 ps at every corner, in both grades, on every figure but the two
-reset ports below. A model holds each pin as one lumped load, so it cannot
-show a long wire between a pin and its first cell. The layout keeps those nets
-short, and no extra port margin is asked for.
+Timed so, the models of run 48's views agree with flat timing of the block
+within 1.53 ps at every corner, in both grades, on every figure but the two
+reset ports and the setup requirement of ``apb_psel`` below. A model holds
+each pin as one lumped load, so it cannot show a long wire between a pin and
+its first cell. The layout keeps those nets short, and no extra port margin
+is asked for.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +165,9 @@ short, and no extra port margin is asked for.
    * - ``rst_n``, ``presetn``
      - The model's arc is a setup check against the clock at the block's pin, and it counts the block's clock insertion. The block bounds the same path by one period from the pin with the clock latency ignored, which is tighter by about that insertion.
      - Treat ``rst_n`` and ``presetn`` as asynchronous inputs, each held low for at least 6 cycles of its clock as the interface page requires.
+   * - ``apb_psel``
+     - The model asks for the input up to 11.07 ps earlier than flat timing at SS, 7.14 ps at TT and 1.43 ps at FF, so it is pessimistic. In flat timing the path passes two inverters after the port buffer, and the second gives 118.4 ps of slew at SS.
+     - Nothing. The model errs on the safe side, and the ``apb_*`` inputs keep more than 5 ns of setup slack in both grades.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The models hold the block's clock insertion only in their clock tree path
@@ -169,9 +177,9 @@ The views' parasitics are extracted as sign-off extracts them, with the
 via resistances of the platform's ``setRC.tcl``. ``make views-check``
 compares each corner's SPEF with that of the grade's sign-off run on the
 same DEF, and fails unless the nets are the same and the total capacitance
-and resistance lie within 0.1%. On run 44 the two agree to the digit at
-every corner in both grades (66,826 nets, 171.961 pF and 35,654 kohm). The
-check's flat timing gives 483.3, 345.9 and 266.8 ps for ``clk`` at SS, TT
+and resistance lie within 0.1%. On run 48 the two agree to the digit at
+every corner in both grades (67,225 nets, 173.019 pF and 35,590 kohm). The
+check's flat timing gives 453.1, 326.2 and 253.8 ps for ``clk`` at SS, TT
 and FF in both grades, the same as ``make clock-insertion`` with the record
 runs' parasitics. The check's test top and the port timing tables use these
 arrivals.
@@ -185,12 +193,13 @@ clock at the block's registers (see the clock section below). ``make
 port-timing`` times the views' flat netlist and SPEF, one corner a session,
 under the budgets, drivers and loads of the views check's test top, and
 writes the worst setup and hold slack of each port group to the grade's
-folder. The Liberty views agree with these figures within the 1.71 ps of
-the views check, except for the resets (see the timing models section).
+folder. The Liberty views agree with these figures within 1.53 ps, except
+for the resets and the setup of ``apb_psel`` at SS and TT (see the timing
+models section).
 Hold does not depend on the grade, and every setup slack of a ``clk`` port
 is 139.0 ps smaller at 900 MHz.
 
-.. list-table:: Port timing of run 44, 800 MHz grade, functional mode, from ``make port-timing``
+.. list-table:: Port timing of run 48, 800 MHz grade, functional mode, from ``make port-timing``
    :header-rows: 1
 
    * - Ports
@@ -199,38 +208,38 @@ is 139.0 ps smaller at 900 MHz.
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +232.3, +371.4, +439.0
-     - +86.9, +56.7, +36.9
+     - +239.7, +369.2, +439.7
+     - +80.6, +51.4, +32.4
    * - ``eng*_ready`` out
      - ``clk``
-     - +244.2, +390.4, +476.6
-     - +234.9, +153.4, +106.6
+     - +302.5, +434.1, +509.3
+     - +220.4, +149.6, +105.2
    * - ``flt_ready`` in
      - ``clk``
-     - +219.4, +338.2, +402.9
-     - +100.5, +75.3, +62.2
+     - +258.3, +359.8, +414.0
+     - +105.9, +78.9, +62.6
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +236.8, +377.9, +453.7
-     - +127.1, +83.9, +57.3
+     - +265.8, +388.9, +456.5
+     - +151.3, +94.8, +60.7
    * - ``mon_alert`` out
      - ``clk``
-     - +222.5, +315.9, +369.3
-     - +200.8, +139.3, +101.1
+     - +271.7, +347.3, +392.6
+     - +161.7, +110.4, +79.3
    * - ``apb_*`` in
      - ``pclk``
-     - +5,103.1, +5,221.0, +5,286.7
-     - +88.2, +54.9, +35.8
+     - +5,130.5, +5,235.5, +5,294.5
+     - +100.8, +62.2, +38.0
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +4,981.1, +5,148.6, +5,242.4
-     - +195.1, +128.5, +88.1
+     - +5,010.1, +5,164.0, +5,249.8
+     - +187.3, +123.0, +85.9
    * - ``scan_in`` in
      - ``clk``
-     - +421.2, +518.3, +571.8
-     - +94.9, +63.4, +39.7
+     - +437.1, +530.9, +579.9
+     - +92.7, +57.0, +33.9
 
-.. list-table:: Port timing of run 44, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
+.. list-table:: Port timing of run 48, 900 MHz grade, functional mode, from ``make port-timing GRADE=900``
    :header-rows: 1
 
    * - Ports
@@ -239,36 +248,36 @@ is 139.0 ps smaller at 900 MHz.
      - Hold slack at SS, TT, FF (ps)
    * - ``eng*_valid``, ``eng*_type``, ``eng*_data`` in
      - ``clk``
-     - +93.3, +232.4, +300.0
-     - +86.9, +56.7, +36.9
+     - +100.7, +230.2, +300.7
+     - +80.6, +51.4, +32.4
    * - ``eng*_ready`` out
      - ``clk``
-     - +105.2, +251.4, +337.6
-     - +234.9, +153.4, +106.6
+     - +163.5, +295.1, +370.3
+     - +220.4, +149.6, +105.2
    * - ``flt_ready`` in
      - ``clk``
-     - +80.4, +199.2, +263.9
-     - +100.5, +75.3, +62.2
+     - +119.3, +220.8, +275.0
+     - +105.9, +78.9, +62.6
    * - ``flt_valid``, ``flt_data`` out
      - ``clk``
-     - +97.8, +238.9, +314.7
-     - +127.1, +83.9, +57.3
+     - +126.8, +249.9, +317.5
+     - +151.3, +94.8, +60.7
    * - ``mon_alert`` out
      - ``clk``
-     - +83.5, +176.9, +230.3
-     - +200.8, +139.3, +101.1
+     - +132.7, +208.3, +253.6
+     - +161.7, +110.4, +79.3
    * - ``apb_*`` in
      - ``pclk``
-     - +5,103.1, +5,221.0, +5,286.7
-     - +88.2, +54.9, +35.8
+     - +5,130.5, +5,235.5, +5,294.5
+     - +100.8, +62.2, +38.0
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
-     - +4,981.1, +5,148.6, +5,242.4
-     - +195.1, +128.5, +88.1
+     - +5,010.1, +5,164.0, +5,249.8
+     - +187.3, +123.0, +85.9
    * - ``scan_in`` in
      - ``clk``
-     - +282.2, +379.3, +432.8
-     - +94.9, +63.4, +39.7
+     - +298.1, +391.9, +440.9
+     - +92.7, +57.0, +33.9
 
 In the functional mode
 ``test_mode`` and ``scan_en`` are held low and ``scan_out`` is 0, so they are
@@ -289,7 +298,7 @@ listed on their own rows. Each session takes about a minute, and
 ``make -j2`` runs two of them at once. Both grades' record runs give the
 same table.
 
-.. list-table:: Insertion delay of run 44 from the clock port, min, mean and max (ps), both grades
+.. list-table:: Insertion delay of run 48 from the clock port, min, mean and max (ps), both grades
    :header-rows: 1
 
    * - Clock pins
@@ -299,43 +308,43 @@ same table.
      - FF
    * - ``clk`` registers
      - 20,710
-     - 433.6, 483.3, 505.9
-     - 310.9, 345.9, 364.9
-     - 241.1, 266.8, 285.6
+     - 380.9, 453.1, 489.7
+     - 276.4, 326.2, 352.6
+     - 216.5, 253.8, 272.9
    * - ``clk`` SRAMs
      - 18
-     - 423.7, 462.7, 499.1
-     - 306.1, 333.6, 360.3
-     - 238.0, 259.0, 280.1
+     - 375.5, 430.3, 479.7
+     - 271.0, 309.9, 342.9
+     - 209.6, 240.1, 263.6
    * - ``clk`` monitor
      - 1
-     - 498.4
-     - 352.9
-     - 268.6
+     - 488.2
+     - 350.6
+     - 270.6
    * - ``pclk`` registers
      - 592
-     - 532.2, 534.7, 544.1
-     - 379.2, 382.1, 389.1
-     - 290.2, 294.0, 298.9
+     - 486.5, 491.0, 501.1
+     - 346.6, 351.9, 360.5
+     - 265.7, 271.5, 278.4
 
 The insertion delay is that of the layout, so it is the same in both grades.
 ``pclk`` passes a chain of buffers at its root before its own tree. The tree
 stage adds buffers until the mean arrival of ``pclk`` at SS lies at least 30
-ps after that of ``clk``, as it estimates them from placement. On run 44
-that took eight buffers, and on the routed layout ``pclk`` arrives 51.4 ps
+ps after that of ``clk``, as it estimates them from placement. On run 48
+that took six buffers, and on the routed layout ``pclk`` arrives 37.9 ps
 after ``clk``. In scan shift both clocks come from one tester clock, and the
 delay keeps the ``pclk`` registers from launching ahead of the ``clk``
 registers that they feed. In functional use the two clocks are unrelated.
 
 The eight reorder queue SRAMs hang on early branches of the tree (see the
-clocking page) and arrive 52 to 60 ps before the registers' mean at SS
-(423.7 to 431.1 ps). The ten line-store and left-store SRAMs hang on the
-register tree and arrive between 3 ps before and 16 ps after that mean
-(480.2 to 499.1 ps).
+clocking page) and arrive 45 to 78 ps before the registers' mean at SS
+(375.5 to 408.3 ps). The ten line-store and left-store SRAMs hang on the
+register tree and arrive between 7 ps before and 27 ps after that mean
+(446.4 to 479.7 ps).
 The SRAM view is typical-only, so its clock pin load is the same at every
 corner. All three corners use one extraction, because the ASAP7 platform has
 one set of extraction rules. The clock ports load the core's tree with 1.28
-to 1.50 fF on ``clk`` and 0.65 to 0.72 fF on ``pclk``, from SS to FF,
+to 1.49 fF on ``clk`` and 0.65 to 0.72 fF on ``pclk``, from SS to FF,
 because each clock's first buffer stands in the row next to its pin.
 
 The budgets assume that the core's registers on the other side of each port
@@ -358,12 +367,12 @@ the checks page). Both are at SS with the extracted wires, and the testbench
 runs at the grade's clock. Full load is the busy window of the testbench's
 workload run, 8,471 ns long at 800 MHz and 7,529 ns at 900 MHz. Idle is a
 window after it, with the engine ports quiet and both clocks running. On run
-44 the idle-power check of each grade's sign-off puts the idle standard-cell
-power at 5.36% of full load at 800 MHz (0.888 of 16.58 mW) and at 4.97% at
-900 MHz (0.928 of 18.66 mW), each against its own busy window. The limit of
+48 the idle-power results of each grade put the idle standard-cell power at
+6.64% of full load at 800 MHz (1.108 of 16.68 mW) and at 6.21% at 900 MHz
+(1.158 of 18.66 mW), each against its own busy window. The limit of
 the specification is 15%.
 
-.. list-table:: Block power of run 44 at SS (mW)
+.. list-table:: Block power of run 48 at SS (mW)
    :header-rows: 1
 
    * - Share
@@ -372,14 +381,14 @@ the specification is 15%.
      - Full load, 900 MHz
      - Idle, 900 MHz
    * - Standard cells
-     - 16.73
-     - 0.888
-     - 18.76
-     - 0.928
+     - 16.87
+     - 1.108
+     - 18.90
+     - 1.158
    * - 18 SRAMs and the monitor, from their Liberty views
-     - 24.57
+     - 24.58
      - 2.722
-     - 27.31
+     - 27.32
      - 2.722
    * - Stated power of the SRAMs and the monitor, which sign-off adds
      - 32.80
@@ -387,19 +396,19 @@ the specification is 15%.
      - 32.80
      -
    * - Block
-     - 74.10
-     - 3.610
-     - 78.87
-     - 3.650
+     - 74.25
+     - 3.830
+     - 79.01
+     - 3.880
 
 Sign-off adds the stated power to each macro on top of the power that its
 Liberty view gives, so the full-load figure counts the macros twice and is an
-upper bound. Without the stated power the block draws 41.30 mW at full load
-at 800 MHz and 46.07 mW at 900 MHz.
+upper bound. Without the stated power the block draws 41.45 mW at full load
+at 800 MHz and 46.21 mW at 900 MHz.
 At idle the unit clock gates stop the SRAM clocks, so the macros draw only
 the leakage of their views, and the stated power is not added. The monitor's
 view gives its stated power as leakage, which is drawn at idle too. Of the
-idle standard-cell power, 0.518 mW is leakage in both grades.
+idle standard-cell power, 0.738 mW is leakage in both grades.
 
 Static drop
 -----------
@@ -411,7 +420,7 @@ rail, at SS with the full-load power of the table above and the block fed
 over its M9 supply pins. It takes the worst node of each rail and the
 monitor's node.
 
-.. list-table:: Static drop of run 44 at SS
+.. list-table:: Static drop of run 48 at SS
    :header-rows: 1
 
    * - Where
@@ -422,22 +431,22 @@ monitor's node.
      - Left for the core, 900 MHz (mV)
    * - ``VDD``, worst node
      - 18.90
-     - 3.45, 0.55
-     - 15.45
-     - 3.50, 0.56
-     - 15.40
+     - 4.26, 0.68
+     - 14.64
+     - 4.71, 0.75
+     - 14.19
    * - ``VDD`` at the monitor
      - 9.45
-     - 3.45, 0.55
-     - 6.00
+     - 3.44, 0.55
+     - 6.01
      - 3.50, 0.56
      - 5.95
    * - ``VSS``, worst node
      - 18.90
-     - 3.60, 0.57
-     - 15.30
-     - 3.64, 0.58
-     - 15.26
+     - 3.95, 0.63
+     - 14.95
+     - 4.40, 0.70
+     - 14.50
    * - ``VSS`` at the monitor
      - 9.45
      - 3.60, 0.57
@@ -445,12 +454,14 @@ monitor's node.
      - 3.64, 0.58
      - 5.81
 
-The monitor is the worst node of both rails, so the monitor's limit binds.
-The core's grid must keep its own drop at the block's M9 pins within 5.95 mV
-on ``VDD`` and 5.81 mV on ``VSS`` for the 900 MHz grade, and within 6.00
-and 5.85 mV for the 800 MHz grade. Note that the monitor draws its current at
-one node, and that the sign-off power counts it twice (see the power
-section), so its drop is pessimistic.
+On run 48 the worst node of both rails is the clock buffer
+``clkbuf_leaf_81__023511_`` near the east edge, at mid-height, and not the
+monitor. The monitor's limit still binds, because it leaves the core less
+than the rail limit does. The core's grid must keep its own drop at the
+block's M9 pins within 5.95 mV on ``VDD`` and 5.81 mV on ``VSS`` for the
+900 MHz grade, and within 6.01 and 5.85 mV for the 800 MHz grade. Note
+that the monitor draws its current at one node, and that the sign-off power
+counts it twice (see the power section), so its drop is pessimistic.
 
 Resets and scan
 ---------------
@@ -518,3 +529,6 @@ Open items
   macros' Liberty power, as the sign-off configuration asks. The figures are
   upper bounds until the SRAM and monitor views are replaced by measured
   ones.
+* On run 48 the views check fails in both grades on the setup requirement of
+  ``apb_psel`` at SS and TT, where the model is up to 11.07 ps pessimistic
+  against flat timing. The cause has not been confirmed.
