@@ -268,7 +268,10 @@ instead had let hold repair put cells up to 156 um from the pin (run 22,
 Neighbours then share a leaf on 17,218 of the 21,137 links (run 24), and a link
 between two leaves runs from a later clock to an earlier one, which helps
 hold and costs shift setup nothing. Order by place alone had cost 7,363
-hold buffers on the scan links (``runs/hold_buffers.rst``).
+hold buffers on the scan links (``runs/hold_buffers.rst``). A link of more
+than 40 um whose net also drives logic gets a ``BUFx2`` at its driver, so
+that the functional net does not carry the link's wire (200 links in run
+48, out of 21,214).
 
 ``scan_en`` drives a tree that the stitching builds by place. Each level
 splits its loads in halves until every group has at most 24 loads within a

@@ -463,6 +463,46 @@ of the RTL freeze.
      - 0
      - 38,609 (56%)
      - ``release_2_2.rst``
+   * - 45
+     - 53,156
+     - ECO stage, run 44 with the early gates timed at placement
+     - +71.9
+     - 0
+     - +9.5, 1,734 hold cells
+     - 0
+     - 0
+     - 38,644 (56%)
+     - ``release_2_3.rst``
+   * - 46
+     - 53,156
+     - ECO stage, run 45 with long scan links buffered
+     - +98.3
+     - 0
+     - +7.1, 1,784 hold cells
+     - 0
+     - 0
+     - 38,675 (56%)
+     - ``release_2_3.rst``
+   * - 47
+     - 53,156
+     - ECO stage, run 46's placement with the queue macros aimed at their write data
+     - +87.8
+     - 0
+     - +9.3, 1,481 hold cells
+     - 0
+     - 0
+     - 38,694 (56%)
+     - ``release_2_3.rst``
+   * - 48
+     - 53,156
+     - ECO stage, flow of release 2.3
+     - +61.4
+     - 0
+     - +7.8, 1,463 hold cells
+     - 0
+     - 0
+     - 38,652 (56%)
+     - ``release_2_3.rst``
 
 Run 8 read the extracted parasitics by a path that only the router has, and
 its slacks are lower than those of run 9 partly for that reason. A sign-off
@@ -512,3 +552,12 @@ on this machine from commit ``97f05fd`` and gave its DEF byte for byte.
 Run 44 is release 2.2, from the RTL with the readout's write yield and
 release 2.1's flow, through ``make eco`` in the build folder, in about 13 minutes
 at the pinned thread count.
+
+Runs 45 to 48 are release 2.3, from release 2.2's RTL with three changes of
+the flow, each through ``make eco`` in a folder of its own except run 48.
+Run 47 took run 46's placement, which the last change alters a little, and
+ran from the tree stage on. Run 48 ran in the build folder, from the
+floorplan to the ECO stage with the flow of release 2.3, and is its layout
+for both grades. The global routes of runs 45 to 48 put up to 134 gcell
+edges over their adjusted capacity, all of them with free tracks, which the
+table counts as no overflow.

@@ -10,19 +10,19 @@ collector,bench_idle_end_ns,14144
 collector,bench_idle_gap_cycles,59
 collector,bench_idle_start_ns,11144
 collector,bench_release_latency_cycles,7
-collector,cell_area_um2,12897.4
+collector,cell_area_um2,12940.1
 collector,core_area_um2,68523.5
 collector,die_area_um2,70278.5
 collector,excepted_endpoints,526
 collector,exceptions,11
-collector,hold_slack_ns,0.008282
+collector,hold_slack_ns,0.007777
 collector,max_delays_ns,11.25
 collector,period_ns,1.25
-collector,power_mw,74.1039
-collector,setup_slack_ns,0.180098
+collector,power_mw,74.2481
+collector,setup_slack_ns,0.205813
 collector,synth_cells,53165
 collector,timed_endpoints,96370
-collector,wire_length_um,1.05517e+06
+collector,wire_length_um,1.05855e+06
 collector_900,bench_busy_end_ns,9392
 collector_900,bench_busy_start_ns,1863
 collector_900,bench_ctu_interval_4096_cycles,91.4
@@ -34,19 +34,19 @@ collector_900,bench_idle_end_ns,12635
 collector_900,bench_idle_gap_cycles,59
 collector_900,bench_idle_start_ns,9968
 collector_900,bench_release_latency_cycles,7
-collector_900,cell_area_um2,12897.4
+collector_900,cell_area_um2,12940.1
 collector_900,core_area_um2,68523.5
 collector_900,die_area_um2,70278.5
 collector_900,excepted_endpoints,526
 collector_900,exceptions,11
-collector_900,hold_slack_ns,0.008282
+collector_900,hold_slack_ns,0.007777
 collector_900,max_delays_ns,11.111
 collector_900,period_ns,1.111
-collector_900,power_mw,78.8736
-collector_900,setup_slack_ns,0.041098
+collector_900,power_mw,79.015
+collector_900,setup_slack_ns,0.066813
 collector_900,synth_cells,53165
 collector_900,timed_endpoints,96370
-collector_900,wire_length_um,1.05517e+06
+collector_900,wire_length_um,1.05855e+06
 collector_900_alert_hold,bench_busy_end_ns,9320
 collector_900_alert_hold,bench_busy_start_ns,1838
 collector_900_alert_hold,bench_ctu_interval_4096_cycles,92.7
