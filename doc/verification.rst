@@ -265,7 +265,7 @@ Mutants
 -------
 
 The mutant check was last run with the default seed in the record runs of
-both grades on the build of commit ``012e07b`` (release 2.2): 28 of 30 and
+both grades on the build of commit ``fea7c7e`` (release 2.3): 28 of 30 and
 19 of 20 caught. The survivors are 10, 18 and 106 (engine 2's unit clock
 gate held open, numbered 107 in the draw below), and mutant 1 is set aside. Its draws are described in full for commit ``145539b``,
 the first RTL with the alert hold (``runs/alert_hold_rtl.rst``), where both
@@ -362,7 +362,7 @@ Coverage
 --------
 
 The coverage check was last run in the record runs of both grades on the
-build of commit ``012e07b`` (release 2.2), with the same result in each. CI
+build of commit ``fea7c7e`` (release 2.3), with the same result in each. CI
 runs it on every landing.
 
 .. list-table::
