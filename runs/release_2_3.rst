@@ -273,3 +273,28 @@ cells come from the repairs and were not traced further. The clock skew
 that sign-off reports rose from 72.5 to 108.8 ps, and its clock checks
 passed. The queue macros now hang up to 83 ps before the mean at SS, against
 about 60, which may account for part of the rise; this was not traced.
+
+Release run and CI
+------------------
+
+On a fresh clone of commit ``bc2eae4`` beside the locked limits, with an
+empty build folder and an empty ``HOME``, ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CORES=10`` synthesized the netlist and
+rebuilt the layout to the DEF of run 48 (SHA-256 beginning ``dc4f0254``),
+then ran both grades at the release bars, in 88 minutes::
+
+   SIGNOFF PASS collector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS collector_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: every grade's sign-off run and checks, and the floorplan check, passed for the release
+
+``.ci/run`` passed on another clean checkout of ``bc2eae4`` with an empty
+``HOME`` in 925 s.
+
+Not done
+--------
+
+* The DRC draws of other seeds than the default one.
+* ``make views-check-bad``. The views check itself fails on run 48 in each
+  grade on the setup of ``apb_psel`` (``views_release_2_3.rst``).
+* The rise of the SLVT share, of the idle leakage and of sign-off's clock
+  skew was not traced.

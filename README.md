@@ -13,50 +13,57 @@ hold of the monitor alert is part of the RTL.
 
 <img src="doc/layout.png" alt="Routed layout" width="260">
 
-The picture shows the routed layout of release 2.2 (`make layout-picture`,
-run 44): engine ports on the west edge, the filter port on the east edge,
+The picture shows the routed layout of release 2.3 (`make layout-picture`,
+run 48): engine ports on the west edge, the filter port on the east edge,
 APB, clocks and scan on the south edge, three rows of three SRAM pairs, and
 the monitor in the west channel of the middle row.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 brings the 4096-wide rate back under the figure that the
-specification states, at the same outline, pins, macro placement, flow and
-locked limits, and is signed off in both grades on the layout of run 44
-(`runs/release_2_2.rst`).
+Release 2.3 meets the two layout targets that release 2.2 left open, the
+tree stage's setup before its repair at 900 MHz and the count of hold
+cells. The RTL, bench, outline, pins, macro placement and locked limits are
+those of release 2.2. It is signed off in both grades on the layout of run
+48 (`runs/release_2_3.rst`).
 
-* **4096-wide rate.** The summary reads of a CTU that reads ahead now skip a
-  cycle on the queue macro that a write of the same engine wants
-  (`rtl/ctu_readout.sv`), so an engine refills its queue while its CTUs are
-  read. The queue still serves every issued read first. The mean interval
-  of the bench's `wide` run is 91.4 cycles for every `LANES` from 2 to 8
-  (93.6 in release 2.1), and the run fails above 92.7.
-* **Interface.** The interface page states when an engine port's `ready` is
-  1, as the ingress decides it.
+* **Early clock gates at placement.** Placement moves each clone gate of the
+  early branches to the middle of its loads, as the tree builder later
+  does, and times its clock pin with the lead that the tree gives it
+  (`flow/early_gates_place.tcl`). The tree stage's setup before its repair
+  is -12.0 ps at 900 MHz (-77.2 ps in release 2.2, bar -55.6 ps).
+* **Scan links.** A scan link longer than 40 um that shares a functional net
+  gets a buffer at its driver once the chains follow the tree
+  (`flow/scan_reorder.tcl`), so that the net does not carry the link's wire.
+* **Queue macros.** Each queue's macros are aimed 25 ps ahead, at FF, of the
+  registers that drive their write data (`flow/clock_early.tcl`), rather
+  than at a fixed offset at SS. Hold cells fell from 1,982 to 1,463, within
+  the target of 1,500.
 
 The record runs of both grades (`make signoff SIGNOFF_ARGS=--record
-SIGNOFF_CORES=10` on the build folder of commit `012e07b`, whose design,
+SIGNOFF_CORES=10` on the build folder of commit `fea7c7e`, whose design,
 bench and layout inputs are those of this release) ended with `SIGNOFF PASS`
 for `collector` and `collector_900` (28 passed each; the frozen, antenna,
 rebuilt, levels, faults and record checks had nothing to judge), and both
-grades' own checks and the floorplan check passed. Release 2.2 is commit
-`03caff7`. On a fresh clone of that commit, beside the locked limits, with an
-empty build folder and an empty `HOME`, `make signoff SIGNOFF_ARGS=--release
-SIGNOFF_CORES=10` rebuilt the layout to the same DEF and ended with
-`SIGNOFF PASS` at the release bars for `collector` and `collector_900` (29
-passed each, the record check among them), and each grade's own checks and
-the floorplan check passed, in 84 minutes. CI (`.ci/run`) passed on a clean
-checkout of the same commit with an empty `HOME` in 14 minutes. The figures
-in this README come from those runs; the commits after `03caff7` change
-records and documents only.
+grades' own checks and the floorplan check passed, in 90 minutes. Release
+2.3 is commit `bc2eae4`. On a fresh clone of that commit, beside the locked
+limits, with an empty build folder and an empty `HOME`, `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CORES=10` rebuilt the layout to the same DEF
+and ended with `SIGNOFF PASS` at the release bars for `collector` and
+`collector_900` (29 passed each, the record check among them), and each
+grade's own checks and the floorplan check passed, in 88 minutes. CI
+(`.ci/run`) passed on a clean checkout of the same commit with an empty
+`HOME` in 15 minutes. The figures in this README come
+from those runs; the commits after `bc2eae4` change records and documents
+only.
 
 ## Earlier releases
 
-Release 2.1 is commit `878289d` (run 42), release 2.0 is commit `97f05fd`
-(run 39), release 1.3 is commit `d98b67c`
-(the alert hold ECO on run 27, signed off on run 33), release 1.2 is commit
-`958845b` (both grades on run 27), release 1.1 is commit `9e4307c` and
-release 1.0 is commit `76c1dfc`; their records are `runs/release_2_1.rst`, `runs/release_2_0.rst`,
+Release 2.2 is commit `03caff7` (run 44), release 2.1 is commit `878289d`
+(run 42), release 2.0 is commit `97f05fd` (run 39), release 1.3 is commit
+`d98b67c` (the alert hold ECO on run 27, signed off on run 33), release 1.2
+is commit `958845b` (both grades on run 27), release 1.1 is commit
+`9e4307c` and release 1.0 is commit `76c1dfc`; their records are
+`runs/release_2_2.rst`, `runs/release_2_1.rst`, `runs/release_2_0.rst`,
 `runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst` and
 `runs/release_1.rst`.
 
@@ -89,8 +96,8 @@ machinery of release 1.3, `eco/eco.mk`); main has none.
 
 ## Status
 
-Both grades are **signed off** on the layout of run 44, by the record runs
-named under *Release 2.2*, which wrote their figures to `runs/signoff.csv`.
+Both grades are **signed off** on the layout of run 48, by the record runs
+named under *Release 2.3*, which wrote their figures to `runs/signoff.csv`.
 The figures below come from those runs and the project's checks on the same
 build.
 
@@ -101,94 +108,98 @@ sampled windows, LVS, IR drop, power and the specification's goals, all as
 sign-off judges them, and the project's own checks (SLVT share, drop at the
 monitor, idle power, scan shift, reset from an unknown state, floorplan with
 the spare-cell rule). What stays open or limited, each with its figure and
-cause, is listed under *Open items* below. `signoff/pending` holds one row,
-the hold-cell target.
+cause, is listed under *Open items* below. `signoff/pending` holds no row.
 
 ## Targets, 800 MHz grade
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +180.1 ps (func, SS); +313.2 ps at TT, +384.3 ps at FF |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +8.3 ps (FF), +13.6 ps (TT), +21.3 ps (SS) |
-| Scan shift mode, 100 MHz | met | setup +4.20 ns, hold +8.3 ps |
-| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 44.3 ps at SS (at most 62.5) |
-| Starting utilization | 54% | 54.13% (aspect 1.600), `make floorplan-check` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 800 MHz (1.25 ns) | worst setup slack +205.8 ps (func, SS); +335.7 ps at TT, +395.8 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.8 ps (FF), +14.1 ps (TT), +23.3 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.21 ns, hold +7.8 ps |
+| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 50.8 ps at SS (at most 62.5) |
+| Starting utilization | 54% | 54.23% (aspect 1.6001), `make floorplan-check` |
 | Die area | goal at most 70,279 um2 | 70,278.5 um2 |
-| SLVT share | at most 25% of cells | 3.23%, `make slvt-share` |
-| Static IR drop, each rail | at most 3% | 0.55% (VDD), 0.57% (VSS) (estimate: typical-only SRAM view) |
+| SLVT share | at most 25% of cells | 6.07%, `make slvt-share` |
+| Static IR drop, each rail | at most 3% | 0.68% (VDD), 0.63% (VSS) (estimate: typical-only SRAM view) |
 | Drop at the monitor's supply pins | at most 1.5% | 0.547% (VDD), 0.571% (VSS), `make monitor-drop` |
-| Idle standard-cell power | at most 15% of full load | 5.36% at SS (0.888 mW idle, 16.58 mW busy), `make idle-power` |
-| Power on the workload at SS | recorded | 74.10 mW |
+| Idle standard-cell power | at most 15% of full load | 6.64% at SS (1.108 mW idle, 16.68 mW busy), `make idle-power` |
+| Power on the workload at SS | recorded | 74.25 mW |
 | CTU interval, 1920x1080 workload | at most 64 cycles | largest 59 cycles where the later CTU waited, mean 56.9, bench `test=workload` |
 | CTU interval behind a CTU taken by an idle readout | at most 64 cycles | 59 cycles for every `LANES` from 2 to 8, bench `test=idle_gap` |
 | Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
 | CTU interval, 4096 wide, four 8-CTU tile columns | at most 64 cycles | **missed**: mean 91.4 cycles for every `LANES` from 2 to 8, bench `test=wide`, which fails above 92.7 cycles (see *Open items*) |
-| Cells | planned 48,000, ceiling 96,000 | 53,165 after synthesis, 64,638 placed |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 276.5 ps against 320 ps at SS) |
+| Cells | planned 48,000, ceiling 96,000 | 53,165 after synthesis, 65,034 placed |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 284.2 ps against 320 ps at SS) |
 | DRC, LVS | no class beyond a stock block's | 0 markers beyond stock (143 of 714 windows), LVS clean |
 | Coverage | 90% of lines and branches | 99.8%, 99.8% |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93%), 19 of 20 (95%) |
-| Scan shift through every chain | 8 chains shift a pattern | pass, 2,651 to 2,652 flops a chain, `make scan-shift` |
+| Scan shift through every chain | 8 chains shift a pattern | pass, `make scan-shift` |
 | No control output unknown after reset | none | pass, `make xreset` |
-| Hold cells | at most 1,500 | 1,982 (open, see *Hold cells*) |
+| Hold cells | at most 1,500 | 1,463, `make hold-breakdown` (see *Hold cells*) |
 
 ## Targets, 900 MHz grade
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 900 MHz (1.111 ns) | worst setup slack +41.1 ps (func, SS); +174.2 ps at TT, +245.3 ps at FF |
-| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +8.3 ps (FF), +13.6 ps (TT), +21.3 ps (SS) |
-| Scan shift mode, 100 MHz | met | setup +4.20 ns, hold +8.3 ps |
-| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 44.3 ps at SS (at most 55.6) |
-| Placed and tree-stage setup at SS, before routing | within 5% of the period (-55.6 ps) | placement +101.2 ps after its repair; tree stage -77.2 ps before its repair, +10.4 ps after it (the flow's figures; open, see *Open items*) |
-| SLVT share | at most 25% of cells | 3.23% |
-| Static IR drop, each rail | at most 3% | 0.56% (VDD), 0.58% (VSS) (estimate) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 900 MHz (1.111 ns) | worst setup slack +66.8 ps (func, SS); +196.7 ps at TT, +256.8 ps at FF |
+| Hold, 10 ps uncertainty | at least 0 at SS, TT and FF | +7.8 ps (FF), +14.1 ps (TT), +23.3 ps (SS) |
+| Scan shift mode, 100 MHz | met | setup +4.21 ns, hold +7.8 ps |
+| Port budgets | engine 500 ps, filter 560 ps, APB 4.5 ns, alert 680 ps | all ports constrained, slack met; port skew 50.8 ps at SS (at most 55.6) |
+| Placed and tree-stage setup at SS, before routing | within 5% of the period (-55.6 ps) | placement +53.4 ps after its repair; tree stage -12.0 ps before its repair, +17.9 ps after it (the flow's figures; `make tree-paths` -15.6 ps) |
+| SLVT share | at most 25% of cells | 6.07% |
+| Static IR drop, each rail | at most 3% | 0.75% (VDD), 0.70% (VSS) (estimate) |
 | Drop at the monitor's supply pins | at most 1.5% | 0.556% (VDD), 0.578% (VSS), `make monitor-drop GRADE=900` |
-| Idle standard-cell power | at most 15% of full load | 4.97% at SS (0.928 mW idle, 18.66 mW busy), `make idle-power GRADE=900` |
-| Power on the workload at SS | recorded | 78.87 mW |
+| Idle standard-cell power | at most 15% of full load | 6.21% at SS (1.158 mW idle, 18.66 mW busy), `make idle-power GRADE=900` |
+| Power on the workload at SS | recorded | 79.02 mW |
 | CTU intervals, release latency | at most 64 cycles, 8 cycles | 59 (largest, mean 56.9), 59 (`idle_gap`), 7 cycles at 1.111 ns |
 | CTU interval, 4096 wide, four 8-CTU tile columns | at most 64 cycles | **missed**: mean 91.4 cycles at 1.111 ns, bench `test=wide`, which fails above 92.7 cycles (see *Open items*) |
 | Coverage | 90% of lines and branches | 99.8%, 99.8% |
-| Cells, slew, DRC, LVS, mutants, scan shift, reset | as for 800 MHz | as for 800 MHz |
+| Cells, slew, DRC, LVS, mutants, scan shift, reset, hold cells | as for 800 MHz | as for 800 MHz |
 
 ## Hold cells
 
 Hold cells are counted by cause (`make hold-breakdown`): every delay cell,
 and every buffer that a hold endpoint needs, whatever its name or the step
-that placed it, the input stage's port buffers included. Run 42 is the
-layout of release 2.1, run 44 that of release 2.2; both counts are on the
+that placed it, the input stage's port buffers included. Run 44 is the
+layout of release 2.2, run 48 that of release 2.3; both counts are on the
 extracted final layout.
 
-| Class | Run 42 | Area (um2) | Run 44 | Area (um2) | Cause of what remains |
+| Class | Run 44 | Area (um2) | Run 48 | Area (um2) | What holds it |
 |---|---|---|---|---|---|
-| Input ports | 1,297 | 118.6 | 1,289 | 118.7 | the port skew lets an early branch lead the mean by at most 55.6 ps at SS, which gains some 20 ps at FF, where an input needs about 45 |
-| SRAM inputs | 286 | 24.7 | 287 | 24.7 | each queue's macros lead its engine's beat registers by only a few ps at FF |
-| Register to register | 128 | 10.0 | 275 | 24.0 | 274 between the configuration crossing's outputs and the tracker's configuration registers, whose branches lie within the hold margin of each other |
-| Scan links | 81 | 6.5 | 57 | 4.6 | chain neighbours on different leaves |
-| Crossings, scan shift | 68 | 6.0 | 74 | 6.2 | `pclk` 30 ps past `clk`'s mean |
-| Monitor | 0 | 0 | 0 | 0 | |
-| Total | 1,860 | 165.8 | 1,982 | 178.1 | target at most 1,500: missed by 482 |
+| Input ports | 1,289 | 118.7 | 986 | 91.9 | the port skew lets an early branch lead the mean by at most 55.6 ps at SS, which gains some 20 ps at FF, where an input needs about 45 |
+| SRAM inputs | 287 | 24.7 | 216 | 17.7 | queue 2's macros came 15 ps ahead of their write data at FF, not 25 |
+| Register to register | 275 | 24.0 | 114 | 9.7 | launch and capture branches within the hold margin of each other |
+| Scan links | 57 | 4.6 | 84 | 6.6 | chain neighbours on different leaves, 18 of them the link buffers |
+| Crossings, scan shift | 74 | 6.2 | 60 | 4.9 | `pclk` 30 ps past `clk`'s mean |
+| Monitor | 0 | 0 | 3 | 0.3 | not traced |
+| Total | 1,982 | 178.1 | 1,463 | 131.1 | target at most 1,500: met |
 
-By hold repair's instance names run 42 had 2,074 and run 44 has 1,550.
+By hold repair's instance names run 44 had 1,550 and run 48 has 1,707.
 
 ## Before and after
 
-Release 2.1 is run 42 and release 2.2 is run 44, each from its record runs.
+Release 2.2 is run 44 and release 2.3 is run 48, each from its record runs.
 
-| Figure | 2.1, 800 MHz | 2.2, 800 MHz | 2.1, 900 MHz | 2.2, 900 MHz |
+| Figure | 2.2, 800 MHz | 2.3, 800 MHz | 2.2, 900 MHz | 2.3, 900 MHz |
 |---|---|---|---|---|
-| Setup at SS (ps) | +186.4 | +180.1 | +47.4 | +41.1 |
-| Hold at FF (ps) | +7.1 | +8.3 | +7.1 | +8.3 |
-| Standard-cell area (sign-off, um2) | 12,944.5 | 12,897.4 | same | same |
-| Busy standard-cell power (mW) | 16.48 | 16.58 | 18.40 | 18.66 |
-| Idle standard-cell power (mW, share) | 1.048, 6.36% | 0.888, 5.36% | 1.088, 5.91% | 0.928, 4.97% |
-| Power on the workload at SS (mW) | 74.25 | 74.10 | 79.01 | 78.87 |
-| Mean `clk` arrival at SS (ps) | 498.0 | 483.3 | same | same |
-| Clock latency, skew (sign-off, ps) | 549.9, 87.5 | 534.8, 72.5 | same | same |
-| Clock power (sign-off, mW) | 6.70 | 7.05 | 7.52 | 7.91 |
-| Hold cells by cause | 1,860 | 1,982 | same | same |
-| Workload mean interval (cycles) | 57.4 | 56.9 | 57.4 | 56.9 |
-| 4096-wide mean interval (cycles) | 93.6 | 91.4 | 93.6 | 91.4 |
+| Setup at SS (ps) | +180.1 | +205.8 | +41.1 | +66.8 |
+| Hold at FF (ps) | +8.3 | +7.8 | +8.3 | +7.8 |
+| Tree stage before its repair (ps, at 1,111 ps) | -77.2 | -12.0 | same | same |
+| Standard-cell area (sign-off, um2) | 12,897.4 | 12,940.1 | same | same |
+| Placed cells | 64,638 | 65,034 | same | same |
+| SLVT share | 3.23% | 6.07% | same | same |
+| Busy standard-cell power (mW) | 16.58 | 16.68 | 18.66 | 18.66 |
+| Idle standard-cell power (mW, share) | 0.888, 5.36% | 1.108, 6.64% | 0.928, 4.97% | 1.158, 6.21% |
+| Power on the workload at SS (mW) | 74.10 | 74.25 | 78.87 | 79.02 |
+| Static drop, VDD (%) | 0.55 | 0.68 | 0.56 | 0.75 |
+| Mean `clk` arrival at SS (ps) | 483.3 | 453.1 | same | same |
+| Clock latency, skew (sign-off, ps) | 534.8, 72.5 | 491.1, 108.8 | same | same |
+| Clock power (sign-off, mW) | 7.05 | 6.85 | 7.91 | 7.69 |
+| Hold cells by cause | 1,982 | 1,463 | same | same |
+
+In the idle window the leakage rose from 0.518 to 0.738 mW, beside the rise
+of the SLVT share; the cause of either was not traced.
 
 ## Open items
 
@@ -198,20 +209,13 @@ Release 2.1 is run 42 and release 2.2 is run 44, each from its record runs.
   5 CTUs on the same single-port macros that its CTUs are read from, so the
   queue size of the requirements limits the rate, as the specification's
   *Rates* section explains. The bench fails above 92.7 cycles.
-* **Hold-cell target.** 1,982 hold cells against at most 1,500 (run 44, in
-  `signoff/pending`); run 42 had 1,860 and run 39 1,516. The input ports
-  keep about 1,290 in every layout, bounded by the port skew. In run 44 the
-  tree put the configuration crossing's output registers and the tracker's
-  configuration registers within the hold margin of each other, which took
-  274 cells. Earlier attempts are in `runs/respin_hold.rst` and
-  `runs/release_2_1.rst`.
-* **Tree-stage setup before its repair at 900 MHz.** -77.2 ps on run 44,
-  against the bar of 5% of the period (-55.6 ps); run 42 had -47.3 ps. The
-  worst endpoint is the enable of engine 3's data clock gate from
-  `eng3_valid`, through an `OR5x1` not yet sized (`make tree-paths`,
-  -89.3 ps on its own estimate). The stage's repair ends at +10.4 ps, and
-  placement ends at +101.2 ps after its repair. At 800 MHz every path has
-  139 ps more.
+* **Views check, `apb_psel`.** On run 48 the timing check of `make
+  views-check` fails in both grades (6 of 7 checks pass): the Liberty
+  model's setup requirement of `apb_psel` lies 11.07 ps above flat timing at
+  SS (falling edge) and 7.14 ps at TT, where the check allows 3 ps. The
+  model asks for more than the block needs, and the APB inputs have some
+  5,130 ps of setup slack. The path is the one that differed on run 42 in
+  hold; its cause is not traced (`runs/views_release_2_3.rst`).
 * **Mutant survivors.** Three mutants survive sign-off's mutant check within
   its bars in both grades: the reset value of the monitor threshold (10),
   bit 14 of the sequence number (18) and engine 2's unit clock gate held
@@ -225,11 +229,12 @@ Release 2.1 is run 42 and release 2.2 is run 44, each from its record runs.
   the alert hold at the port only, so a design that ends the hold one edge
   early at a disable passes it; the internal-check build (`make bench`)
   checks E+2 exactly.
-* **Not rerun on release 2.2.** The DRC draws of seeds 2 and 3 (the default
-  draw of 143 of 714 windows passed in the record and release runs).
-  `make bench`, `make bench-4state`, `make bench-long`, `make model`,
-  `make checks-bad`, `make reports-bad` and `make views-check-bad` were rerun
-  on release 2.2 and passed.
+* **Not rerun on release 2.3.** The DRC draws of seeds 2 and 3 (the default
+  draw of 143 of 714 windows passed in the record and release runs) and
+  `make views-check-bad`. The RTL and bench are release 2.2's, so `make
+  bench`, `make bench-4state`, `make bench-long`, `make model`, `make
+  checks-bad` and `make reports-bad` were last run, and passed, on release
+  2.2.
 * **Spare cells.** No change has yet been made through a spare, so the
   metal-only path of the floorplan page is described, not exercised.
   Sign-off's early run passes a spare flop with a tied clock, so only the
@@ -238,9 +243,9 @@ Release 2.1 is run 42 and release 2.2 is run 44, each from its record runs.
   from the power team's figures, so the power, drop and SRAM timing figures
   are estimates.
 
-The hand-off views of run 44 pass all seven checks of `make views-check` in
-each grade, and the integration notes and the clocking page give run 44's
-figures (`runs/views_release_2_2.rst`).
+The hand-off views of run 48 pass six of the seven checks of `make
+views-check` in each grade, and the integration notes and the clocking page
+give run 48's figures (`runs/views_release_2_3.rst`).
 
 ## Building and testing
 
@@ -302,4 +307,4 @@ which should be a link to a folder outside the checkout.
 | `doc/floorplan.rst`, `doc/clocking.rst` | outline, macros, pins, grid, scan chains and the clock tree |
 | `doc/checks.rst` | the project's own checks |
 | `doc/integration.rst` | notes for the decoder core integrator |
-| `runs/` | the run table and the records of the runs that decided something; `runs/release_2_2.rst` and `runs/views_release_2_2.rst` for release 2.2 |
+| `runs/` | the run table and the records of the runs that decided something; `runs/release_2_3.rst` and `runs/views_release_2_3.rst` for release 2.3 |
