@@ -1796,6 +1796,7 @@ module collector_tb;
       longint worst = -1;
       int measured = 0;
       int left_last = 0;
+      int upper_last_count = 0;
       watchdog_ns = 100000;
       set_rates(0, 0, 1, 1);
       flt_mode = 0;
@@ -1842,22 +1843,81 @@ module collector_tb;
       wait_output("latency");
       wait_software();
       expect_reg(REG_ERROR, 32'h000, "ERROR after the picture");
+      upper_last();
 
       foreach (out_done[i]) begin
         if (!out_done[i].uncontended) continue;
         measured++;
-        if (out_done[i].last_needed != "own beat 98") left_last++;
+        if (out_done[i].last_needed == "left beat 162") left_last++;
+        if (out_done[i].last_needed == "upper beat 130") upper_last_count++;
         if (out_done[i].latency > worst) worst = out_done[i].latency;
       end
-      note($sformatf("%0d uncontended CTUs, %0d of them waiting on the left neighbour", measured, left_last));
+      note($sformatf("%0d uncontended CTUs, %0d of them waiting on the left neighbour and %0d on the upper one",
+                     measured, left_last, upper_last_count));
       $display("FIGURE release_latency_cycles %0d", worst);
       if (measured == 0) fail("no uncontended CTU to measure");
+      if (left_last == 0) fail("bench: no uncontended CTU waited on its left neighbour");
+      if (upper_last_count == 0) fail("bench: no uncontended CTU waited on its upper neighbour");
       if (worst > 8) fail($sformatf("release latency of %0d cycles, above 8", worst));
       foreach (out_done[i])
         if (out_done[i].uncontended && out_done[i].latency > 8)
           fail($sformatf("%s: %0d cycles from %s to its first beat", out_done[i].name(),
                          out_done[i].latency, out_done[i].last_needed));
       idle_gap();
+    endtask
+
+    // A picture one CTU wide and nine CTU rows tall, with a tile row per CTU
+    // row and row r on engine r mod 4, so that a CTU and the one above it
+    // come from different engines. Each CTU (r,0) below the first row is sent
+    // up to its beat 98, which completes its record, and only 24 cycles later
+    // does the engine of (r-1,0) send beat 130, the last beat of the bottom
+    // row above. That beat is then the last needed one, and the CTU may not
+    // leave before it. The picture follows the first one of the run, so most
+    // of the scoreboard rows that it reads as the row above have not been
+    // used since the run's reset.
+    task upper_last();
+      picture pic;
+      int rows = 9;
+      longint start [ENGINES];
+      longint upper;
+      note("upper last: a 1x9 picture, row r on engine r mod 4, each CTU below row 0 released by beat 130 of the CTU above it");
+      set_rates(0, 0, 1, 1);
+      flt_mode = 0;
+      pic = builder.make(128, 128 * rows, 1, (64'd1 << rows) - 1);
+      add_picture(pic);
+      for (int e = 0; e < ENGINES; e++) begin
+        start[e] = eng_sent[e];
+        eng_limit[e] = eng_sent[e];
+      end
+      plan_rows(pic);
+      start_software();
+
+      for (int r = 0; r < rows; r++) begin
+        int e = r % ENGINES;
+        longint base = start[e] + 163 * (r / ENGINES);
+        send_until(e, base + 99);
+        if (r > 0) begin
+          upper = start[(r - 1) % ENGINES] + 163 * ((r - 1) / ENGINES);
+          wait_clk(24);
+          send_until((r - 1) % ENGINES, upper + 131);
+        end
+        wait_ctus(pic, r + 1);
+        wait_clk(8);
+        if (r > 0) send_until((r - 1) % ENGINES, upper + 163);
+        send_until(e, base + (r + 1 < rows ? 130 : 163));
+      end
+      for (int e = 0; e < ENGINES; e++)
+        eng_limit[e] = -1;
+      wait_output("upper last");
+      wait_software();
+      expect_reg(REG_ERROR, 32'h000, "ERROR after the upper last picture");
+
+      // every CTU below row 0 must have waited for the CTU above it
+      foreach (out_done[i])
+        if (out_done[i].pic == pic && out_done[i].row > 0 &&
+            (out_done[i].last_needed != "upper beat 130" || !out_done[i].uncontended))
+          fail($sformatf("bench: upper last: %s waited on %s, uncontended %0d, not on the upper neighbour alone",
+                         out_done[i].name(), out_done[i].last_needed, out_done[i].uncontended));
     endtask
 
     // A CTU taken by an idle readout, with a delivered CTU waiting behind it.
