@@ -116,7 +116,8 @@ The first twelve runs are the ones that sign-off repeats (listed in
 ``design.json``), the most that it accepts. ``early_head`` and ``idle_gap``
 are also the last steps of ``protocol`` and ``latency``, so that sign-off
 runs them, and ``make bench`` runs them alone as well. The fourteen take
-about 3 s in Verilator.
+about 4 s in Verilator. The cycles are each run's ``FIGURE cycles``; that of
+``latency`` is from ``make bench`` on commit ``3971b16``.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +130,8 @@ about 3 s in Verilator.
      - A 1920x1080 picture in four tile columns, engines at full rate and the filter port ready. Fails when any interval between the first beats of two consecutive CTUs is above 64 cycles where all needed beats of the later CTU were taken before the first beat of the earlier one and the filter port was ready (largest 59, mean 56.9). Ends with an idle stretch for power
      - 11,359
    * - ``latency``
-     - Each CTU of a 768x384 picture released alone after a pause. Fails when the first beat leaves more than 8 cycles after the last needed beat (7 measured). Ends with ``idle_gap``
-     - 6,871
+     - Each CTU of a 768x384 picture released alone after a pause, its last needed beat its own beat 98 or, at a tile column start, beat 162 of its left neighbour. Then each CTU of a picture one CTU wide and nine rows tall, row *r* on engine *r* mod 4, released alone by beat 130 of the CTU above it (see *Upper neighbour last*). Fails when the first beat leaves more than 8 cycles after the last needed beat (7 measured over 27 CTUs, 6 of them waiting on the left neighbour and 8 on the upper one), or when either picture has no CTU that waited as planned. Ends with ``idle_gap``
+     - 9,519
    * - ``wide``
      - A 4096x384 picture in four 8-CTU tile columns. Prints the mean interval from the first beat of CTU (1,0) to that of (2,31) (91.4; fails above 92.7) and the largest interval where the later CTU waited (59)
      - 9,983
@@ -448,6 +449,44 @@ What the run leaves out:
 * The ownership rules compare the read-out count with *S* across the wrap in the 4x4 pictures. A scratch build with that comparison unsigned stalls at the first right column of ``monitor`` and ``workload``, so every run catches it. No form that is correct after a reset and wrong only at the wrap was tried.
 * Engines wait at the window only at the wrap of *G*. Elsewhere an engine cannot get far enough ahead: in a narrow picture it finishes row *r* only after row *r* - 1 has been read out, so its next HEAD is at most four rows past the pointer, and in the 4x4 pictures its queue of 5 CTUs stops it first.
 * One wrap of each, with one seed, and no core reset in the run.
+
+**Upper neighbour last.** A tracker whose reset sets the bottom-row
+arrivals of the scoreboard to 1 instead of 0 (the reset branch of the
+scoreboard in ``dependency_tracker``) passes all fourteen runs of the bench
+of commit ``29ae991`` in Verilator, in a copy of the RTL outside the
+repository. No run of that bench sends the bottom row of a CTU's upper
+neighbour after everything else that the CTU needs, in a scoreboard row
+that no release has cleared since a reset. The latency run measured only
+CTUs waiting on their own record or their left neighbour. At the ports the
+fault releases a CTU before the bottom row of the CTU above it has arrived,
+whenever the scoreboard row of the CTU above has not been cleared by a
+release below it since the last core reset, as in the first eight CTU rows
+after a reset. The readout can then read the line buffer before that bottom
+row is written.
+
+The ``latency`` run now has a picture in which each CTU below row 0 waits for
+that beat alone (row *r* on engine *r* mod 4, the upper CTU's beat 130 sent
+24 cycles after the CTU's own beat 98). With the fault, in copies of the RTL
+outside the repository, the run fails in Verilator and in the four-state
+simulator::
+
+   ERROR [7197.5 ns, clk edge 5758] CTU (1,0) of picture 1 left before beat 130 of its upper neighbour was taken
+
+CTUs (1,0) to (5,0) and (8,0) of that picture fail in this way; rows 6 and 7
+read scoreboard rows that the first picture's releases had cleared. The
+unchanged RTL passes all fourteen runs in both simulators. The run's own
+checks were each seen failing on a bad copy of the bench: sending the upper
+beat 130 before the CTU's own record fails with ``bench: upper last: CTU (1,0)
+of picture 1 waited on own beat 98``, and leaving the picture out fails with
+``bench: no uncontended CTU waited on its upper neighbour``.
+
+The same fault in the other three scoreboard resets (claims, records and
+right-column arrivals set to 1) was also tried in copies, on the same
+commit. Each fails at least 13 of the fourteen runs in Verilator. What the
+new picture leaves out:
+
+* It runs once, after the run's first reset, with one seed. A core reset in mid-picture followed by a CTU that waits on its upper neighbour is not run.
+* Of the eight scoreboard rows (global CTU row modulo 8), six are read as the row above before any release has cleared them; a fault that affects only scoreboard rows 0 or 1 is not shown by it.
 
 **Reset value of the monitor threshold.** The threshold and the enable of
 the monitor are loaded together from ``MON_THRESHOLD`` and ``CTRL``, and the
