@@ -13,12 +13,41 @@ hold of the monitor alert is part of the RTL.
 
 <img src="doc/layout.png" alt="Routed layout" width="260">
 
-The picture shows the routed layout of release 2.3 (`make layout-picture`,
-run 48): engine ports on the west edge, the filter port on the east edge,
+The picture shows the routed layout of releases 2.3 and 2.4 (`make
+layout-picture`, run 48): engine ports on the west edge, the filter port on the east edge,
 APB, clocks and scan on the south edge, three rows of three SRAM pairs, and
 the monitor in the west channel of the middle row.
 
-## Release 2.3
+## Release 2.4
+
+Release 2.4 adds a step to the bench's `latency` run; the RTL, constraints,
+layout (run 48), outline, pins and locked limits are those of release 2.3
+(`runs/release_2_4.rst`).
+
+* **Upper neighbour last.** A picture one CTU wide and nine rows tall, with
+  row *r* on engine *r* mod 4, in which each CTU's last needed beat is the
+  last beat of the bottom row of the CTU above it, sent 24 cycles after the
+  CTU's own record (commit `3971b16`). No run had such a CTU before, and a
+  tracker whose reset set the scoreboard's bottom-row arrivals to 1 passed
+  every run. With that fault the `latency` run now fails in both
+  simulators, as six CTUs leave before their upper neighbour's bottom row;
+  the unchanged RTL passes every run, still with a release latency of 7
+  cycles (*Verification*, section Weaknesses).
+
+The record runs of both grades (`make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=10` on a fresh clone of commit `3971b16` with an empty build
+folder) rebuilt the layout to the DEF of run 48 and ended with `SIGNOFF
+PASS` for `collector` and `collector_900` (28 passed each; the frozen,
+antenna, rebuilt, levels, faults and record checks had nothing to judge),
+and both grades' own checks and the floorplan check passed, in 99 minutes.
+Their figures equal release 2.3's, so `runs/signoff.csv` is unchanged.
+The figures in this README come from those runs and from release 2.3's runs
+on the same layout; the DRC draws of other seeds and the views check were
+not rerun.
+
+## Earlier releases
+
+### Release 2.3
 
 Release 2.3 meets the two layout targets that release 2.2 left open, the
 tree stage's setup before its repair at 900 MHz and the count of hold
@@ -52,11 +81,10 @@ and ended with `SIGNOFF PASS` at the release bars for `collector` and
 `collector_900` (29 passed each, the record check among them), and each
 grade's own checks and the floorplan check passed, in 88 minutes. CI
 (`.ci/run`) passed on a clean checkout of the same commit with an empty
-`HOME` in 15 minutes. The figures in this README come
-from those runs; the commits after `bc2eae4` change records and documents
-only.
+`HOME` in 15 minutes. The commits from `bc2eae4` to `29ae991` changed
+records and documents only.
 
-## Earlier releases
+### Before release 2.3
 
 Release 2.2 is commit `03caff7` (run 44), release 2.1 is commit `878289d`
 (run 42), release 2.0 is commit `97f05fd` (run 39), release 1.3 is commit
@@ -97,7 +125,7 @@ machinery of release 1.3, `eco/eco.mk`); main has none.
 ## Status
 
 Both grades are **signed off** on the layout of run 48, by the record runs
-named under *Release 2.3*, which wrote their figures to `runs/signoff.csv`.
+named under *Release 2.4*, which wrote their figures to `runs/signoff.csv`.
 The figures below come from those runs and the project's checks on the same
 build.
 
@@ -127,7 +155,7 @@ cause, is listed under *Open items* below. `signoff/pending` holds no row.
 | Power on the workload at SS | recorded | 74.25 mW |
 | CTU interval, 1920x1080 workload | at most 64 cycles | largest 59 cycles where the later CTU waited, mean 56.9, bench `test=workload` |
 | CTU interval behind a CTU taken by an idle readout | at most 64 cycles | 59 cycles for every `LANES` from 2 to 8, bench `test=idle_gap` |
-| Release latency | at most 8 cycles | 7 cycles, bench `test=latency` |
+| Release latency | at most 8 cycles | 7 cycles over 27 CTUs whose last needed beat was their own record (13), the left neighbour's right column (6) or the upper neighbour's bottom row (8), bench `test=latency` |
 | CTU interval, 4096 wide, four 8-CTU tile columns | at most 64 cycles | **missed**: mean 91.4 cycles for every `LANES` from 2 to 8, bench `test=wide`, which fails above 92.7 cycles (see *Open items*) |
 | Cells | planned 48,000, ceiling 96,000 | 53,165 after synthesis, 65,034 placed |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 284.2 ps against 320 ps at SS) |
@@ -229,12 +257,17 @@ of the SLVT share; the cause of either was not traced.
   the alert hold at the port only, so a design that ends the hold one edge
   early at a disable passes it; the internal-check build (`make bench`)
   checks E+2 exactly.
-* **Not rerun on release 2.3.** The DRC draws of seeds 2 and 3 (the default
+* **Not rerun on releases 2.3 and 2.4.** The DRC draws of seeds 2 and 3 (the default
   draw of 143 of 714 windows passed in the record and release runs) and
-  `make views-check-bad`. The RTL and bench are release 2.2's, so `make
-  bench`, `make bench-4state`, `make bench-long`, `make model`, `make
+  `make views-check-bad`. The RTL is release 2.2's, so `make model`, `make
   checks-bad` and `make reports-bad` were last run, and passed, on release
-  2.2.
+  2.2. `make bench`, `make bench-4state` and `make bench-long` passed on
+  commit `3971b16`, which changed the bench.
+* **Upper-neighbour picture of the latency run.** It runs once, after the
+  run's first reset, with one seed, and reads two of the eight scoreboard
+  rows as the row above only after a release has cleared them; no run puts
+  a CTU that waits on its upper neighbour right after a core reset in
+  mid-picture (*Verification*, section Weaknesses).
 * **Spare cells.** No change has yet been made through a spare, so the
   metal-only path of the floorplan page is described, not exercised.
   Sign-off's early run passes a spare flop with a tied clock, so only the
@@ -307,4 +340,4 @@ which should be a link to a folder outside the checkout.
 | `doc/floorplan.rst`, `doc/clocking.rst` | outline, macros, pins, grid, scan chains and the clock tree |
 | `doc/checks.rst` | the project's own checks |
 | `doc/integration.rst` | notes for the decoder core integrator |
-| `runs/` | the run table and the records of the runs that decided something; `runs/release_2_3.rst` and `runs/views_release_2_3.rst` for release 2.3 |
+| `runs/` | the run table and the records of the runs that decided something; `runs/release_2_4.rst` for release 2.4, `runs/release_2_3.rst` and `runs/views_release_2_3.rst` for release 2.3 |
