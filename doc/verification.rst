@@ -481,8 +481,8 @@ of picture 1 waited on own beat 98``, and leaving the picture out fails with
 ``bench: no uncontended CTU waited on its upper neighbour``.
 
 The same fault in the other three scoreboard resets (claims, records and
-right-column arrivals set to 1) was also tried in copies, on the same
-commit. Each fails at least 13 of the fourteen runs in Verilator. What the
+right-column arrivals set to 1) was also tried in copies, with the bench of
+commit ``3971b16``. Each fails at least 13 of the fourteen runs in Verilator. What the
 new picture leaves out:
 
 * It runs once, after the run's first reset, with one seed. A core reset in mid-picture followed by a CTU that waits on its upper neighbour is not run.

@@ -61,6 +61,22 @@ same survivors 10, 18 and 106 and mutant 1 set aside. Sign-off's mutant
 draw does not hold the scoreboard reset fault. Both grades' own checks and
 the floorplan check passed.
 
+Release run and CI
+------------------
+
+On a fresh clone of commit ``56683e9`` beside the locked limits, with an
+empty build folder and an empty ``HOME``, ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CORES=10`` synthesized the netlist and
+rebuilt the layout to the DEF of run 48 (SHA-256 beginning ``dc4f0254``),
+then ran both grades at the release bars, in 81 minutes::
+
+   SIGNOFF PASS collector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS collector_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: every grade's sign-off run and checks, and the floorplan check, passed for the release
+
+``.ci/run`` passed on another clean checkout of ``56683e9`` with an empty
+``HOME`` in 979 s; its mutant check at 800 MHz passed as in the record run.
+
 Not done
 --------
 

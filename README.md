@@ -41,9 +41,17 @@ PASS` for `collector` and `collector_900` (28 passed each; the frozen,
 antenna, rebuilt, levels, faults and record checks had nothing to judge),
 and both grades' own checks and the floorplan check passed, in 99 minutes.
 Their figures equal release 2.3's, so `runs/signoff.csv` is unchanged.
-The figures in this README come from those runs and from release 2.3's runs
-on the same layout; the DRC draws of other seeds and the views check were
-not rerun.
+Release 2.4 is commit `56683e9`. On a fresh clone of that commit, beside
+the locked limits, with an empty build folder and an empty `HOME`, `make
+signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10` rebuilt the layout to the
+same DEF and ended with `SIGNOFF PASS` at the release bars for `collector`
+and `collector_900` (29 passed each, the record check among them), and each
+grade's own checks and the floorplan check passed, in 81 minutes. CI
+(`.ci/run`) passed on a clean checkout of the same commit with an empty
+`HOME` in 16 minutes. The figures in this README come from those runs and
+from release 2.3's runs on the same layout; the DRC draws of other seeds
+and the views check were not rerun. The commits after `56683e9` change
+records and documents only.
 
 ## Earlier releases
 
